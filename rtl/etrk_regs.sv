@@ -1,0 +1,57 @@
+module etrk_regs (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        request_valid,
+  input  logic        request_write,
+  input  logic [15:0] request_address,
+  input  logic [3:0]  request_byte_enable,
+  input  logic [31:0] request_write_data,
+  output logic        request_taken,
+  output logic        response_valid,
+  output logic [31:0] response_data,
+
+  output logic        enable,
+  output logic [31:0] peak_threshold,
+  output logic [15:0] delay_gain,
+  output logic [15:0] doppler_gain,
+  output logic [15:0] rate_gain,
+  output logic [15:0] delay_per_doppler,
+
+  output logic        replica_request,
+  output logic        replica_write,
+  output logic [1:0]  replica_bank,
+  output logic [9:0]  replica_address,
+  output logic [3:0]  replica_byte_enable,
+  output logic [31:0] replica_write_data,
+  input  logic        replica_done,
+  input  logic [31:0] replica_read_data,
+  input  logic        replica_rejected,
+  output logic [3:0]  mark_ready,
+  output logic [3:0]  mark_free,
+  input  logic [7:0]  bank_state,
+
+  output logic        state_request,
+  output logic        state_write,
+  output logic [7:0]  state_slot,
+  output logic [1:0]  state_word,
+  output logic [3:0]  state_byte_enable,
+  output logic [31:0] state_write_data,
+  input  logic        state_done,
+  input  logic [31:0] state_read_data,
+
+  input  logic        event_valid,
+  input  logic [2:0]  event_status,
+  input  logic        overrun,
+  input  logic        latency_valid,
+  input  logic [15:0] latency_cycles,
+  input  logic [23:0] time_next,
+
+  input  logic        status_window_open,
+  input  logic        status_extending,
+  input  logic        status_predicting,
+  input  logic        status_idle,
+  input  logic [2:0]  status_queued,
+  input  logic [3:0]  status_outstanding
+);
+endmodule
