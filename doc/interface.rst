@@ -184,8 +184,10 @@ in descriptor order.
      - ``DROP_FORMAT``
      - Reserved format, or a preamble longer than the burst.
 
-Where several drop reasons apply, the lowest-numbered of 6, 5, 2, 3, 4 in that
-order wins (format first, bank last). A dropped burst reports 0 in ``delay``,
+Where several drop reasons apply, the one decided first is reported: format
+and context when the descriptor is accepted, late when it is predicted, bank
+when its window starts, cut when its last lag passes without an opening
+(specification, window timing). A dropped burst reports 0 in ``delay``,
 ``doppler``, ``rate`` and ``quality``. A burst below threshold reports its
 predicted delay, Doppler and rate, and the quality of its peak.
 

@@ -111,9 +111,10 @@ One NCO and one sample buffer serve one burst at a time.
 
 - The window of burst B starts at its nominal start W_B: its replica enters
   the correlator and its bank is claimed. A bank that is not ready then drops
-  B with ``DROP_BANK``.
+  B with ``DROP_BANK``, decided at that sample.
 - The window opens at the first sample t with t >= W_B and t > A_last, where A
-  is the last burst whose window started before B's. The NCO switches to B at
+  is the last earlier burst whose window started and claimed its bank (a
+  burst dropped at its window start does not count). The NCO switches to B at
   that sample, with phase 0 and frequency F0_B.
 - Lag l of B is cut when W_B + l is before the opening. A cut lag is not
   searched. When every lag is cut, B is dropped with ``DROP_CUT``.
@@ -124,7 +125,13 @@ One NCO and one sample buffer serve one burst at a time.
   W_A + 4N - 1 + len_A, from A's latest lag. From sample E_A + 16 on it is
   s0_A + len_A when A was measured, and E_A when A was below threshold.
 - A B whose nominal start W_B is at or before W_A + Lp_A - 1 cannot have an
-  uncut lag, and is dropped with ``DROP_CUT`` without claiming its bank.
+  uncut lag, and is dropped with ``DROP_CUT`` at W_B without claiming its
+  bank. Otherwise ``DROP_CUT`` is decided when sample W_B + 4N - 1 passes
+  without an opening, and the bank claimed at W_B is freed.
+
+Drop reasons are decided in time order: format and context when the descriptor
+is accepted, late when it is predicted, then the two window-start cases above,
+then the cut. The first that applies is reported.
 - The host's ``CONTROL.ENABLE`` gates descriptor intake only. Bursts already
   accepted complete.
 
@@ -225,7 +232,8 @@ freed.
 Otherwise:
 
 - With a = M at l* - 1 and c = M at l* + 1, when both lags exist and are uncut,
-  ``delta = nq(a - c, 2 (2 M* - a - c))``; else delta = 0.
+  ``delta = nq(c - a, 2 (2 M* - a - c))``, the vertex of the parabola through
+  the three points; else delta = 0.
 - The preamble phase ``phi = atan2(C_l*)``, 16 bits for a full circle.
 - The prompt start is ``s0 = W + l*``.
 

@@ -1,0 +1,155 @@
+Design review
+=============
+
+The plan was reviewed before design work against the requirements, working
+concrete cases through it. A second set of cases came from a later reading of
+the plan. Each finding below changed the specification as stated and is covered
+by a named testbench run (``+test=NAME``) or flow run. A row whose cover is a
+layout that does not exist yet is open, and says so.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With 64-sample guards, a burst predicted 17 or more samples early
+       behind a previous burst had its centred window overlap the previous
+       burst and was dropped; checked against the previous burst's latest
+       lag, every second back-to-back burst was dropped; one NCO would
+       derotate the previous burst's tail with the next burst's frequency.
+     - high
+     - The window opens at the later of its nominal start and the sample
+       after the previous burst's last sample (its refined delay once known).
+       The NCO switches there; lags cut from the front are not searched.
+     - ``workload``: bursts predicted early by 0, 20 and 47 samples behind a
+       previous burst, all measured.
+   * - R2
+     - Macros flush with the die edge put clock, chip-select, write-enable
+       and address pins on the boundary, where they cannot be reached.
+     - high
+     - Every macro keeps 20 um from every die edge in a strip blocked for
+       placement; gaps of at least 40 um; unused port 1 inputs tied off.
+     - Floorplan check (macro-to-edge distance, orientation); routing with no
+       open on a macro pin (open until the first routed layout).
+   * - R3
+     - The north band held about 65% of the cells in 38% of the free area,
+       about 94% starting utilization.
+     - high
+     - Band heights follow measured cell area, row B sits low, the last lane
+       groups extend into the north-east zone, no region starts above 60%.
+     - Floorplan check of each region's starting utilization; global route
+       without overflow (open until routed).
+   * - R4
+     - A reset of one domain alone left the request queue and read-return
+       handshake out of step: stale read data after a host reset, a phantom
+       13-entry queue after a tracker reset.
+     - high
+     - Each reset reaches the other domain through a bridge that clears both
+       sides of the queue and of the read-return handshake.
+     - ``reset_tracker`` and ``reset_host``: each reset alone with posted
+       writes and a read in flight, then reads of known data.
+   * - R5
+     - The host's view of the tracker reset lagged, so writes were accepted
+       into a tracker in reset, and an access just after release got ERROR.
+     - medium
+     - A tracker-space transfer that meets the tracker-reset flag waits up to
+       eight cycles and ends with ERROR only if the flag is still set.
+     - ``reset_tracker``: a write during the reset ends with ERROR; an access
+       in the first cycle after release completes OKAY.
+   * - R6
+     - Ready bits did not record ownership: a bank in use could be reloaded,
+       set ready again after being freed, or kept ready after a drop.
+     - medium
+     - Banks are free, ready or claimed; ready is set by a write-one bit;
+       claimed at window start, freed at extension end or drop; host writes
+       only to free banks.
+     - ``host_race``: reload during use, second descriptor on a claimed bank,
+       drop that frees its bank.
+   * - R7
+     - A dropped first-of-group burst let the next burst of the group add to
+       the previous group's sums; a context number past the last context
+       wrapped onto context 0.
+     - medium
+     - A valid bit per context; a starting burst writes instead of adding; a
+       dropped first-of-group burst clears the bit; an out-of-range context
+       drops the descriptor.
+     - ``combining``: reuse after a dropped first-of-group burst, and an
+       out-of-range context.
+   * - R8
+     - Measurements carried no burst identity and a full queue lost them.
+     - medium
+     - One measurement per accepted descriptor, in order, with slot and
+       status; descriptors stop while eight measurements are undelivered.
+     - ``drops`` (every drop reason) and ``backpressure`` (descriptor intake
+       stops, nothing lost).
+   * - R9
+     - The sample buffer's read-address pins face away from the extension
+       correlator, so address wires cross row B's gaps uncounted.
+     - medium
+     - The read-address register sits beside the macro; wires through row B's
+       gaps are counted against their tracks.
+     - Track count in the floorplan document; global route of the gaps
+       without overflow (open until routed).
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A reset bridge asserted asynchronously cleared crossing logic of the
+       domain that keeps running in the middle of its cycle, so the tracker
+       could apply a mixture of two queued words, and the AHB state machine
+       sampled an unsynchronized flag.
+     - high
+     - Each bridge synchronizes assertion and release and acts as a
+       synchronous clear; the queue pointers cross through three flops so the
+       clear arrives first.
+     - ``reset_host`` (configuration kept, later writes applied intact),
+       ``reset_tracker``; crossings check of the sign-off.
+   * - S2
+     - A tracker reset shorter than the eight-cycle wait during an AHB read
+       lost the request, the flag cleared in time, and the slave waited for
+       data forever.
+     - high
+     - A read waiting for data when the tracker reset is seen ends with
+       ERROR, whether or not the reset has ended.
+     - ``reset_tracker``: a 50 ns reset during a read.
+   * - S3
+     - The slot state was updated after each weak burst of a group, moving
+       the next prediction, so the group's sums landed on different lags.
+     - medium
+     - A last-of-group flag in the descriptor; only that burst updates the
+       slot, so every burst of a group is predicted from one state.
+     - ``combining``: a group with a prediction error, all bursts peaking on
+       one lag.
+   * - S4
+     - Lags cut from a group's first burst kept the previous group's sums,
+       which the next full window added to.
+     - medium
+     - A burst that starts its context writes zero to its cut lags; later
+       bursts leave cut lags alone.
+     - ``combining``: a first-of-group burst with cut lags followed by a full
+       window.
+   * - S5
+     - A replica made ready just after its burst was dropped could not be
+       freed and was used by the next burst.
+     - medium
+     - A mark-free bit returns a ready, unclaimed bank to free.
+     - ``host_race``: a bank made ready after its burst was dropped, freed
+       and reloaded for the next burst.
