@@ -1,0 +1,142 @@
+Reference model and test vectors
+================================
+
+The reference model ``model/etrk_model.py`` reproduces the tracker's outputs
+at the burst level, bit for bit, from the specification and the interface
+description. It takes a scenario and returns every measurement in descriptor
+order, together with the response and data of every host access. The
+testbench runs are generated from it by ``tests/gen_cases.py``, which writes
+``tests/cases/NAME/`` (``samples.hex``, ``script.hex``, ``expected.hex`` and a
+readable ``summary.txt``). Every file under ``tests/cases`` is generated and
+must not be edited by hand. The atan2, ``nq`` and the 24-bit normalization
+come from ``model/etrk_atan2.py``, which the table generator also uses, and the
+cases are generated again whenever that file changes.
+
+What the model covers
+---------------------
+
+- Time base, restarted by each tracker reset, and the NCO and derotation of
+  every sample with the sine table of the specification.
+- Prediction from the slot state and ``DELAY_PER_DOPPLER``, the nominal
+  window start, the bank claim, the opening rule with A_last and the
+  E_A + 16 switch, cut lags, and the drop reasons with their priority.
+- The correlation at every lag, lag-sum combining with context valid bits
+  and zeroed cut lags, the peak search, the interpolation and the preamble
+  phase.
+- The extension correlator (early, prompt and late sums per segment, the
+  discriminator, the phase slope and the quality), the measurement fields
+  and the state update of the last burst of a group.
+- Tracker registers, counters, replica bank states, the replica and slot
+  memories seen by the host, ERROR responses of the address map, and the
+  host status flags.
+
+The model is not cycle accurate. Events that the specification places in
+samples (window start, opening, E + 16) happen at their sample. Events with
+no stated time (end of an extension, update of a slot, freeing of a bank,
+application of a posted write) are given an interval of samples, using two
+samples a host write, an extension that reads at least one sample a sample
+period, and a few samples for each crossing.
+
+Scenarios must stay clear of cases that the specification leaves open. The
+model raises ``NotClearCut`` when a host access to a bank, slot, counter or
+filter setting falls within eight samples of an interval that could change
+its outcome, when a descriptor is accepted between 128 samples before its
+window and its window start, when a descriptor waits for a burst of its slot
+that is delivered less than 136 samples before its window, when a burst is
+delivered near a tracker reset, and when a burst is still in flight at the
+end of the samples.
+
+Interface
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Use
+   * - ``TrackerModel(n_lanes=24)``
+     - A tracker with its memories. ``N_LANES`` is any multiple of 4 from 8
+       to 32.
+   * - ``Scenario(samples, descriptors, host_ops, resets, stalls)``
+     - Sample words in stream order and the commands, each with the sample
+       index at which it starts.
+   * - ``DescriptorOp(index, word, accept)``
+     - A descriptor offered at ``index``. ``accept`` is its acceptance index
+       when ``desc_ready`` holds it back (measurement back-pressure).
+   * - ``HostOp(index, kind, addr, size, data)``
+     - ``kind`` is ``write``, ``read`` or ``read_error``. After a run it
+       holds ``response``, ``value`` and ``mask`` (the bits that the
+       specification fixes at that point).
+   * - ``ResetOp(index, domain, cycles)``
+     - ``tracker`` or ``host``. After a tracker reset at index k, sample k
+       has time 0 and host commands at index k run while the tracker is in
+       reset.
+   * - ``StallOp(index, cycles)``
+     - ``meas_ready`` low, used for delivery times.
+   * - ``run(scenario)``
+     - Returns the bursts that give a measurement, in order, each with its
+       ``measurement`` word and the intermediate values (window, opening,
+       peak, interpolation, phase, extension sums, update).
+
+Generated runs
+--------------
+
+``python3 tests/gen_cases.py`` writes every run and prints its bursts and
+measurements. Noise and replica symbols come from fixed seeds. Each burst
+has random 4-bit replica symbols, loaded into its bank by host writes and
+marked ready. Its echo is the symbol sequence at 1,024 per replica unit
+(about a quarter of full scale, weaker in the combining run), delayed by the
+slot's true delay with linear interpolation and rotated by the slot's
+Doppler and Doppler rate at the burst's carrier, in Gaussian noise of
+standard deviation 400.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Content
+   * - ``workload``
+     - 34 bursts back to back with 64-sample guards, lengths 64 to 1,024,
+       every preamble length, all measured; bursts predicted early by 0, 20
+       and 47 samples behind a long burst
+   * - ``combining``
+     - weak groups of three, a group whose first burst is dropped late and
+       whose next burst must not add to stale sums, an out-of-range
+       context, and a first burst with cut lags over stale sums
+   * - ``drops``
+     - one measurement per descriptor through every drop reason, below
+       threshold, and the priority between pairs of reasons
+   * - ``host_race``
+     - writes and reads of a claimed bank, a second descriptor on a claimed
+       bank, a drop that frees its bank, a ready bank freed and reloaded,
+       register and slot accesses of every size, ERROR responses
+   * - ``backpressure``
+     - ``meas_ready`` low until eight bursts wait and a ninth descriptor is
+       held, then released
+   * - ``reset_tracker``
+     - a tracker reset with a burst in its extension and a pending window,
+       accesses during and just after it, replica and slot memories kept
+   * - ``reset_host``
+     - a host reset while a burst runs, configuration kept, accesses just
+       after it
+
+``summary.txt`` gives for each run the intent of each step and, per burst,
+the window, opening, cut lags, peak, interpolation, phase, extension
+results, status, and the measured against the true delay and Doppler.
+Where a reset's outcome could depend on cycle timing, the summary says how
+the run avoids it.
+
+``tests/test_model.py`` checks the model itself: twelve bursts with known
+fractional delays are measured within a quarter sample and 1e-4 cycles per
+sample, the drop run gives its intended statuses, a descriptor inside the
+unspecified margin is rejected, and a wrong expected delay is caught.
+
+What the model leaves out
+-------------------------
+
+- Cycle timing: the latency registers, ``TIME``, the busy bits of
+  ``STATUS`` and ``HOST_STATUS`` [2] are not predicted, and reads of them
+  carry a zero mask except where their value is fixed.
+- Overruns of the sample stream, which the testbench never causes.
+- A read abandoned by a host reset, which the script cannot express.
+- Time base wrap, which no run reaches.

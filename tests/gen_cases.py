@@ -1,0 +1,900 @@
+import argparse
+import math
+import os
+import sys
+
+import numpy as np
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+sys.path.insert(0, os.path.join(ROOT, "model"))
+
+import etrk_model as model  # noqa: E402
+from etrk_model import Descriptor, DescriptorOp, HostOp, ResetOp, Scenario, StallOp  # noqa: E402
+
+OP_HOST_WRITE = 0x01
+OP_HOST_READ = 0x02
+OP_DESCRIPTOR = 0x03
+OP_MEAS_STALL = 0x04
+OP_RESET_TRACKER = 0x05
+OP_RESET_HOST = 0x06
+OP_HOST_READ_ERROR = 0x07
+OP_END = 0xFF
+
+REFERENCE_CARRIER = 0x4000
+AMPLITUDE = 1024.0
+NOISE = 400.0
+DELAY_PER_DOPPLER = 14559
+
+
+def replica_byte(symbol):
+    return (symbol[0] & 15) | ((symbol[1] & 15) << 4)
+
+
+class Slot:
+    def __init__(self, tau, doppler, rate=0.0, epoch=0):
+        self.tau = tau
+        self.doppler = doppler
+        self.rate = rate
+        self.epoch = epoch
+
+    def at(self, time):
+        dt = time - self.epoch
+        doppler = self.doppler + self.rate * dt
+        drift = (self.doppler * dt + 0.5 * self.rate * dt * dt) * DELAY_PER_DOPPLER / (1 << 24)
+        return self.tau - drift, doppler
+
+
+class Run:
+    def __init__(self, name, samples, seed, n_lanes=24, noise=NOISE):
+        self.name = name
+        self.n_lanes = n_lanes
+        self.length = samples
+        self.rng = np.random.RandomState(seed)
+        self.signal = self.rng.normal(0.0, noise, size=(samples, 2))
+        self.host_ops = []
+        self.descriptors = []
+        self.resets = []
+        self.stalls = []
+        self.truth = {}
+        self.notes = []
+        self.epoch_base = 0
+        self.host_busy = 0
+        self.states = {}
+        self.expect_rejects = 0
+
+    # host traffic
+
+    def write(self, index, addr, data, size=2, note=""):
+        shift = 8 * (addr & 3)
+        width = 8 << size
+        lanes = (data & ((1 << width) - 1)) << shift if size < 2 else data & 0xFFFFFFFF
+        op = HostOp(index=index, kind="write", addr=addr, size=size, data=lanes, note=note)
+        self.host_ops.append(op)
+        self.host_busy = max(self.host_busy, index) + 1
+        return op
+
+    def read(self, index, addr, size=2, mask=0xFFFFFFFF):
+        op = HostOp(index=index, kind="read", addr=addr, size=size)
+        op.user_mask = mask
+        self.host_ops.append(op)
+        self.host_busy = max(self.host_busy, index) + 4
+        return op
+
+    def read_error(self, index, addr, size=2):
+        op = HostOp(index=index, kind="read_error", addr=addr, size=size)
+        self.host_ops.append(op)
+        return op
+
+    def configure(self, index, threshold, enable=True):
+        self.write(index, model.REG_PEAK_THRESHOLD, threshold)
+        self.write(index, model.REG_DELAY_GAIN, 0x8000)
+        self.write(index, model.REG_DOPPLER_GAIN, 0x8000)
+        self.write(index, model.REG_RATE_GAIN, 0x1000)
+        self.write(index, model.REG_DELAY_PER_DOPPLER, DELAY_PER_DOPPLER)
+        if enable:
+            self.write(index, model.REG_CONTROL, 1)
+
+    def load_replica(self, index, bank, symbols):
+        data = [replica_byte(s) for s in symbols]
+        while len(data) % 4:
+            data.append(0)
+        for k in range(0, len(data), 4):
+            word = data[k] | (data[k + 1] << 8) | (data[k + 2] << 16) | (data[k + 3] << 24)
+            self.write(index, 0x4000 + 0x400 * bank + k, word)
+
+    def mark_ready(self, index, bank):
+        self.write(index, model.REG_REPLICA_CONTROL, 1 << bank)
+
+    def mark_free(self, index, bank):
+        self.write(index, model.REG_REPLICA_CONTROL, 1 << (8 + bank))
+
+    def write_slot(self, index, slot, tau=0, doppler=0, rate=0, last=0, valid=0, count=0, quality=0):
+        word_a = (tau & 0xFFFFFF) | ((doppler & 0xFFFFFF) << 24) | ((rate & 0xFFFF) << 48)
+        word_b = (last & 0xFFFFFF) | (valid << 24) | ((count & 0x7F) << 25) | ((quality & 0xFFFF) << 32)
+        base = 0x8000 + 16 * slot
+        self.write(index, base, word_a & 0xFFFFFFFF)
+        self.write(index, base + 4, word_a >> 32)
+        self.write(index, base + 8, word_b & 0xFFFFFFFF)
+        self.write(index, base + 12, word_b >> 32)
+
+    def slot_state(self, slot, time, valid=1, delay_error=0.0, doppler_error=0.0, last=None):
+        truth = self.truth[slot]
+        tau, doppler = truth.at(time)
+        return dict(
+            tau=int(round((tau + delay_error) * 256)),
+            doppler=int(round((doppler + doppler_error) * (1 << 28))),
+            rate=int(round(truth.rate * (1 << 44))),
+            last=(time - self.epoch_base) if last is None else last,
+            valid=valid,
+        )
+
+    # bursts
+
+    def symbols(self, count):
+        values = self.rng.randint(-8, 8, size=(count, 2))
+        return [(int(i), int(q)) for i, q in values]
+
+    def echo(self, index, symbols, slot, time, carrier, amplitude=AMPLITUDE, phase=None):
+        tau, doppler = self.truth[slot].at(time)
+        rate = self.truth[slot].rate
+        scale = carrier / REFERENCE_CARRIER
+        frequency = doppler * scale
+        chirp = rate * scale
+        if phase is None:
+            phase = self.rng.uniform(0.0, 1.0)
+        start = index + tau
+        count = len(symbols)
+        values = np.array(symbols, dtype=float)
+        padded = np.vstack([np.zeros((1, 2)), values, np.zeros((2, 2))])
+        first = int(math.floor(start))
+        for sample in range(first, first + count + 2):
+            if sample < 0 or sample >= self.length:
+                continue
+            u = sample - start
+            n0 = int(math.floor(u))
+            frac = u - n0
+            if n0 < -1 or n0 >= count:
+                continue
+            value = (1.0 - frac) * padded[n0 + 1] + frac * padded[n0 + 2]
+            elapsed = sample - index
+            angle = 2 * math.pi * (phase + frequency * elapsed + 0.5 * chirp * elapsed * elapsed)
+            rotation = complex(math.cos(angle), math.sin(angle))
+            z = complex(value[0], value[1]) * rotation * amplitude
+            self.signal[sample, 0] += z.real
+            self.signal[sample, 1] += z.imag
+        return tau, frequency
+
+    def descriptor(self, index, desc, accept=None):
+        op = DescriptorOp(index=index, word=desc.encode(), accept=-1 if accept is None else accept)
+        self.descriptors.append(op)
+        return op
+
+    # output
+
+    def sample_words(self):
+        values = np.clip(np.round(self.signal), -32768, 32767).astype(np.int64)
+        return [int((i & 0xFFFF) | ((q & 0xFFFF) << 16)) for i, q in values]
+
+    def simulate(self):
+        order = sorted(range(len(self.host_ops)), key=lambda k: (self.host_ops[k].index, k))
+        self.host_ops = [self.host_ops[k] for k in order]
+        self.descriptors.sort(key=lambda op: op.index)
+        scenario = Scenario(
+            samples=self.sample_words(),
+            descriptors=self.descriptors,
+            host_ops=self.host_ops,
+            resets=self.resets,
+            stalls=self.stalls,
+        )
+        tracker = model.TrackerModel(self.n_lanes)
+        self.results = tracker.run(scenario)
+        self.tracker = tracker
+        self.scenario = scenario
+        rejects = tracker.counters[model.REG_BANK_REJECT_COUNT]
+        if rejects != self.expect_rejects:
+            raise RuntimeError(f"{self.name}: {rejects} replica writes rejected, {self.expect_rejects} intended")
+        return self.results
+
+    def burst(self, time, slot, length, preamble, bank, context=0, first=1, last=1, carrier=REFERENCE_CARRIER,
+              amplitude=AMPLITUDE, lead=200, offer=None, accept=None, fmt=0, echo=True, symbols=None):
+        if symbols is None:
+            symbols = self.symbols(length)
+        desc = Descriptor(
+            slot=slot,
+            start=(time - self.epoch_base) & 0xFFFFFF,
+            length=length // 64 - 1,
+            preamble=preamble // 32 - 1,
+            bank=bank,
+            context=context,
+            first=first,
+            last=last,
+            format=fmt,
+            carrier=carrier,
+        )
+        tau = 0.0
+        if echo and slot in self.truth:
+            tau, _ = self.echo(time, symbols, slot, time, carrier, amplitude)
+        index = time - lead if offer is None else offer
+        op = self.descriptor(index, desc, accept)
+        record = dict(time=time, slot=slot, length=length, preamble=preamble, bank=bank, tau=tau, symbols=symbols,
+                      op=op, carrier=carrier)
+        return record
+
+    def window_estimate(self, record, predicted_tau=None):
+        tau = record["tau"] if predicted_tau is None else predicted_tau
+        window = record["time"] + int(round(tau)) - 2 * self.n_lanes
+        last = window + 4 * self.n_lanes + record["preamble"] - 2
+        end = record["time"] + int(round(record["tau"])) + record["length"]
+        free = max(end, last + 16 + record["length"] + 2) + 24
+        return window, last, free
+
+    # files
+
+    def emit(self, directory):
+        lines = []
+        for seq, op in enumerate(self.host_ops):
+            if op.kind == "write":
+                payload = (op.addr & 0xFFFF) | (op.size << 16) | ((op.data & 0xFFFFFFFF) << 32)
+                if op.response == "ERROR":
+                    payload |= 1 << 64
+                lines.append((op.index, 0, seq, OP_HOST_WRITE, payload))
+            elif op.kind == "read":
+                if op.response != "OKAY":
+                    raise RuntimeError(f"read at {op.index} of 0x{op.addr:04x} gives {op.response}")
+                mask = op.mask & getattr(op, "user_mask", 0xFFFFFFFF)
+                payload = (op.addr & 0xFFFF) | (op.size << 16) | ((op.value & mask) << 32) | (mask << 64)
+                lines.append((op.index, 0, seq, OP_HOST_READ, payload))
+            else:
+                payload = (op.addr & 0xFFFF) | (op.size << 16)
+                lines.append((op.index, 0, seq, OP_HOST_READ_ERROR, payload))
+        for seq, op in enumerate(self.descriptors):
+            lines.append((op.index, 1, seq, OP_DESCRIPTOR, op.word))
+        for seq, op in enumerate(self.stalls):
+            lines.append((op.index, 2, seq, OP_MEAS_STALL, op.cycles))
+        for seq, op in enumerate(self.resets):
+            code = OP_RESET_TRACKER if op.domain == "tracker" else OP_RESET_HOST
+            lines.append((op.index, 3, seq, code, op.cycles))
+        lines.sort(key=lambda line: (line[0], line[1], line[2]))
+        lines.append((self.length, 9, 0, OP_END, 0))
+        os.makedirs(directory, exist_ok=True)
+        with open(os.path.join(directory, "samples.hex"), "w") as handle:
+            for word in self.scenario.samples:
+                handle.write(f"{word:08x}\n")
+        with open(os.path.join(directory, "script.hex"), "w") as handle:
+            for at, _, _, code, payload in lines:
+                handle.write(f"{(code << 120) | (at << 96) | payload:032x}\n")
+        measurements = [b.measurement for b in self.results]
+        with open(os.path.join(directory, "expected.hex"), "w") as handle:
+            handle.write(f"{len(measurements):024x}\n")
+            for word in measurements:
+                handle.write(f"{word:024x}\n")
+        with open(os.path.join(directory, "summary.txt"), "w") as handle:
+            handle.write(self.summary())
+
+    def summary(self):
+        out = [f"run {self.name}: {len(self.scenario.samples)} samples, {len(self.descriptors)} descriptors, "
+               f"{len(self.results)} measurements, {len(self.host_ops)} host accesses, N_LANES {self.n_lanes}", ""]
+        for note in self.notes:
+            out.append(note)
+        if self.notes:
+            out.append("")
+        out.append("Times are file sample indices; window, open and s0 are in the time base of the burst's epoch "
+                   "(epoch base given).")
+        out.append("")
+        header = ("  #  slot   offer  accept  epoch  start   len  Lp bank ctx f l      W   open cut  peak"
+                  "        M*  delta   phi  dtau      rho  quality  status           delay  true    doppler      true")
+        out.append(header)
+        for burst in self.tracker.all_bursts:
+            d = burst.desc
+            offer = next((op.index for op in self.descriptors if op.word == burst.word and op.accept == burst.accept_index),
+                         burst.accept_index)
+            status = "LOST" if burst.lost else model.STATUS_NAMES.get(burst.status, "?")
+            cut = max(0, burst.open - burst.W) if burst.open >= 0 else "-"
+            truth = self.truth.get(d.slot)
+            true_delay = "-"
+            true_doppler = "-"
+            if truth is not None:
+                tau, doppler = truth.at(burst.epoch_base + d.start)
+                true_delay = f"{tau:.3f}"
+                true_doppler = f"{doppler * (1 << 28):.0f}"
+            measured = model.decode_measurement(burst.measurement) if not burst.lost else None
+            delay = f"{measured['delay'] / 256:.3f}" if measured else "-"
+            doppler = f"{measured['doppler']}" if measured else "-"
+            out.append(
+                f"{burst.number:3d} {d.slot:5d} {offer:7d} {burst.accept_index:7d} {burst.epoch_base:6d} {d.start:6d}"
+                f" {d.burst_length:5d} {d.preamble_length:3d} {d.bank:4d} {d.context:3d} {d.first} {d.last}"
+                f" {burst.W if burst.predicted_index >= 0 else '-':>6} {burst.open if burst.open >= 0 else '-':>6}"
+                f" {cut:>3} {burst.peak_lag if burst.peak_lag >= 0 else '-':>5} {burst.peak:9d} {burst.delta:6d}"
+                f" {burst.phi:5d} {burst.dtau:5d} {burst.rho:8d} {burst.quality:8d}  {status:15s}"
+                f" {delay:>7} {true_delay:>7} {doppler:>9} {true_doppler:>9}"
+            )
+        out.append("")
+        out.append("host reads (index, address, expected, mask):")
+        for op in self.host_ops:
+            if op.kind == "read":
+                mask = op.mask & getattr(op, "user_mask", 0xFFFFFFFF)
+                out.append(f"  {op.index:7d} 0x{op.addr:04x} 0x{op.value & mask:08x} 0x{mask:08x}")
+            elif op.kind == "read_error" or op.response == "ERROR":
+                out.append(f"  {op.index:7d} 0x{op.addr:04x} {op.kind} ERROR")
+        return "\n".join(out) + "\n"
+
+
+def pick_shape(rng, long_only=False):
+    lengths = [256, 384, 512, 768, 1024] if long_only else [64, 128, 256, 384, 512, 768, 1024]
+    length = int(rng.choice(lengths))
+    preambles = [p for p in (32, 64, 96, 128) if p <= length]
+    return length, int(rng.choice(preambles))
+
+
+class BankPlanner:
+    def __init__(self, run, start=0, banks=(0, 1, 2, 3)):
+        self.run = run
+        self.free_at = [start] * 4
+        self.host_free = start
+        self.banks = banks
+
+    def load(self, bank, symbols, deadline, earliest=0):
+        begin = max(self.free_at[bank] + 24, self.host_free, earliest)
+        writes = (len(symbols) + 3) // 4 + 1
+        finish = begin + model.WRITE_COST * writes + 16
+        if finish > deadline:
+            return None
+        self.run.load_replica(begin, bank, symbols)
+        self.run.mark_ready(begin, bank)
+        self.host_free = finish
+        return begin
+
+    def pick(self):
+        return min(self.banks, key=lambda bank: self.free_at[bank])
+
+
+def build_workload():
+    run = Run("workload", 24000, seed=101)
+    rng = np.random.RandomState(7)
+    run.configure(0, 30000)
+    slots = list(range(8))
+    early_slots = {9: (20, 0), 17: (21, 20), 25: (22, 47)}
+    for slot in slots + [20, 21, 22]:
+        tau = rng.uniform(2.0, 9.0)
+        if slot in (20, 21, 22):
+            tau = 4.0 + rng.uniform(0.05, 0.4)
+        run.truth[slot] = Slot(tau, rng.uniform(-0.008, 0.008), rng.uniform(-1e-9, 1e-9))
+    planner = BankPlanner(run, start=40)
+    seen = set()
+    time = 1400
+    count = 34
+    for k in range(count):
+        if k in early_slots:
+            slot, early = early_slots[k]
+            error = -float(early)
+        else:
+            slot = slots[k % len(slots)]
+            error = rng.uniform(-3.0, 3.0)
+        wanted = pick_shape(rng, long_only=(k + 1) in early_slots)
+        if slot not in seen:
+            seen.add(slot)
+            state = run.slot_state(slot, time - 1000, delay_error=error, doppler_error=rng.uniform(-3e-5, 3e-5))
+            run.write_slot(2, slot, **state)
+            predicted = run.truth[slot].at(time)[0] + error
+        else:
+            predicted = run.truth[slot].at(time)[0]
+        window = time + int(round(predicted)) - 2 * run.n_lanes
+        bank = planner.pick()
+        candidates = [wanted] + [(length, min(wanted[1], length)) for length in (512, 256, 128, 64)
+                                 if length < wanted[0] and not (k + 1) in early_slots]
+        for length, preamble in candidates:
+            symbols = run.symbols(length)
+            if planner.load(bank, symbols, window - 24) is not None:
+                break
+        else:
+            raise RuntimeError(f"replica of the burst at {time} cannot be loaded in time")
+        carrier = int(rng.randint(0x3000, 0x5000))
+        record = run.burst(time, slot, length, preamble, bank, carrier=carrier, symbols=symbols, offer=window - 200)
+        _, _, free = run.window_estimate(record, predicted)
+        planner.free_at[bank] = free
+        time += length + 64
+    end = time + 600
+    run.length = end
+    run.signal = np.vstack([run.signal, run.rng.normal(0.0, NOISE, size=(max(0, end - run.signal.shape[0]), 2))])[:end]
+    run.read(end - 60, model.REG_MEASURED_COUNT)
+    run.read(end - 60, model.REG_STATUS)
+    run.read(end - 60, model.REG_REPLICA_CONTROL)
+    for slot in (0, 20, 22):
+        for offset in (0, 4, 8, 12):
+            run.read(end - 40, 0x8000 + 16 * slot + offset)
+    run.notes.append("Sustained workload: bursts back to back with 64-sample guards. Slots 20, 21 and 22 start "
+                     "with states predicting early by 0, 20 and 47 samples behind a long burst.")
+    return run
+
+
+def new_slot(run, rng, slot, first_time, delay_error=0.0, index=2, valid=1, tau=None, copy=None):
+    if tau is None:
+        tau = rng.uniform(2.0, 9.0)
+    if copy is not None:
+        run.truth[slot] = run.truth[copy]
+        state = dict(run.states[copy])
+    else:
+        run.truth[slot] = Slot(tau, rng.uniform(-0.008, 0.008), rng.uniform(-1e-9, 1e-9))
+        state = run.slot_state(slot, first_time - 1000, valid=valid, delay_error=delay_error,
+                               doppler_error=rng.uniform(-3e-5, 3e-5))
+    if not valid:
+        state = dict(tau=0, doppler=0, rate=0, last=0, valid=0)
+    run.states[slot] = state
+    run.write_slot(index, slot, **state)
+    return tau
+
+
+def window_of(run, record, error=0.0):
+    predicted = record["tau"] + error
+    return record["time"] + int(round(predicted)) - 2 * run.n_lanes
+
+
+def build_combining():
+    run = Run("combining", 15000, seed=202)
+    rng = np.random.RandomState(11)
+    threshold = 48000
+    weak = 80.0
+    run.configure(0, threshold)
+    planner = BankPlanner(run, start=60)
+    for slot, error in ((30, 0.5), (31, 8.0), (32, 0.3), (33, 38.0), (34, -0.4), (35, 0.2)):
+        new_slot(run, rng, slot, 1400, delay_error=error, tau=rng.uniform(3.0, 6.0))
+    run.notes.append(f"PEAK_THRESHOLD {threshold}. Weak echoes at amplitude {weak:.0f} per replica unit, strong at "
+                     f"{AMPLITUDE:.0f}; one weak burst stays below threshold, three combined pass.")
+
+    def burst(time, slot, length, preamble, context, first, last, amplitude, error=0.0, **extra):
+        bank = planner.pick()
+        symbols = run.symbols(length)
+        predicted = run.truth[slot].at(time)[0] + error
+        window = time + int(round(predicted)) - 2 * run.n_lanes
+        if "offer" not in extra and planner.load(bank, symbols, window - 24) is None:
+            raise RuntimeError(f"replica at {time} cannot be loaded in time")
+        record = run.burst(time, slot, length, preamble, bank, context=context, first=first, last=last,
+                           amplitude=amplitude, symbols=symbols, offer=extra.get("offer", window - 200),
+                           echo=extra.get("echo", True))
+        if "offer" not in extra:
+            _, _, free = run.window_estimate(record, predicted)
+            planner.free_at[bank] = free
+        return record
+
+    time = 1400
+    burst(time, 31, 256, 128, 2, 1, 1, AMPLITUDE, error=8.0)
+    run.notes.append(f"{time}: slot 31, context 2, strong, predicted 8 samples late: leaves its peak at lag 40 "
+                     "in context 2.")
+    time += 800
+    for member, (first, last) in enumerate(((1, 0), (0, 0), (0, 1))):
+        burst(time, 30, 256, 128, 1, first, last, weak, error=0.5 if member == 0 else 0.0)
+        time += 800
+    run.notes.append("2200 to 3800: slot 30, context 1, weak group of three (first, middle, last).")
+    late_time = time
+    bank = planner.pick()
+    run.burst(time, 32, 256, 128, bank, context=2, first=1, last=0, amplitude=weak, offer=time + 200)
+    run.notes.append(f"{time}: slot 32, context 2, first of group offered 200 samples after its window: DROP_LATE "
+                     "clears context 2.")
+    time += 800
+    for first, last in ((0, 0), (0, 0), (0, 1)):
+        burst(time, 32, 256, 128, 2, first, last, weak, error=0.3 if late_time + 800 == time else 0.0)
+        time += 800
+    run.notes.append("The rest of the slot 32 group starts context 2 afresh and is measured near lag 48, not at "
+                     "the stale lag 40.")
+    bank = planner.pick()
+    run.burst(time, 35, 256, 64, bank, context=12, amplitude=AMPLITUDE, offer=time - 300, echo=False)
+    run.notes.append(f"{time}: context 12 is out of range at 24 lanes: DROP_CONTEXT.")
+    time += 400
+    burst(time, 33, 256, 128, 3, 1, 1, AMPLITUDE, error=38.0)
+    run.notes.append(f"{time}: slot 33, context 3, strong, predicted 38 samples late: peak at lag 10 left in "
+                     "context 3.")
+    time += 800
+    a_time = time
+    record = burst(time, 35, 512, 64, 0, 1, 1, AMPLITUDE, error=0.2)
+    time += 512 + 28
+    burst(time, 34, 256, 128, 3, 1, 0, weak, error=-0.4)
+    run.notes.append(f"{a_time}: slot 35 strong burst, then slot 34 first of group 28 samples behind it: its front "
+                     "lags are cut and their context 3 words are written with 0, so the stale lag 10 does not win.")
+    time += 800
+    for first, last in ((0, 0), (0, 1)):
+        burst(time, 34, 256, 128, 3, first, last, weak)
+        time += 800
+    end = time + 200
+    run.length = end
+    run.signal = run.signal[:end]
+    for offset in (0, 4, 8, 12):
+        run.read(end - 60, 0x8000 + 16 * 30 + offset)
+    run.read(end - 50, model.REG_BELOW_THRESHOLD_COUNT)
+    run.read(end - 50, model.REG_MEASURED_COUNT)
+    run.read(end - 50, model.REG_DROP_CONTEXT_COUNT)
+    return run
+
+
+def build_drops():
+    run = Run("drops", 14000, seed=303)
+    rng = np.random.RandomState(13)
+    threshold = 30000
+    run.configure(0, threshold)
+    for slot in range(40, 56):
+        if slot in (43, 55):
+            new_slot(run, rng, slot, 1400, copy=slot - 1)
+        else:
+            new_slot(run, rng, slot, 1400)
+    planner = BankPlanner(run, start=80, banks=(0, 1, 2))
+    notes = run.notes
+
+    def strong(time, slot, length, preamble, ready=True, **extra):
+        bank = extra.pop("bank", None)
+        if bank is None:
+            bank = planner.pick()
+        symbols = run.symbols(length)
+        predicted = run.truth[slot].at(time)[0]
+        window = time + int(round(predicted)) - 2 * run.n_lanes
+        if ready and planner.load(bank, symbols, window - 24) is None:
+            raise RuntimeError(f"replica at {time} cannot be loaded in time")
+        offer = extra.pop("offer", window - 200)
+        record = run.burst(time, slot, length, preamble, bank, symbols=symbols, offer=offer, **extra)
+        if ready:
+            _, _, free = run.window_estimate(record, predicted)
+            planner.free_at[bank] = max(planner.free_at[bank], free)
+        return record
+
+    time = 1400
+    strong(time, 40, 256, 64)
+    notes.append(f"{time}: slot 40 measured.")
+    time += 600
+    strong(time, 41, 256, 64, ready=False, offer=time + 200, echo=False)
+    notes.append(f"{time}: slot 41 offered 200 samples after its window: DROP_LATE.")
+    time += 600
+    first = strong(time, 42, 256, 64)
+    strong(time, 43, 256, 64, ready=False, bank=3, echo=False, offer=first["op"].index)
+    notes.append(f"{time}: slot 43 has the same start as slot 42: its window starts within the first Lp lags of "
+                 "42's window, DROP_CUT without a claim (bank 3 stays as it is).")
+    time += 600
+    strong(time, 44, 1024, 64)
+    strong(time + 400, 45, 256, 64, echo=False)
+    notes.append(f"{time + 400}: slot 45 lies inside the 1024-sample burst of slot 44: its bank is claimed, every "
+                 "lag is cut, DROP_CUT frees the bank.")
+    time += 1024 + 300
+    strong(time, 46, 256, 64, ready=False, bank=3, echo=False)
+    notes.append(f"{time}: slot 46 names bank 3, which is free: DROP_BANK.")
+    time += 600
+    strong(time, 47, 256, 64, ready=False, context=11, echo=False)
+    notes.append(f"{time}: slot 47 names context 11: DROP_CONTEXT.")
+    time += 300
+    strong(time, 48, 256, 64, ready=False, fmt=1, echo=False)
+    notes.append(f"{time}: slot 48 has format 1: DROP_FORMAT.")
+    time += 300
+    strong(time, 49, 64, 128, ready=False, echo=False)
+    notes.append(f"{time}: slot 49 has a 128-sample preamble in a 64-sample burst: DROP_FORMAT.")
+    time += 300
+    strong(time, 50, 256, 64, amplitude=8.0)
+    notes.append(f"{time}: slot 50 echo too weak: BELOW_THRESHOLD, no update.")
+    time += 600
+    strong(time, 51, 256, 64, ready=False, fmt=2, context=13, echo=False)
+    notes.append(f"{time}: slot 51 format 2 and context 13: DROP_FORMAT wins.")
+    time += 300
+    strong(time, 52, 256, 64, ready=False, context=12, offer=time + 200, echo=False)
+    notes.append(f"{time}: slot 52 context 12 and late: DROP_CONTEXT wins.")
+    time += 600
+    strong(time, 53, 256, 64, ready=False, bank=3, offer=time + 200, echo=False)
+    notes.append(f"{time}: slot 53 late with bank 3 free: DROP_LATE wins.")
+    time += 600
+    first = strong(time, 54, 256, 64)
+    strong(time, 55, 256, 64, ready=False, bank=3, echo=False, offer=first["op"].index)
+    notes.append(f"{time}: slot 55 has the same start as slot 54 and bank 3 free: DROP_CUT wins.")
+    time += 600
+    strong(time, 40, 512, 96)
+    notes.append(f"{time}: slot 40 again, predicted from its updated state.")
+    time += 900
+    end = time
+    run.length = end
+    run.signal = run.signal[:end]
+    for reg in (model.REG_MEASURED_COUNT, model.REG_BELOW_THRESHOLD_COUNT, model.REG_DROP_LATE_COUNT,
+                model.REG_DROP_CUT_COUNT, model.REG_DROP_BANK_COUNT, model.REG_DROP_CONTEXT_COUNT,
+                model.REG_DROP_FORMAT_COUNT, model.REG_BANK_REJECT_COUNT, model.REG_REPLICA_CONTROL):
+        run.read(end - 60, reg)
+    for offset in (0, 4, 8, 12):
+        run.read(end - 40, 0x8000 + 16 * 50 + offset)
+    return run
+
+
+class Scheduler:
+    def __init__(self, run, rng, planner):
+        self.run = run
+        self.rng = rng
+        self.planner = planner
+
+    def strong(self, time, slot, length, preamble, ready=True, error=0.0, **extra):
+        run = self.run
+        bank = extra.pop("bank", None)
+        if bank is None:
+            bank = self.planner.pick()
+        symbols = extra.pop("symbols", None) or run.symbols(length)
+        predicted = run.truth[slot].at(time)[0] + error
+        window = time + int(round(predicted)) - 2 * run.n_lanes
+        if ready and self.planner.load(bank, symbols, window - 24, extra.pop("load_after", 0)) is None:
+            raise RuntimeError(f"replica at {time} cannot be loaded in time")
+        extra.pop("load_after", None)
+        offer = extra.pop("offer", window - 200)
+        record = run.burst(time, slot, length, preamble, bank, symbols=symbols, offer=offer, **extra)
+        if ready:
+            _, _, free = run.window_estimate(record, predicted)
+            self.planner.free_at[bank] = max(self.planner.free_at[bank], free)
+        record["window"] = window
+        return record
+
+
+def build_host_race():
+    run = Run("host_race", 12000, seed=404)
+    rng = np.random.RandomState(17)
+    run.configure(0, 30000)
+    for slot in range(60, 68):
+        new_slot(run, rng, slot, 1400)
+    planner = BankPlanner(run, start=60, banks=(1, 2))
+    schedule = Scheduler(run, rng, planner)
+    notes = run.notes
+    run.write(30, model.REG_DELAY_GAIN, 0x7000)
+    run.read(32, model.REG_DELAY_GAIN)
+    run.write(34, model.REG_DELAY_GAIN, 0x8000)
+    run.read(36, model.REG_DELAY_GAIN)
+    run.read(36, model.HOST_ID)
+    run.read(36, model.REG_CONTROL)
+    run.read(36, model.REG_RATE_GAIN)
+    run.read(36, model.REG_DELAY_PER_DOPPLER)
+    run.read(36, model.REG_PEAK_THRESHOLD)
+    run.read(36, 0x1F0)
+    run.write(40, model.REG_PEAK_THRESHOLD, 0x12, size=0)
+    run.read_error(40, 0x108, size=1)
+    run.read_error(40, 0x2000)
+    run.write(40, 0x9000, 0x1)
+    run.read(40, model.REG_PEAK_THRESHOLD)
+    notes.append("Start: gain written and read back, ERROR for a byte write and a halfword read of a register and "
+                 "for accesses outside the map.")
+    # slot 67 state written by byte, halfword and word, read back
+    base = 0x8000 + 16 * 67
+    run.write(60, base + 0, 0x11, size=0)
+    run.write(60, base + 1, 0x22, size=0)
+    run.write(60, base + 2, 0x3344, size=1)
+    run.write(60, base + 4, 0x55667788)
+    run.write(60, base + 8, 0x00000000)
+    run.write(60, base + 12, 0x0000)
+    run.read(70, base)
+    run.read(70, base + 4)
+    run.read(70, base + 2, size=1, mask=0xFFFF0000)
+    run.read(70, base + 1, size=0, mask=0x0000FF00)
+
+    time = 1400
+    symbols_x = run.symbols(1024)
+    run.load_replica(80, 0, symbols_x)
+    run.mark_ready(80, 0)
+    x = schedule.strong(time, 60, 1024, 64, ready=False, bank=0, symbols=symbols_x)
+    end_x = time + int(round(x["tau"])) + 1024
+    notes.append(f"{time}: slot 60 claims bank 0 for 1024 samples.")
+    probe = time + 500
+    run.read(probe, model.REG_REPLICA_CONTROL)
+    run.write(probe + 4, 0x4000, 0x12345678)
+    run.write(probe + 4, 0x4000 + 0x100, 0x0, size=1)
+    run.expect_rejects += 2
+    run.read(probe + 8, 0x4000)
+    run.read(probe + 8, 0x4000 + 0x3FC)
+    run.mark_free(probe + 12, 0)
+    run.mark_ready(probe + 12, 0)
+    run.read(probe + 16, model.REG_REPLICA_CONTROL)
+    run.read(probe + 20, model.REG_BANK_REJECT_COUNT)
+    notes.append(f"{probe}: writes to claimed bank 0 rejected and counted, reads of it give 0, mark free and mark "
+                 "ready leave it claimed.")
+    y_time = end_x + 8 - int(round(run.truth[61].at(end_x)[0])) + int(round(x["tau"]))
+    schedule.strong(y_time, 61, 256, 64, ready=False, bank=0, echo=False)
+    notes.append(f"{y_time}: slot 61 names bank 0 while slot 60 still holds it, with a window that keeps some "
+                 "lags after slot 60's last sample: DROP_BANK.")
+    time = y_time + 600
+    v = schedule.strong(time, 62, 1024, 64)
+    z_time = time + 400
+    z_symbols = run.symbols(256)
+    run.load_replica(time - 400, 3, z_symbols)
+    run.mark_ready(time - 400, 3)
+    schedule.strong(z_time, 63, 256, 64, ready=False, bank=3, echo=False, symbols=z_symbols)
+    notes.append(f"{z_time}: slot 63 claims bank 3 inside slot 62's burst, every lag is cut: DROP_CUT frees bank 3.")
+    after = time + 1024 + 200
+    run.read(after, model.REG_REPLICA_CONTROL)
+    q_time = after + 300
+    run.load_replica(after + 10, 3, run.symbols(256))
+    run.mark_ready(after + 10, 3)
+    schedule.strong(q_time, 64, 256, 64, ready=False, bank=3, offer=q_time + 200, echo=False)
+    notes.append(f"{q_time}: slot 64 is late (DROP_LATE) and leaves bank 3 ready.")
+    check = q_time + 400
+    run.read(check, model.REG_REPLICA_CONTROL)
+    run.write(check + 4, 0x4C00, 0x0)
+    run.expect_rejects += 1
+    run.read(check + 8, 0x4C00)
+    run.mark_free(check + 12, 3)
+    run.read(check + 16, model.REG_REPLICA_CONTROL)
+    symbols_r = run.symbols(512)
+    run.load_replica(check + 20, 3, symbols_r)
+    run.mark_ready(check + 20, 3)
+    run.read(check + 20, 0x4C00)
+    run.read(check + 20, model.REG_BANK_REJECT_COUNT)
+    r_time = check + 20 + 2 * 140 + 300
+    schedule.strong(r_time, 65, 512, 96, ready=False, bank=3, symbols=symbols_r)
+    notes.append(f"{check}: bank 3 ready but unused: a write is rejected, the host marks it free, reloads it and "
+                 f"marks it ready; slot 65 at {r_time} is measured with the new replica.")
+    time = r_time + 800
+    schedule.strong(time, 60, 256, 64)
+    time += 600
+    schedule.strong(time, 66, 128, 32)
+    end = time + 500
+    run.length = end
+    run.signal = run.signal[:end]
+    for slot in (60, 65):
+        for offset in (0, 4, 8, 12):
+            run.read(end - 60, 0x8000 + 16 * slot + offset)
+    for reg in (model.REG_MEASURED_COUNT, model.REG_DROP_BANK_COUNT, model.REG_DROP_CUT_COUNT,
+                model.REG_DROP_LATE_COUNT, model.REG_BANK_REJECT_COUNT, model.REG_REPLICA_CONTROL):
+        run.read(end - 40, reg)
+    return run
+
+
+def build_backpressure():
+    run = Run("backpressure", 9000, seed=505)
+    rng = np.random.RandomState(19)
+    run.configure(0, 30000)
+    slots = list(range(70, 86))
+    for slot in slots:
+        new_slot(run, rng, slot, 1400)
+    planner = BankPlanner(run, start=80)
+    schedule = Scheduler(run, rng, planner)
+    time = 1400
+    records = []
+    for k in range(8):
+        length = 128 if k % 2 else 64
+        records.append(schedule.strong(time, slots[k], length, 32 if length == 64 else 64))
+        time += length + 64
+    stall_start = records[0]["op"].index
+    ninth_offer = records[7]["op"].index + 40
+    release = time + 600
+    run.stalls.append(StallOp(index=stall_start, cycles=4 * (release - stall_start)))
+    time = release + 450
+    records.append(schedule.strong(time, slots[8], 256, 64, offer=ninth_offer))
+    records[-1]["op"].accept = release + 4
+    time += 256 + 64
+    for k in range(9, 14):
+        length = (64, 128, 256)[k % 3]
+        records.append(schedule.strong(time, slots[k], length, 32))
+        time += length + 64
+    end = time + 500
+    run.length = end
+    run.signal = run.signal[:end]
+    run.read(end - 40, model.REG_MEASURED_COUNT)
+    run.read(end - 40, model.REG_STATUS)
+    run.notes.append(f"meas_ready is held low from {stall_start} to about {release}. Eight bursts are measured "
+                     f"and wait; the ninth descriptor, offered at {ninth_offer}, is accepted only after the "
+                     f"release (taken as {release + 4}), well before its window.")
+    return run
+
+
+def build_reset_tracker():
+    run = Run("reset_tracker", 8000, seed=606)
+    rng = np.random.RandomState(23)
+    run.configure(0, 30000)
+    for slot in range(90, 94):
+        new_slot(run, rng, slot, 1400)
+    planner = BankPlanner(run, start=60)
+    schedule = Scheduler(run, rng, planner)
+    notes = run.notes
+    schedule.strong(1400, 90, 256, 64)
+    schedule.strong(1800, 91, 256, 64)
+    symbols_c = run.symbols(1024)
+    c = schedule.strong(2400, 92, 1024, 64, bank=2, symbols=symbols_c)
+    d = schedule.strong(3500, 93, 256, 64, bank=3, offer=2900)
+    reset = 3000
+    run.write(reset - 2, model.REG_PEAK_THRESHOLD, 0x1234)
+    run.write(reset - 2, model.REG_DELAY_GAIN, 0x4000)
+    run.resets.append(ResetOp(index=reset, domain="tracker", cycles=256))
+    run.read_error(reset, model.REG_PEAK_THRESHOLD)
+    run.write(reset, model.REG_DOPPLER_GAIN, 0x1234)
+    run.read(reset, model.HOST_ID)
+    run.read(reset, model.HOST_STATUS, mask=0x3)
+    notes.append(f"Tracker reset at sample {reset} for 256 clk_sample cycles: sample {reset} is the first sample "
+                 "after it and has time 0. Slot 92's burst (in its extension) and slot 93's descriptor (window "
+                 "pending) are lost; slots 90 and 91 were delivered long before.")
+    notes.append(f"Writes posted at {reset - 2} go to registers that the reset clears, so the outcome is the same "
+                 "whether they are applied or lost. Commands at the reset's own sample run while the tracker is in "
+                 "reset (256 cycles, much longer than they take): the read is in flight when the reset is seen and "
+                 "ends with ERROR, the write waits and ends with ERROR, host registers answer.")
+    after = reset + 1
+    run.read(after, model.REG_PEAK_THRESHOLD)
+    run.read(after, model.REG_DELAY_GAIN)
+    run.read(after, model.REG_REPLICA_CONTROL)
+    run.read(after, model.REG_MEASURED_COUNT)
+    run.read(after, model.REG_LATENCY_LAST)
+    run.read(after, model.REG_LATENCY_MAX)
+    run.read(after, model.REG_CONTROL)
+    run.read(after, model.HOST_STATUS, mask=0x3)
+    run.write(after, model.HOST_STATUS, 0x2)
+    run.read(after, model.HOST_STATUS, mask=0x3)
+    run.epoch_base = reset
+    run.configure(after + 2, 30000)
+    new_slot(run, rng, 94, reset + 1000, index=after + 4)
+    run.mark_ready(after + 6, 2)
+    planner = BankPlanner(run, start=after + 40, banks=(0, 1, 3))
+    schedule = Scheduler(run, rng, planner)
+    schedule.strong(reset + 1000, 94, 1024, 64, ready=False, bank=2, symbols=symbols_c)
+    schedule.strong(reset + 2200, 90, 256, 64)
+    schedule.strong(reset + 2700, 91, 512, 96)
+    notes.append(f"After the reset the host clears the reset flag, configures again and marks bank 2 ready without "
+                 f"reloading it: slot 94's burst at {reset + 1000} uses the replica kept from before the reset. "
+                 f"Slots 90 and 91 keep their states, whose last start lies in the old time base, so dt is 0.")
+    end = reset + 3600
+    run.length = end
+    run.signal = run.signal[:end]
+    for offset in (0, 4, 8, 12):
+        run.read(end - 60, 0x8000 + 16 * 90 + offset)
+    run.read(end - 40, model.REG_MEASURED_COUNT)
+    return run
+
+
+def build_reset_host():
+    run = Run("reset_host", 6000, seed=707)
+    rng = np.random.RandomState(29)
+    run.configure(0, 30000)
+    for slot in range(100, 104):
+        new_slot(run, rng, slot, 1400)
+    planner = BankPlanner(run, start=60)
+    schedule = Scheduler(run, rng, planner)
+    notes = run.notes
+    schedule.strong(1400, 100, 512, 64)
+    schedule.strong(2100, 101, 1024, 128)
+    reset = 2700
+    run.write(reset - 1, model.REG_PEAK_THRESHOLD, 30000)
+    run.write(reset - 1, model.REG_DELAY_GAIN, 0x8000)
+    run.resets.append(ResetOp(index=reset, domain="host", cycles=32))
+    after = reset + 16
+    run.read(after, model.HOST_STATUS, mask=0x3)
+    run.read(after, model.REG_PEAK_THRESHOLD)
+    run.read(after, model.REG_CONTROL)
+    run.read(after, model.REG_DELAY_PER_DOPPLER)
+    run.read(after, model.REG_MEASURED_COUNT)
+    planner.host_free = after + 20
+    schedule.strong(3400, 102, 256, 64)
+    schedule.strong(3900, 103, 512, 96)
+    notes.append(f"Host reset at sample {reset} for 32 hclk cycles while slot 101's burst runs; the tracker keeps "
+                 f"its configuration and every burst is measured. The writes posted at {reset - 1} write the "
+                 "values the registers already hold, so the outcome is the same whether they are applied or lost. "
+                 "No read is in flight at the reset: the script has no command for a read abandoned by the host "
+                 f"reset. Host accesses restart at {after}, just after the reset ends.")
+    end = 4900
+    run.length = end
+    run.signal = run.signal[:end]
+    run.read(end - 40, model.REG_MEASURED_COUNT)
+    return run
+
+
+RUNS = {
+    "workload": build_workload,
+    "combining": build_combining,
+    "drops": build_drops,
+    "host_race": build_host_race,
+    "backpressure": build_backpressure,
+    "reset_tracker": build_reset_tracker,
+    "reset_host": build_reset_host,
+}
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("runs", nargs="*", default=list(RUNS))
+    parser.add_argument("--out", default=os.path.join(ROOT, "tests", "cases"))
+    args = parser.parse_args()
+    total = 0
+    for name in args.runs:
+        run = RUNS[name]()
+        run.simulate()
+        run.emit(os.path.join(args.out, name))
+        statuses = {}
+        for burst in run.results:
+            key = model.STATUS_NAMES[burst.status]
+            statuses[key] = statuses.get(key, 0) + 1
+        total += run.length
+        print(f"{name}: {run.length} samples, {len(run.descriptors)} bursts, {len(run.results)} measurements, "
+              + ", ".join(f"{key} {value}" for key, value in sorted(statuses.items())))
+    print(f"total samples {total}")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,92 @@
+import os
+import sys
+
+import numpy as np
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import gen_cases  # noqa: E402
+from gen_cases import Run, Scheduler, BankPlanner, new_slot  # noqa: E402
+import etrk_model as model  # noqa: E402
+
+DELAY_TOLERANCE = 0.25
+DOPPLER_TOLERANCE = 1e-4
+
+
+def accuracy_run(delay_offset=0.0):
+    run = Run("accuracy", 16000, seed=909)
+    rng = np.random.RandomState(31)
+    run.configure(0, 30000)
+    planner = BankPlanner(run, start=60)
+    schedule = Scheduler(run, rng, planner)
+    time = 1400
+    for k, fraction in enumerate(np.linspace(0.0, 0.95, 12)):
+        slot = 120 + k
+        new_slot(run, rng, slot, time, delay_error=rng.uniform(-3.0, 3.0), tau=4.0 + fraction)
+        schedule.strong(time, slot, 512, 64, carrier=int(rng.randint(0x3000, 0x5000)))
+        time += 1000
+    run.length = time + 400
+    run.signal = run.signal[:run.length]
+    results = run.simulate()
+    worst_delay = 0.0
+    worst_doppler = 0.0
+    for burst in results:
+        assert burst.status == model.MEASURED, burst.number
+        tau, doppler = run.truth[burst.desc.slot].at(burst.desc.start)
+        delay_error = burst.tau_m / 256 - (tau + delay_offset)
+        doppler_error = burst.D_m / (1 << 28) - doppler
+        worst_delay = max(worst_delay, abs(delay_error))
+        worst_doppler = max(worst_doppler, abs(doppler_error))
+        assert abs(delay_error) < DELAY_TOLERANCE, f"burst {burst.number}: delay error {delay_error:.3f} samples"
+        assert abs(doppler_error) < DOPPLER_TOLERANCE, f"burst {burst.number}: Doppler error {doppler_error:.2e}"
+    return len(results), worst_delay, worst_doppler
+
+
+def test_accuracy():
+    count, worst_delay, worst_doppler = accuracy_run()
+    print(f"accuracy: {count} bursts, worst delay error {worst_delay:.3f} samples, "
+          f"worst Doppler error {worst_doppler:.2e} cycles per sample")
+
+
+def test_wrong_expectation_fails():
+    try:
+        accuracy_run(delay_offset=0.5)
+    except AssertionError as error:
+        print(f"wrong expected delay rejected: {error}")
+        return
+    raise AssertionError("a half-sample error in the expected delay was not detected")
+
+
+def test_drop_reasons():
+    run = gen_cases.build_drops()
+    results = run.simulate()
+    statuses = [model.STATUS_NAMES[burst.status] for burst in results]
+    expected = ["MEASURED", "DROP_LATE", "MEASURED", "DROP_CUT", "MEASURED", "DROP_CUT", "DROP_BANK",
+                "DROP_CONTEXT", "DROP_FORMAT", "DROP_FORMAT", "BELOW_THRESHOLD", "DROP_FORMAT", "DROP_CONTEXT",
+                "DROP_LATE", "MEASURED", "DROP_CUT", "MEASURED"]
+    assert statuses == expected, statuses
+    for burst in results:
+        fields = model.decode_measurement(burst.measurement)
+        if burst.status >= model.DROP_LATE:
+            assert fields["delay"] == fields["doppler"] == fields["rate"] == fields["quality"] == 0
+    print(f"drops: {len(results)} measurements in descriptor order, statuses as intended")
+
+
+def test_not_clear_cut_rejected():
+    run = gen_cases.build_drops()
+    run.descriptors[0].accept = run.descriptors[0].index + 150
+    try:
+        run.simulate()
+    except model.NotClearCut as error:
+        print(f"descriptor accepted inside the unspecified margin rejected: {error}")
+        return
+    raise AssertionError("a descriptor inside the unspecified margin was accepted")
+
+
+if __name__ == "__main__":
+    tests = [test_accuracy, test_drop_reasons, test_not_clear_cut_rejected, test_wrong_expectation_fails]
+    if "--wrong" in sys.argv:
+        accuracy_run(delay_offset=0.5)
+    for test in tests:
+        test()
+    print("all model checks passed")
