@@ -185,9 +185,8 @@ in descriptor order.
      - Reserved format, or a preamble longer than the burst.
 
 Where several drop reasons apply, the one decided first is reported: format
-and context when the descriptor is accepted, late when it is predicted, bank
-when its window starts, cut when its last lag passes without an opening
-(specification, window timing). A dropped burst reports 0 in ``delay``,
+and context when the descriptor is accepted, late when it is predicted, then
+cut, then bank (specification, window timing). A dropped burst reports 0 in ``delay``,
 ``doppler``, ``rate`` and ``quality``. A burst below threshold reports its
 predicted delay, Doppler and rate, and the quality of its peak.
 
@@ -361,7 +360,8 @@ two's complement. A bank is free, ready or claimed.
 - The host writes a free bank and then marks it ready in ``REPLICA_CONTROL``.
 - The window of a burst claims its bank when it starts (at its nominal
   start), if the bank is ready. If the bank is free or claimed, the burst is
-  dropped with ``DROP_BANK`` and the bank is left as it is.
+  dropped with ``DROP_BANK`` (or ``DROP_CUT``, see the specification) and the
+  bank is left as it is.
 - A claimed bank is freed when its burst's extension ends, when the burst is
   below threshold, or when it is dropped after the claim.
 - A host write to a bank that is not free is dropped and counted in

@@ -100,8 +100,8 @@ is ``W = T + d - 2N``, so lag 2N is the predicted delay. The NCO's frequency is
 ``A = asr(R_p c, 10)`` (same units, per sample).
 
 A descriptor of a slot that has an earlier burst still in flight is predicted
-only after that burst has delivered its measurement (and updated the slot, if
-it does). The predictor works on one descriptor at a time, in order, and
+only after that burst has been dropped or its update step (which writes the
+slot, if it is the last of its group) is done. The predictor works on one descriptor at a time, in order, and
 finishes a prediction within 512 clock cycles of taking it.
 
 Window timing
@@ -110,16 +110,14 @@ Window timing
 One NCO and one sample buffer serve one burst at a time.
 
 - The window of burst B starts at its nominal start W_B: its replica enters
-  the correlator and its bank is claimed. A bank that is not ready then drops
-  B with ``DROP_BANK``, decided at that sample.
+  the correlator and its bank is claimed if it is ready. A burst whose bank
+  was not ready is dropped with ``DROP_BANK`` at the sample where its window
+  would open, or with ``DROP_CUT`` if every lag is cut before then.
 - The window opens at the first sample t with t >= W_B and t > A_last, where A
-  is the last earlier burst whose window started and claimed its bank (a
-  burst dropped at its window start does not count). The NCO switches to B at
+  is the last earlier burst that claimed its bank and was not dropped. The NCO switches to B at
   that sample, with phase 0 and frequency F0_B.
 - Lag l of B is cut when W_B + l is before the opening. A cut lag is not
   searched. When every lag is cut, B is dropped with ``DROP_CUT``.
-- A descriptor accepted when the time base has reached W_B is dropped with
-  ``DROP_LATE``.
 - A_last is the last sample that A needs. Until sample E_A + 16, with
   E_A = W_A + 4N + Lp_A - 2 the last sample of A's window, it is
   W_A + 4N - 1 + len_A, from A's latest lag. From sample E_A + 16 on it is
@@ -130,8 +128,10 @@ One NCO and one sample buffer serve one burst at a time.
   without an opening, and the bank claimed at W_B is freed.
 
 Drop reasons are decided in time order: format and context when the descriptor
-is accepted, late when it is predicted, then the two window-start cases above,
-then the cut. The first that applies is reported.
+is accepted, late when it is predicted, then cut, then bank. The first that
+applies is reported. A descriptor is late when its prediction finishes after
+the time base has reached W_B, which is always the case for one accepted
+after W_B.
 - The host's ``CONTROL.ENABLE`` gates descriptor intake only. Bursts already
   accepted complete.
 

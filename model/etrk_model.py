@@ -297,6 +297,7 @@ class Burst:
     A: int = 0
     previous: object = None
     claimed: bool = False
+    no_bank: bool = False
     open: int = -1
     E: int = 0
     starts_context: bool = False
@@ -669,9 +670,8 @@ class TrackerModel:
             self.bank_events.append((bank, self._index(t), self._index(t), f"claim by burst {burst.number}"))
             self.last_window = burst
         else:
+            burst.no_bank = True
             self.bank_events.append((bank, self._index(t), self._index(t), f"failed claim by burst {burst.number}"))
-            self._decide(burst, DROP_BANK, t, t + MARGIN)
-            return
         burst.stage = "window"
         self.active.append(burst)
 
@@ -689,12 +689,16 @@ class TrackerModel:
         self._free_bank(burst, t, t + MARGIN)
         if self.last_window is burst:
             self.last_window = burst.previous
-        self._decide(burst, status, t, t + MARGIN)
+        low = burst.W if status == DROP_BANK else t
+        self._decide(burst, status, low, t + MARGIN)
         self.active.remove(burst)
 
     def _try_open(self, burst, t):
         a_last = self._a_last(burst.previous, t)
         if a_last is None or t > a_last:
+            if burst.no_bank:
+                self._drop_after_start(burst, DROP_BANK, t)
+                return
             burst.open = t
             burst.stage = "open"
             self.nco_switch[t] = burst

@@ -12,4 +12,40 @@ module etrk_meas_queue (
   output logic        delivered,
   output logic [3:0]  level
 );
+
+  logic [95:0] entry [8];
+  logic [2:0]  write_pointer;
+  logic [2:0]  read_pointer;
+
+  assign meas_valid = level != 4'd0;
+  assign meas_data = entry[read_pointer];
+  assign delivered = meas_valid & meas_ready;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 0; i < 8; i++) begin
+        entry[i] <= '0;
+      end
+      write_pointer <= '0;
+      read_pointer <= '0;
+      level <= '0;
+    end else begin
+      if (push) begin
+        entry[write_pointer] <= push_data;
+        write_pointer <= write_pointer + 3'd1;
+      end
+      if (delivered) begin
+        read_pointer <= read_pointer + 3'd1;
+      end
+      case ({push, delivered})
+        2'b10: level <= level + 4'd1;
+        2'b01: level <= level - 4'd1;
+        default: level <= level;
+      endcase
+    end
+  end
+
+  // the sequencer holds descriptors back while eight measurements are outstanding
+  assert property (@(posedge clk) disable iff (!rst_n) push |-> (level != 4'd8 || delivered));
+
 endmodule

@@ -111,4 +111,993 @@ module etrk_sequencer #(
   output logic [2:0]  status_queued,
   output logic [3:0]  status_outstanding
 );
+
+  import etrk_pkg::*;
+
+  localparam int LAGS = 4 * N_LANES;
+  localparam int CONTEXTS = 256 / N_LANES;
+  localparam logic [23:0] LAST_LAG = 24'(LAGS - 1);
+  localparam logic [23:0] END_TO_SWITCH = 24'(LAGS + 14);
+  localparam logic [23:0] LANES_FLUSH = 24'(LAGS + 4);
+
+  // burst table, one entry per accepted descriptor until its measurement is pushed
+  logic [7:0]  entry_slot [8];
+  logic [23:0] entry_start [8];
+  logic [15:0] entry_carrier [8];
+  logic [3:0]  entry_length [8];
+  logic [1:0]  entry_preamble [8];
+  logic [1:0]  entry_bank [8];
+  logic [3:0]  entry_context [8];
+  logic [7:0]  entry_first;
+  logic [7:0]  entry_last;
+  logic [2:0]  entry_status [8];
+  logic [7:0]  entry_dropped;
+  logic [7:0]  entry_active;
+
+  // prediction results, held from prediction until the window opens or the burst is dropped
+  logic [23:0] window_time [4];
+  logic [41:0] window_freq [4];
+  logic [23:0] window_rate [4];
+  logic [1:0]  window_epoch [4];
+  logic [3:0]  window_claimed;
+
+  // pointers into the burst table, in burst order
+  logic [3:0] alloc_pointer;
+  logic [3:0] predict_pointer;
+  logic [3:0] start_pointer;
+  logic [3:0] open_pointer;
+  logic [3:0] push_pointer;
+
+  // descriptor intake
+  logic        accept;
+  logic        incoming_valid;
+  logic [63:0] incoming;
+  logic [3:0]  outstanding;
+  logic [2:0]  queued;
+  logic        incoming_format_bad;
+  logic        incoming_context_bad;
+  logic [2:0]  incoming_entry;
+
+  assign desc_ready = enable & (queued != 3'd4) & (outstanding != 4'd8);
+  assign accept = desc_valid & desc_ready;
+  assign incoming_entry = alloc_pointer[2:0];
+  assign incoming_format_bad = (incoming[47:46] != 2'd0) | ((incoming[35:32] == 4'd0) & incoming[37]);
+  assign incoming_context_bad = 32'(incoming[43:40]) >= CONTEXTS;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      incoming_valid <= 1'b0;
+      incoming <= '0;
+    end else begin
+      incoming_valid <= accept;
+      if (accept) begin
+        incoming <= desc_data;
+      end
+    end
+  end
+
+  // prediction stage
+  logic [2:0]  predict_entry;
+  logic        predict_pending;
+  logic        predict_skip;
+  logic [3:0]  predicted_ahead;
+  logic        predict_hazard;
+  logic        predict_begin;
+  logic        predict_finish;
+  logic        predict_late;
+  logic [23:0] predict_lead;
+  logic        predictor_ready;
+  logic        update_begin;
+  logic [7:0]  hazard_match;
+
+  assign predict_entry = predict_pointer[2:0];
+  assign predict_pending = predict_pointer != alloc_pointer;
+  assign predict_skip = predict_pending & entry_dropped[predict_entry];
+  assign predicted_ahead = predict_pointer - open_pointer;
+
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      hazard_match[i] = entry_active[i] & (entry_slot[i] == entry_slot[predict_entry]);
+    end
+  end
+
+  assign predict_hazard = |hazard_match;
+  assign predict_begin = predict_pending & ~entry_dropped[predict_entry] & ~predicted_ahead[2] & ~predict_hazard
+                       & predictor_ready & ~predict_request & ~update_request & ~update_begin;
+  assign predict_finish = predict_request & predict_done;
+  assign predict_lead = time_next - predict_window;
+  assign predict_late = ~predict_lead[23];
+
+  assign predict_slot = entry_slot[predict_entry];
+  assign predict_start = entry_start[predict_entry];
+  assign predict_carrier = entry_carrier[predict_entry];
+
+  // window start stage
+  logic [2:0]  start_entry;
+  logic        start_pending;
+  logic [23:0] start_window;
+  logic [23:0] start_lead;
+  logic [23:0] start_overlap;
+  logic        start_armed;
+  logic        claiming;
+  logic        start_skip;
+  logic        start_cut;
+  logic        start_missed;
+  logic        start_claim;
+  logic        started;
+  logic [23:0] feed_end;
+  logic        feed_end_valid;
+  logic [23:0] feed_end_saved;
+  logic        feed_end_saved_valid;
+  logic [1:0]  epoch_next;
+  logic [6:0]  start_preamble_last;
+
+  assign start_entry = start_pointer[2:0];
+  assign start_pending = (start_pointer != predict_pointer) & ~claiming;
+  assign start_window = window_time[start_entry[1:0]];
+  assign start_lead = time_next - start_window;
+  assign start_overlap = start_window - feed_end;
+  assign start_preamble_last = {entry_preamble[start_entry], 5'h1f};
+  assign start_skip = start_pending & entry_dropped[start_entry];
+  assign start_cut = start_pending & ~entry_dropped[start_entry] & feed_end_valid
+                   & (start_overlap[23] | (start_overlap == 24'd0));
+  assign start_missed = start_pending & ~entry_dropped[start_entry] & ~start_cut & ~start_armed & ~start_lead[23];
+  assign start_claim = start_pending & ~entry_dropped[start_entry] & ~start_cut & start_armed
+                     & (start_lead == 24'd0);
+  assign started = claiming & claim_granted;
+
+  assign claim = claiming;
+  assign claim_bank = entry_bank[start_entry];
+
+  // window opening stage
+  logic [2:0]  open_entry;
+  logic        open_pending;
+  logic [23:0] open_window;
+  logic [23:0] open_offset;
+  logic [23:0] owner_margin;
+  logic        owner_valid;
+  logic [1:0]  owner_epoch;
+  logic [23:0] owner_last;
+  logic [23:0] owner_end;
+  logic [23:0] owner_switch;
+  logic [23:0] owner_refined;
+  logic        owner_refined_valid;
+  logic        owner_switched;
+  logic [3:0]  owner_length;
+  logic [23:0] switch_lead;
+  logic        open_reached;
+  logic        open_clear;
+  logic        open_inside;
+  logic        open_skip;
+  logic        open_now;
+  logic        open_no_bank;
+  logic        open_cut;
+  logic        opening;
+  logic [6:0]  opening_cut;
+  logic        cutting;
+  logic        cutting_claimed;
+  logic        banking;
+  logic [6:0]  open_preamble_last;
+  logic [10:0] open_length;
+  logic [3:0]  open_context;
+  logic [15:0] context_valid;
+
+  assign open_entry = open_pointer[2:0];
+  assign open_pending = (open_pointer != start_pointer) & ~opening & ~cutting & ~banking;
+  assign open_window = window_time[open_entry[1:0]];
+  assign open_offset = sample_time - open_window;
+  assign owner_margin = owner_last - sample_time;
+  assign open_reached = ~open_offset[23];
+  assign open_clear = ~owner_valid | owner_margin[23];
+  assign open_inside = open_offset < 24'(LAGS);
+  assign open_skip = open_pending & entry_dropped[open_entry];
+  assign open_now = open_pending & ~entry_dropped[open_entry] & sample_seen & open_reached & open_clear & open_inside;
+  assign open_no_bank = ~window_claimed[open_entry[1:0]];
+  assign open_cut = open_pending & ~entry_dropped[open_entry] & sample_seen & open_reached & ~open_now
+                  & (open_offset >= LAST_LAG);
+  assign open_preamble_last = {entry_preamble[open_entry], 5'h1f};
+  assign open_length = {entry_length[open_entry] + 5'd1, 6'd0};
+  assign open_context = entry_context[open_entry];
+  assign switch_lead = time_next - owner_switch;
+
+  // nco and lag-sum context at the opening
+  assign nco_open = opening;
+  assign nco_freq = {window_freq[open_entry[1:0]], 6'd0};
+  assign nco_rate = window_rate[open_entry[1:0]];
+  assign nco_epoch = window_epoch[open_entry[1:0]];
+  assign context_load = opening;
+  assign context_epoch = window_epoch[open_entry[1:0]];
+  assign context_number = open_context;
+  assign context_start = entry_first[open_entry] | ~context_valid[open_context];
+  assign context_cut_lags = opening_cut;
+
+  // records of opened bursts, by epoch parity
+  logic [2:0]  record_index [2];
+  logic [23:0] record_window [2];
+  logic [1:0]  record_active;
+  logic [1:0]  record_collecting;
+
+  // peak results
+  logic        peak_taken;
+  logic [2:0]  peak_index;
+  logic        peak_parity;
+  logic        peak_is_below;
+  logic [23:0] peak_s0;
+  logic [6:0]  peak_lag_taken;
+  logic [8:0]  peak_delta_taken;
+  logic [15:0] peak_phase_taken;
+  logic [15:0] peak_quality;
+  logic        peak_of_owner;
+  logic [15:0] peak_quality_next;
+
+  assign peak_quality_next = (peak_magnitude[31:26] != 6'd0) ? 16'hffff : peak_magnitude[25:10];
+
+  // two-entry queue between the peak search and the extension
+  logic [1:0]  held_count;
+  logic        held_read;
+  logic        held_write;
+  logic [2:0]  held_index [2];
+  logic        held_parity [2];
+  logic        held_below [2];
+  logic [23:0] held_s0 [2];
+  logic [6:0]  held_lag [2];
+  logic [8:0]  held_delta [2];
+  logic [15:0] held_phase [2];
+  logic [15:0] held_quality [2];
+  logic        held_head;
+  logic        held_tail;
+
+  // extension stage
+  logic        extension_valid;
+  logic [2:0]  extension_index;
+  logic        extension_parity;
+  logic        extension_below;
+  logic [23:0] extension_s0;
+  logic [6:0]  extension_lag;
+  logic [8:0]  extension_delta;
+  logic [15:0] extension_phase;
+  logic [15:0] extension_quality;
+  logic        extension_started;
+  logic        extension_finished;
+  logic [8:0]  extension_fraction;
+  logic [21:0] extension_residual;
+  logic        extension_begin;
+  logic        extension_handoff;
+  logic        extend_ready;
+
+  assign held_read = ~extension_valid & (held_count != 2'd0);
+  assign extension_begin = extension_valid & ~extension_below & ~extension_started & extend_ready & ~extend_busy;
+  assign extension_handoff = extension_valid & extension_finished & ~update_pending;
+
+  assign extend_start_time = extension_s0;
+  assign extend_length_code = entry_length[extension_index];
+  assign extend_bank = entry_bank[extension_index];
+  assign extend_phase = extension_phase;
+
+  // update stage
+  logic        update_pending;
+  logic [2:0]  update_index;
+  logic        result_valid;
+  logic [2:0]  result_status;
+  logic        result_updated;
+  logic [23:0] result_delay;
+  logic [23:0] result_doppler;
+  logic [15:0] result_rate;
+  logic [15:0] result_quality;
+  logic        update_finish;
+
+  assign update_begin = update_pending & ~update_request & ~predict_request & predictor_ready & ~result_valid;
+  assign update_finish = update_request & update_done;
+  assign update_slot = entry_slot[update_index];
+  assign update_start = entry_start[update_index];
+  assign update_carrier = entry_carrier[update_index];
+  assign update_last = entry_last[update_index];
+
+  // measurement push, strictly in burst order
+  logic [2:0] push_entry;
+  logic       push_pending;
+  logic       push_dropped;
+
+  assign push_entry = push_pointer[2:0];
+  assign push_pending = push_pointer != open_pointer;
+  assign push_dropped = entry_dropped[push_entry];
+  assign measurement_push = push_pending & (push_dropped | result_valid);
+  assign event_valid = measurement_push;
+  assign event_status = push_dropped ? entry_status[push_entry] : result_status;
+
+  always_comb begin
+    measurement_data = '0;
+    measurement_data[7:0] = entry_slot[push_entry];
+    measurement_data[10:8] = event_status;
+    if (!push_dropped) begin
+      measurement_data[11] = result_updated;
+      measurement_data[39:16] = result_delay;
+      measurement_data[63:40] = result_doppler;
+      measurement_data[79:64] = result_rate;
+      measurement_data[95:80] = result_quality;
+    end
+  end
+
+  // drop decisions of this cycle
+  logic       drop_late;
+  logic       drop_start_cut;
+  logic       drop_open;
+  logic [2:0] drop_open_status;
+
+  assign drop_late = predict_finish & predict_late;
+  assign drop_start_cut = start_cut;
+  assign drop_open = cutting | banking;
+  assign drop_open_status = banking ? STATUS_DROP_BANK : STATUS_DROP_CUT;
+
+  // burst table
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 0; i < 8; i++) begin
+        entry_slot[i] <= '0;
+        entry_start[i] <= '0;
+        entry_carrier[i] <= '0;
+        entry_length[i] <= '0;
+        entry_preamble[i] <= '0;
+        entry_bank[i] <= '0;
+        entry_context[i] <= '0;
+        entry_status[i] <= '0;
+      end
+      entry_first <= '0;
+      entry_last <= '0;
+      entry_dropped <= '0;
+      entry_active <= '0;
+    end else begin
+      if (incoming_valid) begin
+        entry_slot[incoming_entry] <= incoming[7:0];
+        entry_start[incoming_entry] <= incoming[31:8];
+        entry_length[incoming_entry] <= incoming[35:32];
+        entry_preamble[incoming_entry] <= incoming[37:36];
+        entry_bank[incoming_entry] <= incoming[39:38];
+        entry_context[incoming_entry] <= incoming[43:40];
+        entry_first[incoming_entry] <= incoming[44];
+        entry_last[incoming_entry] <= incoming[45];
+        entry_carrier[incoming_entry] <= incoming[63:48];
+        entry_dropped[incoming_entry] <= incoming_format_bad | incoming_context_bad;
+        entry_status[incoming_entry] <= incoming_format_bad ? STATUS_DROP_FORMAT : STATUS_DROP_CONTEXT;
+      end
+
+      if (predict_finish) begin
+        entry_active[predict_entry] <= ~predict_late;
+      end
+
+      if (drop_late) begin
+        entry_dropped[predict_entry] <= 1'b1;
+        entry_status[predict_entry] <= STATUS_DROP_LATE;
+      end
+
+      if (drop_start_cut) begin
+        entry_dropped[start_entry] <= 1'b1;
+        entry_status[start_entry] <= STATUS_DROP_CUT;
+        entry_active[start_entry] <= 1'b0;
+      end
+
+      // a burst that missed its start broke the window order, so it is reported late
+      if (start_missed) begin
+        entry_dropped[start_entry] <= 1'b1;
+        entry_status[start_entry] <= STATUS_DROP_LATE;
+        entry_active[start_entry] <= 1'b0;
+      end
+
+      if (drop_open) begin
+        entry_dropped[open_entry] <= 1'b1;
+        entry_status[open_entry] <= drop_open_status;
+        entry_active[open_entry] <= 1'b0;
+      end
+
+      if (update_finish) begin
+        entry_active[update_index] <= 1'b0;
+      end
+    end
+  end
+
+  // lag-sum context valid bits
+  logic [15:0] context_clear;
+
+  always_comb begin
+    context_clear = '0;
+    if (incoming_valid & incoming_format_bad & incoming[44]) begin
+      context_clear[incoming[43:40]] = 1'b1;
+    end
+    if (drop_late & entry_first[predict_entry]) begin
+      context_clear[entry_context[predict_entry]] = 1'b1;
+    end
+    if ((drop_start_cut | start_missed) & entry_first[start_entry]) begin
+      context_clear[entry_context[start_entry]] = 1'b1;
+    end
+    if (drop_open & entry_first[open_entry]) begin
+      context_clear[open_context] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      context_valid <= '0;
+    end else begin
+      for (int i = 0; i < 16; i++) begin
+        if (i >= CONTEXTS) begin
+          context_valid[i] <= 1'b0;
+        end else if (opening && open_context == 4'(i)) begin
+          context_valid[i] <= 1'b1;
+        end else if (context_clear[i]) begin
+          context_valid[i] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // pointers and counts
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      alloc_pointer <= '0;
+      predict_pointer <= '0;
+      start_pointer <= '0;
+      open_pointer <= '0;
+      push_pointer <= '0;
+      outstanding <= '0;
+      queued <= '0;
+    end else begin
+      if (incoming_valid) begin
+        alloc_pointer <= alloc_pointer + 4'd1;
+      end
+      if (predict_skip | predict_finish) begin
+        predict_pointer <= predict_pointer + 4'd1;
+      end
+      if (start_skip | start_cut | start_missed | claiming) begin
+        start_pointer <= start_pointer + 4'd1;
+      end
+      if (open_skip | opening | cutting | banking) begin
+        open_pointer <= open_pointer + 4'd1;
+      end
+      if (measurement_push) begin
+        push_pointer <= push_pointer + 4'd1;
+      end
+
+      case ({accept, measurement_delivered})
+        2'b10: outstanding <= outstanding + 4'd1;
+        2'b01: outstanding <= outstanding - 4'd1;
+        default: outstanding <= outstanding;
+      endcase
+
+      case ({accept, predict_skip | predict_finish})
+        2'b10: queued <= queued + 3'd1;
+        2'b01: queued <= queued - 3'd1;
+        default: queued <= queued;
+      endcase
+    end
+  end
+
+  // prediction request and results
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      predict_request <= 1'b0;
+      for (int i = 0; i < 4; i++) begin
+        window_time[i] <= '0;
+        window_freq[i] <= '0;
+        window_rate[i] <= '0;
+      end
+    end else begin
+      if (predict_begin) begin
+        predict_request <= 1'b1;
+      end else if (predict_finish) begin
+        predict_request <= 1'b0;
+      end
+
+      if (predict_finish) begin
+        window_time[predict_entry[1:0]] <= predict_window;
+        window_freq[predict_entry[1:0]] <= predict_frequency[47:6];
+        window_rate[predict_entry[1:0]] <= predict_rate;
+      end
+    end
+  end
+
+  // window start, bank claim and the preamble feed
+  logic       feed_active;
+  logic [6:0] feed_count;
+  logic [6:0] feed_preamble_last;
+  logic [1:0] feed_epoch_current;
+  logic [1:0] feed_bank_current;
+  logic       feed_step;
+  logic [4:1] feed_valid_delay;
+  logic [4:1] feed_first_delay;
+  logic [4:1] feed_last_delay;
+  logic [1:0] feed_epoch_delay [4:1];
+  logic [9:0] feed_address_next;
+  logic [1:0] feed_bank_next;
+  logic [23:0] lanes_until;
+  logic        lanes_until_valid;
+
+  assign feed_step = sample_seen & feed_active;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      claiming <= 1'b0;
+      start_armed <= 1'b0;
+      feed_end <= '0;
+      feed_end_valid <= 1'b0;
+      feed_end_saved <= '0;
+      feed_end_saved_valid <= 1'b0;
+      epoch_next <= '0;
+      window_epoch[0] <= '0;
+      window_epoch[1] <= '0;
+      window_epoch[2] <= '0;
+      window_epoch[3] <= '0;
+      window_claimed <= '0;
+      lanes_until <= '0;
+      lanes_until_valid <= 1'b0;
+    end else begin
+      claiming <= start_claim;
+      start_armed <= start_pending & ~(start_skip | start_cut | start_missed | start_claim) & start_lead[23];
+
+      if (claiming) begin
+        window_claimed[start_entry[1:0]] <= claim_granted;
+        window_epoch[start_entry[1:0]] <= epoch_next;
+      end
+
+      // a burst cut after its claim no longer bounds the next start, its predecessor does
+      if (cutting_claimed) begin
+        feed_end <= feed_end_saved;
+        feed_end_valid <= feed_end_saved_valid;
+      end
+
+      if (started) begin
+        epoch_next <= epoch_next + 2'd1;
+        feed_end <= start_window + 24'(start_preamble_last);
+        feed_end_valid <= 1'b1;
+        feed_end_saved <= feed_end;
+        feed_end_saved_valid <= feed_end_valid;
+        lanes_until <= start_window + LANES_FLUSH + 24'(start_preamble_last);
+        lanes_until_valid <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      feed_active <= 1'b0;
+      feed_count <= '0;
+      feed_preamble_last <= '0;
+      feed_epoch_current <= '0;
+      feed_bank_current <= '0;
+      feed_valid_delay <= '0;
+      feed_first_delay <= '0;
+      feed_last_delay <= '0;
+      for (int i = 1; i <= 4; i++) begin
+        feed_epoch_delay[i] <= '0;
+      end
+      feed_address_next <= '0;
+      feed_bank_next <= '0;
+      feed_read <= 1'b0;
+      feed_address <= '0;
+      feed_bank <= '0;
+      replica_valid <= 1'b0;
+      replica_symbol <= '0;
+      replica_first <= 1'b0;
+      replica_last <= 1'b0;
+      replica_epoch <= '0;
+    end else begin
+      if (started) begin
+        feed_active <= 1'b1;
+        feed_count <= '0;
+        feed_preamble_last <= start_preamble_last;
+        feed_epoch_current <= epoch_next;
+        feed_bank_current <= entry_bank[start_entry];
+      end else if (feed_step) begin
+        feed_count <= feed_count + 7'd1;
+        if (feed_count == feed_preamble_last) begin
+          feed_active <= 1'b0;
+        end
+      end
+
+      // symbol n is read two cycles after sample W+n is seen and meets it at the lanes three cycles later
+      feed_valid_delay <= {feed_valid_delay[3:1], feed_step};
+      feed_first_delay <= {feed_first_delay[3:1], feed_step & (feed_count == 7'd0)};
+      feed_last_delay <= {feed_last_delay[3:1], feed_step & (feed_count == feed_preamble_last)};
+      feed_epoch_delay[1] <= feed_epoch_current;
+      for (int i = 2; i <= 4; i++) begin
+        feed_epoch_delay[i] <= feed_epoch_delay[i - 1];
+      end
+      feed_address_next <= {3'd0, feed_count};
+      feed_bank_next <= feed_bank_current;
+
+      feed_read <= feed_valid_delay[1];
+      feed_address <= feed_address_next;
+      feed_bank <= feed_bank_next;
+
+      replica_valid <= feed_valid_delay[4];
+      replica_first <= feed_first_delay[4];
+      replica_last <= feed_last_delay[4];
+      replica_epoch <= feed_epoch_delay[4];
+      if (feed_valid_delay[4]) begin
+        replica_symbol <= feed_data;
+      end
+    end
+  end
+
+  // opening, cut and the burst that owns the sample stream
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      opening <= 1'b0;
+      opening_cut <= '0;
+      cutting <= 1'b0;
+      cutting_claimed <= 1'b0;
+      banking <= 1'b0;
+      owner_valid <= 1'b0;
+      owner_epoch <= '0;
+      owner_last <= '0;
+      owner_end <= '0;
+      owner_switch <= '0;
+      owner_refined <= '0;
+      owner_refined_valid <= 1'b0;
+      owner_switched <= 1'b0;
+      owner_length <= '0;
+      record_index[0] <= '0;
+      record_index[1] <= '0;
+      record_window[0] <= '0;
+      record_window[1] <= '0;
+    end else begin
+      // a burst without its bank is dropped where it would have opened
+      opening <= open_now & ~open_no_bank;
+      banking <= open_now & open_no_bank;
+      opening_cut <= open_offset[6:0];
+      cutting <= open_cut;
+      cutting_claimed <= open_cut & ~open_no_bank;
+
+      if (owner_valid & owner_refined_valid & ~owner_switched & ~switch_lead[23]) begin
+        owner_last <= owner_refined;
+        owner_switched <= 1'b1;
+      end
+
+      if (peak_taken & peak_of_owner) begin
+        owner_refined <= peak_is_below ? owner_end : peak_s0 + 24'({owner_length + 5'd1, 6'd0});
+        owner_refined_valid <= 1'b1;
+      end
+
+      if (opening) begin
+        owner_valid <= 1'b1;
+        owner_epoch <= window_epoch[open_entry[1:0]];
+        owner_last <= open_window + LAST_LAG + 24'(open_length);
+        owner_end <= open_window + LAST_LAG + 24'(open_preamble_last);
+        owner_switch <= open_window + END_TO_SWITCH + 24'(open_preamble_last);
+        owner_refined_valid <= 1'b0;
+        owner_switched <= 1'b0;
+        owner_length <= entry_length[open_entry];
+        record_index[window_epoch[open_entry[1:0]][0]] <= open_entry;
+        record_window[window_epoch[open_entry[1:0]][0]] <= open_window;
+      end
+    end
+  end
+
+  // peak results into the queue ahead of the extension
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      peak_taken <= 1'b0;
+      peak_index <= '0;
+      peak_parity <= 1'b0;
+      peak_is_below <= 1'b0;
+      peak_s0 <= '0;
+      peak_lag_taken <= '0;
+      peak_delta_taken <= '0;
+      peak_phase_taken <= '0;
+      peak_quality <= '0;
+      peak_of_owner <= 1'b0;
+    end else begin
+      peak_taken <= peak_done;
+      if (peak_done) begin
+        peak_index <= record_index[peak_epoch[0]];
+        peak_parity <= peak_epoch[0];
+        peak_is_below <= peak_below;
+        peak_s0 <= record_window[peak_epoch[0]] + 24'(peak_lag);
+        peak_lag_taken <= peak_lag;
+        peak_delta_taken <= peak_delta;
+        peak_phase_taken <= peak_phase;
+        peak_quality <= peak_quality_next;
+        peak_of_owner <= owner_valid & (peak_epoch == owner_epoch);
+      end
+    end
+  end
+
+  assign held_write = peak_taken;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_count <= '0;
+      held_head <= 1'b0;
+      held_tail <= 1'b0;
+      for (int i = 0; i < 2; i++) begin
+        held_index[i] <= '0;
+        held_parity[i] <= 1'b0;
+        held_below[i] <= 1'b0;
+        held_s0[i] <= '0;
+        held_lag[i] <= '0;
+        held_delta[i] <= '0;
+        held_phase[i] <= '0;
+        held_quality[i] <= '0;
+      end
+    end else begin
+      if (held_write) begin
+        held_index[held_tail] <= peak_index;
+        held_parity[held_tail] <= peak_parity;
+        held_below[held_tail] <= peak_is_below;
+        held_s0[held_tail] <= peak_s0;
+        held_lag[held_tail] <= peak_lag_taken;
+        held_delta[held_tail] <= peak_delta_taken;
+        held_phase[held_tail] <= peak_phase_taken;
+        held_quality[held_tail] <= peak_quality;
+        held_tail <= ~held_tail;
+      end
+      if (held_read) begin
+        held_head <= ~held_head;
+      end
+      case ({held_write, held_read})
+        2'b10: held_count <= held_count + 2'd1;
+        2'b01: held_count <= held_count - 2'd1;
+        default: held_count <= held_count;
+      endcase
+    end
+  end
+
+  // extension
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      extension_valid <= 1'b0;
+      extension_index <= '0;
+      extension_parity <= 1'b0;
+      extension_below <= 1'b0;
+      extension_s0 <= '0;
+      extension_lag <= '0;
+      extension_delta <= '0;
+      extension_phase <= '0;
+      extension_quality <= '0;
+      extension_started <= 1'b0;
+      extension_finished <= 1'b0;
+      extension_fraction <= '0;
+      extension_residual <= '0;
+      extend_start <= 1'b0;
+    end else begin
+      extend_start <= extension_begin;
+
+      if (held_read) begin
+        extension_valid <= 1'b1;
+        extension_index <= held_index[held_head];
+        extension_parity <= held_parity[held_head];
+        extension_below <= held_below[held_head];
+        extension_s0 <= held_s0[held_head];
+        extension_lag <= held_lag[held_head];
+        extension_delta <= held_delta[held_head];
+        extension_phase <= held_phase[held_head];
+        extension_quality <= held_quality[held_head];
+        extension_started <= 1'b0;
+        extension_finished <= held_below[held_head];
+        extension_fraction <= '0;
+        extension_residual <= '0;
+      end else if (extension_handoff) begin
+        extension_valid <= 1'b0;
+      end
+
+      if (extension_begin) begin
+        extension_started <= 1'b1;
+      end
+
+      if (extension_valid & extension_started & ~extension_finished & extend_done) begin
+        extension_finished <= 1'b1;
+        extension_fraction <= extend_fraction;
+        extension_residual <= extend_residual;
+        extension_quality <= extend_quality;
+      end
+    end
+  end
+
+  // state update and the measurement it completes
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      update_pending <= 1'b0;
+      update_index <= '0;
+      update_request <= 1'b0;
+      update_below <= 1'b0;
+      update_lag <= '0;
+      update_delta <= '0;
+      update_fraction <= '0;
+      update_residual <= '0;
+      update_quality <= '0;
+      result_valid <= 1'b0;
+      result_status <= '0;
+      result_updated <= 1'b0;
+      result_delay <= '0;
+      result_doppler <= '0;
+      result_rate <= '0;
+      result_quality <= '0;
+    end else begin
+      if (extension_handoff) begin
+        update_pending <= 1'b1;
+        update_index <= extension_index;
+        update_below <= extension_below;
+        update_lag <= extension_lag;
+        update_delta <= extension_delta;
+        update_fraction <= extension_fraction;
+        update_residual <= extension_residual;
+        update_quality <= extension_quality;
+      end else if (update_finish) begin
+        update_pending <= 1'b0;
+      end
+
+      if (update_begin) begin
+        update_request <= 1'b1;
+      end else if (update_finish) begin
+        update_request <= 1'b0;
+      end
+
+      if (update_finish) begin
+        result_valid <= 1'b1;
+        result_status <= update_below ? STATUS_BELOW_THRESHOLD : STATUS_MEASURED;
+        result_updated <= update_written & ~update_below;
+        result_delay <= update_delay;
+        result_doppler <= update_doppler;
+        result_rate <= update_rate;
+        result_quality <= update_quality;
+      end else if (measurement_push & ~push_dropped) begin
+        result_valid <= 1'b0;
+      end
+    end
+  end
+
+  // bank release, one a cycle
+  logic [3:0] release_wanted;
+  logic [3:0] release_set;
+  logic [3:0] release_grant;
+
+  always_comb begin
+    release_set = '0;
+    if (cutting_claimed) begin
+      release_set[entry_bank[open_entry]] = 1'b1;
+    end
+    if (peak_taken & peak_is_below) begin
+      release_set[entry_bank[peak_index]] = 1'b1;
+    end
+    if (extension_valid & extension_started & ~extension_finished & extend_done) begin
+      release_set[entry_bank[extension_index]] = 1'b1;
+    end
+  end
+
+  assign release_grant = release_wanted & ~(release_wanted - 4'd1);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      release_wanted <= '0;
+      release_bank <= 1'b0;
+      release_index <= '0;
+    end else begin
+      release_wanted <= (release_wanted & ~release_grant) | release_set;
+      release_bank <= |release_wanted;
+      release_index <= {release_grant[3] | release_grant[2], release_grant[3] | release_grant[1]};
+    end
+  end
+
+  // latency from the window's last sample to the extension start
+  logic [15:0] latency_count [2];
+  logic [1:0]  latency_running;
+  logic        window_end_seen;
+
+  assign window_end_seen = sample_seen & owner_valid & (sample_time == owner_end);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      latency_count[0] <= '0;
+      latency_count[1] <= '0;
+      latency_running <= '0;
+      latency_valid <= 1'b0;
+      latency_cycles <= '0;
+    end else begin
+      for (int i = 0; i < 2; i++) begin
+        if (window_end_seen && owner_epoch[0] == 1'(i)) begin
+          latency_count[i] <= 16'd2;
+          latency_running[i] <= 1'b1;
+        end else if (latency_running[i] && latency_count[i] != 16'hffff) begin
+          latency_count[i] <= latency_count[i] + 16'd1;
+        end
+      end
+
+      if (peak_taken & peak_is_below) begin
+        latency_running[peak_parity] <= 1'b0;
+      end
+
+      latency_valid <= extend_start;
+      if (extend_start) begin
+        latency_cycles <= latency_count[extension_parity];
+        latency_running[extension_parity] <= 1'b0;
+      end
+    end
+  end
+
+  // clock gates
+  logic [2:0]  predictor_open_count;
+  logic [2:0]  extend_open_count;
+  logic        predictor_need;
+  logic        extend_need;
+  logic        lanes_need;
+  logic        ingest_need;
+  logic        start_near;
+  logic        lanes_hold;
+  logic [23:0] time_ahead;
+  logic [23:0] near_lead;
+  logic [23:0] hold_lead;
+
+  assign near_lead = time_ahead - start_window;
+  assign hold_lead = time_next - lanes_until;
+
+  assign predictor_need = predict_pending | update_pending | predict_request | update_request;
+  assign extend_need = (|record_active) | (held_count != 2'd0) | extension_valid;
+  assign lanes_need = start_near | claiming | (open_pointer != start_pointer) | feed_active
+                    | (|feed_valid_delay) | replica_valid | lanes_hold;
+  assign ingest_need = lanes_need | predict_request | extend_need | extend_busy;
+  assign predictor_ready = predictor_open_count[2];
+  assign extend_ready = extend_open_count[2];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      time_ahead <= '0;
+      start_near <= 1'b0;
+      lanes_hold <= 1'b0;
+      gate_predictor <= 1'b0;
+      gate_extend <= 1'b0;
+      gate_lanes <= '0;
+      gate_lag_sum <= 1'b0;
+      gate_peak <= 1'b0;
+      gate_ingest <= 1'b0;
+      predictor_open_count <= '0;
+      extend_open_count <= '0;
+      record_active <= '0;
+      record_collecting <= '0;
+    end else begin
+      time_ahead <= time_next + 24'd3;
+      start_near <= (start_pointer != predict_pointer) & ~entry_dropped[start_entry] & ~near_lead[23];
+      lanes_hold <= lanes_until_valid & (hold_lead[23] | (hold_lead == 24'd0));
+
+      gate_predictor <= predictor_need | predictor_busy;
+      gate_extend <= extend_need | extend_busy;
+      gate_lanes <= {4{lanes_need}};
+      gate_lag_sum <= lanes_need | lag_sum_busy;
+      gate_peak <= lanes_need | lag_sum_busy | peak_busy;
+      gate_ingest <= ingest_need;
+
+      if (!gate_predictor) begin
+        predictor_open_count <= '0;
+      end else if (!predictor_open_count[2]) begin
+        predictor_open_count <= predictor_open_count + 3'd1;
+      end
+
+      if (!gate_extend) begin
+        extend_open_count <= '0;
+      end else if (!extend_open_count[2]) begin
+        extend_open_count <= extend_open_count + 3'd1;
+      end
+
+      for (int i = 0; i < 2; i++) begin
+        if (opening && window_epoch[open_entry[1:0]][0] == 1'(i)) begin
+          record_active[i] <= 1'b1;
+          record_collecting[i] <= 1'b1;
+        end else begin
+          if (extension_handoff && extension_parity == 1'(i)) begin
+            record_active[i] <= 1'b0;
+          end
+          if (peak_done && peak_epoch[0] == 1'(i)) begin
+            record_collecting[i] <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  // status
+  assign status_window_open = (open_pointer != start_pointer) | (|record_collecting);
+  assign status_extending = extension_valid & ~extension_below & ~extension_finished;
+  assign status_predicting = predict_request;
+  assign status_idle = ~(status_window_open | status_extending | status_predicting);
+  assign status_queued = queued;
+  assign status_outstanding = outstanding;
+
 endmodule

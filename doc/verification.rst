@@ -1,0 +1,176 @@
+Verification
+============
+
+The top-level testbench ``etrk_tb`` checks ``etrk`` at its ports against the
+reference model of the specification. It was written from the specification
+and the interface definition alone. Each run plays one set of vectors from
+``tests/cases/NAME/`` (samples, script and expected measurements, in the
+format the model's generator writes) and adds its own protocol checks, which
+need no model. The design has its default ``N_LANES``.
+
+Structure
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Function
+   * - ``etrk_tb``
+     - Clocks, resets, host command and reset threads, directed checks, run
+       end and report
+   * - ``etrk_stream_driver``
+     - One sample every four ``clk_sample`` cycles, paused only by a tracker
+       reset
+   * - ``etrk_desc_driver``
+     - Descriptors in file order, each held until accepted
+   * - ``etrk_meas_checker``
+     - Measurement stalls, every measurement against the expected list,
+       stable data while stalled
+   * - ``etrk_ahb_master``
+     - AHB-Lite master with pipelined address and data phases, wait states,
+       two-cycle ERROR with the next transfer cancelled and sent again, and a
+       check of every response
+   * - ``etrk_ahb_monitor``
+     - Protocol rules of the slave, the tracker-reset wait and first-cycle
+       accesses
+   * - ``etrk_port_checker``
+     - Stream, descriptor and measurement ports around the tracker reset,
+       ``scan_out``
+
+``clk_sample`` runs at ``+period_ns`` (9.765625 ns by default) and ``hclk`` at
+12.5 ns with an unrelated phase. ``scan_en``, ``test_mode`` and ``scan_in`` are
+held at 0. Every run ends with a single line, ``BENCH PASS`` or
+``BENCH FAIL``, and has a watchdog sized from its script.
+
+Checks in every run
+-------------------
+
+- Every measurement, in order, equals the expected one. A mismatch prints the
+  fields that differ (slot, status, updated, delay, Doppler, rate, quality).
+  A measurement beyond the expected list fails, and so does a missing one.
+- Every script read returns its expected bits with OKAY, and every script
+  access ends with the response the script states.
+- ``s_axis_tready`` is high from the fourth ``clk_sample`` edge after
+  ``rst_sample_n`` rises; ``s_axis_tready``, ``desc_ready`` and ``meas_valid``
+  are low while the pin is low and for two edges after it rises.
+- ``meas_data`` holds while ``meas_valid`` is high and ``meas_ready`` low.
+- The slave is ready and OKAY with no transfer in its data phase and during
+  the host reset; every ERROR takes two cycles; an unmapped address and a byte
+  or halfword access to a register range end with ERROR; host registers
+  answer with no wait.
+- A tracker-space access whose address phase comes three or more ``hclk``
+  edges after ``rst_sample_n`` fell, with the pin low until it ends, ends
+  with ERROR after at most eight wait cycles.
+- An access in the first ``hclk`` cycle after each reset ends completes
+  OKAY. After a tracker reset its address phase is the first whole cycle
+  after the pin rises; after a host reset it is the first cycle after the
+  block's own synchronizer releases. The testbench places one such read (of
+  an unlisted tracker register, which reads 0) after every reset it applies,
+  and fails when any of them is missing.
+- At the start, with the tracker still in reset: ``ID`` is 0x4554_0001,
+  ``HOST_STATUS`` [0] is set, unmapped and narrow accesses end with ERROR, and
+  tracker-space reads and writes end with ERROR. After the tracker reset:
+  ``HOST_STATUS`` [0] clears, [1] clears on a write of 1, and [2] is clear
+  just after two posted writes and set once the queue drains.
+- At the end: the seven status counters equal the measurements received with
+  each status since the last tracker reset (unless the script sets
+  ``CONTROL.COUNT_CLEAR``), ``OVERRUN_COUNT`` is 0, ``STATUS`` shows idle with
+  nothing queued or outstanding, ``TIME`` equals the samples accepted since
+  the last tracker reset (or one less).
+- At the end, on replica bank 3 and slot 255: byte, halfword and word writes
+  land in their byte lanes and read back; a write to a ready bank is dropped
+  and counted in ``BANK_REJECT_COUNT``; marking ready and free is seen in
+  ``REPLICA_CONTROL``.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 54 16
+
+   * - Run
+     - Adds
+     - Review rows
+   * - ``+test=workload``
+     - Back-to-back bursts at the full sample rate, including bursts predicted
+       early behind a previous burst. Reads ``LATENCY_MAX`` and
+       ``LATENCY_LAST`` at the end: the largest is at most 80 cycles, and both
+       are non-zero when a burst was measured. Prints the figures below.
+     - R1
+   * - ``+test=combining``
+     - Weak-preamble groups, context reuse after a dropped first-of-group
+       burst, an out-of-range context, cut lags of a group's first burst.
+     - R7, S3, S4
+   * - ``+test=drops``
+     - Every drop reason, one measurement per descriptor in order.
+     - R8
+   * - ``+test=host_race``
+     - Host and tracker on one replica bank, slot or register.
+     - R6, S5
+   * - ``+test=backpressure``
+     - Measurement stalls long enough to stop descriptor intake.
+     - R8
+   * - ``+test=reset_tracker``
+     - The script's tracker reset in mid-traffic. At the end, posted writes
+       and a read in flight meet a 50 ns tracker reset: the read ends with
+       ERROR within 100 ``hclk`` cycles, ``HOST_STATUS`` [1] is set, the
+       configuration is back at its reset values, the counters, bank states
+       and ``TIME`` are 0, and writes and reads of known data then agree.
+     - R4, R5, S1, S2
+   * - ``+test=reset_host``
+     - The script's host reset in mid-traffic. At the end, a host reset meets
+       a read in flight: the read is abandoned, the first read after the
+       reset returns 0 from an unlisted register (not the abandoned data),
+       the tracker's configuration is kept, and later writes and reads agree.
+     - R4, S1
+
+The start of every run also covers R5 (writes during the tracker reset end
+with ERROR, an access in the first cycle after it completes OKAY).
+
+The workload run prints three figures, each on its own line:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - Meaning
+   * - ``FIGURE msps X``
+     - Samples accepted per microsecond, from the testbench's own count
+       between the first and last accepted sample (25.6 expected)
+   * - ``FIGURE lost_bursts N``
+     - Expected measurements with status ``MEASURED`` that were not
+       received, or not received as ``MEASURED``
+   * - ``FIGURE latency_cycles N``
+     - ``LATENCY_MAX`` read at the end of the run
+
+Running
+-------
+
+The RTL is listed in ``tb/rtl.f`` (package first), the SRAM and clock-gate
+cell models in ``tb/models.f`` and the testbench in ``tb/bench.f``. From the
+repository root, with Verilator 5::
+
+    verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -j 4 \
+        --top-module etrk_tb -f tb/rtl.f -f tb/models.f -f tb/bench.f \
+        --Mdir build/etrk_tb -o etrk_tb
+    build/etrk_tb/etrk_tb +test=workload +period_ns=9.765625
+
+``+trace`` prints every completed host transfer.
+
+Not checked
+-----------
+
+- The latency registers are not compared with a count of the testbench's
+  own, because the moment the refined state reaches the extension correlator
+  is not visible at the ports. Only the limit of 80 and consistency are
+  checked.
+- Which way an order-free race ends is taken from the model, and posted
+  writes lost in a reset are not checked for their values.
+- ``HOST_STATUS`` [1] after the reset at power-up, which begins while the host
+  domain is also in reset, is not checked, because the interface does not
+  say whether it counts as seen.
+- Test mode, scan shift and other values of ``N_LANES`` are not run. The
+  idle-power measurement uses the workload run's activity but is not made
+  here.
