@@ -220,8 +220,9 @@ The address space has three parts.
      - Slot state, 16 bytes a slot
      - byte, halfword, word
 
-An access outside these ranges, or a byte or halfword access in a register
-range, ends with a two-cycle ERROR response and has no effect. Host registers
+An access outside these ranges, a byte or halfword access in a register range,
+a misaligned access or one wider than a word ends with a two-cycle ERROR
+response and has no effect. Host registers
 answer at once. Every other access goes through an eight-entry request queue
 into the tracker domain, in order. A write is posted: its data phase ends
 without waiting unless the queue is full. A read waits with ``hreadyout`` low
@@ -474,7 +475,10 @@ Reset of one domain
        and ``hresp`` OKAY.
 
 An access in the first ``hclk`` cycle after either reset ends completes
-normally, after at most the wait above. A transfer that completes within two
+normally, after at most the wait above. ``hresetn`` must stay low for at least
+three ``clk_sample`` periods so that the tracker side sees it. For the first
+two ``hclk`` cycles after ``hresetn`` rises, ``HOST_STATUS`` [0] reads 1 and
+tracker-space accesses wait. A transfer that completes within two
 ``hclk`` cycles after ``rst_sample_n`` falls may be accepted and then lost with
 the request queue.
 

@@ -375,6 +375,13 @@ clear always arrives before a pointer that the reset moved. A read waiting for
 data when the tracker's reset is seen ends with ERROR, even if the reset has
 ended by then.
 
+A tracker reset shorter than the pointer crossing would let the tracker side
+leave reset before the cleared write pointer had reached it, and replay old
+requests. After its own reset the tracker side therefore waits for a
+write-side-cleared flag from ``hclk``, and then two more cycles, before it
+takes requests; if no clear happened on the ``hclk`` side, that side performs
+one on request.
+
 Clock domain crossings
 ----------------------
 
@@ -391,6 +398,8 @@ Clock domain crossings
      - toggle handshake through two flops, data held until acknowledged
    * - Reset of each domain into the other
      - level through a two-flop synchronizer
+   * - Request-queue clear handshake
+     - one-bit levels through two-flop synchronizers each way
 
 Each crossing path is bounded by a maximum delay of 9.5 ns with its hold check
 cut. No other path crosses between the clocks.

@@ -4,4 +4,12 @@ module etrk_clock_gate (
   input  logic test_enable,
   output logic clk_gated
 );
+
+  sky130_fd_sc_hd__sdlclkp_4 u_cell (
+    .CLK  (clk),
+    .GATE (enable),
+    .SCE  (test_enable),
+    .GCLK (clk_gated)
+  );
+
 endmodule

@@ -4,4 +4,18 @@ module etrk_reset_sync (
   input  logic test_mode,
   output logic reset_out_n
 );
+
+  logic [1:0] stage;
+
+  always_ff @(posedge clk or negedge reset_in_n) begin
+    if (!reset_in_n) begin
+      stage <= '0;
+    end else begin
+      stage <= {stage[0], 1'b1};
+    end
+  end
+
+  // scan controls the reset straight from the pin
+  assign reset_out_n = test_mode ? reset_in_n : stage[1];
+
 endmodule

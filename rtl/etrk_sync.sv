@@ -7,4 +7,17 @@ module etrk_sync #(
   input  logic [WIDTH-1:0] d,
   output logic [WIDTH-1:0] q
 );
+
+  logic [STAGES-1:0][WIDTH-1:0] stage;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage <= '0;
+    end else begin
+      stage <= {stage[STAGES-2:0], d};
+    end
+  end
+
+  assign q = stage[STAGES-1];
+
 endmodule
