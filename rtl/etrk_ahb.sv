@@ -86,14 +86,18 @@ module etrk_ahb (
 
   // host registers
   logic        reset_rise;
+  logic        status_clear;
   logic [31:0] host_read_data;
 
   assign reset_rise = tracker_in_reset & ~reset_flag_last;
 
+  // a status write in its data phase clears the bit for a read in the same cycle
+  assign status_clear = (state == HOST) & write_phase & (address_phase[7:2] == 6'd1) & hwdata[1];
+
   always_comb begin
     case (haddr[7:2])
       6'd0: host_read_data = ID_VALUE;
-      6'd1: host_read_data = {29'd0, queue_level == 4'd0, reset_seen | reset_rise, tracker_in_reset};
+      6'd1: host_read_data = {29'd0, queue_level == 4'd0, (reset_seen & ~status_clear) | reset_rise, tracker_in_reset};
       default: host_read_data = '0;
     endcase
   end
@@ -209,7 +213,7 @@ module etrk_ahb (
       reset_flag_last <= tracker_in_reset;
       if (reset_rise) begin
         reset_seen <= 1'b1;
-      end else if (finishing & (state == HOST) & write_phase & (address_phase[7:2] == 6'd1) & hwdata[1]) begin
+      end else if (status_clear) begin
         reset_seen <= 1'b0;
       end
     end

@@ -1,0 +1,856 @@
+module etrk_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import etrk_tb_pkg::*;
+
+  localparam real HCLK_PERIOD_NS = 12.5;
+  localparam real HCLK_PHASE_NS = 3.71;
+  localparam int LATENCY_LIMIT = 80;
+  localparam int DRAIN_CYCLES = 30000;
+  localparam int QUIET_CYCLES = 1000;
+  localparam int GUARD_CYCLES = 16;
+
+  // tracker registers
+  localparam logic [15:0] ID = 16'h0000;
+  localparam logic [15:0] HOST_STATUS = 16'h0004;
+  localparam logic [15:0] CONTROL = 16'h0100;
+  localparam logic [15:0] STATUS = 16'h0104;
+  localparam logic [15:0] PEAK_THRESHOLD = 16'h0108;
+  localparam logic [15:0] DELAY_GAIN = 16'h010C;
+  localparam logic [15:0] RATE_GAIN = 16'h0114;
+  localparam logic [15:0] DELAY_PER_DOPPLER = 16'h0118;
+  localparam logic [15:0] REPLICA_CONTROL = 16'h011C;
+  localparam logic [15:0] MEASURED_COUNT = 16'h0120;
+  localparam logic [15:0] BANK_REJECT_COUNT = 16'h013C;
+  localparam logic [15:0] OVERRUN_COUNT = 16'h0140;
+  localparam logic [15:0] LATENCY_LAST = 16'h0144;
+  localparam logic [15:0] LATENCY_MAX = 16'h0148;
+  localparam logic [15:0] TIME = 16'h014C;
+  localparam logic [15:0] UNLISTED = 16'h01FC;
+  localparam logic [31:0] ID_VALUE = 32'h4554_0001;
+
+  real  period_ns;
+  logic clk_sample;
+  logic hclk;
+  logic rst_sample_n;
+  logic hresetn;
+
+  logic [31:0] s_axis_tdata;
+  logic        s_axis_tvalid;
+  logic        s_axis_tready;
+  logic [63:0] desc_data;
+  logic        desc_valid;
+  logic        desc_ready;
+  logic [95:0] meas_data;
+  logic        meas_valid;
+  logic        meas_ready;
+  logic        hsel;
+  logic [15:0] haddr;
+  logic [1:0]  htrans;
+  logic        hwrite;
+  logic [2:0]  hsize;
+  logic [2:0]  hburst;
+  logic [3:0]  hprot;
+  logic        hmastlock;
+  logic [31:0] hwdata;
+  logic [31:0] hrdata;
+  logic        hreadyout;
+  logic        hresp;
+  logic        scan_en;
+  logic        test_mode;
+  logic [15:0] scan_in;
+  logic [15:0] scan_out;
+
+  string        test;
+  logic [127:0] script [0:SCRIPT_CAPACITY-1];
+  logic         loaded;
+  logic         started;
+  logic         finished;
+  int           sample_count;
+  int           host_commands;
+  int           failures;
+  logic         count_clear_used;
+
+  // clocks
+  initial begin
+    period_ns = 9.765625;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    clk_sample = 1'b0;
+    for (longint edge_number = 1; ; edge_number++) begin
+      #(real'(edge_number) * period_ns / 2.0 - $realtime);
+      clk_sample = ~clk_sample;
+    end
+  end
+
+  initial begin
+    hclk = 1'b0;
+    for (longint edge_number = 0; ; edge_number++) begin
+      #(HCLK_PHASE_NS + real'(edge_number) * HCLK_PERIOD_NS / 2.0 - $realtime);
+      hclk = ~hclk;
+    end
+  end
+
+  assign scan_en = 1'b0;
+  assign test_mode = 1'b0;
+  assign scan_in = '0;
+
+  etrk dut (
+    .clk_sample    (clk_sample),
+    .rst_sample_n  (rst_sample_n),
+    .s_axis_tdata  (s_axis_tdata),
+    .s_axis_tvalid (s_axis_tvalid),
+    .s_axis_tready (s_axis_tready),
+    .desc_data     (desc_data),
+    .desc_valid    (desc_valid),
+    .desc_ready    (desc_ready),
+    .meas_data     (meas_data),
+    .meas_valid    (meas_valid),
+    .meas_ready    (meas_ready),
+    .hclk          (hclk),
+    .hresetn       (hresetn),
+    .hsel          (hsel),
+    .haddr         (haddr),
+    .htrans        (htrans),
+    .hwrite        (hwrite),
+    .hsize         (hsize),
+    .hburst        (hburst),
+    .hprot         (hprot),
+    .hmastlock     (hmastlock),
+    .hready        (hreadyout),
+    .hwdata        (hwdata),
+    .hrdata        (hrdata),
+    .hreadyout     (hreadyout),
+    .hresp         (hresp),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // sample stream
+  int     sample_index;
+  int     since_reset;
+  logic   stream_done;
+  longint first_accept_ps;
+  longint last_accept_ps;
+
+  etrk_stream_driver u_stream (
+    .clk_sample      (clk_sample),
+    .rst_sample_n    (rst_sample_n),
+    .start           (loaded),
+    .sample_count    (sample_count),
+    .s_axis_tdata    (s_axis_tdata),
+    .s_axis_tvalid   (s_axis_tvalid),
+    .s_axis_tready   (s_axis_tready),
+    .sample_index    (sample_index),
+    .since_reset     (since_reset),
+    .done            (stream_done),
+    .first_accept_ps (first_accept_ps),
+    .last_accept_ps  (last_accept_ps)
+  );
+
+  // descriptors
+  int   descriptors_accepted;
+  logic descriptors_done;
+
+  etrk_desc_driver u_descriptors (
+    .clk_sample   (clk_sample),
+    .start        (loaded),
+    .sample_index (sample_index),
+    .desc_data    (desc_data),
+    .desc_valid   (desc_valid),
+    .desc_ready   (desc_ready),
+    .accepted     (descriptors_accepted),
+    .done         (descriptors_done)
+  );
+
+  // measurements
+  int               expected_count;
+  int               received;
+  int               lost_bursts;
+  int               measurement_failures;
+  logic             stalls_done;
+  logic [6:0][31:0] status_tally;
+
+  etrk_meas_checker u_measurements (
+    .clk_sample     (clk_sample),
+    .rst_sample_n   (rst_sample_n),
+    .start          (loaded),
+    .sample_index   (sample_index),
+    .meas_data      (meas_data),
+    .meas_valid     (meas_valid),
+    .meas_ready     (meas_ready),
+    .expected_count (expected_count),
+    .received       (received),
+    .lost_bursts    (lost_bursts),
+    .failures       (measurement_failures),
+    .stalls_done    (stalls_done),
+    .status_tally   (status_tally)
+  );
+
+  // port rules
+  int port_failures;
+  int tracker_reset_edges;
+
+  etrk_port_checker u_ports (
+    .clk_sample    (clk_sample),
+    .rst_sample_n  (rst_sample_n),
+    .s_axis_tready (s_axis_tready),
+    .desc_ready    (desc_ready),
+    .meas_valid    (meas_valid),
+    .scan_out      (scan_out),
+    .failures      (port_failures),
+    .reset_edges   (tracker_reset_edges)
+  );
+
+  // host bus
+  logic          request_valid;
+  logic          request_urgent;
+  host_request_t request;
+  logic          response_valid;
+  logic [15:0]   response_tag;
+  logic [31:0]   response_data;
+  logic          response_error;
+  logic          response_abandoned;
+  logic          master_busy;
+  int            master_failures;
+  int            master_transfers;
+  int            master_abandoned;
+
+  etrk_ahb_master u_master (
+    .hclk               (hclk),
+    .hresetn            (hresetn),
+    .request_valid      (request_valid),
+    .request_urgent     (request_urgent),
+    .request            (request),
+    .hsel               (hsel),
+    .haddr              (haddr),
+    .htrans             (htrans),
+    .hwrite             (hwrite),
+    .hsize              (hsize),
+    .hburst             (hburst),
+    .hprot              (hprot),
+    .hmastlock          (hmastlock),
+    .hwdata             (hwdata),
+    .hrdata             (hrdata),
+    .hreadyout          (hreadyout),
+    .hresp              (hresp),
+    .response_valid     (response_valid),
+    .response_tag       (response_tag),
+    .response_data      (response_data),
+    .response_error     (response_error),
+    .response_abandoned (response_abandoned),
+    .busy               (master_busy),
+    .failures           (master_failures),
+    .transfers          (master_transfers),
+    .abandoned          (master_abandoned)
+  );
+
+  int monitor_failures;
+  int reset_wait_checks;
+  int tracker_first_accesses;
+  int host_first_accesses;
+
+  etrk_ahb_monitor u_monitor (
+    .hclk                   (hclk),
+    .hresetn                (hresetn),
+    .rst_sample_n           (rst_sample_n),
+    .hsel                   (hsel),
+    .haddr                  (haddr),
+    .htrans                 (htrans),
+    .hwrite                 (hwrite),
+    .hsize                  (hsize),
+    .hready                 (hreadyout),
+    .hreadyout              (hreadyout),
+    .hresp                  (hresp),
+    .failures               (monitor_failures),
+    .reset_wait_checks      (reset_wait_checks),
+    .tracker_first_accesses (tracker_first_accesses),
+    .host_first_accesses    (host_first_accesses)
+  );
+
+  // urgent requests go first, ordinary ones wait while the bus is kept quiet
+  host_request_t ordinary_requests[$];
+  host_request_t urgent_requests[$];
+  logic          host_guard;
+  int            next_tag;
+
+  initial begin
+    request_valid = 1'b0;
+    request_urgent = 1'b0;
+    request = '0;
+    host_guard = 1'b0;
+    next_tag = 1;
+  end
+
+  always @(posedge hclk) begin
+    if (urgent_requests.size() != 0) begin
+      request <= urgent_requests.pop_front();
+      request_urgent <= 1'b1;
+      request_valid <= 1'b1;
+    end else if (!host_guard && ordinary_requests.size() != 0) begin
+      request <= ordinary_requests.pop_front();
+      request_urgent <= 1'b0;
+      request_valid <= 1'b1;
+    end else begin
+      request_valid <= 1'b0;
+    end
+  end
+
+  function automatic host_request_t make_request(logic write, logic [15:0] address, logic [2:0] size, logic [31:0] data,
+                                                 logic [1:0] expect_response, logic [31:0] mask);
+    host_request_t item;
+    item.tag = 16'(next_tag);
+    next_tag++;
+    item.write = write;
+    item.address = address;
+    item.size = size;
+    item.write_data = write ? data : 32'h0;
+    item.expect_response = expect_response;
+    item.expect_data = write ? 32'h0 : data;
+    item.mask = write ? 32'h0 : mask;
+    return item;
+  endfunction
+
+  function automatic logic host_quiet();
+    return ordinary_requests.size() == 0 && urgent_requests.size() == 0 && request_valid !== 1'b1 && master_busy !== 1'b1;
+  endfunction
+
+  task automatic fail(string message);
+    failures++;
+    $display("%0.1f ns: ERROR: %0s", $realtime, message);
+  endtask
+
+  task automatic await_response(host_request_t item, int limit, output logic [31:0] data, output logic error);
+    int cycles;
+    cycles = 0;
+    data = '0;
+    error = 1'b1;
+    forever begin
+      @(posedge hclk);
+      if (response_valid === 1'b1 && response_tag == item.tag) begin
+        data = response_data;
+        error = response_error | response_abandoned;
+        break;
+      end
+      cycles++;
+      if (cycles > limit) begin
+        fail($sformatf("no response to the access at 0x%04h within %0d cycles", item.address, limit));
+        break;
+      end
+    end
+  endtask
+
+  task automatic access(logic write, logic [15:0] address, logic [2:0] size, logic [31:0] data, logic [1:0] expect_response,
+                        logic [31:0] mask, output logic [31:0] read_data);
+    host_request_t item;
+    logic          error;
+    item = make_request(write, address, size, data, expect_response, mask);
+    ordinary_requests.push_back(item);
+    await_response(item, 4000, read_data, error);
+  endtask
+
+  task automatic write_word(logic [15:0] address, logic [31:0] data);
+    logic [31:0] ignored;
+    access(1'b1, address, SIZE_WORD, data, EXPECT_OKAY, 32'h0, ignored);
+  endtask
+
+  task automatic check_read(logic [15:0] address, logic [2:0] size, logic [31:0] value, logic [31:0] mask);
+    logic [31:0] ignored;
+    access(1'b0, address, size, value, EXPECT_OKAY, mask, ignored);
+  endtask
+
+  task automatic read_word(logic [15:0] address, output logic [31:0] value);
+    access(1'b0, address, SIZE_WORD, 32'h0, EXPECT_OKAY, 32'h0, value);
+  endtask
+
+  task automatic expect_error(logic write, logic [15:0] address, logic [2:0] size);
+    logic [31:0] ignored;
+    access(write, address, size, 32'h0, EXPECT_ERROR, 32'h0, ignored);
+  endtask
+
+  task automatic wait_host_quiet(int limit);
+    int cycles;
+    cycles = 0;
+    do begin
+      @(negedge hclk);
+      cycles++;
+    end while (!host_quiet() && cycles < limit);
+    if (!host_quiet()) begin
+      fail("host bus still busy");
+    end
+  endtask
+
+  // the request queue drains through the crossing, with no stated bound
+  task automatic await_queue_empty();
+    logic [31:0] value;
+    for (int attempt = 0; attempt < 50; attempt++) begin
+      read_word(HOST_STATUS, value);
+      if (value[2] === 1'b1) begin
+        return;
+      end
+    end
+    fail("HOST_STATUS never showed the request queue empty");
+  endtask
+
+  // first-cycle accesses read an unlisted tracker register, which reads 0
+  int expected_tracker_first;
+  int expected_host_first;
+
+  initial begin
+    expected_tracker_first = 0;
+    expected_host_first = 0;
+  end
+
+  task automatic release_tracker_with_access();
+    wait_host_quiet(400);
+    urgent_requests.push_back(make_request(1'b0, UNLISTED, SIZE_WORD, 32'h0, EXPECT_OKAY, 32'hFFFF_FFFF));
+    expected_tracker_first++;
+    @(posedge hclk);
+    #(5ns);
+    rst_sample_n = 1'b1;
+  endtask
+
+  task automatic release_host_with_access(logic [15:0] address, logic [31:0] value);
+    urgent_requests.push_back(make_request(1'b0, address, SIZE_WORD, value, EXPECT_OKAY, 32'hFFFF_FFFF));
+    expected_host_first++;
+    @(negedge hclk);
+    hresetn = 1'b1;
+  endtask
+
+  // files
+  task automatic load();
+    int          handle;
+    string       names[3];
+    names = '{"samples.hex", "script.hex", "expected.hex"};
+    if (!$value$plusargs("test=%s", test)) begin
+      fail("no +test=NAME given");
+      return;
+    end
+    foreach (names[index]) begin
+      handle = $fopen(path_of(test, names[index]), "r");
+      if (handle == 0) begin
+        fail($sformatf("cannot open %0s", path_of(test, names[index])));
+        return;
+      end
+      $fclose(handle);
+    end
+    $readmemh(path_of(test, "script.hex"), script);
+    sample_count = -1;
+    host_commands = 0;
+    count_clear_used = 1'b0;
+    for (int line = 0; line < SCRIPT_CAPACITY; line++) begin
+      if (opcode_of(script[line]) === OP_END) begin
+        sample_count = at_of(script[line]);
+        break;
+      end
+      if (opcode_of(script[line]) inside {OP_HOST_WRITE, OP_HOST_READ, OP_HOST_READ_ERROR}) begin
+        host_commands++;
+      end
+      if (opcode_of(script[line]) === OP_HOST_WRITE && script[line][15:0] == CONTROL && script[line][33] === 1'b1) begin
+        count_clear_used = 1'b1;
+      end
+    end
+    if (sample_count < 0) begin
+      fail("script has no END command");
+    end else if (sample_count > SAMPLE_CAPACITY) begin
+      fail($sformatf("%0d samples, more than the %0d the testbench holds", sample_count, SAMPLE_CAPACITY));
+    end else begin
+      loaded = 1'b1;
+    end
+  endtask
+
+  // both resets, the host first, with decode and reset checks in between
+  initial begin
+    logic [31:0] ignored;
+
+    loaded = 1'b0;
+    started = 1'b0;
+    finished = 1'b0;
+    failures = 0;
+    sample_count = 0;
+
+    // a falling edge, so that asynchronous resets act at once
+    rst_sample_n = 1'b1;
+    hresetn = 1'b1;
+    #(1ns);
+    rst_sample_n = 1'b0;
+    hresetn = 1'b0;
+    load();
+    if (!loaded) begin
+      finish_run();
+    end
+    repeat (8) @(posedge hclk);
+    release_host_with_access(ID, ID_VALUE);
+    wait_host_quiet(100);
+
+    // tracker still in reset, and whether a reset that began inside the host reset counts as seen is not stated
+    check_read(HOST_STATUS, SIZE_WORD, 32'h0000_0001, 32'h0000_0001);
+    expect_error(1'b0, 16'h0200, SIZE_WORD);
+    expect_error(1'b1, 16'h2000, SIZE_WORD);
+    expect_error(1'b0, 16'h5000, SIZE_WORD);
+    expect_error(1'b1, 16'h9000, SIZE_WORD);
+    expect_error(1'b0, 16'hFFFC, SIZE_WORD);
+    expect_error(1'b0, ID, SIZE_BYTE);
+    expect_error(1'b1, HOST_STATUS, SIZE_HALFWORD);
+    expect_error(1'b1, CONTROL, SIZE_BYTE);
+    expect_error(1'b0, 16'h0102, SIZE_HALFWORD);
+    expect_error(1'b1, CONTROL, SIZE_WORD);
+    expect_error(1'b0, PEAK_THRESHOLD, SIZE_WORD);
+    expect_error(1'b0, 16'h4000, SIZE_WORD);
+    expect_error(1'b1, 16'h8000, SIZE_BYTE);
+    check_read(ID, SIZE_WORD, ID_VALUE, 32'hFFFF_FFFF);
+
+    // tracker reset ends
+    host_guard = 1'b1;
+    release_tracker_with_access();
+    host_guard = 1'b0;
+    wait_host_quiet(200);
+    check_read(HOST_STATUS, SIZE_WORD, 32'h0000_0000, 32'h0000_0001);
+    write_word(HOST_STATUS, 32'h0000_0002);
+    ordinary_requests.push_back(make_request(1'b1, UNLISTED, SIZE_WORD, 32'h0, EXPECT_OKAY, 32'h0));
+    ordinary_requests.push_back(make_request(1'b1, UNLISTED, SIZE_WORD, 32'h0, EXPECT_OKAY, 32'h0));
+    check_read(HOST_STATUS, SIZE_WORD, 32'h0000_0000, 32'h0000_0007);
+    await_queue_empty();
+    check_read(HOST_STATUS, SIZE_WORD, 32'h0000_0004, 32'h0000_0007);
+    check_read(UNLISTED, SIZE_WORD, 32'h0, 32'hFFFF_FFFF);
+    started = 1'b1;
+  end
+
+  // script host commands in file order
+  logic host_script_done;
+
+  initial begin
+    host_script_done = 1'b0;
+    wait (started);
+    for (int line = 0; line < SCRIPT_CAPACITY; line++) begin
+      logic [127:0] command;
+      command = script[line];
+      if (opcode_of(command) === OP_END) begin
+        break;
+      end
+      if (opcode_of(command) inside {OP_HOST_WRITE, OP_HOST_READ, OP_HOST_READ_ERROR}) begin
+        while (sample_index < at_of(command)) begin
+          @(posedge hclk);
+        end
+        case (opcode_of(command))
+          OP_HOST_WRITE: ordinary_requests.push_back(make_request(1'b1, command[15:0], command[18:16], command[63:32],
+                                                                  command[64] ? EXPECT_ERROR : EXPECT_OKAY, 32'h0));
+          OP_HOST_READ: ordinary_requests.push_back(make_request(1'b0, command[15:0], command[18:16], command[63:32],
+                                                                 EXPECT_OKAY, command[95:64]));
+          default: ordinary_requests.push_back(make_request(1'b0, command[15:0], command[18:16], 32'h0, EXPECT_ERROR, 32'h0));
+        endcase
+      end
+    end
+    host_script_done = 1'b1;
+  end
+
+  // script tracker resets, each ended with an access in the first cycle after it
+  logic tracker_resets_done;
+
+  initial begin
+    int cycles;
+    tracker_resets_done = 1'b0;
+    wait (started);
+    for (int line = 0; line < SCRIPT_CAPACITY; line++) begin
+      if (opcode_of(script[line]) === OP_END) begin
+        break;
+      end
+      if (opcode_of(script[line]) === OP_RESET_TRACKER) begin
+        cycles = int'(script[line][31:0]);
+        do begin
+          @(posedge clk_sample);
+        end while (sample_index < at_of(script[line]));
+        #(1ns);
+        rst_sample_n = 1'b0;
+        repeat (cycles > GUARD_CYCLES ? cycles - GUARD_CYCLES : 0) begin
+          @(posedge clk_sample);
+        end
+        host_guard = 1'b1;
+        repeat (cycles > GUARD_CYCLES ? GUARD_CYCLES : cycles) begin
+          @(posedge clk_sample);
+        end
+        release_tracker_with_access();
+        host_guard = 1'b0;
+      end
+    end
+    tracker_resets_done = 1'b1;
+  end
+
+  // script host resets
+  logic host_resets_done;
+
+  initial begin
+    host_resets_done = 1'b0;
+    wait (started);
+    for (int line = 0; line < SCRIPT_CAPACITY; line++) begin
+      if (opcode_of(script[line]) === OP_END) begin
+        break;
+      end
+      if (opcode_of(script[line]) === OP_RESET_HOST) begin
+        do begin
+          @(posedge hclk);
+        end while (sample_index < at_of(script[line]));
+        @(negedge hclk);
+        hresetn = 1'b0;
+        repeat (int'(script[line][31:0])) begin
+          @(posedge hclk);
+        end
+        release_host_with_access(UNLISTED, 32'h0);
+      end
+    end
+    host_resets_done = 1'b1;
+  end
+
+  // checks after the script
+  task automatic check_counters();
+    logic [31:0] value;
+    if (count_clear_used) begin
+      $display("note: the script clears the counters, so they are not compared with the measurements");
+    end else begin
+      for (int status = 0; status < 7; status++) begin
+        check_read(MEASURED_COUNT + 16'(4 * status), SIZE_WORD, status_tally[status], 32'h0000_FFFF);
+      end
+    end
+    check_read(OVERRUN_COUNT, SIZE_WORD, 32'h0, 32'h0000_FFFF);
+    check_read(STATUS, SIZE_WORD, 32'h0000_0008, 32'h0000_0F7F);
+    read_word(TIME, value);
+    if (value[23:0] != 24'(since_reset) && value[23:0] != 24'(since_reset - 1)) begin
+      fail($sformatf("TIME reads %0d after %0d samples since the tracker reset", value[23:0], since_reset));
+    end
+  endtask
+
+  task automatic check_memory_lanes();
+    logic [31:0] rejects;
+    logic [31:0] ignored;
+
+    // replica bank 3, free
+    write_word(REPLICA_CONTROL, 32'h0000_0800);
+    check_read(REPLICA_CONTROL, SIZE_WORD, 32'h0000_0000, 32'h0000_00C0);
+    access(1'b1, 16'h4C01, SIZE_BYTE, 32'h0000_A500, EXPECT_OKAY, 32'h0, ignored);
+    access(1'b1, 16'h4C02, SIZE_HALFWORD, 32'h5A3C_0000, EXPECT_OKAY, 32'h0, ignored);
+    access(1'b1, 16'h4C00, SIZE_BYTE, 32'h0000_0069, EXPECT_OKAY, 32'h0, ignored);
+    write_word(16'h4C04, 32'h1234_5678);
+    check_read(16'h4C00, SIZE_WORD, 32'h5A3C_A569, 32'hFFFF_FFFF);
+    check_read(16'h4C05, SIZE_BYTE, 32'h0000_5600, 32'h0000_FF00);
+    check_read(16'h4C06, SIZE_HALFWORD, 32'h1234_0000, 32'hFFFF_0000);
+
+    // ready bank rejects host writes
+    read_word(BANK_REJECT_COUNT, rejects);
+    write_word(REPLICA_CONTROL, 32'h0000_0008);
+    check_read(REPLICA_CONTROL, SIZE_WORD, 32'h0000_0040, 32'h0000_00C0);
+    write_word(16'h4C00, 32'hDEAD_BEEF);
+    check_read(16'h4C00, SIZE_WORD, 32'h5A3C_A569, 32'hFFFF_FFFF);
+    check_read(BANK_REJECT_COUNT, SIZE_WORD, rejects[15:0] == 16'hFFFF ? rejects : rejects + 1, 32'h0000_FFFF);
+    write_word(REPLICA_CONTROL, 32'h0000_0800);
+    check_read(REPLICA_CONTROL, SIZE_WORD, 32'h0000_0000, 32'h0000_00C0);
+
+    // slot 255, word A
+    write_word(16'h8FF0, 32'h1122_3344);
+    write_word(16'h8FF4, 32'h5566_7788);
+    access(1'b1, 16'h8FF2, SIZE_BYTE, 32'h00AB_0000, EXPECT_OKAY, 32'h0, ignored);
+    access(1'b1, 16'h8FF6, SIZE_HALFWORD, 32'hCDEF_0000, EXPECT_OKAY, 32'h0, ignored);
+    check_read(16'h8FF0, SIZE_WORD, 32'h11AB_3344, 32'hFFFF_FFFF);
+    check_read(16'h8FF4, SIZE_WORD, 32'hCDEF_7788, 32'hFFFF_FFFF);
+  endtask
+
+  // workload figures
+  logic        latency_read;
+  logic [31:0] latency_max;
+
+  initial begin
+    latency_read = 1'b0;
+    latency_max = '0;
+  end
+
+  task automatic check_latency();
+    logic [31:0] last;
+    logic        measured;
+    measured = status_tally[0] != 0;
+    read_word(LATENCY_MAX, latency_max);
+    read_word(LATENCY_LAST, last);
+    latency_read = 1'b1;
+    if (latency_max[15:0] > 16'(LATENCY_LIMIT)) begin
+      fail($sformatf("LATENCY_MAX is %0d cycles, above %0d", latency_max[15:0], LATENCY_LIMIT));
+    end
+    if (measured && (latency_max[15:0] == 16'h0 || last[15:0] == 16'h0 || last[15:0] > latency_max[15:0])) begin
+      fail($sformatf("latency registers read last %0d and largest %0d after measured bursts", last[15:0], latency_max[15:0]));
+    end
+  endtask
+
+  // a read caught by a short tracker reset ends with ERROR
+  task automatic check_short_tracker_reset();
+    host_request_t read;
+    logic [31:0]   data;
+    logic          error;
+    int            cycles;
+
+    ordinary_requests.push_back(make_request(1'b1, PEAK_THRESHOLD, SIZE_WORD, 32'h0BAD_F00D, EXPECT_EITHER, 32'h0));
+    ordinary_requests.push_back(make_request(1'b1, UNLISTED, SIZE_WORD, 32'h0, EXPECT_EITHER, 32'h0));
+    read = make_request(1'b0, DELAY_GAIN, SIZE_WORD, 32'h0, EXPECT_ERROR, 32'h0);
+    ordinary_requests.push_back(read);
+    cycles = 0;
+    do begin
+      @(posedge hclk);
+      cycles++;
+    end while (!(htrans === 2'b10 && hwrite === 1'b0 && haddr === DELAY_GAIN && hreadyout === 1'b1) && cycles < 100);
+    repeat (2) @(posedge hclk);
+    if (hreadyout !== 1'b0) begin
+      fail("the read ended before the short tracker reset, so the reset did not meet it");
+    end
+    #(1ns);
+    rst_sample_n = 1'b0;
+    #(50ns);
+    rst_sample_n = 1'b1;
+    await_response(read, 100, data, error);
+    wait_host_quiet(100);
+    repeat (20) @(posedge hclk);
+
+    // configuration cleared, then known data
+    check_read(HOST_STATUS, SIZE_WORD, 32'h0000_0002, 32'h0000_0003);
+    check_read(CONTROL, SIZE_WORD, 32'h0, 32'hFFFF_FFFF);
+    check_read(PEAK_THRESHOLD, SIZE_WORD, 32'h0, 32'hFFFF_FFFF);
+    check_read(DELAY_GAIN, SIZE_WORD, 32'h0000_8000, 32'h0000_FFFF);
+    check_read(RATE_GAIN, SIZE_WORD, 32'h0000_1000, 32'h0000_FFFF);
+    check_read(MEASURED_COUNT, SIZE_WORD, 32'h0, 32'h0000_FFFF);
+    check_read(REPLICA_CONTROL, SIZE_WORD, 32'h0, 32'h0000_00FF);
+    check_read(TIME, SIZE_WORD, 32'h0, 32'h00FF_FFFF);
+    ordinary_requests.push_back(make_request(1'b1, PEAK_THRESHOLD, SIZE_WORD, 32'h1357_9BDF, EXPECT_OKAY, 32'h0));
+    ordinary_requests.push_back(make_request(1'b1, DELAY_PER_DOPPLER, SIZE_WORD, 32'h0000_2468, EXPECT_OKAY, 32'h0));
+    check_read(PEAK_THRESHOLD, SIZE_WORD, 32'h1357_9BDF, 32'hFFFF_FFFF);
+    check_read(DELAY_PER_DOPPLER, SIZE_WORD, 32'h0000_2468, 32'h0000_FFFF);
+    check_read(UNLISTED, SIZE_WORD, 32'h0, 32'hFFFF_FFFF);
+    write_word(HOST_STATUS, 32'h0000_0002);
+    await_queue_empty();
+    check_read(HOST_STATUS, SIZE_WORD, 32'h0000_0004, 32'h0000_0007);
+  endtask
+
+  // a read abandoned by a host reset leaves no stale data
+  task automatic check_host_reset_in_read();
+    host_request_t read;
+    int            cycles;
+
+    write_word(PEAK_THRESHOLD, 32'h0A5A_5001);
+    check_read(PEAK_THRESHOLD, SIZE_WORD, 32'h0A5A_5001, 32'hFFFF_FFFF);
+    ordinary_requests.push_back(make_request(1'b1, UNLISTED, SIZE_WORD, 32'h0, EXPECT_EITHER, 32'h0));
+    ordinary_requests.push_back(make_request(1'b1, UNLISTED, SIZE_WORD, 32'h0, EXPECT_EITHER, 32'h0));
+    read = make_request(1'b0, PEAK_THRESHOLD, SIZE_WORD, 32'h0, EXPECT_EITHER, 32'h0);
+    ordinary_requests.push_back(read);
+    cycles = 0;
+    do begin
+      @(posedge hclk);
+      cycles++;
+    end while (!(htrans === 2'b10 && hwrite === 1'b0 && haddr === PEAK_THRESHOLD && hreadyout === 1'b1) && cycles < 100);
+    repeat (2) @(posedge hclk);
+    if (hreadyout !== 1'b0) begin
+      fail("the read ended before the host reset, so the reset did not meet it");
+    end
+    @(negedge hclk);
+    hresetn = 1'b0;
+    repeat (4) @(posedge hclk);
+    release_host_with_access(UNLISTED, 32'h0);
+    wait_host_quiet(400);
+    check_read(PEAK_THRESHOLD, SIZE_WORD, 32'h0A5A_5001, 32'hFFFF_FFFF);
+    write_word(PEAK_THRESHOLD, 32'h0000_5A5A);
+    check_read(PEAK_THRESHOLD, SIZE_WORD, 32'h0000_5A5A, 32'hFFFF_FFFF);
+    write_word(DELAY_PER_DOPPLER, 32'h0000_1357);
+    check_read(DELAY_PER_DOPPLER, SIZE_WORD, 32'h0000_1357, 32'h0000_FFFF);
+    check_read(ID, SIZE_WORD, ID_VALUE, 32'hFFFF_FFFF);
+    await_queue_empty();
+    check_read(HOST_STATUS, SIZE_WORD, 32'h0000_0004, 32'h0000_0005);
+  endtask
+
+  // run end
+  initial begin
+    int cycles;
+    wait (started);
+    while (!(stream_done && descriptors_done && stalls_done && host_script_done && tracker_resets_done && host_resets_done)) begin
+      @(posedge clk_sample);
+    end
+    cycles = 0;
+    while (received < expected_count && cycles < DRAIN_CYCLES) begin
+      @(posedge clk_sample);
+      cycles++;
+    end
+    if (received < expected_count) begin
+      fail($sformatf("%0d of %0d measurements received", received, expected_count));
+    end
+    wait_host_quiet(20000);
+
+    check_counters();
+    check_memory_lanes();
+    if (test == "workload") begin
+      check_latency();
+    end
+    if (test == "reset_tracker") begin
+      check_short_tracker_reset();
+    end
+    if (test == "reset_host") begin
+      check_host_reset_in_read();
+    end
+    wait_host_quiet(400);
+    repeat (QUIET_CYCLES) @(posedge clk_sample);
+    finish_run();
+  end
+
+  // watchdog
+  initial begin
+    real limit_ns;
+    wait (loaded);
+    limit_ns = 4.0 * period_ns * real'(sample_count + DRAIN_CYCLES + QUIET_CYCLES) + 30.0 * HCLK_PERIOD_NS * real'(host_commands + 200);
+    for (int line = 0; line < SCRIPT_CAPACITY; line++) begin
+      if (opcode_of(script[line]) === OP_END) begin
+        break;
+      end
+      if (opcode_of(script[line]) inside {OP_MEAS_STALL, OP_RESET_TRACKER}) begin
+        limit_ns += period_ns * real'(script[line][31:0]);
+      end
+      if (opcode_of(script[line]) === OP_RESET_HOST) begin
+        limit_ns += HCLK_PERIOD_NS * real'(script[line][31:0]);
+      end
+    end
+    #(limit_ns * 1ns);
+    fail($sformatf("watchdog after %0.0f ns: %0d of %0d samples, descriptors done %b, stalls done %b, host done %b, %0d of %0d measurements",
+                   limit_ns, sample_index, sample_count, descriptors_done, stalls_done, host_script_done, received, expected_count));
+    finish_run();
+  end
+
+  task automatic finish_run();
+    int total;
+    if (finished) begin
+      return;
+    end
+    finished = 1'b1;
+    if (loaded) begin
+      if (expected_tracker_first != tracker_first_accesses) begin
+        fail($sformatf("%0d accesses completed OKAY in the first cycle after a tracker reset, %0d placed", tracker_first_accesses, expected_tracker_first));
+      end
+      if (expected_host_first != host_first_accesses) begin
+        fail($sformatf("%0d accesses completed OKAY in the first cycle after a host reset, %0d placed", host_first_accesses, expected_host_first));
+      end
+      if (reset_wait_checks == 0) begin
+        fail("no access met the tracker reset");
+      end
+    end
+    total = failures + measurement_failures + port_failures + master_failures + monitor_failures;
+    $display("run %0s: %0d samples, %0d descriptors, %0d of %0d measurements, %0d host transfers (%0d abandoned), %0d checked in a tracker reset, %0d and %0d first-cycle accesses after tracker and host resets, %0d failures",
+             test, sample_index, descriptors_accepted, received, expected_count, master_transfers, master_abandoned, reset_wait_checks,
+             tracker_first_accesses, host_first_accesses, total);
+    if (test == "workload") begin
+      $display("FIGURE msps %0.2f", last_accept_ps > first_accept_ps ? real'(sample_index - 1) * 1.0e6 / real'(last_accept_ps - first_accept_ps) : 0.0);
+      $display("FIGURE lost_bursts %0d", lost_bursts);
+      if (latency_read) begin
+        $display("FIGURE latency_cycles %0d", latency_max[15:0]);
+      end
+    end
+    if (total == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish(0);
+  endtask
+
+endmodule
