@@ -117,7 +117,7 @@ module etrk_sequencer #(
   localparam int LAGS = 4 * N_LANES;
   localparam int CONTEXTS = 256 / N_LANES;
   localparam logic [23:0] LAST_LAG = 24'(LAGS - 1);
-  localparam logic [23:0] END_TO_SWITCH = 24'(LAGS + 14);
+  localparam logic [23:0] END_TO_SWITCH = 24'(LAGS + 15);
   localparam logic [23:0] LANES_FLUSH = 24'(LAGS + 4);
 
   // burst table, one entry per accepted descriptor until its measurement is pushed

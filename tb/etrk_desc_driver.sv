@@ -36,11 +36,16 @@ module etrk_desc_driver
         do begin
           @(posedge clk_sample);
         end while (sample_index < at_of(script[line]));
+
+        // drive and judge the handshake between rising edges, where nothing moves
+        @(negedge clk_sample);
         desc_data <= script[line][63:0];
         desc_valid <= 1'b1;
-        do begin
-          @(posedge clk_sample);
-        end while (desc_ready !== 1'b1);
+        #0;
+        while (desc_ready !== 1'b1) begin
+          @(negedge clk_sample);
+        end
+        @(negedge clk_sample);
         desc_valid <= 1'b0;
         accepted++;
       end

@@ -61,9 +61,11 @@ module etrk_meas_checker
         do begin
           @(posedge clk_sample);
         end while (sample_index < at_of(script[line]));
+        // change meas_ready away from the rising edge, where the design samples it
+        @(negedge clk_sample);
         meas_ready <= 1'b0;
         repeat (int'(script[line][31:0])) begin
-          @(posedge clk_sample);
+          @(negedge clk_sample);
         end
         meas_ready <= 1'b1;
       end
