@@ -81,7 +81,8 @@
       "+test=host_race",
       "+test=backpressure",
       "+test=reset_tracker",
-      "+test=reset_host"
+      "+test=reset_host",
+      "+test=lag_sweep"
     ]
   },
   "spec": "doc/spec.rst",

@@ -93,6 +93,8 @@ module etrk_lag_sum #(
   // again before the next result.
   assign read_issue = input_valid & ~write_issue;
 
+  logic        absolute_valid;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       input_fresh <= 1'b0;
@@ -117,7 +119,6 @@ module etrk_lag_sum #(
   end
 
   // magnitude
-  logic        absolute_valid;
   logic [23:0] absolute_i;
   logic [23:0] absolute_q;
 

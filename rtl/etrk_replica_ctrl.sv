@@ -117,8 +117,10 @@ module etrk_replica_ctrl (
       read_lane_delay[0] <= host_lane;
       read_lane_delay[1] <= read_lane_delay[0];
 
-      if (read_valid_delay[1]) begin
-        host_read_data[8 * read_lane_delay[1] +: 8] <= bank_read_data[host_bank];
+      for (int lane = 0; lane < 4; lane++) begin
+        if (read_valid_delay[1] && read_lane_delay[1] == 2'(lane)) begin
+          host_read_data[8 * lane +: 8] <= bank_read_data[host_bank];
+        end
       end
 
       if (host_active && host_remaining == 4'd0 && !host_issue && read_valid_delay == 2'd0 && !host_done) begin

@@ -364,6 +364,7 @@ module etrk_sequencer #(
   logic        extension_begin;
   logic        extension_handoff;
   logic        extend_ready;
+  logic        update_pending;
 
   assign held_read = ~extension_valid & (held_count != 2'd0);
   assign extension_begin = extension_valid & ~extension_below & ~extension_started & extend_ready & ~extend_busy;
@@ -375,7 +376,6 @@ module etrk_sequencer #(
   assign extend_phase = extension_phase;
 
   // update stage
-  logic        update_pending;
   logic [2:0]  update_index;
   logic        result_valid;
   logic [2:0]  result_status;

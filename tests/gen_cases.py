@@ -865,6 +865,30 @@ def build_reset_host():
     return run
 
 
+def build_lag_sweep():
+    run = Run("lag_sweep", 12000, seed=606)
+    rng = np.random.RandomState(23)
+    run.configure(0, 30000)
+    lags = [4 * lane + lane % 4 for lane in range(run.n_lanes)] + [4 * run.n_lanes - 1]
+    slots = [100 + k for k in range(len(lags))]
+    planner = BankPlanner(run, start=60)
+    schedule = Scheduler(run, rng, planner)
+    time = 1400
+    for slot, lag in zip(slots, lags):
+        error = float(2 * run.n_lanes - lag)
+        new_slot(run, rng, slot, time, delay_error=error)
+        length = 128 if lag % 2 else 64
+        schedule.strong(time, slot, length, 64 if length == 128 else 32, error=error)
+        time += length + 256
+    end = time + 500
+    run.length = end
+    run.signal = run.signal[:end]
+    run.read(end - 40, model.REG_MEASURED_COUNT)
+    run.notes.append("Search sweep: each burst's slot predicts it so that its peak falls in a different lane, "
+                     "from lag 0 to the last lag, so that every lane and every lag phase finds a peak once.")
+    return run
+
+
 RUNS = {
     "workload": build_workload,
     "combining": build_combining,
@@ -873,6 +897,7 @@ RUNS = {
     "backpressure": build_backpressure,
     "reset_tracker": build_reset_tracker,
     "reset_host": build_reset_host,
+    "lag_sweep": build_lag_sweep,
 }
 
 
