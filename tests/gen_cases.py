@@ -506,7 +506,7 @@ def build_combining():
 
 
 def build_drops():
-    run = Run("drops", 14000, seed=303)
+    run = Run("drops", 19000, seed=303)
     rng = np.random.RandomState(13)
     threshold = 30000
     run.configure(0, threshold)
@@ -579,6 +579,18 @@ def build_drops():
     strong(time, 55, 256, 64, ready=False, bank=3, echo=False, offer=first["op"].index)
     notes.append(f"{time}: slot 55 has the same start as slot 54 and bank 3 free: DROP_CUT wins.")
     time += 600
+    for k in range(8):
+        strong(time, 41, 128, 32, ready=False, offer=time + 200, echo=False)
+        time += 300
+    notes.append(f"{time - 2400} to {time}: eight late descriptors in a row, so that a late drop lands in every "
+                 "entry of the tracker's burst table.")
+    for k in range(8):
+        if k % 2:
+            strong(time, 47, 128, 32, ready=False, context=10 + k // 2, echo=False)
+        else:
+            strong(time, 48, 128, 32, ready=False, fmt=1 + k % 3, echo=False)
+        time += 300
+    notes.append(f"{time - 2400} to {time}: format and context drops alternating, again over every table entry.")
     strong(time, 40, 512, 96)
     notes.append(f"{time}: slot 40 again, predicted from its updated state.")
     time += 900
@@ -866,10 +878,13 @@ def build_reset_host():
 
 
 def build_lag_sweep():
-    run = Run("lag_sweep", 12000, seed=606)
+    run = Run("lag_sweep", 24000, seed=606)
     rng = np.random.RandomState(23)
     run.configure(0, 30000)
+    # every lag phase once, then a peak on a lane edge of every lane, whose
+    # neighbour lies in the next lane
     lags = [4 * lane + lane % 4 for lane in range(run.n_lanes)] + [4 * run.n_lanes - 1]
+    lags += [4 * lane + (3 if lane % 2 else 0) for lane in range(run.n_lanes)]
     slots = [100 + k for k in range(len(lags))]
     planner = BankPlanner(run, start=60)
     schedule = Scheduler(run, rng, planner)
@@ -885,7 +900,8 @@ def build_lag_sweep():
     run.signal = run.signal[:end]
     run.read(end - 40, model.REG_MEASURED_COUNT)
     run.notes.append("Search sweep: each burst's slot predicts it so that its peak falls in a different lane, "
-                     "from lag 0 to the last lag, so that every lane and every lag phase finds a peak once.")
+                     "from lag 0 to the last lag, so that every lane and every lag phase finds a peak once; "
+                     "then one peak on the edge of every lane, so that its neighbours lie in two lanes.")
     return run
 
 
