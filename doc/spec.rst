@@ -205,7 +205,7 @@ Lag-sum
 -------
 
 Lag l lives in lag-sum bank ``g = floor(l / N)`` at word ``x N + (l mod N)``
-of context x. There are ``floor(256 / N)`` contexts (10 at 24 lanes); a larger
+of context x. There are ``floor(256 / N)`` contexts (12 at 20 lanes); a larger
 context number drops the burst with ``DROP_CONTEXT``. Each context has a valid
 bit.
 
@@ -250,7 +250,9 @@ For segment k, over n = 64 k to 64 k + 63:
 - ``P_k = sum y[s0 + n] conj(r_n)``
 - ``L_k = sum y[s0 + n + 1] conj(r_n)``
 
-in 28 bits per part. After each segment:
+in 28 bits per part. When s0 is the opening itself (the peak is the first
+uncut lag), the sample y[s0 - 1] precedes the opening, belongs to no burst and
+is taken as 0. After each segment:
 
 - ``ES += mag(E_k)``, ``PS += mag(P_k)``, ``LS += mag(L_k)`` (34 bits);
 - ``SP += P_k`` (complex, 34 bits a part);

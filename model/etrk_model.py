@@ -335,7 +335,7 @@ class Burst:
 
 
 class TrackerModel:
-    def __init__(self, n_lanes=24):
+    def __init__(self, n_lanes=20):
         assert n_lanes % 4 == 0 and 8 <= n_lanes <= 32
         self.N = n_lanes
         self.lags = 4 * n_lanes
@@ -782,6 +782,9 @@ class TrackerModel:
         L = burst.L
         s0 = burst.s0
         y = np.array(self.y[s0 - 1:s0 + L + 1], dtype=np.int64)
+        # the sample before the opening belongs to no burst and counts as 0
+        if s0 == burst.open:
+            y[0] = 0
         yi = y[:, 0]
         yq = y[:, 1]
         ri, rq = self._replica(burst, L)

@@ -1,5 +1,5 @@
 module etrk #(
-  parameter int N_LANES = 24
+  parameter int N_LANES = 20
 ) (
   input  logic        clk_sample,
   input  logic        rst_sample_n,
@@ -110,9 +110,15 @@ module etrk #(
     .clk_gated   (clk_extend)
   );
 
+  // host accesses to the slot state also need the predictor's clock
+  logic state_request;
+  logic predictor_enable;
+
+  assign predictor_enable = gate_predictor | state_request;
+
   etrk_clock_gate u_gate_predictor (
     .clk         (clk_sample),
-    .enable      (gate_predictor),
+    .enable      (predictor_enable),
     .test_enable (test_mode),
     .clk_gated   (clk_predictor)
   );
@@ -174,6 +180,7 @@ module etrk #(
     .clk              (clk_sample),
     .clk_datapath     (clk_ingest),
     .rst_n            (sample_reset_n),
+    .datapath_enable  (gate_ingest),
     .s_axis_tdata     (s_axis_tdata),
     .s_axis_tvalid    (s_axis_tvalid),
     .s_axis_tready    (s_axis_tready),
@@ -381,6 +388,7 @@ module etrk #(
   logic [3:0]  extend_length_code;
   logic [1:0]  extend_bank;
   logic [15:0] extend_phase;
+  logic        extend_early_blank;
   logic        extend_done;
   logic [8:0]  extend_fraction;
   logic [21:0] extend_residual;
@@ -395,6 +403,7 @@ module etrk #(
     .length_code      (extend_length_code),
     .bank             (extend_bank),
     .phase            (extend_phase),
+    .early_blank      (extend_early_blank),
     .buffer_time_next (buffer_time_next),
     .buffer_read      (buffer_read),
     .buffer_address   (buffer_read_address),
@@ -439,7 +448,6 @@ module etrk #(
   logic [23:0] update_doppler;
   logic [15:0] update_rate;
   logic        update_written;
-  logic        state_request;
   logic        state_write;
   logic [7:0]  state_slot;
   logic [1:0]  state_word;
@@ -564,6 +572,7 @@ module etrk #(
     .extend_length_code    (extend_length_code),
     .extend_bank           (extend_bank),
     .extend_phase          (extend_phase),
+    .extend_early_blank    (extend_early_blank),
     .extend_done           (extend_done),
     .extend_fraction       (extend_fraction),
     .extend_residual       (extend_residual),

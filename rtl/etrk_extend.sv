@@ -7,6 +7,7 @@ module etrk_extend (
   input  logic [3:0]  length_code,
   input  logic [1:0]  bank,
   input  logic [15:0] phase,
+  input  logic        early_blank,
 
   input  logic [23:0] buffer_time_next,
   output logic        buffer_read,
@@ -63,6 +64,8 @@ module etrk_extend (
   logic        request_first;
   logic        request_last;
   logic        request_final;
+  logic        request_blank;
+  logic        blank_first;
 
   assign read_ahead = read_time - buffer_time_next;
   assign available = issuing & read_ahead[23];
@@ -82,6 +85,8 @@ module etrk_extend (
       request_first <= 1'b0;
       request_last <= 1'b0;
       request_final <= 1'b0;
+      request_blank <= 1'b0;
+      blank_first <= 1'b0;
     end else begin
       buffer_read <= 1'b0;
       replica_read <= 1'b0;
@@ -89,6 +94,7 @@ module etrk_extend (
         issuing <= 1'b1;
         priming <= 2'd2;
         read_time <= start_time - 1'b1;
+        blank_first <= early_blank;
         symbol <= '0;
       end else if (available) begin
         buffer_read <= 1'b1;
@@ -99,6 +105,7 @@ module etrk_extend (
         request_first <= symbol[5:0] == 6'h00;
         request_last <= symbol[5:0] == 6'h3f;
         request_final <= symbol_end;
+        request_blank <= blank_first & (priming == 2'd2);
         if (priming != 2'd0) begin
           priming <= priming - 1'b1;
         end else begin
@@ -114,9 +121,9 @@ module etrk_extend (
 
   // read data arrive two cycles after the request
   logic       pending_valid;
-  logic [3:0] pending_tag;
+  logic [4:0] pending_tag;
   logic       arrive_valid;
-  logic [3:0] arrive_tag;
+  logic [4:0] arrive_tag;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -126,7 +133,7 @@ module etrk_extend (
       arrive_tag <= '0;
     end else begin
       pending_valid <= buffer_read;
-      pending_tag <= {request_final, request_last, request_first, request_symbol};
+      pending_tag <= {request_blank, request_final, request_last, request_first, request_symbol};
       arrive_valid <= pending_valid;
       arrive_tag <= pending_tag;
     end
@@ -147,11 +154,11 @@ module etrk_extend (
       symbol_data <= '0;
       window_tag <= '0;
     end else begin
-      window_tag <= arrive_valid ? arrive_tag : 4'd0;
+      window_tag <= arrive_valid ? arrive_tag[3:0] : 4'd0;
       if (arrive_valid) begin
         early_sample <= prompt_sample;
         prompt_sample <= late_sample;
-        late_sample <= buffer_data;
+        late_sample <= arrive_tag[4] ? 32'd0 : buffer_data;
         symbol_data <= replica_data;
       end
     end

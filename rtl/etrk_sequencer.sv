@@ -62,6 +62,7 @@ module etrk_sequencer #(
   output logic [3:0]  extend_length_code,
   output logic [1:0]  extend_bank,
   output logic [15:0] extend_phase,
+  output logic        extend_early_blank,
   input  logic        extend_done,
   input  logic [8:0]  extend_fraction,
   input  logic [21:0] extend_residual,
@@ -314,6 +315,7 @@ module etrk_sequencer #(
   // records of opened bursts, by epoch parity
   logic [2:0]  record_index [2];
   logic [23:0] record_window [2];
+  logic [6:0]  record_cut [2];
   logic [1:0]  record_active;
   logic [1:0]  record_collecting;
 
@@ -328,6 +330,7 @@ module etrk_sequencer #(
   logic [15:0] peak_phase_taken;
   logic [15:0] peak_quality;
   logic        peak_of_owner;
+  logic        peak_first_lag;
   logic [15:0] peak_quality_next;
 
   assign peak_quality_next = (peak_magnitude[31:26] != 6'd0) ? 16'hffff : peak_magnitude[25:10];
@@ -344,6 +347,7 @@ module etrk_sequencer #(
   logic [8:0]  held_delta [2];
   logic [15:0] held_phase [2];
   logic [15:0] held_quality [2];
+  logic        held_first_lag [2];
   logic        held_head;
   logic        held_tail;
 
@@ -357,6 +361,7 @@ module etrk_sequencer #(
   logic [8:0]  extension_delta;
   logic [15:0] extension_phase;
   logic [15:0] extension_quality;
+  logic        extension_first_lag;
   logic        extension_started;
   logic        extension_finished;
   logic [8:0]  extension_fraction;
@@ -374,6 +379,9 @@ module etrk_sequencer #(
   assign extend_length_code = entry_length[extension_index];
   assign extend_bank = entry_bank[extension_index];
   assign extend_phase = extension_phase;
+
+  // the early sample of a peak on the first uncut lag precedes the opening
+  assign extend_early_blank = extension_first_lag;
 
   // update stage
   logic [2:0]  update_index;
@@ -739,6 +747,8 @@ module etrk_sequencer #(
       record_index[1] <= '0;
       record_window[0] <= '0;
       record_window[1] <= '0;
+      record_cut[0] <= '0;
+      record_cut[1] <= '0;
     end else begin
       // a burst without its bank is dropped where it would have opened
       opening <= open_now & ~open_no_bank;
@@ -768,6 +778,7 @@ module etrk_sequencer #(
         owner_length <= entry_length[open_entry];
         record_index[window_epoch[open_entry[1:0]][0]] <= open_entry;
         record_window[window_epoch[open_entry[1:0]][0]] <= open_window;
+        record_cut[window_epoch[open_entry[1:0]][0]] <= open_offset[6:0];
       end
     end
   end
@@ -785,6 +796,7 @@ module etrk_sequencer #(
       peak_phase_taken <= '0;
       peak_quality <= '0;
       peak_of_owner <= 1'b0;
+      peak_first_lag <= 1'b0;
     end else begin
       peak_taken <= peak_done;
       if (peak_done) begin
@@ -797,6 +809,7 @@ module etrk_sequencer #(
         peak_phase_taken <= peak_phase;
         peak_quality <= peak_quality_next;
         peak_of_owner <= owner_valid & (peak_epoch == owner_epoch);
+        peak_first_lag <= peak_lag == record_cut[peak_epoch[0]];
       end
     end
   end
@@ -817,6 +830,7 @@ module etrk_sequencer #(
         held_delta[i] <= '0;
         held_phase[i] <= '0;
         held_quality[i] <= '0;
+        held_first_lag[i] <= 1'b0;
       end
     end else begin
       if (held_write) begin
@@ -828,6 +842,7 @@ module etrk_sequencer #(
         held_delta[held_tail] <= peak_delta_taken;
         held_phase[held_tail] <= peak_phase_taken;
         held_quality[held_tail] <= peak_quality;
+        held_first_lag[held_tail] <= peak_first_lag;
         held_tail <= ~held_tail;
       end
       if (held_read) begin
@@ -853,6 +868,7 @@ module etrk_sequencer #(
       extension_delta <= '0;
       extension_phase <= '0;
       extension_quality <= '0;
+      extension_first_lag <= 1'b0;
       extension_started <= 1'b0;
       extension_finished <= 1'b0;
       extension_fraction <= '0;
@@ -871,6 +887,7 @@ module etrk_sequencer #(
         extension_delta <= held_delta[held_head];
         extension_phase <= held_phase[held_head];
         extension_quality <= held_quality[held_head];
+        extension_first_lag <= held_first_lag[held_head];
         extension_started <= 1'b0;
         extension_finished <= held_below[held_head];
         extension_fraction <= '0;

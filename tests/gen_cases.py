@@ -24,6 +24,7 @@ REFERENCE_CARRIER = 0x4000
 AMPLITUDE = 1024.0
 NOISE = 400.0
 DELAY_PER_DOPPLER = 14559
+N_LANES = 20
 
 
 def replica_byte(symbol):
@@ -45,7 +46,7 @@ class Slot:
 
 
 class Run:
-    def __init__(self, name, samples, seed, n_lanes=24, noise=NOISE):
+    def __init__(self, name, samples, seed, n_lanes=N_LANES, noise=NOISE):
         self.name = name
         self.n_lanes = n_lanes
         self.length = samples
@@ -353,7 +354,7 @@ def build_workload():
     rng = np.random.RandomState(7)
     run.configure(0, 30000)
     slots = list(range(8))
-    early_slots = {9: (20, 0), 17: (21, 20), 25: (22, 47)}
+    early_slots = {9: (20, 0), 17: (21, 20), 25: (22, 2 * N_LANES - 1)}
     for slot in slots + [20, 21, 22]:
         tau = rng.uniform(2.0, 9.0)
         if slot in (20, 21, 22):
@@ -403,7 +404,7 @@ def build_workload():
         for offset in (0, 4, 8, 12):
             run.read(end - 40, 0x8000 + 16 * slot + offset)
     run.notes.append("Sustained workload: bursts back to back with 64-sample guards. Slots 20, 21 and 22 start "
-                     "with states predicting early by 0, 20 and 47 samples behind a long burst.")
+                     f"with states predicting early by 0, 20 and {2 * N_LANES - 1} samples behind a long burst.")
     return run
 
 
@@ -458,7 +459,7 @@ def build_combining():
 
     time = 1400
     burst(time, 31, 256, 128, 2, 1, 1, AMPLITUDE, error=8.0)
-    run.notes.append(f"{time}: slot 31, context 2, strong, predicted 8 samples late: leaves its peak at lag 40 "
+    run.notes.append(f"{time}: slot 31, context 2, strong, predicted 8 samples late: leaves its peak at lag {2 * run.n_lanes - 8} "
                      "in context 2.")
     time += 800
     for member, (first, last) in enumerate(((1, 0), (0, 0), (0, 1))):
@@ -474,14 +475,14 @@ def build_combining():
     for first, last in ((0, 0), (0, 0), (0, 1)):
         burst(time, 32, 256, 128, 2, first, last, weak, error=0.3 if late_time + 800 == time else 0.0)
         time += 800
-    run.notes.append("The rest of the slot 32 group starts context 2 afresh and is measured near lag 48, not at "
-                     "the stale lag 40.")
+    run.notes.append(f"The rest of the slot 32 group starts context 2 afresh and is measured near lag {2 * run.n_lanes}, "
+                     f"not at the stale lag {2 * run.n_lanes - 8}.")
     bank = planner.pick()
-    run.burst(time, 35, 256, 64, bank, context=12, amplitude=AMPLITUDE, offer=time - 300, echo=False)
-    run.notes.append(f"{time}: context 12 is out of range at 24 lanes: DROP_CONTEXT.")
+    run.burst(time, 35, 256, 64, bank, context=256 // run.n_lanes, amplitude=AMPLITUDE, offer=time - 300, echo=False)
+    run.notes.append(f"{time}: context {256 // run.n_lanes} is out of range at {run.n_lanes} lanes: DROP_CONTEXT.")
     time += 400
     burst(time, 33, 256, 128, 3, 1, 1, AMPLITUDE, error=38.0)
-    run.notes.append(f"{time}: slot 33, context 3, strong, predicted 38 samples late: peak at lag 10 left in "
+    run.notes.append(f"{time}: slot 33, context 3, strong, predicted 38 samples late: peak at lag {2 * run.n_lanes - 38} left in "
                      "context 3.")
     time += 800
     a_time = time
@@ -489,7 +490,8 @@ def build_combining():
     time += 512 + 28
     burst(time, 34, 256, 128, 3, 1, 0, weak, error=-0.4)
     run.notes.append(f"{a_time}: slot 35 strong burst, then slot 34 first of group 28 samples behind it: its front "
-                     "lags are cut and their context 3 words are written with 0, so the stale lag 10 does not win.")
+                     f"lags are cut and their context 3 words are written with 0, so the stale lag "
+                     f"{2 * run.n_lanes - 38} does not win.")
     time += 800
     for first, last in ((0, 0), (0, 1)):
         burst(time, 34, 256, 128, 3, first, last, weak)
@@ -554,8 +556,8 @@ def build_drops():
     strong(time, 46, 256, 64, ready=False, bank=3, echo=False)
     notes.append(f"{time}: slot 46 names bank 3, which is free: DROP_BANK.")
     time += 600
-    strong(time, 47, 256, 64, ready=False, context=11, echo=False)
-    notes.append(f"{time}: slot 47 names context 11: DROP_CONTEXT.")
+    strong(time, 47, 256, 64, ready=False, context=256 // run.n_lanes + 1, echo=False)
+    notes.append(f"{time}: slot 47 names context {256 // run.n_lanes + 1}: DROP_CONTEXT.")
     time += 300
     strong(time, 48, 256, 64, ready=False, fmt=1, echo=False)
     notes.append(f"{time}: slot 48 has format 1: DROP_FORMAT.")
@@ -566,11 +568,11 @@ def build_drops():
     strong(time, 50, 256, 64, amplitude=8.0)
     notes.append(f"{time}: slot 50 echo too weak: BELOW_THRESHOLD, no update.")
     time += 600
-    strong(time, 51, 256, 64, ready=False, fmt=2, context=13, echo=False)
-    notes.append(f"{time}: slot 51 format 2 and context 13: DROP_FORMAT wins.")
+    strong(time, 51, 256, 64, ready=False, fmt=2, context=256 // run.n_lanes + 1, echo=False)
+    notes.append(f"{time}: slot 51 format 2 and context {256 // run.n_lanes + 1}: DROP_FORMAT wins.")
     time += 300
-    strong(time, 52, 256, 64, ready=False, context=12, offer=time + 200, echo=False)
-    notes.append(f"{time}: slot 52 context 12 and late: DROP_CONTEXT wins.")
+    strong(time, 52, 256, 64, ready=False, context=256 // run.n_lanes, offer=time + 200, echo=False)
+    notes.append(f"{time}: slot 52 context {256 // run.n_lanes} and late: DROP_CONTEXT wins.")
     time += 600
     strong(time, 53, 256, 64, ready=False, bank=3, offer=time + 200, echo=False)
     notes.append(f"{time}: slot 53 late with bank 3 free: DROP_LATE wins.")
@@ -586,7 +588,7 @@ def build_drops():
                  "entry of the tracker's burst table.")
     for k in range(8):
         if k % 2:
-            strong(time, 47, 128, 32, ready=False, context=10 + k // 2, echo=False)
+            strong(time, 47, 128, 32, ready=False, context=256 // run.n_lanes + k // 2, echo=False)
         else:
             strong(time, 48, 128, 32, ready=False, fmt=1 + k % 3, echo=False)
         time += 300
@@ -880,7 +882,7 @@ def build_reset_host():
 def build_lag_sweep():
     run = Run("lag_sweep", 24000, seed=606)
     rng = np.random.RandomState(23)
-    run.configure(0, 30000)
+    run.configure(0, 8000)
     # every lag phase once, then a peak on a lane edge of every lane, whose
     # neighbour lies in the next lane
     lags = [4 * lane + lane % 4 for lane in range(run.n_lanes)] + [4 * run.n_lanes - 1]
@@ -889,11 +891,15 @@ def build_lag_sweep():
     planner = BankPlanner(run, start=60)
     schedule = Scheduler(run, rng, planner)
     time = 1400
-    for slot, lag in zip(slots, lags):
+    for number, (slot, lag) in enumerate(zip(slots, lags)):
         error = float(2 * run.n_lanes - lag)
         new_slot(run, rng, slot, time, delay_error=error)
         length = 128 if lag % 2 else 64
-        schedule.strong(time, slot, length, 64 if length == 128 else 32, error=error)
+        amplitude = AMPLITUDE
+        if number > run.n_lanes:
+            # weak echoes make the peak's neighbours sensitive to every product bit
+            amplitude = AMPLITUDE / 3
+        schedule.strong(time, slot, length, 64 if length == 128 else 32, error=error, amplitude=amplitude)
         time += length + 256
     end = time + 500
     run.length = end

@@ -63,7 +63,11 @@ def test_drop_reasons():
     statuses = [model.STATUS_NAMES[burst.status] for burst in results]
     expected = ["MEASURED", "DROP_LATE", "MEASURED", "DROP_CUT", "MEASURED", "DROP_CUT", "DROP_BANK",
                 "DROP_CONTEXT", "DROP_FORMAT", "DROP_FORMAT", "BELOW_THRESHOLD", "DROP_FORMAT", "DROP_CONTEXT",
-                "DROP_LATE", "MEASURED", "DROP_CUT", "MEASURED"]
+                "DROP_LATE", "MEASURED", "DROP_CUT"]
+    # eight late descriptors, then format and context drops alternating; the last
+    # late one is offered after the first format drop
+    expected += ["DROP_LATE"] * 7 + ["DROP_FORMAT", "DROP_LATE"] + ["DROP_CONTEXT", "DROP_FORMAT"] * 3
+    expected += ["DROP_CONTEXT", "MEASURED"]
     assert statuses == expected, statuses
     for burst in results:
         fields = model.decode_measurement(burst.measurement)
