@@ -1,0 +1,13 @@
+# tools of the flow and how each step calls them; the Makefile names none of them
+SYNTH_THREADS ?= 4
+LAYOUT_THREADS ?= 8
+
+# synthesis at the slow corner, Tcl script in this folder
+SYNTHESIZE = gatesyn tools/synth.tcl
+
+# place and route; the flow scripts use OpenROAD's commands
+LAYOUT = laypnr -exit
+
+# tool versions go into the stage hashes, so a new tool redoes its stages
+SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null | head -1)
+LAYOUT_VERSION := $(shell laypnr -version 2>/dev/null | head -1)
