@@ -1,0 +1,232 @@
+Floorplan
+=========
+
+The block is a 1.4 : 1 rectangle with its twelve SRAMs in three rows and two
+bands of standard cells between them. The floorplan script
+(``flow/floorplan.tcl``) finds every macro by master and hierarchy, places it
+from a table, and derives the band heights and the placement regions from the
+measured cell area of each unit in the synthesized netlist. Flops are counted
+at the area of their scan versions throughout.
+
+Outline
+-------
+
+Starting utilization is the synthesized standard-cell area, with scan flops,
+over the core area left free by the macros and their 20 um halos. Until the
+outline is fixed the die stays at the trial size of 2,725 x 1,947.5 um. Setting
+``TARGET_UTILIZATION`` (in percent) sizes the die instead, so that the free area
+starts at that utilization: the core is the cell area over the target plus the
+macros with their halos, and the height is the square root of the core area
+over 1.4. At RTL freeze the target is 55.
+
+Macro rows
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Place
+     - Orientation
+     - Macros, west to east
+     - Gaps (um)
+   * - C
+     - top edge 20 um or more below the north edge
+     - R0
+     - REP0, REP1, REP2, REP3, then the north-east zone
+     - 40, 40, 40
+   * - B
+     - set by the band heights, 50 um from the west edge
+     - R0
+     - SB0, SB1, LS2, LS3, then the east channel (89 um)
+     - 90, 90, 80
+   * - A
+     - 20 um or more above the south edge
+     - MX
+     - ST0, ST1, LS0, LS1, then the south-east zone
+     - 40, 40, 40
+
+The first macro of rows A and C stands 20 um from the west edge, and that of
+row B 50 um, since band 1 and band 2 trade most of their wires at their west
+ends. A macro's top edge is put 0.8 um above a multiple of 6.9 um, which the
+router reaches cleanly, so rows A and C stand 20.2 to 26 um from their edges.
+Each macro has a 20 um halo that is blocked for placement and cut from the
+rows, so the strip between a macro and the die edge holds no cell and no short
+row needs a tap. The halos close the 40 um gaps of rows A and C; the rows that
+the halos leave in the wider openings of row B carry a soft blockage. The
+openings of row B are sized from the wires that cross them (see below), which
+leaves 89 um at the east end where the first plan had about 200 um: the
+result chain's tail and the host's wires that use it need few tracks.
+
+Bands and regions
+-----------------
+
+Band 2 (between rows B and C) serves the extension correlator, the replica
+control and the lane chain; band 1 (between rows A and B) serves ingest, the
+sequencer, the predictor, registers, the lag-sum unit, peak search and the
+measurement queue. Row B is placed so that both sides start at the same
+utilization, counting the north-east zone with band 2 and the south-east zone
+and the east channel with band 1.
+
+Regions hold the cells that must keep their order. The registers of each
+SRAM wrapper take a strip in front of the macro's read data pins (port 1 of
+the sample buffer, port 0 of the others), as wide as those pins and 20 um to
+either side, since read data have only the half period after the falling
+edge; the buffers that repair puts on the macro's outputs join that strip. The
+extension correlator and the replica control start at 45% at the west end of
+band 2, below the replica banks, which leaves room for the pilot change. The
+four lane groups follow eastward in chain order, each at 58%; a group that
+does not fit in band 2 continues into the north-east zone. The host interface
+has a strip along the north pins in the north-east zone. What band 2 has left
+at its east end, band 1 and both zones stay free for the bank's common
+registers, the rest of the logic and the reset and scan enable trees. A region
+is closed to cells outside its group, so each cell that repair adds joins the
+group of the cell that drives it (the wrappers' strips take only the buffers
+on their macro's outputs); otherwise it would be legalized outside the region,
+often hundreds of micrometres from its net.
+
+Results of the trial outline, as placed from the netlist of the current RTL
+(87,711 synthesized cells, 17,381 flops), from ``make check-floorplan``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Height or box (um)
+     - Starting utilization
+     - Limit
+   * - Band 2
+     - 348
+     - 56.1%
+     - 60%
+   * - Band 1
+     - 192
+     - 48.5%
+     - 60%
+   * - North-east zone
+     - 741 x 483
+     - 43.9%
+     - 60%
+   * - South-east zone
+     - 237 x 457
+     - 19.9%
+     - 60%
+   * - Beside the replica banks
+     - 997 x 324
+     - 45.3%
+     - 50%
+   * - Whole core
+     -
+     - 48.1%
+     - 55% once the outline is fixed
+
+Pins
+----
+
+Samples, descriptors, ``clk_sample`` and ``rst_sample_n`` lie on the west edge
+beside band 1, measurements on the east edge below row B, and the AHB-Lite
+port, ``hclk``, ``hresetn`` and the test ports on the north edge above the
+north-east zone. No pin lies on the south edge. Pins are on met3 (west and
+east) and met2 (north).
+
+Wires across row B
+------------------
+
+Row B is crossed north-south on the vertical layers met2 (0.46 um pitch) and
+met4 (0.92 um pitch), since the SRAMs block met1 and met2 above them and most
+of met3 and met4. The floorplan check counts, in the placed layout, every net
+with pins both above and below row B, gives it to the opening nearest its
+middle pin, and holds each opening to half of its tracks (four taken off for a
+strap pair). The openings were widened from 40, 60 and 40 um with a 20 um west
+edge after the first count, which put 441 wires through the 40 um between SB0
+and SB1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Opening
+     - Width (um)
+     - Tracks, met2 + met4
+     - Wires
+     - Share of the tracks
+   * - West of SB0
+     - 50
+     - 159
+     - 1
+     - 1%
+   * - SB0 to SB1
+     - 90
+     - 288
+     - 116
+     - 40%
+   * - SB1 to LS2
+     - 90
+     - 290
+     - 123
+     - 42%
+   * - LS2 to LS3
+     - 80
+     - 255
+     - 98
+     - 38%
+   * - East channel
+     - 89
+     - 284
+     - 17
+     - 6%
+
+Among the crossing wires are the sample broadcast to lane 0, the replica feed,
+the sequencer's links to the extension correlator and the replica control,
+and the branches of the reset and scan enable trees. The sample buffer's read
+address (addr1[2:6] on the east edge and addr1[7:8] on the south edge of each
+macro) is registered beside the macro, so only the register's inputs cross.
+The clock tree will add its own branches, which this count leaves out.
+
+Power grid
+----------
+
+Met1 rails follow the rows. Met4 straps run north-south, 1.6 um wide with a
+60 um pitch for each net, and stop at the macros' halos. Met5 straps run
+east-west, 3.2 um wide with a 60 um pitch for each net, from edge to edge and
+across every SRAM, where they meet the macro's vccd1 and vssd1 bars on met4.
+The block's supply pins are the ends of the met5 straps on the west and east
+edges (32 VDD and 33 VSS straps on the trial outline), and sign-off feeds the
+grid there alone.
+
+The straps are sized for the 3% static drop per rail (54 mV at 1.8 V). The
+load is 72 mW for the twelve SRAMs at 6 mW each and an estimated 150 mW of
+standard-cell power in the sustained workload, 123 mA a rail; the cell power
+is an estimate until sign-off measures it. A met5 strap of sheet resistance
+0.0285 ohm/sq, length L = 2,725 um and width w, fed at both ends and loaded
+evenly, drops I R / 8 at its middle:
+
+* straps for each net: 1,947 / 60 = 32, so I = 123 / 32 = 3.8 mA a strap;
+* R = 0.0285 x 2,725 / 3.2 = 24.3 ohm;
+* drop = 3.8 mA x 24.3 ohm / 8 = 11.6 mV, 0.64% of the supply.
+
+A met4 strap (0.047 ohm/sq) between two met5 straps of its net carries the
+current of a 60 x 60 um tile, 0.14 mA, and drops 0.03 mV; a met1 rail between
+two met4 straps drops about 0.01 mV. The grid therefore takes about 0.7% of
+the 3%. The pitch is kept at 60 um rather than widened, because each SRAM must
+be crossed by several straps of each net (a 400 um macro meets six or seven)
+and because the chip's own grid shares the drop limit with this block.
+
+Taps, scan and fan-out trees
+----------------------------
+
+Tap cells (``sky130_fd_sc_hd__tapvpwrvgnd_1``) stand every 14 um in each row,
+after the rows are cut around the halos. After the macros are placed every
+flop is replaced by its scan version, with its scan enable on ``scan_en``, and
+the test enables of the gates that synthesis inferred are tied to
+``test_mode``. After a first global placement the flops are stitched by
+location into 16 chains: chain 0 holds the ``hclk`` flops and chains 1 to 15
+the ``clk_sample`` flops, in columns of equal count, each in a serpentine.
+No chain ends on the first stage of a synchronizer.
+
+The tracker reset reaches about 6,500 flop clears and ``scan_en`` every flop.
+Repair would buffer such nets as long chains (one reset path passed 40
+buffers and missed recovery by 7 ns), so each gets a tree over the placed
+sinks before repair: a root, 2 x 2 trunk and 8 x 4 branch buffers
+(``sky130_fd_sc_hd__buf_16``) and a ``sky130_fd_sc_hd__buf_4`` leaf for each
+of 32 x 16 tiles of the core that holds sinks. Repair keeps the upper nets of
+the tree and may still buffer the leaf nets.

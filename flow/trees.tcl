@@ -1,0 +1,113 @@
+proc tile_of {x y x0 y0 width height columns rows} {
+  set column [expr {min($columns - 1, max(0, int(($x - $x0) * $columns / $width)))}]
+  set row [expr {min($rows - 1, max(0, int(($y - $y0) * $rows / $height)))}]
+  return [list $column $row]
+}
+
+proc pin_location {iterm} {
+  set box [[$iterm getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# one level of the tree: the loads in each tile get a buffer at their centroid
+proc buffer_level {net loads master columns rows prefix} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set groups [dict create]
+  foreach load $loads {
+    lassign [pin_location $load] x y
+    dict lappend groups [tile_of $x $y [$core xMin] [$core yMin] [$core dx] [$core dy] $columns $rows] $load
+  }
+  set inputs {}
+  set index 0
+  dict for {tile members} $groups {
+    set sum_x 0
+    set sum_y 0
+    foreach load $members {
+      lassign [pin_location $load] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set count [llength $members]
+    set name "${prefix}_$index"
+    set buffer [odb::dbInst_create $block $master $name]
+    set output [odb::dbNet_create $block "${name}_net"]
+    foreach load $members {
+      $load disconnect
+      $load connect $output
+    }
+    [$buffer findITerm X] connect $output
+    set input [$buffer findITerm A]
+    $input connect $net
+    $buffer setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+    $buffer setPlacementStatus PLACED
+    lappend inputs $input
+    incr index
+  }
+  return $inputs
+}
+
+proc build_fanout_tree {net prefix} {
+  set db [ord::get_db]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  set sinks [llength $loads]
+  set leaf [$db findMaster sky130_fd_sc_hd__buf_4]
+  set branch [$db findMaster sky130_fd_sc_hd__buf_16]
+  set loads [buffer_level $net $loads $leaf 32 16 ${prefix}_leaf]
+  set leaves [llength $loads]
+  set loads [buffer_level $net $loads $branch 8 4 ${prefix}_branch]
+  set loads [buffer_level $net $loads $branch 2 2 ${prefix}_trunk]
+  set loads [buffer_level $net $loads $branch 1 1 ${prefix}_root]
+
+  # repair keeps the tree's upper nets; the leaf nets stay open to it
+  $net setDoNotTouch 1
+  foreach iterm $loads {
+    [[[$iterm getInst] findITerm X] getNet] setDoNotTouch 1
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match ${prefix}_branch_* [$inst getName]] || [string match ${prefix}_trunk_* [$inst getName]]} {
+      [[$inst findITerm X] getNet] setDoNotTouch 1
+    }
+    if {[string match ${prefix}_* [$inst getName]]} {
+      $inst setDoNotTouch 1
+    }
+  }
+  utl::report "trees: [$net getName] to $sinks pins through $leaves leaf buffers"
+}
+
+# Nets whose loads are mostly flop clears or scan enables reach most flops.
+# Repair would buffer them as long chains, so they get a tree over tiles of
+# the core that keeps each sink within a few buffers of the driver.
+proc build_fanout_trees {least} {
+  set block [ord::get_db_block]
+  set chosen {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} continue
+    set clears 0
+    set enables 0
+    set total 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      incr total
+      set pin [[$iterm getMTerm] getName]
+      if {$pin in {RESET_B SET_B}} {
+        incr clears
+      } elseif {$pin eq "SCE"} {
+        incr enables
+      }
+    }
+    if {$total >= $least && ($clears * 2 > $total || $enables * 2 > $total)} {
+      lappend chosen $net
+    }
+  }
+  set index 0
+  foreach net $chosen {
+    build_fanout_tree $net fanout_tree_$index
+    incr index
+  }
+}
