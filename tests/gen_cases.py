@@ -880,13 +880,13 @@ def build_reset_host():
 
 
 def build_lag_sweep():
-    run = Run("lag_sweep", 24000, seed=606)
+    run = Run("lag_sweep", 30000, seed=606, noise=NOISE / 8)
     rng = np.random.RandomState(23)
-    run.configure(0, 8000)
-    # every lag phase once, then a peak on a lane edge of every lane, whose
-    # neighbour lies in the next lane
+    run.configure(0, 300)
+    # every lag phase once, then peaks on both edges of every lane, whose
+    # neighbours lie in two lanes
     lags = [4 * lane + lane % 4 for lane in range(run.n_lanes)] + [4 * run.n_lanes - 1]
-    lags += [4 * lane + (3 if lane % 2 else 0) for lane in range(run.n_lanes)]
+    lags += [4 * lane + edge for lane in range(run.n_lanes) for edge in (0, 3)]
     slots = [100 + k for k in range(len(lags))]
     planner = BankPlanner(run, start=60)
     schedule = Scheduler(run, rng, planner)
@@ -898,7 +898,7 @@ def build_lag_sweep():
         amplitude = AMPLITUDE
         if number > run.n_lanes:
             # weak echoes make the peak's neighbours sensitive to every product bit
-            amplitude = AMPLITUDE / 3
+            amplitude = AMPLITUDE / 16
         schedule.strong(time, slot, length, 64 if length == 128 else 32, error=error, amplitude=amplitude)
         time += length + 256
     end = time + 500
@@ -907,7 +907,7 @@ def build_lag_sweep():
     run.read(end - 40, model.REG_MEASURED_COUNT)
     run.notes.append("Search sweep: each burst's slot predicts it so that its peak falls in a different lane, "
                      "from lag 0 to the last lag, so that every lane and every lag phase finds a peak once; "
-                     "then one peak on the edge of every lane, so that its neighbours lie in two lanes.")
+                     "then weak peaks on both edges of every lane, so that their neighbours lie in two lanes.")
     return run
 
 
