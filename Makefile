@@ -82,3 +82,7 @@ cts route gds:
 
 clean:
 	rm -rf $(BUILD)
+
+# continuous integration: every step, with a closing count of passes and failures
+ci:
+	python3 scripts/ci.py

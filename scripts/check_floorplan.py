@@ -25,14 +25,40 @@ SCAN_CHAINS = 16
 
 
 class Check:
-    def __init__(self):
+    def __init__(self, pending_path):
         self.misses = 0
+        self.listed = read_pending(pending_path)
+        self.used = set()
 
     def figure(self, name, value, good, target):
-        verdict = "ok" if good else "MISS"
-        if not good:
+        key = "floorplan." + re.sub(r"[^a-z0-9]+", "_", name.lower()).strip("_")
+        verdict = "ok"
+        if not good and key in self.listed:
+            verdict = "LIST"
+            self.used.add(key)
+        elif not good:
+            verdict = "MISS"
             self.misses += 1
         print(f"{verdict:4}  {name:44} {value:>14}   target {target}")
+
+    def finish(self):
+        # a listed row under which nothing misses must be removed
+        for key in sorted(set(self.listed) - self.used):
+            print(f"MISS  pending row {key} lists no miss")
+            self.misses += 1
+
+
+def read_pending(path):
+    keys = set()
+    try:
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if words and not line.startswith("#") and words[0].startswith("floorplan."):
+                    keys.add(words[0])
+    except FileNotFoundError:
+        pass
+    return keys
 
 
 def unescape(name):
@@ -298,9 +324,10 @@ def main():
     parser.add_argument("--max-utilization", type=float, default=55.0)
     parser.add_argument("--max-region", type=float, default=60.0)
     parser.add_argument("--max-beside-replica", type=float, default=50.0)
+    parser.add_argument("--pending", default="signoff/pending", help="listed misses, keys floorplan.NAME")
     arguments = parser.parse_args()
 
-    check = Check()
+    check = Check(arguments.pending)
     sizes = read_lef_sizes(arguments.lef)
     die, components, pins, nets = read_def(arguments.def_file)
     settings = read_settings(arguments.settings)
@@ -441,6 +468,7 @@ def main():
     enable = sum(1 for owner, pin in nets.get("scan_en", []) if owner != "PIN")
     check.figure("loads on the scan_en port net", enable, enable <= 64, "<= 64 (a buffer tree)")
 
+    check.finish()
     print(f"{check.misses} misses")
     return 1 if check.misses else 0
 

@@ -1,0 +1,54 @@
+#!/usr/bin/env python3
+
+import argparse
+import os
+import subprocess
+import sys
+import time
+
+STEPS = [
+    ("model", "python3 tests/test_model.py"),
+    ("atan2-table", "python3 scripts/gen_atan2.py --check"),
+    ("cases-current", "python3 tests/gen_cases.py --out build/ci/cases > /dev/null && diff -r -q tests/cases build/ci/cases"),
+    ("sign-off-function", "signoff run signoff/etrk.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci-function"),
+    ("flow-place", "make place"),
+    ("floorplan", "make check-floorplan"),
+    ("sign-off-early", "signoff run signoff/etrk.toml --early build/etrk/3_place.def --out build/signoff-ci-early"),
+]
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--only", nargs="*", help="names of steps to run")
+    args = parser.parse_args()
+
+    os.makedirs("build/ci", exist_ok=True)
+    passed = 0
+    failed = 0
+    for name, command in STEPS:
+        if args.only and name not in args.only:
+            continue
+        log = os.path.join("build/ci", name + ".log")
+        start = time.time()
+        with open(log, "w") as handle:
+            result = subprocess.run(command, shell=True, stdout=handle, stderr=subprocess.STDOUT)
+        seconds = time.time() - start
+        with open(log) as handle:
+            lines = handle.read().splitlines()
+        # the sign-off exits 0 on a partial or open verdict, so a failed verdict is read too
+        verdict_failed = any(line.startswith(("SIGNOFF FAIL", "SIGNOFF ERROR")) for line in lines)
+        ok = result.returncode == 0 and not verdict_failed
+        if ok:
+            passed += 1
+        else:
+            failed += 1
+        print(f"{'PASS' if ok else 'FAIL'}  {name:20s} {seconds:7.0f} s  {log}")
+        for line in lines[-8:] if not ok else [line for line in lines if line.startswith("SIGNOFF")]:
+            print(f"      {line}")
+        sys.stdout.flush()
+    print(f"{passed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
