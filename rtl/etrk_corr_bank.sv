@@ -78,7 +78,7 @@ module etrk_corr_bank #(
   end
 
   // later groups
-  // Each group sees the sample one clock after the group before it. The
+  // each group sees the sample one clock after the group before it. the
   // replica crossing into a group is copied every clock, so the group's first
   // tap loads the previous group's last tap as it stood before that group
   // shifted, and the chain stays one tap a sample across the boundary.
@@ -105,11 +105,11 @@ module etrk_corr_bank #(
   end
 
   // lanes
-  // Results never meet on the chain. A lane inserts only at the end of a
+  // results never meet on the chain. a lane inserts only at the end of a
   // sample period, and at most one uncut lag of the bank finishes per sample:
   // lags of one burst finish one sample apart, and a burst's first uncut lag
   // finishes after the previous burst's lag 4N-1, which leaves the chain the
-  // clock after its insertion. The next lag of a burst sits at most one lane
+  // clock after its insertion. the next lag of a burst sits at most one lane
   // further on and is inserted at least four clocks later, by when the earlier
   // result has moved at least four lanes on or left the chain.
   for (genvar lane = 0; lane < N_LANES; lane++) begin : g_lane

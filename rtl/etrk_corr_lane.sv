@@ -95,8 +95,8 @@ module etrk_corr_lane #(
   assign ahead_epoch_out = phase3 ? tap_epoch[2] : tap_epoch[3];
 
   // symbol of the next clock's lag
-  // The taps shift at the end of the sample period, so lag 4k+p reads the tap
-  // one behind its own (the previous lane's last tap for p = 0). The symbol is
+  // the taps shift at the end of the sample period, so lag 4k+p reads the tap
+  // one behind its own (the previous lane's last tap for p = 0). the symbol is
   // chosen a clock early to keep the choice out of the product's path.
   logic [7:0] symbol;
   logic       symbol_first;
@@ -186,8 +186,8 @@ module etrk_corr_lane #(
   end
 
   // accumulate
-  // The four lags rotate through one adder: ring[3] is the lag of this phase
-  // and its new sum enters ring[0]. The add and the clear are all that this
+  // the four lags rotate through one adder: ring[3] is the lag of this phase
+  // and its new sum enters ring[0]. the add and the clear are all that this
   // one-cycle loop holds.
   logic [3:0][23:0] ring_i;
   logic [3:0][23:0] ring_q;

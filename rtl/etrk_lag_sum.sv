@@ -29,7 +29,7 @@ module etrk_lag_sum #(
 
   localparam int LAST_LAG = 4 * N_LANES - 1;
 
-  // The previous burst's last result arrives at most ten clocks after the
+  // the previous burst's last result arrives at most ten clocks after the
   // context load of the next one, so the zero fill waits this long and never
   // lands before a write of that burst to the same word.
   localparam int FILL_WAIT = 16;
@@ -87,8 +87,8 @@ module etrk_lag_sum #(
 
   assign input_valid = input_fresh | input_waiting;
 
-  // A read never shares a clock with the write of the previous result, which
-  // comes three clocks after its read. Results arrive at least three clocks
+  // a read never shares a clock with the write of the previous result, which
+  // comes three clocks after its read. results arrive at least three clocks
   // apart, so a read waits at most one clock and the input stage is free
   // again before the next result.
   assign read_issue = input_valid & ~write_issue;

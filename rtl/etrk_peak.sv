@@ -59,7 +59,7 @@ module etrk_peak #(
   end
 
   // neighbours of the maximum
-  // Results of a burst come in lag order without gaps, so the result before a
+  // results of a burst come in lag order without gaps, so the result before a
   // new maximum is its left neighbour and the one after it its right one.
   logic        left_ok;
   logic [31:0] left;
