@@ -150,8 +150,47 @@ module etrk_corr_lane #(
   assign z_q = sample_q;
   assign r_i = symbol[3:0];
   assign r_q = symbol[7:4];
-  assign product_i_next = z_i * r_i + z_q * r_q;
-  assign product_q_next = z_q * r_i - z_i * r_q;
+
+  // the four partial products and their sums take a clock each, since the
+  // broadcast sample arrives late from its register across the band
+  logic signed [15:0] part_ii;
+  logic signed [15:0] part_qq;
+  logic signed [15:0] part_qi;
+  logic signed [15:0] part_iq;
+  logic               part_valid;
+  logic [1:0]         part_phase;
+  logic               part_first;
+  logic               part_last;
+  logic               part_cut;
+  logic [1:0]         part_epoch;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      part_valid <= 1'b0;
+      part_phase <= '0;
+      part_first <= 1'b0;
+      part_last <= 1'b0;
+    end else begin
+      part_valid <= active;
+      part_phase <= phase;
+      part_first <= symbol_first;
+      part_last <= symbol_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (active) begin
+      part_ii <= z_i * r_i;
+      part_qq <= z_q * r_q;
+      part_qi <= z_q * r_i;
+      part_iq <= z_i * r_q;
+      part_cut <= symbol_epoch != sample_epoch;
+      part_epoch <= symbol_epoch;
+    end
+  end
+
+  assign product_i_next = 17'(part_ii) + 17'(part_qq);
+  assign product_q_next = 17'(part_qi) - 17'(part_iq);
 
   logic signed [16:0] product_i;
   logic signed [16:0] product_q;
@@ -169,19 +208,19 @@ module etrk_corr_lane #(
       add_first <= 1'b0;
       add_last <= 1'b0;
     end else begin
-      add_valid <= active;
-      add_phase <= phase;
-      add_first <= symbol_first;
-      add_last <= symbol_last;
+      add_valid <= part_valid;
+      add_phase <= part_phase;
+      add_first <= part_first;
+      add_last <= part_last;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (active) begin
+    if (part_valid) begin
       product_i <= product_i_next;
       product_q <= product_q_next;
-      add_cut <= symbol_epoch != sample_epoch;
-      add_epoch <= symbol_epoch;
+      add_cut <= part_cut;
+      add_epoch <= part_epoch;
     end
   end
 
