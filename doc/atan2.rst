@@ -22,7 +22,7 @@ six terms of total degree two or less are kept, as in the section
 Reduction
 ---------
 
-With a = |I| and b = |Q| (24-bit unsigned, so -2^23 gives 2^23), the octant
+With a = ``|I|`` and b = ``|Q|`` (24-bit unsigned, so -2^23 gives 2^23), the octant
 is reduced to u = max(a, b) and v = min(a, b), with ``swap`` set when b > a.
 When u is 0 the angle is 0.
 
@@ -199,7 +199,7 @@ a new ``start`` can come in every cycle. ``angle`` holds until the next
      - octant restore
 
 ``etrk_divider`` is a restoring divider. It takes its operands in the cycle of
-``start``, then forms |num| and the shift s, shifts both operands, tests the
+``start``, then forms ``|num|`` and the shift s, shifts both operands, tests the
 limit 2n >= d (which gives 128), and finds the remaining seven quotient bits
 one per cycle. ``done`` comes 11 cycles after ``start`` with the signed 9-bit
 quotient, which holds until the next ``done``. A ``start`` while it works

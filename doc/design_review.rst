@@ -29,7 +29,7 @@ First review
      - The window opens at the later of its nominal start and the sample
        after the previous burst's last sample (its refined delay once known).
        The NCO switches there; lags cut from the front are not searched.
-     - ``workload``: bursts predicted early by 0, 20 and 47 samples behind a
+     - ``workload``: bursts predicted early by 0, 20 and 39 samples (half the 80 lags, less one) behind a
        previous burst, all measured.
    * - R2
      - Macros flush with the die edge put clock, chip-select, write-enable

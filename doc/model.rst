@@ -98,7 +98,7 @@ standard deviation 400.
    * - ``workload``
      - 34 bursts back to back with 64-sample guards, lengths 64 to 1,024,
        every preamble length, all measured; bursts predicted early by 0, 20
-       and 47 samples behind a long burst
+       and 39 samples (half the 80 lags, less one) behind a long burst
    * - ``combining``
      - weak groups of three, a group whose first burst is dropped late and
        whose next burst must not add to stale sums, an out-of-range

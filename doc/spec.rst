@@ -127,13 +127,14 @@ One NCO and one sample buffer serve one burst at a time.
   bank. Otherwise ``DROP_CUT`` is decided when sample W_B + 4N - 1 passes
   without an opening, and the bank claimed at W_B is freed.
 
+- The host's ``CONTROL.ENABLE`` gates descriptor intake only. Bursts already
+  accepted complete.
+
 Drop reasons are decided in time order: format and context when the descriptor
 is accepted, late when it is predicted, then cut, then bank. The first that
 applies is reported. A descriptor is late when its prediction finishes after
 the time base has reached W_B, which is always the case for one accepted
 after W_B.
-- The host's ``CONTROL.ENABLE`` gates descriptor intake only. Bursts already
-  accepted complete.
 
 Descriptors must keep their windows in time order. Bursts predicted early by up
 to half the lags behind a previous burst lose only their front lags.

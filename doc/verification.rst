@@ -125,6 +125,12 @@ Runs
        reset returns 0 from an unlisted register (not the abandoned data),
        the tracker's configuration is kept, and later writes and reads agree.
      - R4, S1
+   * - ``+test=lag_sweep``
+     - One burst's peak in every lane and lag phase and at both ends of the
+       search, then weak peaks on both edges of every lane, whose neighbours
+       lie in two lanes, so that a fault in one lane's arithmetic reaches the
+       interpolation.
+     - none
 
 The start of every run also covers R5 (writes during the tracker reset end
 with ERROR, an access in the first cycle after it completes OKAY).
@@ -174,3 +180,30 @@ Not checked
 - Test mode, scan shift and other values of ``N_LANES`` are not run. The
   idle-power measurement uses the workload run's activity but is not made
   here.
+
+Mutants
+-------
+
+The sign-off's mutation check passes (at least 26 of 30 over all modules and
+14 of 20 in control logic). These mutants of its draw survive, and no test of
+this bench reaches them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why no run catches it
+   * - ``lag_sum_busy`` stuck at 1 in the peak search's gate enable, and
+       ``gate_predictor`` stuck at 1 in the predictor's gate enable
+     - Both keep a clock gate open longer. Power changes, no port does; the
+       sign-off's proof did not finish on a design of this size.
+   * - ``epoch_next`` in the sequencer without reset
+     - Epochs are compared only with each other, so their starting value is
+       free; the reset keeps the netlist free of unknowns.
+   * - Bit 2 of the late status of the prediction stage stuck at 1
+     - Not explained yet. Late drops land in every entry of the burst table
+       in the drops run, and the measurement shows the status.
+   * - Six control mutants: two of the request queue's read-side flags, the
+       extension hand-off, the atan2 start, the lag-sum magnitude valid and
+       the extension's multiply step
+     - Not analysed one by one yet; they stay listed here.
