@@ -136,6 +136,7 @@ module etrk #(
   etrk_host u_host (
     .hclk                (hclk),
     .hreset_n            (host_reset_n),
+    .test_mode           (test_mode),
     .clk_sample          (clk_sample),
     .sample_reset_n      (sample_reset_n),
     .hsel                (hsel),
@@ -522,6 +523,7 @@ module etrk #(
   ) u_sequencer (
     .clk                   (clk_sample),
     .rst_n                 (sample_reset_n),
+    .test_mode             (test_mode),
     .desc_data             (desc_data),
     .desc_valid            (desc_valid),
     .desc_ready            (desc_ready),
@@ -624,6 +626,7 @@ module etrk #(
   etrk_meas_queue u_meas_queue (
     .clk        (clk_sample),
     .rst_n      (sample_reset_n),
+    .test_mode  (test_mode),
     .push       (measurement_push),
     .push_data  (measurement_data),
     .meas_data  (meas_data),
@@ -637,6 +640,7 @@ module etrk #(
   etrk_regs u_regs (
     .clk                 (clk_sample),
     .rst_n               (sample_reset_n),
+    .test_mode           (test_mode),
     .request_valid       (request_valid),
     .request_write       (request_write),
     .request_address     (request_address),

@@ -1,6 +1,7 @@
 module etrk_cdc_fifo (
   input  logic        hclk,
   input  logic        hreset_n,
+  input  logic        test_mode,
   input  logic        push,
   input  logic        push_write,
   input  logic [15:0] push_address,
@@ -102,10 +103,23 @@ module etrk_cdc_fifo (
     end
   end
 
-  always_ff @(posedge hclk) begin
-    if (push) begin
-      entry[write_pointer[2:0]] <= {push_write, push_address, push_byte_enable, push_data};
+  // each queue word takes a clock only when it is written
+  for (genvar index = 0; index < 8; index++) begin : g_entry
+    logic                  clk_entry;
+    logic [WORD_WIDTH-1:0] stored;
+
+    etrk_clock_gate u_gate (
+      .clk         (hclk),
+      .enable      (push & (write_pointer[2:0] == 3'(index))),
+      .test_enable (test_mode),
+      .clk_gated   (clk_entry)
+    );
+
+    always_ff @(posedge clk_entry) begin
+      stored <= {push_write, push_address, push_byte_enable, push_data};
     end
+
+    assign entry[index] = stored;
   end
 
   // read pointer into hclk

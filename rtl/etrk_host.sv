@@ -1,6 +1,7 @@
 module etrk_host (
   input  logic        hclk,
   input  logic        hreset_n,
+  input  logic        test_mode,
   input  logic        clk_sample,
   input  logic        sample_reset_n,
 
@@ -66,6 +67,7 @@ module etrk_host (
   etrk_cdc_fifo u_queue (
     .hclk                (hclk),
     .hreset_n            (hreset_n),
+    .test_mode           (test_mode),
     .push                (push),
     .push_write          (push_write),
     .push_address        (push_address),

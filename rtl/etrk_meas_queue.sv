@@ -1,6 +1,7 @@
 module etrk_meas_queue (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
 
   input  logic        push,
   input  logic [95:0] push_data,
@@ -21,17 +22,36 @@ module etrk_meas_queue (
   assign meas_data = entry[read_pointer];
   assign delivered = meas_valid & meas_ready;
 
+  // each entry takes a clock only when a measurement is written into it
+  for (genvar index = 0; index < 8; index++) begin : g_entry
+    logic        clk_entry;
+    logic [95:0] stored;
+
+    assign entry[index] = stored;
+
+    etrk_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (push & (write_pointer == 3'(index))),
+      .test_enable (test_mode),
+      .clk_gated   (clk_entry)
+    );
+
+    always_ff @(posedge clk_entry or negedge rst_n) begin
+      if (!rst_n) begin
+        stored <= '0;
+      end else begin
+        stored <= push_data;
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int i = 0; i < 8; i++) begin
-        entry[i] <= '0;
-      end
       write_pointer <= '0;
       read_pointer <= '0;
       level <= '0;
     end else begin
       if (push) begin
-        entry[write_pointer] <= push_data;
         write_pointer <= write_pointer + 3'd1;
       end
       if (delivered) begin

@@ -1,6 +1,7 @@
 module etrk_regs (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
 
   input  logic        request_valid,
   input  logic        request_write,
@@ -92,24 +93,40 @@ module etrk_regs (
   assign state_byte_enable = held_byte_enable;
   assign state_write_data = held_write_data;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // the held request takes a clock only when a request is taken
+  logic clk_request;
+
+  etrk_clock_gate u_gate_request (
+    .clk         (clk),
+    .enable      (request_taken),
+    .test_enable (test_mode),
+    .clk_gated   (clk_request)
+  );
+
+  always_ff @(posedge clk_request or negedge rst_n) begin
     if (!rst_n) begin
-      busy <= 1'b0;
-      executing <= 1'b0;
       held_write <= 1'b0;
       held_address <= '0;
       held_byte_enable <= '0;
       held_write_data <= '0;
+    end else begin
+      held_write <= request_write;
+      held_address <= request_address;
+      held_byte_enable <= request_byte_enable;
+      held_write_data <= request_write_data;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      busy <= 1'b0;
+      executing <= 1'b0;
       replica_request <= 1'b0;
       state_request <= 1'b0;
     end else begin
       executing <= request_taken;
       if (request_taken) begin
         busy <= 1'b1;
-        held_write <= request_write;
-        held_address <= request_address;
-        held_byte_enable <= request_byte_enable;
-        held_write_data <= request_write_data;
       end
 
       if (executing & replica_space) begin
@@ -130,8 +147,17 @@ module etrk_regs (
     end
   end
 
-  // configuration
-  always_ff @(posedge clk or negedge rst_n) begin
+  // configuration, clocked only by register writes
+  logic clk_configuration;
+
+  etrk_clock_gate u_gate_configuration (
+    .clk         (clk),
+    .enable      (register_write),
+    .test_enable (test_mode),
+    .clk_gated   (clk_configuration)
+  );
+
+  always_ff @(posedge clk_configuration or negedge rst_n) begin
     if (!rst_n) begin
       enable <= 1'b0;
       peak_threshold <= '0;
@@ -139,27 +165,30 @@ module etrk_regs (
       doppler_gain <= 16'h8000;
       rate_gain <= 16'h1000;
       delay_per_doppler <= '0;
+    end else begin
+      case (offset)
+        8'h00: enable <= held_write_data[0];
+        8'h08: peak_threshold <= held_write_data;
+        8'h0c: delay_gain <= held_write_data[15:0];
+        8'h10: doppler_gain <= held_write_data[15:0];
+        8'h14: rate_gain <= held_write_data[15:0];
+        8'h18: delay_per_doppler <= held_write_data[15:0];
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       mark_ready <= '0;
       mark_free <= '0;
+    end else if (register_write & (offset == 8'h1c)) begin
+      mark_ready <= held_write_data[3:0];
+      mark_free <= held_write_data[11:8];
     end else begin
       mark_ready <= '0;
       mark_free <= '0;
-      if (register_write) begin
-        case (offset)
-          8'h00: enable <= held_write_data[0];
-          8'h08: peak_threshold <= held_write_data;
-          8'h0c: delay_gain <= held_write_data[15:0];
-          8'h10: doppler_gain <= held_write_data[15:0];
-          8'h14: rate_gain <= held_write_data[15:0];
-          8'h18: delay_per_doppler <= held_write_data[15:0];
-          8'h1c: begin
-            mark_ready <= held_write_data[3:0];
-            mark_free <= held_write_data[11:8];
-          end
-          default: begin
-          end
-        endcase
-      end
     end
   end
 
@@ -178,7 +207,17 @@ module etrk_regs (
     count_event[COUNT_OVERRUN] = overrun;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // counters and latency registers, clocked only by their events and the clear
+  logic clk_count;
+
+  etrk_clock_gate u_gate_count (
+    .clk         (clk),
+    .enable      (count_clear | (|count_event) | latency_valid),
+    .test_enable (test_mode),
+    .clk_gated   (clk_count)
+  );
+
+  always_ff @(posedge clk_count or negedge rst_n) begin
     if (!rst_n) begin
       for (int i = 0; i < 9; i++) begin
         count[i] <= '0;

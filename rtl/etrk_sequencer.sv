@@ -3,6 +3,7 @@ module etrk_sequencer #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
 
   input  logic [63:0] desc_data,
   input  logic        desc_valid,
@@ -129,8 +130,8 @@ module etrk_sequencer #(
   logic [1:0]  entry_preamble [8];
   logic [1:0]  entry_bank [8];
   logic [3:0]  entry_context [8];
-  logic [7:0]  entry_first;
-  logic [7:0]  entry_last;
+  logic        entry_first [8];
+  logic        entry_last [8];
   logic [2:0]  entry_status [8];
   logic [7:0]  entry_dropped;
   logic [7:0]  entry_active;
@@ -437,34 +438,47 @@ module etrk_sequencer #(
   assign drop_open = cutting | banking;
   assign drop_open_status = banking ? STATUS_DROP_BANK : STATUS_DROP_CUT;
 
+  // descriptor fields, each entry clocked only when a descriptor is written into it
+  for (genvar index = 0; index < 8; index++) begin : g_entry
+    logic        clk_entry;
+    logic [61:0] stored;
+
+    etrk_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (incoming_valid & (incoming_entry == 3'(index))),
+      .test_enable (test_mode),
+      .clk_gated   (clk_entry)
+    );
+
+    always_ff @(posedge clk_entry or negedge rst_n) begin
+      if (!rst_n) begin
+        stored <= '0;
+      end else begin
+        stored <= {incoming[63:48], incoming[45:0]};
+      end
+    end
+
+    assign entry_carrier[index] = stored[61:46];
+    assign entry_last[index] = stored[45];
+    assign entry_first[index] = stored[44];
+    assign entry_context[index] = stored[43:40];
+    assign entry_bank[index] = stored[39:38];
+    assign entry_preamble[index] = stored[37:36];
+    assign entry_length[index] = stored[35:32];
+    assign entry_start[index] = stored[31:8];
+    assign entry_slot[index] = stored[7:0];
+  end
+
   // burst table
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int i = 0; i < 8; i++) begin
-        entry_slot[i] <= '0;
-        entry_start[i] <= '0;
-        entry_carrier[i] <= '0;
-        entry_length[i] <= '0;
-        entry_preamble[i] <= '0;
-        entry_bank[i] <= '0;
-        entry_context[i] <= '0;
         entry_status[i] <= '0;
       end
-      entry_first <= '0;
-      entry_last <= '0;
       entry_dropped <= '0;
       entry_active <= '0;
     end else begin
       if (incoming_valid) begin
-        entry_slot[incoming_entry] <= incoming[7:0];
-        entry_start[incoming_entry] <= incoming[31:8];
-        entry_length[incoming_entry] <= incoming[35:32];
-        entry_preamble[incoming_entry] <= incoming[37:36];
-        entry_bank[incoming_entry] <= incoming[39:38];
-        entry_context[incoming_entry] <= incoming[43:40];
-        entry_first[incoming_entry] <= incoming[44];
-        entry_last[incoming_entry] <= incoming[45];
-        entry_carrier[incoming_entry] <= incoming[63:48];
         entry_dropped[incoming_entry] <= incoming_format_bad | incoming_context_bad;
         entry_status[incoming_entry] <= incoming_format_bad ? STATUS_DROP_FORMAT : STATUS_DROP_CONTEXT;
       end
@@ -583,24 +597,36 @@ module etrk_sequencer #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       predict_request <= 1'b0;
-      for (int i = 0; i < 4; i++) begin
-        window_time[i] <= '0;
-        window_freq[i] <= '0;
-        window_rate[i] <= '0;
-      end
-    end else begin
-      if (predict_begin) begin
-        predict_request <= 1'b1;
-      end else if (predict_finish) begin
-        predict_request <= 1'b0;
-      end
+    end else if (predict_begin) begin
+      predict_request <= 1'b1;
+    end else if (predict_finish) begin
+      predict_request <= 1'b0;
+    end
+  end
 
-      if (predict_finish) begin
-        window_time[predict_entry[1:0]] <= predict_window;
-        window_freq[predict_entry[1:0]] <= predict_frequency[47:6];
-        window_rate[predict_entry[1:0]] <= predict_rate;
+  // predicted window, each of the four clocked only when a prediction lands in it
+  for (genvar index = 0; index < 4; index++) begin : g_window
+    logic        clk_window;
+    logic [89:0] stored;
+
+    etrk_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (predict_finish & (predict_entry[1:0] == 2'(index))),
+      .test_enable (test_mode),
+      .clk_gated   (clk_window)
+    );
+
+    always_ff @(posedge clk_window or negedge rst_n) begin
+      if (!rst_n) begin
+        stored <= '0;
+      end else begin
+        stored <= {predict_window, predict_frequency[47:6], predict_rate};
       end
     end
+
+    assign window_time[index] = stored[89:66];
+    assign window_freq[index] = stored[65:24];
+    assign window_rate[index] = stored[23:0];
   end
 
   // window start, bank claim and the preamble feed
@@ -821,28 +847,8 @@ module etrk_sequencer #(
       held_count <= '0;
       held_head <= 1'b0;
       held_tail <= 1'b0;
-      for (int i = 0; i < 2; i++) begin
-        held_index[i] <= '0;
-        held_parity[i] <= 1'b0;
-        held_below[i] <= 1'b0;
-        held_s0[i] <= '0;
-        held_lag[i] <= '0;
-        held_delta[i] <= '0;
-        held_phase[i] <= '0;
-        held_quality[i] <= '0;
-        held_first_lag[i] <= 1'b0;
-      end
     end else begin
       if (held_write) begin
-        held_index[held_tail] <= peak_index;
-        held_parity[held_tail] <= peak_parity;
-        held_below[held_tail] <= peak_is_below;
-        held_s0[held_tail] <= peak_s0;
-        held_lag[held_tail] <= peak_lag_taken;
-        held_delta[held_tail] <= peak_delta_taken;
-        held_phase[held_tail] <= peak_phase_taken;
-        held_quality[held_tail] <= peak_quality;
-        held_first_lag[held_tail] <= peak_first_lag;
         held_tail <= ~held_tail;
       end
       if (held_read) begin
@@ -854,6 +860,38 @@ module etrk_sequencer #(
         default: held_count <= held_count;
       endcase
     end
+  end
+
+  // held peak results, each slot clocked only when a result is written into it
+  for (genvar index = 0; index < 2; index++) begin : g_held
+    logic        clk_held;
+    logic [77:0] stored;
+
+    etrk_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (held_write & (held_tail == 1'(index))),
+      .test_enable (test_mode),
+      .clk_gated   (clk_held)
+    );
+
+    always_ff @(posedge clk_held or negedge rst_n) begin
+      if (!rst_n) begin
+        stored <= '0;
+      end else begin
+        stored <= {peak_index, peak_parity, peak_is_below, peak_s0, peak_lag_taken, peak_delta_taken,
+                   peak_phase_taken, peak_quality, peak_first_lag};
+      end
+    end
+
+    assign held_index[index] = stored[77:75];
+    assign held_parity[index] = stored[74];
+    assign held_below[index] = stored[73];
+    assign held_s0[index] = stored[72:49];
+    assign held_lag[index] = stored[48:42];
+    assign held_delta[index] = stored[41:33];
+    assign held_phase[index] = stored[32:17];
+    assign held_quality[index] = stored[16:1];
+    assign held_first_lag[index] = stored[0];
   end
 
   // extension
