@@ -20,10 +20,10 @@ set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_sample
 set_false_path -hold -from [get_clocks clk_sample] -to $into_host
 
 # request queue words are held until the synchronized write pointer shows them
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_cells {u_host.u_queue.entry*}] -to [get_clocks clk_sample]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_cells {u_host.u_queue.g_entry*stored*}] -to [get_clocks clk_sample]
 
 # queue words are stable when the tracker side loads them, so their hold check is cut
-set_false_path -hold -from [get_cells {u_host.u_queue.entry*}] -to [get_clocks clk_sample]
+set_false_path -hold -from [get_cells {u_host.u_queue.g_entry*stored*}] -to [get_clocks clk_sample]
 
 # read data are held until the host side has seen the toggle
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_cells {u_host.u_queue.response_hold*}] -to [get_clocks hclk]
