@@ -487,6 +487,7 @@ Test ports
 
 ``scan_en``, ``test_mode`` and ``scan_in[15:0]`` are inputs and
 ``scan_out[15:0]`` outputs. In functional mode ``scan_en`` and ``test_mode``
-are 0. With ``test_mode`` set, every clock gate is open and each reset comes
+are 0, and ``scan_out`` carries the last flop of each chain, whose value is
+not defined. With ``test_mode`` set, every clock gate is open and each reset comes
 straight from its pin. Chain 0 holds the ``hclk`` flops, chains 1 to 15 the
 ``clk_sample`` flops.

@@ -35,8 +35,7 @@ Structure
      - Protocol rules of the slave, the tracker-reset wait and first-cycle
        accesses
    * - ``etrk_port_checker``
-     - Stream, descriptor and measurement ports around the tracker reset,
-       ``scan_out``
+     - Stream, descriptor and measurement ports around the tracker reset
 
 ``clk_sample`` runs at ``+period_ns`` (9.765625 ns by default) and ``hclk`` at
 12.5 ns with an unrelated phase. ``scan_en``, ``test_mode`` and ``scan_in`` are

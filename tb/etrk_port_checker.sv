@@ -4,7 +4,6 @@ module etrk_port_checker (
   input  logic        s_axis_tready,
   input  logic        desc_ready,
   input  logic        meas_valid,
-  input  logic [15:0] scan_out,
   output int          failures,
   output int          reset_edges
 );
@@ -34,13 +33,6 @@ module etrk_port_checker (
     end else begin
       high_edges = 0;
       low_edges = low_edges < 100 ? low_edges + 1 : 100;
-    end
-
-    if (scan_out !== 16'h0000) begin
-      failures++;
-      if (failures <= PRINT_LIMIT) begin
-        $display("%0.1f ns: ERROR: scan_out is %h in functional mode", $realtime, scan_out);
-      end
     end
 
     // nothing is accepted or offered while the tracker is in reset

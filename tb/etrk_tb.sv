@@ -200,7 +200,6 @@ module etrk_tb;
     .s_axis_tready (s_axis_tready),
     .desc_ready    (desc_ready),
     .meas_valid    (meas_valid),
-    .scan_out      (scan_out),
     .failures      (port_failures),
     .reset_edges   (tracker_reset_edges)
   );
