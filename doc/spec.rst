@@ -410,17 +410,20 @@ cut. No other path crosses between the clocks.
 Latency budget
 --------------
 
+The budget below is by design; the testbench's workload run measures 41
+cycles, since the peak search and the hand-off finish sooner than budgeted.
+
 .. list-table::
    :header-rows: 1
 
    * - Stage
      - Cycles
    * - Input register, NCO and derotation
-     - 6
+     - 7
    * - Broadcast to the last lane
      - 3
    * - Lane product, combine and final accumulate
-     - 3
+     - 4
    * - Result chain to the tail and magnitude
      - 4
    * - Lag-sum read, add and write
@@ -432,7 +435,7 @@ Latency budget
    * - Refined state formed and carried to the extension correlator
      - 6
    * - Total, against a limit of 80
-     - 45
+     - 47
 
 Power
 -----

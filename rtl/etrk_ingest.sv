@@ -87,7 +87,7 @@ module etrk_ingest (
   end
 
   // stage valid bits, cleared by any cycle with the datapath clock stopped
-  logic [5:1] stage;
+  logic [6:1] stage;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -99,7 +99,8 @@ module etrk_ingest (
       stage[3] <= stage[2] & datapath_enable;
       stage[4] <= stage[3] & datapath_enable;
       stage[5] <= stage[4] & datapath_enable;
-      lane_valid <= stage[5] & datapath_enable;
+      stage[6] <= stage[5] & datapath_enable;
+      lane_valid <= stage[6] & datapath_enable;
     end
   end
 
@@ -165,9 +166,22 @@ module etrk_ingest (
     end
   end
 
-  // products
+  // products in two steps: the sample times the upper and the lower six bits
+  // of the sine and cosine, then their sum
   logic signed [15:0] sample_i;
   logic signed [15:0] sample_q;
+  logic signed [5:0]  sine_upper;
+  logic signed [5:0]  cosine_upper;
+  logic signed [6:0]  sine_lower;
+  logic signed [6:0]  cosine_lower;
+  logic signed [21:0] upper_i_cosine;
+  logic signed [21:0] upper_q_sine;
+  logic signed [21:0] upper_q_cosine;
+  logic signed [21:0] upper_i_sine;
+  logic signed [22:0] lower_i_cosine;
+  logic signed [22:0] lower_q_sine;
+  logic signed [22:0] lower_q_cosine;
+  logic signed [22:0] lower_i_sine;
   logic signed [27:0] product_i_cosine;
   logic signed [27:0] product_q_sine;
   logic signed [27:0] product_q_cosine;
@@ -175,6 +189,32 @@ module etrk_ingest (
 
   assign sample_i = sample_hold[15:0];
   assign sample_q = sample_hold[31:16];
+  assign sine_upper = sine[11:6];
+  assign cosine_upper = cosine[11:6];
+  assign sine_lower = {1'b0, sine[5:0]};
+  assign cosine_lower = {1'b0, cosine[5:0]};
+
+  always_ff @(posedge clk_datapath or negedge rst_n) begin
+    if (!rst_n) begin
+      upper_i_cosine <= '0;
+      upper_q_sine <= '0;
+      upper_q_cosine <= '0;
+      upper_i_sine <= '0;
+      lower_i_cosine <= '0;
+      lower_q_sine <= '0;
+      lower_q_cosine <= '0;
+      lower_i_sine <= '0;
+    end else if (stage[4]) begin
+      upper_i_cosine <= sample_i * cosine_upper;
+      upper_q_sine <= sample_q * sine_upper;
+      upper_q_cosine <= sample_q * cosine_upper;
+      upper_i_sine <= sample_i * sine_upper;
+      lower_i_cosine <= sample_i * cosine_lower;
+      lower_q_sine <= sample_q * sine_lower;
+      lower_q_cosine <= sample_q * cosine_lower;
+      lower_i_sine <= sample_i * sine_lower;
+    end
+  end
 
   always_ff @(posedge clk_datapath or negedge rst_n) begin
     if (!rst_n) begin
@@ -182,11 +222,11 @@ module etrk_ingest (
       product_q_sine <= '0;
       product_q_cosine <= '0;
       product_i_sine <= '0;
-    end else if (stage[4]) begin
-      product_i_cosine <= sample_i * $signed(cosine);
-      product_q_sine <= sample_q * $signed(sine);
-      product_q_cosine <= sample_q * $signed(cosine);
-      product_i_sine <= sample_i * $signed(sine);
+    end else if (stage[5]) begin
+      product_i_cosine <= (28'(upper_i_cosine) <<< 6) + 28'(lower_i_cosine);
+      product_q_sine <= (28'(upper_q_sine) <<< 6) + 28'(lower_q_sine);
+      product_q_cosine <= (28'(upper_q_cosine) <<< 6) + 28'(lower_q_cosine);
+      product_i_sine <= (28'(upper_i_sine) <<< 6) + 28'(lower_i_sine);
     end
   end
 
@@ -221,22 +261,37 @@ module etrk_ingest (
   always_ff @(posedge clk_datapath or negedge rst_n) begin
     if (!rst_n) begin
       buffer_data <= '0;
-    end else if (stage[5]) begin
+    end else if (stage[6]) begin
       buffer_data <= {derotated_q, derotated_i};
+    end
+  end
+
+  // time and epoch follow the sample, since the next sample's NCO step
+  // comes before this one leaves
+  logic [23:0] time_out;
+  logic [1:0]  epoch_out;
+
+  always_ff @(posedge clk_datapath or negedge rst_n) begin
+    if (!rst_n) begin
+      time_out <= '0;
+      epoch_out <= '0;
+    end else if (stage[5]) begin
+      time_out <= time_hold;
+      epoch_out <= epoch;
     end
   end
 
   // outputs of the written sample
   assign lane_i = buffer_data[15:4];
   assign lane_q = buffer_data[31:20];
-  assign lane_epoch = epoch;
-  assign buffer_address = time_hold[9:0];
+  assign lane_epoch = epoch_out;
+  assign buffer_address = time_out[9:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       buffer_time_next <= '0;
     end else if (buffer_write) begin
-      buffer_time_next <= time_hold + 1'b1;
+      buffer_time_next <= time_out + 1'b1;
     end
   end
 

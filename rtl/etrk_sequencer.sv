@@ -636,10 +636,10 @@ module etrk_sequencer #(
   logic [1:0] feed_epoch_current;
   logic [1:0] feed_bank_current;
   logic       feed_step;
-  logic [4:1] feed_valid_delay;
-  logic [4:1] feed_first_delay;
-  logic [4:1] feed_last_delay;
-  logic [1:0] feed_epoch_delay [4:1];
+  logic [5:1] feed_valid_delay;
+  logic [5:1] feed_first_delay;
+  logic [5:1] feed_last_delay;
+  logic [1:0] feed_epoch_delay [5:1];
   logic [9:0] feed_address_next;
   logic [1:0] feed_bank_next;
   logic [23:0] lanes_until;
@@ -700,7 +700,7 @@ module etrk_sequencer #(
       feed_valid_delay <= '0;
       feed_first_delay <= '0;
       feed_last_delay <= '0;
-      for (int i = 1; i <= 4; i++) begin
+      for (int i = 1; i <= 5; i++) begin
         feed_epoch_delay[i] <= '0;
       end
       feed_address_next <= '0;
@@ -727,12 +727,12 @@ module etrk_sequencer #(
         end
       end
 
-      // symbol n is read two cycles after sample W+n is seen and meets it at the lanes three cycles later
-      feed_valid_delay <= {feed_valid_delay[3:1], feed_step};
-      feed_first_delay <= {feed_first_delay[3:1], feed_step & (feed_count == 7'd0)};
-      feed_last_delay <= {feed_last_delay[3:1], feed_step & (feed_count == feed_preamble_last)};
+      // symbol n is read two cycles after sample W+n is seen and meets it at the lanes four cycles later
+      feed_valid_delay <= {feed_valid_delay[4:1], feed_step};
+      feed_first_delay <= {feed_first_delay[4:1], feed_step & (feed_count == 7'd0)};
+      feed_last_delay <= {feed_last_delay[4:1], feed_step & (feed_count == feed_preamble_last)};
       feed_epoch_delay[1] <= feed_epoch_current;
-      for (int i = 2; i <= 4; i++) begin
+      for (int i = 2; i <= 5; i++) begin
         feed_epoch_delay[i] <= feed_epoch_delay[i - 1];
       end
       feed_address_next <= {3'd0, feed_count};
@@ -742,11 +742,11 @@ module etrk_sequencer #(
       feed_address <= feed_address_next;
       feed_bank <= feed_bank_next;
 
-      replica_valid <= feed_valid_delay[4];
-      replica_first <= feed_first_delay[4];
-      replica_last <= feed_last_delay[4];
-      replica_epoch <= feed_epoch_delay[4];
-      if (feed_valid_delay[4]) begin
+      replica_valid <= feed_valid_delay[5];
+      replica_first <= feed_first_delay[5];
+      replica_last <= feed_last_delay[5];
+      replica_epoch <= feed_epoch_delay[5];
+      if (feed_valid_delay[5]) begin
         replica_symbol <= feed_data;
       end
     end
