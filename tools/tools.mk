@@ -5,8 +5,13 @@ LAYOUT_THREADS ?= 8
 # synthesis at the slow corner, Tcl script in this folder
 SYNTHESIZE = gatesyn tools/synth.tcl
 
-# place and route; the flow scripts use OpenROAD's commands
+# place and route; the flow scripts use OpenROAD's commands, and the
+# options of this tool that OpenROAD lacks stand in their own file
 LAYOUT = laypnr -exit
+LAYOUT_OPTIONS = tools/layout_options.tcl
+
+# KLayout's Python module streams the GDS and draws the picture
+LAYOUT_PYTHON ?= python3
 
 # tool versions go into the stage hashes, so a new tool redoes its stages
 SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null | head -1)

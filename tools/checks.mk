@@ -1,0 +1,124 @@
+# scan shift, four-state and idle-power checks; each writes into build/checks
+CHECKS ?= build/checks
+CHECK_BUILD := $(or $(BUILD),build/etrk)
+CHECK_KIT := $(or $(KIT),build/kit)
+CHECK_THREADS ?= 4
+CHECK_SDC ?= constraints/etrk_func.sdc
+
+# the latest layout database, its netlist, and the synthesized netlist; the checks
+# take them as built and never start a layout stage, so the paths are absolute
+CHECK_DB ?= $(abspath $(lastword $(wildcard $(CHECK_BUILD)/3_place.odb $(CHECK_BUILD)/4_cts.odb $(CHECK_BUILD)/5_route.odb $(CHECK_BUILD)/6_final.odb)))
+CHECK_NETLIST ?= $(CHECKS)/netlist/etrk.v
+CHECK_SYNTH ?= $(CHECK_BUILD)/synth/etrk.v
+SCAN_CHAINS ?= $(CHECK_BUILD)/scan_chains.txt
+
+CELL_VERILOG = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+TYPICAL_LIB = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
+SRAM_MODELS = $(sort $(wildcard tb/models/sky130_sram_*.v))
+MACRO_LIBS = $(sort $(wildcard $(CHECK_KIT)/sky130_sram_*_TT_1p8V_25C.lib))
+
+# Verilator on netlists takes cells from Liberty: with the kit's primitives at
+# zero delay a gated clock arrives a step late and its flops take new data.
+VERILATE = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j $(CHECK_THREADS) \
+  --x-initial unique --x-assign unique
+SIMULATE = poppy sim --timescale 1ns/1ps --threads $(CHECK_THREADS)
+KIT_CELLS = -nospecify -DFUNCTIONAL -DUNIT_DELAY= $(CELL_VERILOG)/primitives.v $(CELL_VERILOG)/sky130_fd_sc_hd.v
+CHECK_LAYOUT = laypnr -exit
+
+.PHONY: scan-sim xcheck idle-power checks checks-always
+
+checks: scan-sim xcheck idle-power
+
+checks-always:
+
+# the database is copied beside its netlist, so that power is reported on the layout that was simulated
+$(CHECK_NETLIST): $(CHECK_DB) scripts/write_netlist.tcl
+	@mkdir -p $(dir $@)
+	cp $(CHECK_DB) $(CHECKS)/netlist/layout.odb
+	env DATABASE=$(CHECKS)/netlist/layout.odb NETLIST=$@ $(CHECK_LAYOUT) scripts/write_netlist.tcl > $(dir $@)/write.log 2>&1 \
+	  || { tail $(dir $@)/write.log; exit 1; }
+
+# cell models from the typical Liberty, with the clock gates, which it leaves out, and the physical cells
+$(CHECKS)/models/cells.v: $(TYPICAL_LIB) tb/models/sky130_fd_sc_hd__sdlclkp_4.v
+	@mkdir -p $(dir $@)
+	yosys -q -p "read_liberty -ignore_miss_func -ignore_miss_dir $(TYPICAL_LIB); write_verilog -noattr $@.cells"
+	{ cat $@.cells; \
+	  for size in 1 2 4; do sed "s/sdlclkp_4/sdlclkp_$$size/" tb/models/sky130_fd_sc_hd__sdlclkp_4.v; done; \
+	  for cell in tapvpwrvgnd_1 fill_1 fill_2 fill_4 fill_8; do echo "module sky130_fd_sc_hd__$$cell; endmodule"; done; } > $@
+	rm $@.cells
+
+# scan shift through every chain of the layout's netlist
+$(CHECKS)/scan/scan_sim: $(CHECK_NETLIST) $(CHECKS)/models/cells.v scripts/scan_shift_tb.sv
+	@mkdir -p $(dir $@)
+	$(VERILATE) --top-module etrk_scan_tb $(CHECKS)/models/cells.v $(SRAM_MODELS) $(CHECK_NETLIST) scripts/scan_shift_tb.sv \
+	  --Mdir $(CHECKS)/scan/obj -o ../scan_sim > $(CHECKS)/scan/build.log 2>&1 || { tail -20 $(CHECKS)/scan/build.log; exit 1; }
+
+scan-sim: $(CHECKS)/scan/scan_sim
+	status=0; \
+	python3 scripts/trace_scan.py --netlist $(CHECK_NETLIST) --chains $(SCAN_CHAINS) --lengths $(CHECKS)/scan/lengths.hex \
+	  --order $(CHECKS)/scan/order.txt > $(CHECKS)/scan/trace.log || status=1; \
+	cat $(CHECKS)/scan/trace.log; \
+	$(CHECKS)/scan/scan_sim +lengths=$(CHECKS)/scan/lengths.hex +verilator+rand+reset+2 > $(CHECKS)/scan/sim.log 2>&1 || status=1; \
+	grep -E '^(chain|[0-9]+ cycles|SCAN)' $(CHECKS)/scan/sim.log; \
+	grep -q '^SCAN PASS' $(CHECKS)/scan/sim.log || status=1; \
+	exit $$status
+
+# four-state run from X: the RTL, the synthesized netlist and the layout's netlist
+XCHECK_RUN ?= reset_tracker
+XCHECK_RTL ?= tb/rtl.f
+
+xcheck: $(CHECK_NETLIST)
+	@mkdir -p $(CHECKS)/xcheck
+	status=0; \
+	$(SIMULATE) -f $(XCHECK_RTL) -f tb/models.f -f tb/bench.f scripts/xcheck_tb.sv --top etrk_xcheck_tb --seed 1 \
+	  +test=$(XCHECK_RUN) > $(CHECKS)/xcheck/rtl.log 2>&1 || status=1; \
+	$(SIMULATE) $(KIT_CELLS) $(SRAM_MODELS) $(CHECK_SYNTH) -f tb/bench.f scripts/xcheck_tb.sv --top etrk_xcheck_tb --seed 1 \
+	  +test=$(XCHECK_RUN) > $(CHECKS)/xcheck/synth.log 2>&1 || status=1; \
+	$(SIMULATE) $(KIT_CELLS) $(SRAM_MODELS) $(CHECK_NETLIST) -f tb/bench.f scripts/xcheck_tb.sv --top etrk_xcheck_tb --seed 1 \
+	  +test=$(XCHECK_RUN) > $(CHECKS)/xcheck/layout.log 2>&1 || status=1; \
+	for view in rtl synth layout; do \
+	  echo "$$view: $$(grep -E '^BENCH (PASS|FAIL)' $(CHECKS)/xcheck/$$view.log) $$(grep -E '^xcheck:' $(CHECKS)/xcheck/$$view.log)"; \
+	  grep -m 5 -E 'is [01xz]* at a' $(CHECKS)/xcheck/$$view.log; \
+	  grep -q '^XCHECK PASS' $(CHECKS)/xcheck/$$view.log || { echo "$$view: XCHECK FAIL"; status=1; }; \
+	done; \
+	exit $$status
+
+# idle against sustained power from the workload's activity on the layout's netlist
+IDLE_LIMIT_PCT ?= 15
+IDLE_WINDOW_NS ?=
+POWER = $(CHECKS)/power
+
+$(POWER)/timeline.log: $(wildcard rtl/*.sv tb/*.sv tests/cases/workload/*) scripts/power_timeline_tb.sv
+	@mkdir -p $(dir $@)
+	$(SIMULATE) -f tb/rtl.f -f tb/models.f -f tb/bench.f scripts/power_timeline_tb.sv --top etrk_timeline_tb --seed 1 \
+	  +test=workload > $@ 2>&1 || { tail $@; exit 1; }
+
+$(POWER)/power_sim: $(CHECK_NETLIST) $(CHECKS)/models/cells.v scripts/power_tb.sv
+	@mkdir -p $(dir $@)
+	$(VERILATE) --trace-saif --trace-underscore --top-module etrk_power_tb $(CHECKS)/models/cells.v $(SRAM_MODELS) \
+	  $(CHECK_NETLIST) -f tb/bench.f scripts/power_tb.sv --Mdir $(POWER)/obj -o ../power_sim > $(POWER)/build.log 2>&1 \
+	  || { tail -20 $(POWER)/build.log; exit 1; }
+
+# the windows are chosen first, so that a window that is not idle stops the run at once
+$(POWER)/windows.txt: $(POWER)/timeline.log checks-always
+	python3 scripts/idle_power.py windows --timeline $(POWER)/timeline.log --output $@ \
+	  $(if $(IDLE_WINDOW_NS),--idle-begin $(word 1,$(IDLE_WINDOW_NS)) --idle-end $(word 2,$(IDLE_WINDOW_NS)))
+
+idle-power: $(POWER)/windows.txt $(POWER)/power_sim
+	$(POWER)/power_sim +test=workload +period_ns=9.765625 > $(POWER)/workload.log 2>&1 || true
+	grep -E '^(run|BENCH)' $(POWER)/workload.log
+	for end in $$(awk '{print $$2, $$3}' $(POWER)/windows.txt); do \
+	  $(POWER)/power_sim +test=workload +period_ns=9.765625 +end_ns=$$end +activity=$(POWER)/run_$$end.saif > $(POWER)/run_$$end.log 2>&1 & \
+	done; wait
+	while read name begin end; do \
+	  python3 scripts/idle_power.py saif --early $(POWER)/run_$$begin.saif --late $(POWER)/run_$$end.saif --output $(POWER)/$$name.saif & \
+	done < $(POWER)/windows.txt; wait
+	for name in sustained idle; do \
+	  env DATABASE=$(CHECKS)/netlist/layout.odb SDC_FILE=$(CHECK_SDC) MACRO_LIBS="$(MACRO_LIBS)" SCOPE=etrk_power_tb/bench/dut \
+	    ACTIVITY=$(POWER)/$$name.saif REPORT=$(POWER)/$$name $(CHECK_LAYOUT) scripts/window_power.tcl > $(POWER)/$$name.log 2>&1 & \
+	done; wait
+	status=0; \
+	python3 scripts/idle_power.py verdict --idle $(POWER)/idle.json --sustained $(POWER)/sustained.json \
+	  --limit-pct $(IDLE_LIMIT_PCT) > $(POWER)/verdict.txt || status=1; \
+	cat $(POWER)/verdict.txt; \
+	exit $$status

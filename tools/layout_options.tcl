@@ -1,0 +1,8 @@
+# options of the place-and-route tool beyond OpenROAD's, sourced by the
+# clock tree and routing stages through LAYOUT_OPTIONS
+
+# port buffers stay through later repairs, since sign-off wants one at each port
+set_opt_config -keep_port_buffers 1
+
+# a near miss of the clock is worth more area than the tool's default price
+set_opt_config -area_per_period 20
