@@ -5,6 +5,7 @@ BUILD ?= build/$(DESIGN)
 KIT ?= build/kit
 RTL ?= rtl/etrk_pkg.sv $(filter-out rtl/etrk_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SDC_FUNC = constraints/etrk_func.sdc
+SDC_SHIFT = constraints/etrk_shift.sdc
 SDC_ALL = $(sort $(wildcard constraints/*.sdc))
 
 # outline: empty keeps the trial outline, a number sizes the die for that starting utilization
@@ -15,9 +16,13 @@ SRAMS = sky130_sram_1kbyte_1rw1r_8x1024_8 sky130_sram_1kbyte_1rw1r_32x256_8 sky1
 KIT_VIEWS = $(foreach sram,$(SRAMS),$(KIT)/$(sram).lef $(KIT)/$(sram)_TT_1p8V_25C.lib)
 CELL_LEF = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
 
-LAYOUT_ENV = KIT_DIR=$(KIT) RESULTS=$(BUILD) THREADS=$(LAYOUT_THREADS) SDC_FILE=$(SDC_FUNC)
+LAYOUT_ENV = KIT_DIR=$(KIT) RESULTS=$(BUILD) THREADS=$(LAYOUT_THREADS) SDC_FILE=$(SDC_FUNC) FUNC_SDC=$(SDC_FUNC) SHIFT_SDC=$(SDC_SHIFT) LAYOUT_OPTIONS=$(LAYOUT_OPTIONS)
+CORNER_SCRIPTS = flow/setup.tcl flow/corners.tcl flow/clock_nets.tcl
+SRAM_GDS = $(foreach sram,$(SRAMS),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(sram).gds)
+CELL_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+TECH_LEF = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
 
-.PHONY: all synth floorplan place check-floorplan cts route gds clean FORCE
+.PHONY: all synth floorplan place check-floorplan cts route gds views picture check-route clocks clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -76,9 +81,61 @@ check-floorplan: $(BUILD)/3_place.odb
 	python3 scripts/check_floorplan.py --def $(BUILD)/3_place.def --settings $(BUILD)/2_floorplan.settings \
 	  --netlist $(BUILD)/synth/etrk.v --lef $(CELL_LEF) $(foreach sram,$(SRAMS),--lef $(KIT)/$(sram).lef)
 
-cts route gds:
-	@echo "$@: this stage is not in the flow yet" >&2
-	@exit 1
+# clock trees, then timing repair at both corners in both modes
+$(BUILD)/cts.hash: $(BUILD)/3_place.odb FORCE
+	$(call input_hash,$(BUILD)/3_place.odb $(CORNER_SCRIPTS) flow/cts.tcl $(LAYOUT_OPTIONS) $(SDC_ALL),$(LAYOUT_VERSION))
+
+$(BUILD)/4_cts.odb: $(BUILD)/cts.hash
+	env $(LAYOUT_ENV) START_DB=$(BUILD)/3_place.odb \
+	  $(LAYOUT) flow/cts.tcl > $(BUILD)/4_cts.log 2>&1 || { tail -20 $(BUILD)/4_cts.log; exit 1; }
+	grep -E '^(cts:|4_cts )' $(BUILD)/4_cts.log
+
+cts: $(BUILD)/4_cts.odb
+
+# global route, repair, antennas, detailed route and fill
+$(BUILD)/route.hash: $(BUILD)/4_cts.odb FORCE
+	$(call input_hash,$(BUILD)/4_cts.odb $(CORNER_SCRIPTS) flow/route.tcl $(LAYOUT_OPTIONS) $(SDC_ALL),$(LAYOUT_VERSION))
+
+$(BUILD)/6_final.odb: $(BUILD)/route.hash
+	env $(LAYOUT_ENV) START_DB=$(BUILD)/4_cts.odb \
+	  $(LAYOUT) flow/route.tcl > $(BUILD)/5_route.log 2>&1 || { tail -20 $(BUILD)/5_route.log; exit 1; }
+	grep -E '^(route:|5_1_global|5_1_repaired|6_final)' $(BUILD)/5_route.log
+
+route: $(BUILD)/6_final.odb
+
+# the routed DEF with the cells' and SRAMs' layouts
+$(BUILD)/6_final.gds: $(BUILD)/6_final.odb scripts/stream_gds.py
+	$(LAYOUT_PYTHON) scripts/stream_gds.py --def $(BUILD)/6_final.def --top $(DESIGN) \
+	  --tech $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt --lef $(TECH_LEF) --lef $(CELL_LEF) \
+	  $(foreach sram,$(SRAMS),--lef $(KIT)/$(sram).lef) --cells $(CELL_GDS) $(foreach gds,$(SRAM_GDS),--macro $(gds)) \
+	  --out $@
+
+gds: $(BUILD)/6_final.gds
+
+picture: $(BUILD)/6_final.gds scripts/layout_picture.py
+	$(LAYOUT_PYTHON) scripts/layout_picture.py --gds $(BUILD)/6_final.gds --top $(DESIGN) --out doc/layout.png
+
+# hand-off views, one session for each corner
+views: $(BUILD)/6_final.odb
+	mkdir -p $(BUILD)/handoff
+	for corner in ss_100C_1v60 ff_n40C_1v95; do \
+	  env $(LAYOUT_ENV) START_DB=$(BUILD)/6_final.odb VIEW_CORNER=$$corner OUT=$(BUILD)/handoff \
+	    $(LAYOUT) flow/views.tcl > $(BUILD)/handoff/views_$$corner.log 2>&1 || { tail -20 $(BUILD)/handoff/views_$$corner.log; exit 1; }; \
+	done
+	ls $(BUILD)/handoff
+
+# the routed result against the targets that CI holds it to
+check-route: $(BUILD)/6_final.odb
+	env $(LAYOUT_ENV) START_DB=$(BUILD)/6_final.odb $(LAYOUT) tools/route_checks.tcl > $(BUILD)/route_checks.log 2>&1 \
+	  || { tail -20 $(BUILD)/route_checks.log; exit 1; }
+	python3 scripts/check_route.py --figures $(BUILD)/route_checks.txt --def $(BUILD)/6_final.def \
+	  $(foreach sram,$(SRAMS),--macro-lef $(KIT)/$(sram).lef) --pending signoff/pending
+
+# insertion delay and skew per clock and corner
+clocks: $(BUILD)/6_final.odb
+	env $(LAYOUT_ENV) START_DB=$(BUILD)/6_final.odb $(LAYOUT) flow/clock_report.tcl > $(BUILD)/clocks.log 2>&1 \
+	  || { tail -20 $(BUILD)/clocks.log; exit 1; }
+	cat $(BUILD)/clocks.rpt
 
 clean:
 	rm -rf $(BUILD)
@@ -86,3 +143,5 @@ clean:
 # continuous integration: every step, with a closing count of passes and failures
 ci:
 	python3 scripts/ci.py
+include tools/equiv.mk
+include tools/checks.mk

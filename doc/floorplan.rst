@@ -230,3 +230,120 @@ sinks before repair: a root, 2 x 2 trunk and 8 x 4 branch buffers
 (``sky130_fd_sc_hd__buf_16``) and a ``sky130_fd_sc_hd__buf_4`` leaf for each
 of 32 x 16 tiles of the core that holds sinks. Repair keeps the upper nets of
 the tree and may still buffer the leaf nets.
+
+Clock trees
+-----------
+
+Both clocks get their trees after placement (``flow/cts.tcl``). The nine root
+clock gates (the ``etrk_clock_gate`` instances ``u_gate_*``) are found on the
+net of the ``clk_sample`` port and placed in a column beside that pin on the
+west edge. The ungated part of the tree ends there, so each gate drives the
+whole subtree of its unit, and a unit that idles stops its subtree at the
+root. The tree builder balances the gated subtrees against the free one with
+a skew limit of 150 ps and does not copy gates.
+
+The tree builder would give the SRAMs a shallow tree of their own, which
+clocked them about 3 ns before the registers that take their read data. Their
+clock pins are therefore taken off the clock while the tree is built.
+Afterwards each pin gets its own buffer, a copy of the leaf buffer that clocks
+the registers nearest to the pin, fed from the same branch and placed outside
+the macro's halo. The pin then follows the leaf that clocks the read data
+registers without loading it. The pins stay on their own clock: the lag-sum
+banks behind the lag-sum gate, the slot state behind the predictor's gate,
+the replica banks and the sample buffer on the free tree.
+
+Each port that reaches logic gets a buffer. The clock ports get the roots of
+their trees, and ``test_mode`` and ``scan_en``, which are held by case
+analysis in both modes, are buffered and repaired for slew all the same. The
+constraints of both modes are then read again, so that the port budgets count
+from the mean clock arrival of the built tree, and timing is repaired in four
+scenes: functional and shift mode, each at the slow corner (ss, 100 C,
+1.60 V) and the fast corner (ff, -40 C, 1.95 V). Setup is repaired to a
+margin of 0.15 ns and hold to 0.1 ns. The shift mode brings the scan chains
+into hold repair and the reset pins, which reach every flop through the test
+bypass in that mode, into the 9.5 ns bound.
+
+``make clocks`` reports the trees of the routed layout, with the slow corner
+on the largest RC and the fast corner on the least. The skew is the spread of
+the register arrivals, which bounds the skew between any two registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Registers
+     - Insertion delay (ns)
+     - Skew (ns)
+   * - ``clk_sample``
+     - ss
+     - 15,430
+     - 4.33 to 4.77 (mean 4.48)
+     - 0.45
+   * - ``clk_sample``
+     - ff
+     - 15,430
+     - 1.60 to 1.71 (mean 1.63)
+     - 0.11
+   * - ``hclk``
+     - ss
+     - 517
+     - 1.12 to 1.15 (mean 1.14)
+     - 0.03
+   * - ``hclk``
+     - ff
+     - 517
+     - 0.41 to 0.44 (mean 0.43)
+     - 0.03
+
+Each SRAM clock pin arrives within 0.11 ns of the mean of its read data
+registers at the slow corner and within 0.03 ns at the fast corner. The
+write ports of the sample buffer have no read registers and are not listed.
+
+Routing
+-------
+
+Signals route on met1 to met5, and clock nets that reach no register or
+macro pin on met3 to met5 (``flow/route.tcl``). The global router keeps back
+45% of met1, 35% of met2, 15% of met3 and met4 and 10% of met5, where pin
+access and the rails crowd the lower tracks. An SRAM input that is reached
+over its macro would take a via4 beside the pin, and that one cut alone
+breaks the antenna rule for the pin's gate area, with no row near enough for
+a diode. Every SRAM input whose driver stands over 100 um from the pin
+therefore gets a buffer in the rows outside the halo first.
+
+Timing is repaired on the global routes, setup to a margin of 0.1 ns and hold
+to 0.08 ns at the fast corner. Antennas are repaired with a 30% margin and the
+design is routed in detail. One more round of repair then runs on extracted
+wires, slew, capacitance and setup on the largest RC and hold on the least,
+because detailed routes in the crowded lane region leave detours that the
+global routes did not show (the slack there reads about 0.4 ns worse on
+extracted wires). The nets of every new, resized or moved cell lose their
+wires and are routed again, and fill cells close the rows last.
+
+Results of the current layout from ``make route`` and ``make check-route``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Global route overflow over the adjusted capacity
+     - 2,769 gcell edges by 3,087 tracks, and 3,508 by 4,291 after repair, all
+       within the full capacity
+   * - Router violations, unrouted nets, wiring faults, antenna violations
+     - 0, 0, 0, 0
+   * - Signal wire (um), met1 / met2 / met3 / met4 / met5
+     - 1,451,957 / 1,482,216 / 1,162,797 / 630,297 / 156,891
+   * - Vias
+     - 877,705
+   * - Worst setup slack, functional mode at the slow corner (largest RC)
+     - -0.60 ns (TNS -5.7 ns)
+   * - Worst hold slack, functional mode at the fast corner (least RC)
+     - 0.13 ns
+
+The setup misses lie on the paths from the sample broadcast registers of the
+third lane group (``u_corr_bank.stage_i`` and ``stage_q``) into the products
+of lanes 10 and 11. Each such path carries the broadcast across the group's
+five lanes and the product in one cycle, and lanes 10 and 11 sit in the most
+crowded part of band 2, where global routing overflows first.

@@ -1,20 +1,168 @@
-# a draft that make does not run yet
 source flow/setup.tcl
-read_design
+source flow/corners.tcl
+source flow/clock_nets.tcl
+read_netlist
+read_modes
+source $::env(LAYOUT_OPTIONS)
 
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# The regions have served placement. Tree and repair buffers join no group,
+# so a closed region would push them out of the band whose cells they drive.
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+
+# the clock gates on the port's own net that the design instantiates
+proc root_gates {port_name} {
+  set gates {}
+  set net [[[ord::get_db_block] findBTerm $port_name] getNet]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$inst findITerm GCLK] ne "NULL" && [string match *u_gate* [$inst getName]]} {
+      lappend gates $inst
+    }
+  }
+  return $gates
+}
+
+proc port_location {port_name} {
+  set box [[lindex [[[ord::get_db_block] findBTerm $port_name] getBPins] 0] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# The root gates stop the clock of whole units while they idle, so they stand
+# in a column beside the clock pin and the wire up to them stays short.
+set gates [root_gates clk_sample]
+lassign [port_location clk_sample] port_x port_y
+set core [$block getCoreArea]
+set column_x [expr {max([$core xMin], min([$core xMax], $port_x)) + round(4 * $dbu)}]
+set column_x [expr {min($column_x, [$core xMax] - round(40 * $dbu))}]
+set row_height [expr {round(2.72 * $dbu)}]
+set index 0
+foreach gate $gates {
+  set offset [expr {($index % 2 ? 1 : -1) * (($index + 1) / 2) * $row_height}]
+  $gate setLocation $column_x [expr {$port_y + $offset}]
+  $gate setPlacementStatus PLACED
+  incr index
+}
+utl::report "cts: [llength $gates] root clock gates beside clk_sample"
+
+# A buffer at each port that reaches logic: buffer_ports leaves out the
+# clocks, which the tree buffers, and the inputs held by case analysis.
+buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if {$net eq "NULL" || [$port getSigType] ne "SIGNAL" || [$port getIoType] ne "INPUT" || [$port getName] in {clk_sample hclk}} continue
+  set loads [$net getITerms]
+  if {[llength $loads] == 0 || ([llength $loads] == 1 && [is_buffer [[lindex $loads 0] getInst]])} continue
+  lassign [port_location [$port getName]] x y
+  insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net [$port getName] -buffer_name port_buffer -net_name port_buffer \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  utl::report "cts: [$port getName] buffered at the port"
+}
+
+# conb_1 beside some cells breaks a well rule
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-
-# the SRAMs join the register tree, so that their clock arrives with the flops beside them
-clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8} \
-  -sink_clustering_enable -max_skew 0.15
-set_propagated_clock [all_clocks]
-
-# port budgets follow the tree, so the constraints are read again
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-estimate_parasitics -placement
-repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin 0.05
 detailed_placement
-check_placement
+foreach gate $gates {
+  $gate setPlacementStatus FIRM
+}
+
+# leaf nets of a clock's tree that drive registers, with their buffers' places
+proc register_leaves {root} {
+  set leaves [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![is_flop $inst]} continue
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL" || [dict exists $leaves [$net getName]]} continue
+    set driver [driver_of $net]
+    if {$driver eq "" || ![is_buffer [$driver getInst]] || [tree_root $net] ne $root} continue
+    dict set leaves [$net getName] [[$driver getInst] getLocation]
+  }
+  return $leaves
+}
+
+# each pin goes to the nearest register leaf of its own clock, so that it
+# is clocked with the registers beside the macro and no gate stops it
+proc nearest_leaf {iterm leaves} {
+  set box [$iterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  set shortest inf
+  dict for {name location} $leaves {
+    lassign $location leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$distance < $shortest} {
+      set best $name
+      set shortest $distance
+    }
+  }
+  return $best
+}
+
+# The tree builder gives macros a shallow tree of their own, which clocked
+# the SRAMs about 3 ns ahead of the registers that take their read data. Their
+# clock pins leave the tree while it is built and join its leaves afterwards.
+set sram_clocks [sram_clock_pins]
+foreach entry $sram_clocks {
+  [lindex $entry 1] disconnect
+}
+
+clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 \
+  -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
+  -max_skew 0.15 -no_gate_clones
+report_cts -out_file $::env(RESULTS)/4_cts_tree.rpt
+
+# Each SRAM clock pin gets a twin of the leaf buffer that clocks the registers
+# nearest to it, fed from the same branch and placed beside the pin, so that
+# it is clocked with those registers and adds no load to their leaf.
+set leaves [dict create]
+foreach entry $sram_clocks {
+  lassign $entry sram iterm root
+  if {![dict exists $leaves [$root getName]]} {
+    dict set leaves [$root getName] [register_leaves $root]
+  }
+  set pin_name "[$sram getName]/[[$iterm getMTerm] getName]"
+  set leaf [nearest_leaf $iterm [dict get $leaves [$root getName]]]
+  if {$leaf eq ""} {
+    $iterm connect $root
+    utl::warn FLW 1 "$pin_name: no leaf of [$root getName] drives registers, so the pin stays on it"
+    continue
+  }
+  set leaf_buffer [[driver_of [$block findNet $leaf]] getInst]
+  set name "sram_clock_[$sram getId]_[[$iterm getMTerm] getName]"
+  set twin [odb::dbInst_create $block [$leaf_buffer getMaster] $name]
+  set net [odb::dbNet_create $block $name]
+  [$twin findITerm A] connect [[$leaf_buffer findITerm A] getNet]
+  [$twin findITerm X] connect $net
+  $iterm connect $net
+  lassign [outside_point $sram $iterm [expr {round(23 * $dbu)}]] x y
+  $twin setLocation $x $y
+  $twin setPlacementStatus PLACED
+  utl::report "cts: $pin_name on a twin of [$leaf_buffer getName]"
+}
+detailed_placement
+
+# port budgets follow the tree
+read_modes_again
+estimate_parasitics -placement
+report_scenes 4_1_tree
+
+repair_design_with_test_nets -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0.15 -skip_pin_swap
+repair_timing -hold -hold_margin 0.1
+detailed_placement
+check_placement -verbose
 save_stage 4_cts
+
+estimate_parasitics -placement
+report_scenes 4_cts
+report_clock_skew -digits 3 > $::env(RESULTS)/4_cts_skew.rpt
+report_clock_latency -digits 3 >> $::env(RESULTS)/4_cts_skew.rpt
+report_design_area > $::env(RESULTS)/4_cts_area.rpt

@@ -14,16 +14,20 @@ sdc = ["constraints/etrk_func.sdc"]
 name = "shift"
 sdc = ["constraints/etrk_shift.sdc"]
 
+# the layout was made with run-time copies of the SRAM views whose inputs carry a gate area for the antenna rule
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_8x1024_8"
+lef = "build/kit/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
 model = ["tb/models/sky130_sram_1kbyte_1rw1r_8x1024_8.v"]
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 
 # the SRAM views limit address and mask slew to 0.04 ns, the edge of their own tables
@@ -54,7 +58,7 @@ reason = "read-return toggle and the queue's clear handshake, each one bit"
 # queue words and held read data
 [[crossing]]
 scheme = "qualified"
-from = ["u_host.u_queue.entry", "u_host.u_queue.response_hold"]
+from = ["u_host.u_queue.g_entry*.stored", "u_host.u_queue.response_hold"]
 reason = "queue words are read only once the synchronized write pointer shows them; read data are held until the host side sees the toggle"
 
 # each reset into the other domain

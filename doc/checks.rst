@@ -1,0 +1,250 @@
+Scan, four-state and idle-power checks
+======================================
+
+Three checks cover what the sign-off command does not measure: a scan shift
+through every chain, a four-state run in which no control output is unknown
+after reset, and the idle-power target of the specification (section Power).
+Each is a make target that writes into ``build/checks/`` and exits non-zero
+when its check fails. The commands are in ``tools/checks.mk``; the benches and
+scripts are in ``scripts/``. The targets read the layout as built and never
+start a layout stage: they take the latest of ``3_place``, ``4_cts``,
+``5_route`` and ``6_final`` in ``build/etrk/`` (``CHECK_DB`` overrides it),
+copy it to ``build/checks/netlist/`` and export its netlist there with the
+router's ``write_verilog``, so that the power is reported on the layout that
+was simulated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 26 22
+
+   * - Target
+     - Runs
+     - Figure
+     - Time
+   * - ``scan-sim``
+     - Chain trace of the layout's netlist, then a shift simulation of it
+       in Verilator
+     - Length of each chain, traced and seen shifting, PASS or FAIL
+     - 4 minutes to build, 3 seconds to run
+   * - ``xcheck``
+     - The testbench from X in the simulator, four-state, on the RTL, the
+       synthesized netlist and the layout's netlist
+     - Clock edges checked and unknown control outputs, for each view
+     - 6 to 12 seconds
+   * - ``idle-power``
+     - The workload run on the layout's netlist in Verilator with activity
+       files, and the router's ``report_power`` on two windows
+     - ``idle_power_mw``, ``sustained_power_mw``, ``idle_ratio_pct``, PASS or
+       FAIL against 15%
+     - 12 to 14 minutes to build, 7 to simulate, 1 to report
+
+The build times were taken with four threads while other jobs ran.
+``scan-sim`` and ``xcheck`` fit a CI run; ``idle-power`` is meant for the full
+sign-off run.
+
+Gate-level simulation in Verilator
+----------------------------------
+
+Both Verilator benches take their cells from the typical Liberty, read by
+Yosys into plain Verilog (``build/checks/models/cells.v``), with the clock-gate
+model of the testbench renamed for each gate size and empty modules for the
+physical cells. The kit's own Verilog cells were tried first. Their flops are
+user-defined primitives, and at zero delay a flop behind a clock gate takes its
+clock one step after the flop that feeds it, so it takes the new data. Nine of
+the sixteen chains then shifted through one to four flops early. With the
+cells from Liberty, whose flops use non-blocking assignments, every chain
+shifts at its length. Verilator also refuses a netlist in which a cell has the
+name of a net, which Verilog does not allow, so such a layout fails both
+Verilator checks until its names are mended.
+
+Scan shift
+----------
+
+``scripts/trace_scan.py`` walks each chain back from ``scan_out[k]`` through
+the scan inputs of the flops, across buffers, delay cells and inverters, to
+``scan_in[k]``. It compares the count with the chain list that the placement
+step writes (``build/etrk/scan_chains.txt``), and fails on a chain that starts
+elsewhere, loops, inverts or mixes clocks, or when scan flops are left off the
+chains. It writes the listed lengths for the bench.
+
+``scripts/scan_shift_tb.sv`` holds ``test_mode`` and ``scan_en`` at 1 and both
+resets inactive, and runs both clocks at the shift period of 40 ns. Each chain
+gets its own pseudo-random sequence, driven on the falling edge, for the
+longest chain plus 256 bits. For every chain the bench finds the shortest delay
+at which ``scan_out[k]`` repeats ``scan_in[k]`` with no unknown bit until the
+end, and passes only when that delay equals the listed length.
+
+.. list-table:: Chains of the routed layout
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flops
+     - Result
+   * - 0
+     - ``hclk``
+     - 517
+     - PASS
+   * - 1, 4, 7, 10, 13
+     - ``clk_sample``
+     - 1,028
+     - PASS
+   * - 2, 3, 5, 6, 8, 9, 11, 12, 14, 15
+     - ``clk_sample``
+     - 1,029
+     - PASS
+
+The placed and the routed netlists both pass, 15,947 flops in all.
+
+Seen to fail:
+
+- A netlist with the scan inputs of two flops of chain 5 (positions 100 and
+  600) exchanged: the trace reports 529 flops against 1,029 and 500 flops off
+  the chains, and the simulation sees chain 5 shift through after 529 cycles
+  (``chain  5 length 1029 shifts through after  529 FAIL``, ``SCAN FAIL``).
+- A chain list with chain 3 at 1,030 flops: ``chain  3 length 1030 shifts
+  through after 1029 FAIL``.
+
+Four-state run
+--------------
+
+``scripts/xcheck_tb.sv`` instantiates the testbench and watches the top's
+control outputs from the moment both reset pins have been seen low:
+``s_axis_tready``, ``desc_ready``, ``meas_valid`` and ``scan_out`` at every
+rising edge of ``clk_sample``, and ``hreadyout``, ``hresp`` and ``scan_out`` at
+every rising edge of ``hclk``. Any X or Z bit is an error. The simulator starts
+every register and memory at X. One run is used, ``+test=reset_tracker``
+(``XCHECK_RUN``), which also resets the tracker in mid-traffic. The netlists
+run with the kit's Verilog cells (``FUNCTIONAL``, no delays, no specify
+blocks) and the testbench's SRAM models.
+
+.. list-table:: Results
+   :header-rows: 1
+
+   * - View
+     - Edges checked (``clk_sample``, ``hclk``)
+     - Unknown outputs
+     - Result
+   * - RTL
+     - 28,488, 22,257
+     - 0
+     - PASS
+   * - Synthesized netlist
+     - 28,488, 22,257
+     - 0
+     - PASS
+   * - Routed netlist
+     - 28,488, 22,257
+     - ``scan_out`` at 48,161 of 50,745 edges, 12 of its 16 bits
+     - FAIL
+
+In the layout each ``scan_out`` is wired to the last flop of its chain, which
+is a datapath flop without reset, so in functional mode the port shows that
+flop, unknown until it is first written. The testbench's own port check
+(``scan_out`` is 0 in functional mode) fails on the same netlists for the same
+reason; every other check of the run passes there. A gate on each scan
+output, open only while ``scan_en`` is set, would hold the ports at 0.
+
+Seen to fail: an RTL copy with the reset of the measurement queue's ``level``
+register removed (``XCHECK_RTL`` names its file list) leaves ``meas_valid``
+unknown from the first edge, ``meas_valid is ...x at a clk_sample edge`` at
+58,487 edges, ``XCHECK FAIL``.
+
+Idle power
+----------
+
+Idle, by the specification, means no window open, no extension running and no
+prediction pending, while samples still arrive. ``scripts/power_timeline_tb.sv``
+runs the workload on the RTL in the simulator and prints the time of every
+change of the sequencer's window, extension and prediction state and of its
+root clock-gate enables. ``scripts/idle_power.py`` takes the windows from it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Window
+     - From
+     - To
+     - Length
+   * - Sustained
+     - the first prediction, 47,055.7 ns
+     - the last return to idle, 749,409.2 ns
+     - 17,980 samples
+   * - Idle
+     - the closing of the last root gate after it, 751,274.4 ns
+     - the last accepted sample, 772,114.3 ns
+     - 534 samples
+
+The idle window opens 48 samples after the sequencer goes idle, once the last
+burst's state update has closed the predictor's gate. It holds the end-of-run
+host reads of the slot state. ``IDLE_WINDOW_NS="BEGIN END"`` sets another idle
+window, which is refused if any part of it is busy.
+
+``scripts/power_tb.sv`` runs the workload on the layout's netlist, built with
+Verilator's SAIF trace. Each run records the activity from time 0 to one of
+the four window ends, so the activity of a window is the later file less the
+earlier one, and ``idle_power.py saif`` writes it as a file of its own. A run
+without a trace shows that the netlist completes the workload: every
+measurement matches, and the testbench fails only on ``scan_out`` (see the
+four-state run). In
+``scripts/window_power.tcl`` the router reads the database, the typical
+Liberty (``tt_025C_1v80``) with the SRAMs' typical views, the functional
+constraints and one window's activity, estimates the wires from the placement,
+and writes ``report_power`` as a whole and by instance. Standard-cell power is
+the total less the macros and pads.
+
+.. list-table:: Results
+   :header-rows: 1
+
+   * - Figure
+     - Placed, ideal clocks
+     - Routed, with the clock tree
+   * - ``sustained_power_mw``
+     - 58.9
+     - 72.2
+   * - ``idle_power_mw``
+     - 19.0
+     - 26.9
+   * - ``idle_ratio_pct``
+     - 32.3, FAIL
+     - 37.2, FAIL
+
+Of the 19.0 mW in idle on the placed layout, 17.5 mW is the clock of 3,917
+flops that no gate stops. They are enabled registers that synthesis left on
+the root clock, with the enable as a multiplexer. The routed layout adds the
+tree that feeds them: 7.9 mW in idle, 5.2 of it in the 416 leaf buffers of
+the ungated ``clk_sample`` tree.
+
+.. list-table:: Flops on an ungated clock in the idle window
+   :header-rows: 1
+
+   * - Unit
+     - Flops
+     - Idle power (mW)
+   * - Sequencer
+     - 1,943
+     - 9.6
+   * - Measurement queue
+     - 778
+     - 3.9
+   * - Host interface, request queue
+     - 608
+     - 2.1
+   * - Registers
+     - 371
+     - 1.8
+   * - Ingest, correlator bank, replica control
+     - 207
+     - 1.0
+
+The 12,030 flops behind the root and inferred gates take 0.1 mW in idle and
+27.2 mW in the sustained window, so the root gates do their work. The idle
+limit needs clock gates on the enabled registers of the sequencer, the
+measurement queue, the registers and the request queue, whose enables are off
+between bursts.
+
+Seen to fail: besides the miss above, an idle window of one's own inside the
+bursts (``IDLE_WINDOW_NS="400000 420000"``) stops the run before any
+simulation, ``the idle window is busy for 19980.5 ns, so it is not idle by the
+specification``. The verdict passes the same reports with
+``IDLE_LIMIT_PCT=40`` and fails them at 15.
