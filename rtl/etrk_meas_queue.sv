@@ -19,7 +19,6 @@ module etrk_meas_queue (
   logic [2:0]  read_pointer;
 
   assign meas_valid = level != 4'd0;
-  assign meas_data = entry[read_pointer];
   assign delivered = meas_valid & meas_ready;
 
   // each entry takes a clock only when a measurement is written into it
@@ -42,6 +41,30 @@ module etrk_meas_queue (
       end else begin
         stored <= push_data;
       end
+    end
+  end
+
+  // the head is held in a register of its own, so that the port is driven
+  // from a flop; a push into a queue that empties this cycle becomes the head
+  logic        clk_head;
+  logic [2:0]  read_next;
+  logic [95:0] head_next;
+
+  assign read_next = read_pointer + 3'(delivered);
+  assign head_next = (level == 4'(delivered)) ? push_data : entry[read_next];
+
+  etrk_clock_gate u_gate_head (
+    .clk         (clk),
+    .enable      (push | delivered),
+    .test_enable (test_mode),
+    .clk_gated   (clk_head)
+  );
+
+  always_ff @(posedge clk_head or negedge rst_n) begin
+    if (!rst_n) begin
+      meas_data <= '0;
+    end else begin
+      meas_data <= head_next;
     end
   end
 
