@@ -28,6 +28,11 @@ read_rtl -top etrk {*}$::env(RTL_FILES)
 link_design etrk
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 
+# a setup margin for wires and placement, in synthesis only: adders on paths
+# that would fit only on ideal wires are built for speed instead of area
+set_clock_uncertainty -setup 1.3 [get_clocks clk_sample]
+set_clock_uncertainty -setup 1.35 [get_clocks hclk]
+
 synthesize -effort high -stages $results/stages
 write_netlist $results/etrk.v
 
