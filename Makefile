@@ -22,7 +22,7 @@ SRAM_GDS = $(foreach sram,$(SRAMS),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macr
 CELL_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
 TECH_LEF = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
 
-.PHONY: all synth floorplan place check-floorplan cts route gds views picture check-route clocks clean FORCE
+.PHONY: all synth floorplan place check-floorplan cts route gds views picture check-route clocks clean ci signoff FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -143,5 +143,10 @@ clean:
 # continuous integration: every step, with a closing count of passes and failures
 ci:
 	python3 scripts/ci.py
+
+# the whole sign-off of the routed block, then the project's own checks
+signoff: gds views check-route
+	signoff run signoff/etrk.toml
+	$(MAKE) checks
 include tools/equiv.mk
 include tools/checks.mk

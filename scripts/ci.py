@@ -14,6 +14,11 @@ STEPS = [
     ("flow-place", "make place"),
     ("floorplan", "make check-floorplan"),
     ("sign-off-early", "signoff run signoff/etrk.toml --early build/etrk/3_place.def --out build/signoff-ci-early"),
+    ("flow-route", "make route"),
+    ("route-check", "make check-route"),
+    ("equivalence", "make equiv-final EQUIV_FINAL_DB=build/etrk/6_final.odb"),
+    ("scan-shift", "make scan-sim"),
+    ("four-state", "make xcheck"),
 ]
 
 
