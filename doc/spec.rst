@@ -410,7 +410,7 @@ cut. No other path crosses between the clocks.
 Latency budget
 --------------
 
-The budget below is by design; the testbench's workload run measures 41
+The budget below is by design; the testbench's workload run measures 42
 cycles, since the peak search and the hand-off finish sooner than budgeted.
 
 .. list-table::
@@ -422,8 +422,8 @@ cycles, since the peak search and the hand-off finish sooner than budgeted.
      - 7
    * - Broadcast to the last lane
      - 3
-   * - Lane product, combine and final accumulate
-     - 4
+   * - Local copy, lane product, combine and final accumulate
+     - 5
    * - Result chain to the tail and magnitude
      - 4
    * - Lag-sum read, add and write
@@ -435,7 +435,7 @@ cycles, since the peak search and the hand-off finish sooner than budgeted.
    * - Refined state formed and carried to the extension correlator
      - 6
    * - Total, against a limit of 80
-     - 47
+     - 48
 
 Power
 -----

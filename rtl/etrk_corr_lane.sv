@@ -146,13 +146,50 @@ module etrk_corr_lane #(
   logic signed [16:0] product_i_next;
   logic signed [16:0] product_q_next;
 
-  assign z_i = sample_i;
-  assign z_q = sample_q;
-  assign r_i = symbol[3:0];
-  assign r_q = symbol[7:4];
+  // local copy of the broadcast sample and of the symbol, since the group's
+  // broadcast register drives every lane of the group across the band
+  logic        local_valid;
+  logic [1:0]  local_phase;
+  logic        local_first;
+  logic        local_last;
+  logic [11:0] local_i;
+  logic [11:0] local_q;
+  logic [1:0]  local_sample_epoch;
+  logic [7:0]  local_symbol;
+  logic [1:0]  local_symbol_epoch;
 
-  // the four partial products and their sums take a clock each, since the
-  // broadcast sample arrives late from its register across the band
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      local_valid <= 1'b0;
+      local_phase <= '0;
+      local_first <= 1'b0;
+      local_last <= 1'b0;
+    end else begin
+      local_valid <= active;
+      local_phase <= phase;
+      local_first <= symbol_first;
+      local_last <= symbol_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (sample_valid) begin
+      local_i <= sample_i;
+      local_q <= sample_q;
+      local_sample_epoch <= sample_epoch;
+    end
+    if (active) begin
+      local_symbol <= symbol;
+      local_symbol_epoch <= symbol_epoch;
+    end
+  end
+
+  assign z_i = local_i;
+  assign z_q = local_q;
+  assign r_i = local_symbol[3:0];
+  assign r_q = local_symbol[7:4];
+
+  // the four partial products and their sums take a clock each
   logic signed [15:0] part_ii;
   logic signed [15:0] part_qq;
   logic signed [15:0] part_qi;
@@ -171,21 +208,21 @@ module etrk_corr_lane #(
       part_first <= 1'b0;
       part_last <= 1'b0;
     end else begin
-      part_valid <= active;
-      part_phase <= phase;
-      part_first <= symbol_first;
-      part_last <= symbol_last;
+      part_valid <= local_valid;
+      part_phase <= local_phase;
+      part_first <= local_first;
+      part_last <= local_last;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (active) begin
+    if (local_valid) begin
       part_ii <= z_i * r_i;
       part_qq <= z_q * r_q;
       part_qi <= z_q * r_i;
       part_iq <= z_i * r_q;
-      part_cut <= symbol_epoch != sample_epoch;
-      part_epoch <= symbol_epoch;
+      part_cut <= local_symbol_epoch != local_sample_epoch;
+      part_epoch <= local_symbol_epoch;
     end
   end
 

@@ -29,7 +29,7 @@ module etrk_lag_sum #(
 
   localparam int LAST_LAG = 4 * N_LANES - 1;
 
-  // the previous burst's last result arrives at most eleven clocks after the
+  // the previous burst's last result arrives at most twelve clocks after the
   // context load of the next one, so the zero fill waits this long and never
   // lands before a write of that burst to the same word.
   localparam int FILL_WAIT = 16;

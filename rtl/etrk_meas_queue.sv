@@ -46,12 +46,15 @@ module etrk_meas_queue (
 
   // the head is held in a register of its own, so that the port is driven
   // from a flop; a push into a queue that empties this cycle becomes the head
+  // both candidates are formed ahead of meas_ready, which only picks one
   logic        clk_head;
-  logic [2:0]  read_next;
+  logic [95:0] head_after;
+  logic [95:0] head_stay;
   logic [95:0] head_next;
 
-  assign read_next = read_pointer + 3'(delivered);
-  assign head_next = (level == 4'(delivered)) ? push_data : entry[read_next];
+  assign head_after = (level == 4'd1) ? push_data : entry[read_pointer + 3'd1];
+  assign head_stay = (level == 4'd0) ? push_data : meas_data;
+  assign head_next = delivered ? head_after : head_stay;
 
   etrk_clock_gate u_gate_head (
     .clk         (clk),
