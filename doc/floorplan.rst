@@ -73,9 +73,9 @@ SRAM wrapper take a strip in front of the macro's read data pins (port 1 of
 the sample buffer, port 0 of the others), as wide as those pins and 20 um to
 either side, since read data have only the half period after the falling
 edge; the buffers that repair puts on the macro's outputs join that strip. The
-extension correlator and the replica control start at 45% at the west end of
+extension correlator and the replica control start at 48% at the west end of
 band 2, below the replica banks, which leaves room for the pilot change. The
-four lane groups follow eastward in chain order, each at 58%; a group that
+four lane groups follow eastward in chain order, each at 60%; a group that
 does not fit in band 2 continues into the north-east zone. The host interface
 has a strip along the north pins in the north-east zone. What band 2 has left
 at its east end, band 1 and both zones stay free for the bank's common

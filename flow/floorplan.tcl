@@ -391,9 +391,9 @@ set row_c_low [expr {$row_c_low - $strip}]
 set row_b_high [expr {$row_b_high + $strip}]
 set band_two_height [expr {$row_c_low - $row_b_high}]
 
-# the extension correlator and the replica control beside the replica banks start at 45%, below the 50% that the change in that region needs
+# the extension correlator and the replica control beside the replica banks start at 48%, below the 50% that the change in that region needs
 set beside_replica_units {u_extend u_replica}
-set beside_replica_right [expr {$core_left + [area_of $beside_replica_units] / (0.45 * $band_two_height)}]
+set beside_replica_right [expr {$core_left + [area_of $beside_replica_units] / (0.48 * $band_two_height)}]
 make_region beside_replica [list [list $core_left $row_b_high $beside_replica_right $row_c_low]] \
   [members [list in_units $beside_replica_units]]
 
@@ -402,12 +402,14 @@ set host_height [expr {max(20.0, [area_of u_host] / (0.5 * ($core_right - $north
 set host_bottom [expr {$core_top - $host_height}]
 make_region host [list [list $north_east_left $host_bottom $core_right $core_top]] [members [list in_units u_host]]
 
-# lane groups in chain order from the west, each starting at 58%; what the
+# lane groups in chain order from the west, each starting at 60%; what the
 # band has left at its east end stays open for the bank's common registers,
-# the tree and repair buffers, which no region takes
+# the tree and repair buffers, which no region takes. groups that overflow the
+# band stack upward in the north-east zone.
 set lanes [llength [dict keys $lane_area]]
-set lane_start 0.58
+set lane_start 0.60
 set x $beside_replica_right
+set north_east_next $row_c_low
 for {set group 0} {$group < 4 && $lanes > 0} {incr group} {
   set first [expr {$group * $lanes / 4}]
   set last [expr {($group + 1) * $lanes / 4 - 1}]
@@ -419,9 +421,10 @@ for {set group 0} {$group < 4 && $lanes > 0} {incr group} {
   if {$right <= $core_right - 40.0} {
     set boxes [list [list $x $row_b_high $right $row_c_low]]
   } else {
-    set rest [expr {$area / $lane_start - ($core_right - 40.0 - $x) * $band_two_height}]
-    set top [expr {min($host_bottom, $row_c_low + $rest / ($core_right - 40.0 - $north_east_left))}]
-    set boxes [list [list $north_east_left $row_c_low [expr {$core_right - 40.0}] $top]]
+    set rest [expr {$area / $lane_start - max(0.0, $core_right - 40.0 - $x) * $band_two_height}]
+    set top [expr {min($host_bottom, $north_east_next + $rest / ($core_right - 40.0 - $north_east_left))}]
+    set boxes [list [list $north_east_left $north_east_next [expr {$core_right - 40.0}] $top]]
+    set north_east_next $top
     if {$core_right - 40.0 - $x > 10.0} {
       lappend boxes [list $x $row_b_high [expr {$core_right - 40.0}] $row_c_low]
     }
