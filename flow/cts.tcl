@@ -136,8 +136,9 @@ foreach entry $sram_clocks {
     continue
   }
   set leaf_buffer [[driver_of [$block findNet $leaf]] getInst]
+  # buffer and net get different names: a netlist reader refuses a cell named like a wire
   set name "sram_clock_[$sram getId]_[[$iterm getMTerm] getName]"
-  set twin [odb::dbInst_create $block [$leaf_buffer getMaster] $name]
+  set twin [odb::dbInst_create $block [$leaf_buffer getMaster] ${name}_buffer]
   set net [odb::dbNet_create $block $name]
   [$twin findITerm A] connect [[$leaf_buffer findITerm A] getNet]
   [$twin findITerm X] connect $net
