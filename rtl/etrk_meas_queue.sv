@@ -45,7 +45,8 @@ module etrk_meas_queue (
   end
 
   // the head is held in a register of its own, so that the port is driven
-  // from a flop; a push into a queue that empties this cycle becomes the head
+  // from a flop; a push into a queue that empties this cycle becomes the head.
+  // its gate opens on a valid head rather than on meas_ready, which arrives late.
   // both candidates are formed ahead of meas_ready, which only picks one
   logic        clk_head;
   logic [95:0] head_after;
@@ -58,7 +59,7 @@ module etrk_meas_queue (
 
   etrk_clock_gate u_gate_head (
     .clk         (clk),
-    .enable      (push | delivered),
+    .enable      (push | meas_valid),
     .test_enable (test_mode),
     .clk_gated   (clk_head)
   );

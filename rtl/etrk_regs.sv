@@ -93,23 +93,13 @@ module etrk_regs (
   assign state_byte_enable = held_byte_enable;
   assign state_write_data = held_write_data;
 
-  // the held request takes a clock only when a request is taken
-  logic clk_request;
-
-  etrk_clock_gate u_gate_request (
-    .clk         (clk),
-    .enable      (request_taken),
-    .test_enable (test_mode),
-    .clk_gated   (clk_request)
-  );
-
-  always_ff @(posedge clk_request or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       held_write <= 1'b0;
       held_address <= '0;
       held_byte_enable <= '0;
       held_write_data <= '0;
-    end else begin
+    end else if (request_taken) begin
       held_write <= request_write;
       held_address <= request_address;
       held_byte_enable <= request_byte_enable;

@@ -303,14 +303,38 @@ module etrk_sequencer #(
   assign switch_lead = time_next - owner_switch;
 
   // nco and lag-sum context at the opening
+  // the opening's settings are taken into registers with the decision, so
+  // that the ingest and the lag-sum unit get them straight from flops
+  logic [41:0] opening_freq;
+  logic [23:0] opening_rate;
+  logic [1:0]  opening_epoch;
+  logic [3:0]  opening_context;
+  logic        opening_start;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      opening_freq <= '0;
+      opening_rate <= '0;
+      opening_epoch <= '0;
+      opening_context <= '0;
+      opening_start <= 1'b0;
+    end else if (open_now) begin
+      opening_freq <= window_freq[open_entry[1:0]];
+      opening_rate <= window_rate[open_entry[1:0]];
+      opening_epoch <= window_epoch[open_entry[1:0]];
+      opening_context <= open_context;
+      opening_start <= entry_first[open_entry] | ~context_valid[open_context];
+    end
+  end
+
   assign nco_open = opening;
-  assign nco_freq = {window_freq[open_entry[1:0]], 6'd0};
-  assign nco_rate = window_rate[open_entry[1:0]];
-  assign nco_epoch = window_epoch[open_entry[1:0]];
+  assign nco_freq = {opening_freq, 6'd0};
+  assign nco_rate = opening_rate;
+  assign nco_epoch = opening_epoch;
   assign context_load = opening;
-  assign context_epoch = window_epoch[open_entry[1:0]];
-  assign context_number = open_context;
-  assign context_start = entry_first[open_entry] | ~context_valid[open_context];
+  assign context_epoch = opening_epoch;
+  assign context_number = opening_context;
+  assign context_start = opening_start;
   assign context_cut_lags = opening_cut;
 
   // records of opened bursts, by epoch parity
