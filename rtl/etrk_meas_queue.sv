@@ -18,8 +18,10 @@ module etrk_meas_queue (
   logic [2:0]  write_pointer;
   logic [2:0]  read_pointer;
 
+  logic taken;
+
   assign meas_valid = level != 4'd0;
-  assign delivered = meas_valid & meas_ready;
+  assign taken = meas_valid & meas_ready;
 
   // each entry takes a clock only when a measurement is written into it
   for (genvar index = 0; index < 8; index++) begin : g_entry
@@ -55,7 +57,7 @@ module etrk_meas_queue (
 
   assign head_after = (level == 4'd1) ? push_data : entry[read_pointer + 3'd1];
   assign head_stay = (level == 4'd0) ? push_data : meas_data;
-  assign head_next = delivered ? head_after : head_stay;
+  assign head_next = taken ? head_after : head_stay;
 
   etrk_clock_gate u_gate_head (
     .clk         (clk),
@@ -72,6 +74,16 @@ module etrk_meas_queue (
     end
   end
 
+  // the delivery is told to the sequencer a clock later, since meas_ready
+  // arrives late at the east edge and the sequencer sits at the west end
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      delivered <= 1'b0;
+    end else begin
+      delivered <= taken;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pointer <= '0;
@@ -81,10 +93,10 @@ module etrk_meas_queue (
       if (push) begin
         write_pointer <= write_pointer + 3'd1;
       end
-      if (delivered) begin
+      if (taken) begin
         read_pointer <= read_pointer + 3'd1;
       end
-      case ({push, delivered})
+      case ({push, taken})
         2'b10: level <= level + 4'd1;
         2'b01: level <= level - 4'd1;
         default: level <= level;
@@ -93,6 +105,6 @@ module etrk_meas_queue (
   end
 
   // the sequencer holds descriptors back while eight measurements are outstanding
-  assert property (@(posedge clk) disable iff (!rst_n) push |-> (level != 4'd8 || delivered));
+  assert property (@(posedge clk) disable iff (!rst_n) push |-> (level != 4'd8 || taken));
 
 endmodule
