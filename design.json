@@ -82,7 +82,9 @@
       "+test=backpressure",
       "+test=reset_tracker",
       "+test=reset_host",
-      "+test=lag_sweep"
+      "+test=lag_sweep",
+      "+test=workload +jitter=1",
+      "+test=drops +jitter=1"
     ]
   },
   "spec": "doc/spec.rst",

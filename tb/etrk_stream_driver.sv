@@ -21,6 +21,7 @@ module etrk_stream_driver
   logic [31:0] samples [0:SAMPLE_CAPACITY-1];
   logic        running;
   int          countdown;
+  int          jitter;
   string       test;
 
   initial begin
@@ -33,10 +34,21 @@ module etrk_stream_driver
     last_accept_ps = 0;
     running = 1'b0;
     countdown = 0;
+    if (!$value$plusargs("jitter=%d", jitter)) begin
+      jitter = 0;
+    end
     if ($value$plusargs("test=%s", test)) begin
       $readmemh(path_of(test, "samples.hex"), samples);
     end
   end
+
+  // with +jitter, some samples come one to three clocks late, as the stream may
+  function automatic int gap_of(int index);
+    if (jitter == 0) begin
+      return 0;
+    end
+    return (index % 5 == 2) ? 1 : (index % 11 == 7) ? 3 : (index % 7 == 3) ? 2 : 0;
+  endfunction
 
   // one sample every four clocks, paused only by the tracker reset
   always @(posedge clk_sample) begin
@@ -67,7 +79,7 @@ module etrk_stream_driver
     if (running && countdown == 0 && next_index < sample_count) begin
       s_axis_tdata <= samples[next_index];
       s_axis_tvalid <= 1'b1;
-      countdown = 3;
+      countdown = 3 + gap_of(next_index);
     end else begin
       s_axis_tvalid <= 1'b0;
       if (countdown > 0) begin

@@ -837,7 +837,8 @@ module etrk_tb;
     $display("run %0s: %0d samples, %0d descriptors, %0d of %0d measurements, %0d host transfers (%0d abandoned), %0d checked in a tracker reset, %0d and %0d first-cycle accesses after tracker and host resets, %0d failures",
              test, sample_index, descriptors_accepted, received, expected_count, master_transfers, master_abandoned, reset_wait_checks,
              tracker_first_accesses, host_first_accesses, total);
-    if (test == "workload") begin
+    // the figures come from the real-time stream, not from one with late samples
+    if (test == "workload" && !$test$plusargs("jitter")) begin
       $display("FIGURE msps %0.2f", last_accept_ps > first_accept_ps ? real'(sample_index - 1) * 1.0e6 / real'(last_accept_ps - first_accept_ps) : 0.0);
       $display("FIGURE lost_bursts %0d", lost_bursts);
       if (latency_read) begin
