@@ -53,11 +53,10 @@ set_output_delay {*}$sample_clock -min 0.0 $sample_scan_out
 set_output_delay {*}$host_clock -max $budget [get_ports {scan_out[0]}]
 set_output_delay {*}$host_clock -min 0.0 [get_ports {scan_out[0]}]
 
-# in this mode the tester drives the resets like any other input, and every
-# flop takes them straight from the pins, so they are timed to their clocks
-set_input_delay {*}$sample_clock -max $budget [get_ports rst_sample_n]
-set_input_delay {*}$sample_clock -min 0.0 [get_ports rst_sample_n]
-set_input_delay {*}$host_clock -max $budget [get_ports hresetn]
-set_input_delay {*}$host_clock -min 0.0 [get_ports hresetn]
+# the resets are asynchronous, and in this mode reach every flop straight from their pins
+set_max_delay 9.5 -ignore_clock_latency -from [get_ports {rst_sample_n hresetn}]
+
+# reset pins are held steady around the shift clocks, so they need no hold check
+set_false_path -hold -from [get_ports {rst_sample_n hresetn}]
 
 source constraints/etrk_crossings.sdc

@@ -160,7 +160,6 @@ module etrk_sequencer #(
   logic        incoming_context_bad;
   logic [2:0]  incoming_entry;
 
-  assign desc_ready = enable & (queued != 3'd4) & (outstanding != 4'd8);
   assign accept = desc_valid & desc_ready;
   assign incoming_entry = alloc_pointer[2:0];
   assign incoming_format_bad = (incoming[47:46] != 2'd0) | ((incoming[35:32] == 4'd0) & incoming[37]);
@@ -577,6 +576,32 @@ module etrk_sequencer #(
   end
 
   // pointers and counts
+  // desc_ready comes from a register, formed from the counts as they will
+  // stand after this clock, since the scheduler sits across the die
+  logic [3:0] outstanding_next;
+  logic [2:0] queued_next;
+
+  always_comb begin
+    case ({accept, measurement_delivered})
+      2'b10: outstanding_next = outstanding + 4'd1;
+      2'b01: outstanding_next = outstanding - 4'd1;
+      default: outstanding_next = outstanding;
+    endcase
+    case ({accept, predict_skip | predict_finish})
+      2'b10: queued_next = queued + 3'd1;
+      2'b01: queued_next = queued - 3'd1;
+      default: queued_next = queued;
+    endcase
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      desc_ready <= 1'b0;
+    end else begin
+      desc_ready <= enable & (queued_next != 3'd4) & (outstanding_next != 4'd8);
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       alloc_pointer <= '0;
@@ -603,17 +628,8 @@ module etrk_sequencer #(
         push_pointer <= push_pointer + 4'd1;
       end
 
-      case ({accept, measurement_delivered})
-        2'b10: outstanding <= outstanding + 4'd1;
-        2'b01: outstanding <= outstanding - 4'd1;
-        default: outstanding <= outstanding;
-      endcase
-
-      case ({accept, predict_skip | predict_finish})
-        2'b10: queued <= queued + 3'd1;
-        2'b01: queued <= queued - 3'd1;
-        default: queued <= queued;
-      endcase
+      outstanding <= outstanding_next;
+      queued <= queued_next;
     end
   end
 
