@@ -447,3 +447,29 @@ correlator and the predictor; the time base runs on. The sequencer opens each
 gate at least four cycles before its unit works, so the gate enables are not
 timing critical. Idle standard-cell power must stay within 15% of the
 sustained-workload power.
+
+RTL freeze and outline
+----------------------
+
+The RTL is frozen as of this revision of the specification. Later RTL changes
+need a reason from a report, a review or a failing test, and are recorded in
+``runs/``.
+
+The outline is fixed where the starting utilization (synthesized
+standard-cell area with scan flops over the core area left free by the macros
+and their 20 um halos) is 55% at an aspect ratio of 1.4 : 1. With the frozen
+RTL's 995,266 um2 of standard cells and 3,193,888 um2 of macros with halos:
+
+- core area = 995,266 / 0.55 + 3,193,888 = 5,003,463 um2;
+- height = sqrt(5,003,463 / 1.4) = 1,890.5 um, rounded up to whole rows of
+  2.72 um: 1,893.1 um;
+- width = 1.4 x 1,890.5 = 2,646.7 um, rounded up to whole sites of 0.46 um:
+  2,646.8 um;
+- die area 2,646.8 x 1,893.1 um = 5,010,786 um2 (5.01 mm2).
+
+``make place TARGET_UTILIZATION=55`` builds that outline. The layouts recorded
+so far use the trial outline of 2,725.0 x 1,947.5 um (5.31 mm2), on which the
+frozen RTL starts at 50.6%.
+
+The block is one flat level, so its timing is signed off flat on the whole
+layout and no timing across a hierarchy of levels is needed.

@@ -66,8 +66,8 @@ foreach port [$block getBTerms] {
   utl::report "cts: [$port getName] buffered at the port"
 }
 
-# conb_1 beside some cells breaks a well rule
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+# conb_1, and2_0 and o21ai_0 beside some cells break the npc spacing rule
+set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0 sky130_fd_sc_hd__o21ai_0} -left 1 -right 1
 detailed_placement
 foreach gate $gates {
   $gate setPlacementStatus FIRM

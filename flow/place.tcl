@@ -55,8 +55,8 @@ proc join_regions {before} {
   utl::report "place: $joined new cells joined the regions of their drivers"
 }
 
-# conb_1 beside some cells breaks a well rule
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+# conb_1, and2_0 and o21ai_0 beside some cells break the npc spacing rule
+set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0 sky130_fd_sc_hd__o21ai_0} -left 1 -right 1
 
 global_placement -timing_driven -density $::env(PLACE_DENSITY) -skip_io
 

@@ -9,7 +9,7 @@ source flow/clock_nets.tcl
 set results $::env(RESULTS)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0 sky130_fd_sc_hd__o21ai_0} -left 1 -right 1
 
 # An SRAM input reached over the macro takes a via4 beside the pin, which
 # alone breaks the antenna rule for the gate area of the pin, and no diode

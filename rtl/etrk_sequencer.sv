@@ -302,8 +302,10 @@ module etrk_sequencer #(
   assign switch_lead = time_next - owner_switch;
 
   // nco and lag-sum context at the opening
-  // the opening's settings are taken into registers with the decision, so
-  // that the ingest and the lag-sum unit get them straight from flops
+  // the settings of the entry next to open are taken into registers every
+  // clock, so that the ingest and the lag-sum unit get them straight from
+  // flops in the opening cycle; the entry does not change before that cycle
+  // ends, and the context bit is read before the opening sets it
   logic [41:0] opening_freq;
   logic [23:0] opening_rate;
   logic [1:0]  opening_epoch;
@@ -317,7 +319,7 @@ module etrk_sequencer #(
       opening_epoch <= '0;
       opening_context <= '0;
       opening_start <= 1'b0;
-    end else if (open_now) begin
+    end else begin
       opening_freq <= window_freq[open_entry[1:0]];
       opening_rate <= window_rate[open_entry[1:0]];
       opening_epoch <= window_epoch[open_entry[1:0]];
