@@ -64,8 +64,10 @@ report_scenes 5_1_repaired
 
 detailed_route -output_drc $results/5_1_route_drc.rpt -bottom_routing_layer met1 -top_routing_layer met5
 
-# One round of repair on extracted wires: limits and setup on the largest RC,
-# hold on the least. Detailed routes in the crowded lane region can leave
+# One round of repair on extracted wires: limits and setup on the largest RC.
+# Hold is left to the earlier rounds: repaired on the least RC, it sees no
+# setup, and once turned a port's input buffer into a delay cell 5 ns slow on
+# the largest RC. Detailed routes in the crowded lane region can leave
 # detours that no estimate showed. The nets of every new, resized or moved
 # cell lose their wires and are routed again.
 proc cell_states {} {
@@ -98,8 +100,6 @@ extract_parasitics -for_timing -ext_model_file $rules.max.calibre
 report_scenes 5_1_routed
 repair_design_with_test_nets -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.05 -skip_pin_swap
-extract_parasitics -for_timing -ext_model_file $rules.min.calibre
-repair_timing -hold -hold_margin 0.05
 detailed_placement
 set changed [changed_nets $before]
 foreach net $changed {
