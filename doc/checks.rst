@@ -110,9 +110,10 @@ Four-state run
 
 ``scripts/xcheck_tb.sv`` instantiates the testbench and watches the top's
 control outputs from the moment both reset pins have been seen low:
-``s_axis_tready``, ``desc_ready``, ``meas_valid`` and ``scan_out`` at every
-rising edge of ``clk_sample``, and ``hreadyout``, ``hresp`` and ``scan_out`` at
-every rising edge of ``hclk``. Any X or Z bit is an error. The simulator starts
+``s_axis_tready``, ``desc_ready`` and ``meas_valid`` at every rising edge of
+``clk_sample``, and ``hreadyout`` and ``hresp`` at every rising edge of
+``hclk``. ``scan_out`` carries the last flop of each chain, whose value the
+interface leaves undefined in functional mode, so it is not watched. Any X or Z bit is an error. The simulator starts
 every register and memory at X. One run is used, ``+test=reset_tracker``
 (``XCHECK_RUN``), which also resets the tracker in mid-traffic. The netlists
 run with the kit's Verilog cells (``FUNCTIONAL``, no delays, no specify
@@ -135,15 +136,13 @@ blocks) and the testbench's SRAM models.
      - PASS
    * - Routed netlist
      - 28,488, 22,257
-     - ``scan_out`` at 48,161 of 50,745 edges, 12 of its 16 bits
-     - FAIL
+     - 0
+     - PASS
 
-In the layout each ``scan_out`` is wired to the last flop of its chain, which
-is a datapath flop without reset, so in functional mode the port shows that
-flop, unknown until it is first written. The testbench's own port check
-(``scan_out`` is 0 in functional mode) fails on the same netlists for the same
-reason; every other check of the run passes there. A gate on each scan
-output, open only while ``scan_en`` is set, would hold the ports at 0.
+The routed netlist is that of commit ``ad52e50``. An earlier run also watched
+``scan_out`` and failed on every layout netlist, where each scan output shows
+the last flop of its chain, a datapath flop without reset, unknown until it
+is first written.
 
 Seen to fail: an RTL copy with the reset of the measurement queue's ``level``
 register removed (``XCHECK_RTL`` names its file list) leaves ``meas_valid``

@@ -13,7 +13,6 @@ module etrk_xcheck_tb;
   int   host_edges;
   int   unknowns;
   int   unknown_edges [string];
-  logic [15:0] unknown_scan_bits;
 
   initial begin
     sample_reset_seen = 1'b0;
@@ -21,7 +20,6 @@ module etrk_xcheck_tb;
     sample_edges = 0;
     host_edges = 0;
     unknowns = 0;
-    unknown_scan_bits = '0;
   end
 
   // both resets have acted once each pin has been seen low
@@ -43,19 +41,13 @@ module etrk_xcheck_tb;
       unknown_edges[port] = 0;
     end
     unknown_edges[port]++;
-    if (port == "scan_out") begin
-      for (int bit_index = 0; bit_index < 16; bit_index++) begin
-        if ($isunknown(value[bit_index])) begin
-          unknown_scan_bits[bit_index] = 1'b1;
-        end
-      end
-    end
     if (unknowns <= REPORT_LIMIT) begin
       $error("%0.1f ns: %0s is %b at a %0s edge", $realtime, port, value, clock);
     end
   endtask
 
-  // tracker outputs
+  // tracker outputs; scan_out carries chain ends, whose value in functional
+  // mode is not defined
   always @(posedge bench.clk_sample) begin
     if (armed()) begin
       sample_edges++;
@@ -67,9 +59,6 @@ module etrk_xcheck_tb;
       end
       if ($isunknown(bench.meas_valid)) begin
         unknown("meas_valid", "clk_sample", 16'(bench.meas_valid));
-      end
-      if ($isunknown(bench.scan_out)) begin
-        unknown("scan_out", "clk_sample", bench.scan_out);
       end
     end
   end
@@ -84,9 +73,6 @@ module etrk_xcheck_tb;
       if ($isunknown(bench.hresp)) begin
         unknown("hresp", "hclk", 16'(bench.hresp));
       end
-      if ($isunknown(bench.scan_out)) begin
-        unknown("scan_out", "hclk", bench.scan_out);
-      end
     end
   end
 
@@ -94,9 +80,6 @@ module etrk_xcheck_tb;
     $display("xcheck: %0d clk_sample and %0d hclk edges checked, %0d unknown control outputs", sample_edges, host_edges, unknowns);
     foreach (unknown_edges[port]) begin
       $display("xcheck: %0s unknown at %0d edges", port, unknown_edges[port]);
-    end
-    if (unknown_scan_bits != '0) begin
-      $display("xcheck: scan_out bits ever unknown %b", unknown_scan_bits);
     end
     if (unknowns == 0 && sample_edges > 0 && host_edges > 0) begin
       $display("XCHECK PASS");

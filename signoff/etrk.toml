@@ -83,8 +83,8 @@ reason = "test_mode bypasses the reset synchronizers so that the tester controls
 
 [[allow]]
 what = "unread_input"
-names = ["hburst", "hprot", "hmastlock"]
-reason = "the interface ignores these AHB-Lite signals and takes every burst as single transfers"
+names = ["hburst", "hprot", "hmastlock", "htrans[0]"]
+reason = "the interface ignores these AHB-Lite signals and takes every burst as single transfers, so sequential and non-sequential transfers are alike"
 
 # static drop from the block's supply pins, the ends of the met5 straps on the west and east edges
 [power]
