@@ -4,8 +4,7 @@ Design review
 The plan was reviewed before design work against the requirements, working
 concrete cases through it. A second set of cases came from a later reading of
 the plan. Each finding below changed the specification as stated and is covered
-by a named testbench run (``+test=NAME``) or flow run. A row whose cover is a
-layout that does not exist yet is open, and says so.
+by a named testbench run (``+test=NAME``) or flow run.
 
 First review
 ------------
@@ -37,16 +36,18 @@ First review
      - high
      - Every macro keeps 20 um from every die edge in a strip blocked for
        placement; gaps of at least 40 um; unused port 1 inputs tied off.
-     - Floorplan check (macro-to-edge distance, orientation); routing with no
-       open on a macro pin (open until the first routed layout).
+     - Floorplan check (macro-to-edge distance 20.2 um or more, orientation);
+       the sign-off's routing and LVS checks find no open on any pin, macro
+       pins included (run 13, ``runs/006-signoff-ad52e50.rst``).
    * - R3
      - The north band held about 65% of the cells in 38% of the free area,
        about 94% starting utilization.
      - high
      - Band heights follow measured cell area, row B sits low, the last lane
        groups extend into the north-east zone, no region starts above 60%.
-     - Floorplan check of each region's starting utilization; global route
-       without overflow (open until routed).
+     - Floorplan check of each region's starting utilization (54.6% worst);
+       global route within full capacity in every routed run (record 003,
+       run 13).
    * - R4
      - A reset of one domain alone left the request queue and read-return
        handshake out of step: stale read data after a host reset, a phantom
@@ -96,8 +97,9 @@ First review
      - medium
      - The read-address register sits beside the macro; wires through row B's
        gaps are counted against their tracks.
-     - Track count in the floorplan document; global route of the gaps
-       without overflow (open until routed).
+     - Track count in the floorplan document (161 of 288 tracks in the
+       busiest gap, listed against the aim of half); global route of the gaps
+       within full capacity in every routed run (record 003, run 13).
 
 Second review
 -------------

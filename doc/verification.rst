@@ -183,9 +183,12 @@ Not checked
 Mutants
 -------
 
-The sign-off's mutation check passes (at least 26 of 30 over all modules and
-14 of 20 in control logic). These mutants of its draw survive, and no test of
-this bench reaches them:
+The sign-off's mutation check is not met on the RTL of commit ``ad52e50``:
+25 of 30 mutants over all modules are caught (83%, at least 85%) and 12 of 20
+in control logic (60%, at least 70%). An earlier draw, before the lanes' local
+copies and the ingest's two-step products, passed both bars. The misses stand
+in the pending list. These mutants survive, and no run of this bench reaches
+them:
 
 .. list-table::
    :header-rows: 1
@@ -196,13 +199,20 @@ this bench reaches them:
        ``gate_predictor`` stuck at 1 in the predictor's gate enable
      - Both keep a clock gate open longer. Power changes, no port does; the
        sign-off's proof did not finish on a design of this size.
-   * - ``epoch_next`` in the sequencer without reset
-     - Epochs are compared only with each other, so their starting value is
-       free; the reset keeps the netlist free of unknowns.
+   * - ``epoch_next`` and ``feed_end`` in the sequencer without reset
+     - Epochs are compared only with each other, and ``feed_end`` is read
+       only while its valid bit, which has a reset, is set, so their
+       starting value is free.
    * - Bit 2 of the late status of the prediction stage stuck at 1
      - Not explained yet. Late drops land in every entry of the burst table
        in the drops run, and the measurement shows the status.
-   * - Six control mutants: two of the request queue's read-side flags, the
-       extension hand-off, the atan2 start, the lag-sum magnitude valid and
-       the extension's multiply step
+   * - The ingest's ``time_out`` loaded on every cycle but stage 5, and a
+       lane's ``local_sample_epoch`` loaded on every cycle but the sample's
+       first
+     - With samples at least four clocks apart, which the port requires, the
+       register holds the same value either way; the runs with late samples
+       do not change that.
+   * - Five other control mutants: the request queue's read-side flag and
+       ``settle``, the extension hand-off, the atan2 start, the lag-sum
+       magnitude valid and the extension's multiply step
      - Not analysed one by one yet; they stay listed here.

@@ -39,3 +39,31 @@ the registers' held request, configuration and counters now take their clocks
 through gates of their own (commit ``d3b7a57`` and after), each enabled exactly
 when it is written. The measurement is repeated on the routed layout of
 these changes in a later record.
+
+After the storage gates, on the routed layout of commit ``ad52e50`` (the
+layout of record 006)::
+
+    idle_power_mw 14.593
+    sustained_power_mw 66.760
+    idle_ratio_pct 21.9
+    idle power FAIL against 15%
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Sustained (mW)
+     - Idle (mW)
+     - Idle / sustained
+   * - routed, run 9 of record 003
+     - 72.2
+     - 26.9
+     - 37.2%
+   * - routed, commit ``ad52e50``
+     - 66.8
+     - 14.6
+     - 21.9%
+
+Of the idle power, 7.5 mW is still in flops whose clocks run (the host
+domain's 517 flops and the sequencer's pipeline stages among them) and 6.8 mW
+in the clock tree itself. The miss stays listed.

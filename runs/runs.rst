@@ -3,7 +3,9 @@ Runs
 
 Every run that decided something, in order. Slack figures are in ns, in
 ``func`` at the slow corner (ss, 100 C, 1.60 V) with derates, uncertainty and
-scan flops, and with ideal clocks before the clock tree. Cells are standard
+scan flops, with ideal clocks before the clock tree, and on extracted
+parasitics with the largest RC after routing. Hold is at the fast corner. The
+idle-power runs are recorded in ``004-idle-power.rst``. Cells are standard
 cells without taps, fill and decap. Area is the die.
 
 .. list-table::
@@ -45,3 +47,39 @@ cells without taps, fill and decap. Area is the die.
      - not routed
      - 5.31
      - ``002-twenty-lanes.rst``
+   * - 3 to 11
+     - 7d89eda
+     - 20
+     - detailed route, GDS
+     - about 96,000
+     - -0.270 to -0.601
+     - -1.95 to -5.7
+     - met
+     - within full capacity
+     - 0
+     - 5.31
+     - ``003-first-route.rst``
+   * - 12
+     - 1c1af66
+     - 20
+     - whole sign-off
+     - not counted
+     - -0.473 (sign-off)
+     - -4.02
+     - met
+     - within full capacity
+     - 5 (npc.2)
+     - 5.31
+     - ``005-first-signoff.rst``
+   * - 13
+     - ad52e50
+     - 20
+     - whole sign-off
+     - 100,420
+     - -0.151 (sign-off)
+     - -1.37
+     - met
+     - within full capacity
+     - see record
+     - 5.31
+     - ``006-signoff-ad52e50.rst``

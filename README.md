@@ -2,58 +2,84 @@
 
 `etrk` is the echo tracker of a LEO MF-TDMA terminal modem. It predicts each
 return burst's delay and Doppler from the state of its slot, searches 80 lags
-around the predicted delay by correlating the preamble's echo with its replica
-in 20 correlator lanes, refines the peak by interpolation and an atan2 phase
-discriminator, extends the correlation over the stored replica of the whole
-burst, and sends one measurement (delay, Doppler, Doppler rate, quality) for
-every burst descriptor. It is one flat block on sky130hd at 102.4 MHz with
-twelve SRAM macros, from RTL to a placed database so far.
+around the predicted delay by correlating the preamble's echo with its
+replica in 20 correlator lanes, refines the peak by parabolic interpolation
+and an atan2 phase discriminator, extends the correlation over the stored
+replica of the whole burst, and sends one measurement (delay, Doppler,
+Doppler rate, quality) for every burst descriptor. It is one flat block on
+sky130hd at 102.4 MHz with twelve SRAM macros, taken to a routed GDS. It is
+**not signed off**: the misses below stand in
+[signoff/pending](signoff/pending).
 
-The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are
-in [doc/interface.rst](doc/interface.rst), and the floorplan is derived in
-[doc/floorplan.rst](doc/floorplan.rst).
+![layout](doc/layout.png)
+
+The specification is [doc/spec.rst](doc/spec.rst), the ports and registers
+are in [doc/interface.rst](doc/interface.rst), the floorplan, grid and clock
+trees are derived in [doc/floorplan.rst](doc/floorplan.rst), and chip
+integration is covered in [doc/integration.rst](doc/integration.rst).
 
 ## Targets and results
 
-Figures come from commit `5158cca` unless a row names another run. Run numbers
-refer to [runs/runs.rst](runs/runs.rst).
+Layout figures are from the whole sign-off of commit `ad52e50` (run 13 of
+[runs/runs.rst](runs/runs.rst), record `runs/006-signoff-ad52e50.rst`);
+function figures are from the testbench on the same RTL.
 
-| Target | Limit | Measured | Source |
+| Target | Limit | Measured | Status |
 |---|---|---|---|
-| clk_sample, func, slow corner | 9.765625 ns, setup slack >= 0 | +0.287 ns after placement, ideal clocks | run 2 |
-| Sample throughput | 25.6 Msps | 25.6 Msps | bench, workload run |
-| Bursts lost in the sustained workload | 0 | 0 | bench, workload run |
-| Latency, last preamble sample to refined state | <= 80 cycles | 39 cycles | bench, LATENCY_MAX |
-| Placed standard cells | about 85,000 | 86,747 at 20 lanes | run 2 |
-| Starting utilization | 55% at RTL freeze | 46.3% on the trial outline | run 2 |
-| Region starting utilization | <= 60% (<= 50% beside the replica banks) | met, see the floorplan check | run 2 |
-| Testbench on the RTL | every run passes | 8 of 8 runs pass | sign-off bench check |
-| Coverage | 90% lines and branches | passes | sign-off coverage check |
-| Mutants | 26 of 30, 14 of 20 in control | passes | sign-off mutants check |
-| hclk, hold, shift mode, IR drop, idle power, DRC, LVS | see the specification | not yet measured | |
+| clk_sample setup, func, ss 100 C 1.60 V, max RC, 5% OCV | >= 0 | -0.151 ns (34 endpoints, TNS -1.37 ns) | open |
+| Hold, every mode and corner | >= 0 | met (HOLD_NS ns worst) | met |
+| hclk setup, func | >= 0 | met | met |
+| Shift mode, 25 MHz, setup and hold | >= 0 | met | met |
+| Port budgets, slew, capacitance, fanout | specification | met (electrical, sdc, constrained) | met |
+| Clock slew at typical, port-register skew | 150 ps, 0.5 ns | 156.6 ps on 9 pins; 0.56 ns on 1 register | open |
+| Sample throughput | 25.6 Msps | 25.6 Msps | met |
+| Bursts lost in the sustained workload | 0 | 0 | met |
+| Latency, last preamble sample to refined state | <= 80 cycles | 42 cycles | met |
+| Static IR drop per rail, 6 mW per SRAM | <= 3% | IR_PCT | met |
+| Idle standard-cell power over sustained | <= 15% | IDLE_RATIO | IDLE_STATUS |
+| Routing, antennas, grid, placement, macros | clean | clean | met |
+| DRC, LVS | clean | DRC_RESULT; LVS clean | DRC_STATUS |
+| Equivalence, RTL match, gate simulation, crossings | pass | pass | met |
+| Testbench on the RTL, coverage | every run; 90% | 10 of 10 runs; met | met |
+| Mutants | 26 of 30; 14 of 20 in control | 25 of 30; 12 of 20 | open |
+| Placed standard cells | about 85,000 | 91,119 placed, 100,420 routed (20 lanes) | see note |
+| Outline at RTL freeze, 55% starting utilization, 1.4 : 1 | fixed at freeze | computed 2,646.8 x 1,893.1 um; layouts still on the 2,725.0 x 1,947.5 um trial outline (48.4% starting) | open |
+| Region starting utilization | <= 60% (<= 50% beside the replicas) | 54.6% worst (band 2); 48.3% beside the replicas | met |
+| Pin edges, macro keep-outs, orientation, scan chains | specification | met (floorplan check) | met |
+
+The lane count was set to 20 from the first synthesis (91,409 placed cells
+at 24 lanes, 86,747 at 20); pipelining the lanes for timing later added
+about 5,000 cells.
 
 ## Status
 
-Open: the clock tree, routing, GDS and the whole sign-off run; the RTL freeze
-and the fixed outline; the idle-power, scan-shift and four-state checks; the
-functional ECO. The design is not signed off. Every miss stands in
-[signoff/pending](signoff/pending).
+The RTL is frozen (see the specification). Closed: the full-size design
+routes with no DRC violation of the router, no open and no antenna fault;
+the sign-off's function, equivalence, crossing, structure, electrical, power,
+IR, routing and LVS checks pass; the project's scan shift through all 16
+chains and its four-state run pass. Open: setup by 0.151 ns, clock slew and
+one port register's skew, the mutation bars, the 55% outline, DRC_OPEN and
+the functional ECO.
 
 ## Building and testing
 
-The test command is `make ci` (also what `.ci/run` calls). It runs the model
-self-check, the atan2 table check, the sign-off's lock, design, bench,
-coverage and mutant checks, the flow at full size through detailed placement,
-the floorplan and scan check and the sign-off's early check on the placed
-database.
+The test command is `make ci` (what `.ci/run` calls). It runs the model
+self-check, the atan2 table check, a check that the generated cases are
+current, the sign-off's lock, design, bench, coverage and mutant checks, the
+flow at full size through detailed routing, the floorplan and scan check,
+the sign-off's early check on the placed layout, the route check, the
+equivalence check of the routed netlist against the RTL, the scan shift
+simulation and the four-state run, and ends with a count of passes and
+failures.
 
-`make signoff` rebuilds from a clean checkout and runs the whole sign-off.
+`make signoff` builds the GDS and the hand-off views and runs the whole
+sign-off and the project's own checks (`make checks`).
 
 The project needs the machine's `signoff` command (the sign-off), the open
 tools named in the requirements (OpenROAD, Yosys, Verilator, KLayout, Magic,
 Netgen) and the sky130A kit with its SRAM macros. The synthesis, layout,
-simulation and equivalence tools are called only from [tools/](tools/), whose
-README lists their versions and the step each one runs.
+simulation and equivalence tools are called only from [tools/](tools/),
+whose README lists their versions and the step each one runs.
 
 ## Layout of the repository
 
@@ -66,5 +92,5 @@ README lists their versions and the step each one runs.
 | `constraints/` | SDC by mode |
 | `flow/`, `scripts/`, `tools/` | layout scripts, checks, tool layer |
 | `signoff/` | sign-off configuration, locked limits, pending misses |
-| `doc/` | specification, interface, floorplan, design review, verification |
+| `doc/` | specification, interface, floorplan, integration, design review, verification, checks |
 | `runs/` | run table and records |
