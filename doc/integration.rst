@@ -12,7 +12,8 @@ Views
 
 ``make views`` writes the hand-off views of the routed block into
 ``build/etrk/handoff/``. They are built from the committed sources and are not
-committed themselves.
+committed themselves. The Liberty views leave out the crossings' bounded
+paths, which the view writer drops, so they may be tighter than the block.
 
 .. list-table::
    :header-rows: 1
@@ -60,8 +61,10 @@ The supply nets are ``VDD`` and ``VSS``. Their pins are the ends of the met5
 straps on the west and east edges, which the chip's met5 straps continue. The
 block's own static drop is held within 3% of the supply per rail from those
 feed points, with each SRAM taken at 6 mW. The chip's grid drop adds to this,
-so the chip budget must leave the block its share: the block's figure is
-given in the README with the run that measured it.
+so the chip budget must leave the block its share. The whole sign-off of
+commit ``ad52e50`` measured 0.47% (8.4 mV) per rail inside the block at the
+typical corner, which leaves 2.5% of the supply to the chip's grid if the
+chip keeps the same 3% for the sum.
 
 Test
 ----

@@ -30,7 +30,8 @@ commit (same figures: -0.176 ns on the largest RC in the flow's report,
    * - mutants
      - 25 of 30 (83%) and 12 of 20 in control (60%)
    * - drc
-     - DRC_LINE
+     - one marker of m4.7 (a met4 hole under 0.2 um2) at (1421.42, 442.89);
+       the npc.2 markers of record 005 are gone
 
 From the report::
 
@@ -42,6 +43,15 @@ From the report::
     PASS  power        4 of 4 items passed, 782 s
     PASS  ir           2 of 2 items passed, 838 s
     PASS  lvs          12 of 12 items passed, 1418 s
+    FAIL  drc          3 of 4 items passed, 2267 s
+            fail rule/m4.7: 1 of 'm4.7 : min. m4 holes area : 0.2um²' at (1421.42, 442.89) in etrk
+    SIGNOFF FAIL etrk (not signed off): 23 passed; failed: mutants, structure, drc, slack, clocks; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+Figures of the run: power 162.5 mW (94.1 mW of it the SRAMs, as Liberty and
+the 6 mW each of the limits give them), static IR drop 0.47% (8.4 mV) per
+rail, worst hold +0.054 ns at the fast corner, clock skew 1.08 ns, 100,420
+placed cells without taps and fill. ``runs/signoff.csv`` holds the recorded
+figures.
 
 Clock trees from ``make clocks`` (insertion delay in ns at the registers):
 

@@ -78,8 +78,8 @@ cells without taps, fill and decap. Area is the die.
      - 100,420
      - -0.151 (sign-off)
      - -1.37
-     - met
+     - +0.054
      - within full capacity
-     - see record
+     - 1 (m4.7)
      - 5.31
      - ``006-signoff-ad52e50.rst``

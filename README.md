@@ -27,7 +27,7 @@ function figures are from the testbench on the same RTL.
 | Target | Limit | Measured | Status |
 |---|---|---|---|
 | clk_sample setup, func, ss 100 C 1.60 V, max RC, 5% OCV | >= 0 | -0.151 ns (34 endpoints, TNS -1.37 ns) | open |
-| Hold, every mode and corner | >= 0 | met (HOLD_NS ns worst) | met |
+| Hold, every mode and corner | >= 0 | met (+0.054 ns worst, func and shift, ff -40 C 1.95 V) | met |
 | hclk setup, func | >= 0 | met | met |
 | Shift mode, 25 MHz, setup and hold | >= 0 | met | met |
 | Port budgets, slew, capacitance, fanout | specification | met (electrical, sdc, constrained) | met |
@@ -35,10 +35,10 @@ function figures are from the testbench on the same RTL.
 | Sample throughput | 25.6 Msps | 25.6 Msps | met |
 | Bursts lost in the sustained workload | 0 | 0 | met |
 | Latency, last preamble sample to refined state | <= 80 cycles | 42 cycles | met |
-| Static IR drop per rail, 6 mW per SRAM | <= 3% | IR_PCT | met |
-| Idle standard-cell power over sustained | <= 15% | IDLE_RATIO | IDLE_STATUS |
+| Static IR drop per rail, 6 mW per SRAM | <= 3% | 0.47% (8.4 mV) | met |
+| Idle standard-cell power over sustained | <= 15% | 21.9% (14.6 of 66.8 mW, routed) | open |
 | Routing, antennas, grid, placement, macros | clean | clean | met |
-| DRC, LVS | clean | DRC_RESULT; LVS clean | DRC_STATUS |
+| DRC, LVS | clean | 1 marker (m4.7, a met4 hole of under 0.2 um2); LVS clean | open |
 | Equivalence, RTL match, gate simulation, crossings | pass | pass | met |
 | Testbench on the RTL, coverage | every run; 90% | 10 of 10 runs; met | met |
 | Mutants | 26 of 30; 14 of 20 in control | 25 of 30; 12 of 20 | open |
@@ -58,8 +58,8 @@ routes with no DRC violation of the router, no open and no antenna fault;
 the sign-off's function, equivalence, crossing, structure, electrical, power,
 IR, routing and LVS checks pass; the project's scan shift through all 16
 chains and its four-state run pass. Open: setup by 0.151 ns, clock slew and
-one port register's skew, the mutation bars, the 55% outline, DRC_OPEN and
-the functional ECO.
+one port register's skew, the mutation bars, idle power, one DRC marker, the 55% outline and the
+functional ECO.
 
 ## Building and testing
 
