@@ -5,7 +5,9 @@ Every run that decided something, in order. Slack figures are in ns, in
 ``func`` at the slow corner (ss, 100 C, 1.60 V) with derates, uncertainty and
 scan flops, with ideal clocks before the clock tree, and on extracted
 parasitics with the largest RC after routing. Hold is at the fast corner. The
-idle-power runs are recorded in ``004-idle-power.rst``. Cells are standard
+idle-power runs are recorded in ``004-idle-power.rst``. ``signoff.csv`` is
+written by the sign-off's ``--record`` option on run 13, and later sign-offs
+hold their main figures to it. Cells are standard
 cells without taps, fill and decap. Area is the die.
 
 .. list-table::
