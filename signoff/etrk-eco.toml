@@ -23,7 +23,7 @@ plusargs = ["+test=combining +gate_check=1", "+test=revb_drops +gate_check=1"]
 # met5 too, which the router moves beside the rerouted nets.
 [frozen]
 start = "build/etrk/6_final.def"
-keep = ["outline", "pins", "pin_order", "placement", "clock_tree"]
+keep = ["outline", "ports", "pins", "pin_order", "placement", "clock_tree"]
 except = [
   "u_extend.pilot_count*",
   "u_extend.pilot_format*",
