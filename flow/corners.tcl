@@ -31,19 +31,6 @@ proc read_modes_again {} {
   set_mode func
 }
 
-# The nets of scan_en and test_mode are constant under case analysis in both
-# modes, so the timer sees no slew on them. Repair runs without that case
-# analysis, and the constraints are read again after it.
-proc repair_design_with_test_nets {args} {
-  foreach mode {func shift} {
-    set_mode $mode
-    unset_case_analysis [get_ports {scan_en test_mode}]
-  }
-  set_mode func
-  repair_design -case_ports {*}$args
-  read_modes_again
-}
-
 proc report_scenes {stage} {
   set file [open $::env(RESULTS)/${stage}_slack.rpt w]
   foreach mode {func shift} {
