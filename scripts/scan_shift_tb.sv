@@ -147,6 +147,10 @@ module etrk_scan_tb;
     $readmemh(lengths_file, lengths);
     longest = 0;
     for (int chain = 0; chain < CHAINS; chain++) begin
+      // an unread or empty row would read as a chain of length 0, which never repeats and so passes
+      if ($isunknown(lengths[chain]) || lengths[chain] == 0) begin
+        $fatal(1, "no length for chain %0d in %s", chain, lengths_file);
+      end
       pattern[chain] = 16'hACE1 ^ 16'(chain * 16'h1357);
       if (int'(lengths[chain]) > longest) begin
         longest = int'(lengths[chain]);
