@@ -17,10 +17,6 @@ TYPICAL_LIB = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__
 SRAM_MODELS = $(sort $(wildcard tb/models/sky130_sram_*.v))
 MACRO_LIBS = $(sort $(wildcard $(CHECK_KIT)/sky130_sram_*_TT_1p8V_25C.lib))
 
-# Verilator on netlists takes cells from Liberty: with the kit's primitives at
-# zero delay a gated clock arrives a step late and its flops take new data.
-VERILATE = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j $(CHECK_THREADS) \
-  --x-initial unique --x-assign unique
 SIMULATE = poppy sim --timescale 1ns/1ps --threads $(CHECK_THREADS)
 KIT_CELLS = -nospecify -DFUNCTIONAL -DUNIT_DELAY= $(CELL_VERILOG)/primitives.v $(CELL_VERILOG)/sky130_fd_sc_hd.v
 CHECK_LAYOUT = laypnr -exit
@@ -38,27 +34,27 @@ $(CHECK_NETLIST): $(CHECK_DB) scripts/write_netlist.tcl
 	env DATABASE=$(CHECKS)/netlist/layout.odb NETLIST=$@ $(CHECK_LAYOUT) scripts/write_netlist.tcl > $(dir $@)/write.log 2>&1 \
 	  || { tail $(dir $@)/write.log; exit 1; }
 
-# cell models from the typical Liberty, with the clock gates, which it leaves out, and the physical cells
+# Netlists run on cell models that synthesis writes from the typical Liberty:
+# with the kit's primitives at zero delay a gated clock arrives a step late and
+# its flops take new data. The clock gates, which it leaves out, and the
+# physical cells are added.
 $(CHECKS)/models/cells.v: $(TYPICAL_LIB) tb/models/sky130_fd_sc_hd__sdlclkp_4.v
 	@mkdir -p $(dir $@)
-	yosys -q -p "read_liberty -ignore_miss_func -ignore_miss_dir $(TYPICAL_LIB); write_verilog -noattr $@.cells"
+	gatesyn models --lib $(TYPICAL_LIB) -o $@.cells > $(dir $@)/models.log 2>&1 || { cat $(dir $@)/models.log; exit 1; }
 	{ cat $@.cells; \
 	  for size in 1 2 4; do sed "s/sdlclkp_4/sdlclkp_$$size/" tb/models/sky130_fd_sc_hd__sdlclkp_4.v; done; \
 	  for cell in tapvpwrvgnd_1 fill_1 fill_2 fill_4 fill_8; do echo "module sky130_fd_sc_hd__$$cell; endmodule"; done; } > $@
 	rm $@.cells
 
 # scan shift through every chain of the layout's netlist
-$(CHECKS)/scan/scan_sim: $(CHECK_NETLIST) $(CHECKS)/models/cells.v scripts/scan_shift_tb.sv
-	@mkdir -p $(dir $@)
-	$(VERILATE) --top-module etrk_scan_tb $(CHECKS)/models/cells.v $(SRAM_MODELS) $(CHECK_NETLIST) scripts/scan_shift_tb.sv \
-	  --Mdir $(CHECKS)/scan/obj -o ../scan_sim > $(CHECKS)/scan/build.log 2>&1 || { tail -20 $(CHECKS)/scan/build.log; exit 1; }
-
-scan-sim: $(CHECKS)/scan/scan_sim
+scan-sim: $(CHECK_NETLIST) $(CHECKS)/models/cells.v scripts/scan_shift_tb.sv
+	@mkdir -p $(CHECKS)/scan
 	status=0; \
 	python3 scripts/trace_scan.py --netlist $(CHECK_NETLIST) --chains $(SCAN_CHAINS) --lengths $(CHECKS)/scan/lengths.hex \
 	  --order $(CHECKS)/scan/order.txt > $(CHECKS)/scan/trace.log || status=1; \
 	cat $(CHECKS)/scan/trace.log; \
-	$(CHECKS)/scan/scan_sim +lengths=$(CHECKS)/scan/lengths.hex +verilator+rand+reset+2 > $(CHECKS)/scan/sim.log 2>&1 || status=1; \
+	$(SIMULATE) $(CHECKS)/models/cells.v $(SRAM_MODELS) $(CHECK_NETLIST) scripts/scan_shift_tb.sv --top etrk_scan_tb --seed 1 \
+	  +lengths=$(CHECKS)/scan/lengths.hex > $(CHECKS)/scan/sim.log 2>&1 || status=1; \
 	grep -E '^(chain|[0-9]+ cycles|SCAN)' $(CHECKS)/scan/sim.log; \
 	grep -q '^SCAN PASS' $(CHECKS)/scan/sim.log || status=1; \
 	exit $$status
@@ -97,26 +93,26 @@ $(POWER)/timeline.log: $(wildcard rtl/*.sv tb/*.sv tests/cases/workload/*) scrip
 	$(SIMULATE) -f $(POWER_RTL) -f tb/models.f -f $(POWER_BENCH) scripts/power_timeline_tb.sv --top etrk_timeline_tb --seed 1 \
 	  +test=$(POWER_RUN) > $@ 2>&1 || { tail $@; exit 1; }
 
-$(POWER)/power_sim: $(CHECK_NETLIST) $(CHECKS)/models/cells.v scripts/power_tb.sv
-	@mkdir -p $(dir $@)
-	$(VERILATE) --trace-saif --trace-underscore --top-module etrk_power_tb $(CHECKS)/models/cells.v $(SRAM_MODELS) \
-	  $(CHECK_NETLIST) -f $(POWER_BENCH) scripts/power_tb.sv --Mdir $(POWER)/obj -o ../power_sim > $(POWER)/build.log 2>&1 \
-	  || { tail -20 $(POWER)/build.log; exit 1; }
+POWER_SIM = $(SIMULATE) $(CHECKS)/models/cells.v $(SRAM_MODELS) $(CHECK_NETLIST) -f $(POWER_BENCH) scripts/power_tb.sv \
+  --top etrk_power_tb --seed 1 +test=$(POWER_RUN) +period_ns=9.765625
 
 # the windows are chosen first, so that a window that is not idle stops the run at once
 $(POWER)/windows.txt: $(POWER)/timeline.log checks-always
 	python3 scripts/idle_power.py windows --timeline $(POWER)/timeline.log --output $@ \
 	  $(if $(IDLE_WINDOW_NS),--idle-begin $(word 1,$(IDLE_WINDOW_NS)) --idle-end $(word 2,$(IDLE_WINDOW_NS)))
 
-idle-power: $(POWER)/windows.txt $(POWER)/power_sim
-	$(POWER)/power_sim +test=$(POWER_RUN) +period_ns=9.765625 > $(POWER)/workload.log 2>&1 || true
-	grep -E '^(run|BENCH)' $(POWER)/workload.log
-	for end in $$(awk '{print $$2, $$3}' $(POWER)/windows.txt); do \
-	  $(POWER)/power_sim +test=$(POWER_RUN) +period_ns=9.765625 +end_ns=$$end +activity=$(POWER)/run_$$end.saif > $(POWER)/run_$$end.log 2>&1 & \
-	done; wait
+# each window's activity from a run that ends with it, counted from its start in ticks of 1 ps
+idle-power: $(POWER)/windows.txt $(CHECK_NETLIST) $(CHECKS)/models/cells.v scripts/power_tb.sv
+	rm -f $(POWER)/*.saif
+	$(POWER_SIM) > $(POWER)/workload.log 2>&1 & \
 	while read name begin end; do \
-	  python3 scripts/idle_power.py saif --early $(POWER)/run_$$begin.saif --late $(POWER)/run_$$end.saif --output $(POWER)/$$name.saif & \
+	  $(POWER_SIM) +end_ns=$$end --activity $(POWER)/$$name.saif --activity-from $$(printf '%.0f' $${begin}e3) \
+	    > $(POWER)/$$name.run.log 2>&1 & \
 	done < $(POWER)/windows.txt; wait
+	grep -E '^(run|BENCH)' $(POWER)/workload.log
+	for name in sustained idle; do \
+	  grep -q '^activity recorded' $(POWER)/$$name.run.log || { tail $(POWER)/$$name.run.log; exit 1; }; \
+	done
 	for name in sustained idle; do \
 	  env DATABASE=$(CHECKS)/netlist/layout.odb SDC_FILE=$(CHECK_SDC) MACRO_LIBS="$(MACRO_LIBS)" SCOPE=etrk_power_tb/bench/dut \
 	    ACTIVITY=$(POWER)/$$name.saif REPORT=$(POWER)/$$name $(CHECK_LAYOUT) scripts/window_power.tcl > $(POWER)/$$name.log 2>&1 & \
