@@ -1,15 +1,9 @@
 #!/usr/bin/env python3
-"""Idle against sustained standard-cell power: windows from the workload's timeline, window activity, and the verdict."""
+"""Idle against sustained standard-cell power: windows from the workload's timeline and the verdict."""
 
 import argparse
 import json
-import re
 import sys
-
-NET_LINE = re.compile(r"^(\s*)\((\S+) \(T0 (\d+)\) \(T1 (\d+)\) \(TZ (\d+)\) \(TX (\d+)\) \(TB (\d+)\) \(TC (\d+)\)\)\s*$")
-DURATION_LINE = re.compile(r"^\(DURATION (\d+)\)\s*$")
-INSTANCE_LINE = re.compile(r"^\s*\(INSTANCE (\S+)\s*$")
-
 
 def read_timeline(path):
     """Sequencer changes (time, samples, window, extension, prediction, gates) and the first and last sample."""
@@ -67,69 +61,6 @@ def choose_windows(arguments):
             handle.write(f"{name} {begin:.3f} {end:.3f}\n")
 
 
-def follow_scope(line, scope):
-    """Keeps the instance path: an instance closes on a lone parenthesis at its own indent."""
-    indent = len(line) - len(line.lstrip())
-    instance = INSTANCE_LINE.match(line)
-    if instance:
-        scope.append((instance.group(1), indent))
-        return True
-    if line.strip() == ")" and scope and scope[-1][1] == indent:
-        scope.pop()
-        return True
-    return False
-
-
-def scope_path(scope):
-    return "".join(f"{name}/" for name, _ in scope)
-
-
-def read_saif(path):
-    """Activity of each net by its path, and the duration."""
-    activity = {}
-    duration = None
-    scope = []
-    with open(path) as handle:
-        for line in handle:
-            net = NET_LINE.match(line)
-            if net:
-                activity[scope_path(scope) + net.group(2)] = [int(value) for value in net.group(3, 4, 5, 6, 7, 8)]
-                continue
-            if follow_scope(line, scope):
-                continue
-            match = DURATION_LINE.match(line)
-            if match:
-                duration = int(match.group(1))
-    return activity, duration
-
-
-def window_saif(arguments):
-    """The later file less the earlier one, as a file of the window alone."""
-    early, early_duration = read_saif(arguments.early)
-    late_duration = None
-    scope = []
-    with open(arguments.late) as source, open(arguments.output, "w") as output:
-        for line in source:
-            match = DURATION_LINE.match(line)
-            if match:
-                late_duration = int(match.group(1))
-                output.write(f"(DURATION {late_duration - early_duration})\n")
-                continue
-            follow_scope(line, scope)
-            net = NET_LINE.match(line)
-            if net:
-                name = scope_path(scope) + net.group(2)
-                late = [int(value) for value in net.group(3, 4, 5, 6, 7, 8)]
-                before = early.get(name, [0] * 6)
-                values = [later - earlier for later, earlier in zip(late, before)]
-                output.write(f"{net.group(1)}({net.group(2)} (T0 {values[0]}) (T1 {values[1]}) (TZ {values[2]}) "
-                             f"(TX {values[3]}) (TB {values[4]}) (TC {values[5]}))\n")
-                continue
-            output.write(line)
-    if late_duration is None or late_duration <= early_duration:
-        sys.exit(f"{arguments.late} does not end after {arguments.early}")
-
-
 def cell_power_mw(path):
     """Standard-cell power of one report: the total less macros and pads."""
     with open(path) as handle:
@@ -164,11 +95,6 @@ def main():
     windows.add_argument("--idle-end", type=float)
     windows.add_argument("--output", required=True)
 
-    saif = steps.add_parser("saif", help="the activity of a window from two files that start at 0")
-    saif.add_argument("--early", required=True)
-    saif.add_argument("--late", required=True)
-    saif.add_argument("--output", required=True)
-
     result = steps.add_parser("verdict", help="the ratio against its limit")
     result.add_argument("--idle", required=True)
     result.add_argument("--sustained", required=True)
@@ -177,8 +103,6 @@ def main():
     arguments = parser.parse_args()
     if arguments.step == "windows":
         choose_windows(arguments)
-    elif arguments.step == "saif":
-        window_saif(arguments)
     else:
         return verdict(arguments)
     return 0
