@@ -246,10 +246,10 @@ routed database as well.
 .. figure:: eco_layout.png
    :width: 60%
 
-   Cells added by the ECO around the extension correlator: new flops in
-   green, other new cells in blue, the correlator's own cells shaded red,
-   other cells grey, and the sample buffer SRAMs below. Drawn by
-   ``scripts/eco_picture.py`` from the DEF of both databases.
+   Cells added by the ECO around the extension correlator, with the sample
+   buffer SRAMs below. The legend gives each colour. Drawn by
+   ``scripts/eco_picture.py`` from the DEF of both databases (run 17's ECO
+   database on run 16's base), 900 pixels wide.
 
 Sign-off
 --------

@@ -141,9 +141,29 @@ def main():
 
     frame = add_layer(view, layout, 7, 0xffffff, 0x202020, pattern=1, width=2)
     top.shapes(frame).insert(window)
+
+    # legend on the east side
+    size = window.height() / 24
+    left = window.right + 2 * size
+    entries = [
+        (new_flops, "added flops"),
+        (new_gates, "added gates"),
+        (unit_cells, f"cells of {arguments.unit}"),
+        (cells, "other cells"),
+        (macros, "SRAM macros"),
+        (frame, "window: added cells of the unit and margin"),
+    ]
+    for position, (layer, title) in enumerate(entries):
+        y = window.top - (position + 1) * 1.6 * size
+        top.shapes(layer).insert(db.DBox(left, y, left + size, y + size))
+        text = db.DText(title, left + 1.4 * size, y + size / 2)
+        text.valign = db.VAlign.VAlignCenter
+        top.shapes(labels).insert(text)
+
     view.max_hier()
-    view.zoom_box(window.enlarged(5, 5))
-    height = round(arguments.width * window.height() / window.width())
+    picture = db.DBox(window.left, window.bottom, left + 12 * size, window.top).enlarged(5, 5)
+    view.zoom_box(picture)
+    height = round(arguments.width * picture.height() / picture.width())
     view.save_image(arguments.out, arguments.width, height)
     print(f"eco_picture: {len(added)} added cells, window {window}, {arguments.out}")
 
