@@ -23,39 +23,39 @@ was simulated.
      - Time
    * - ``scan-sim``
      - Chain trace of the layout's netlist, then a shift simulation of it
-       in Verilator
+       in the simulator
      - Length of each chain, traced and seen shifting, PASS or FAIL
-     - 4 minutes to build, 3 seconds to run
+     - 5 seconds
    * - ``xcheck``
      - The testbench from X in the simulator, four-state, on the RTL, the
        synthesized netlist and the layout's netlist
      - Clock edges checked and unknown control outputs, for each view
      - 6 to 12 seconds
    * - ``idle-power``
-     - The workload run on the layout's netlist in Verilator with activity
-       files, and the router's ``report_power`` on two windows
+     - The workload run on the layout's netlist in the simulator, with the
+       activity of each window, and the router's ``report_power`` on two
+       windows
      - ``idle_power_mw``, ``sustained_power_mw``, ``idle_ratio_pct``, PASS or
        FAIL against 15%
-     - 12 to 14 minutes to build, 7 to simulate, 1 to report
+     - 8 minutes to simulate (three runs side by side), 1 to report
 
 The build times were taken with four threads while other jobs ran.
 ``scan-sim`` and ``xcheck`` fit a CI run; ``idle-power`` is meant for the full
 sign-off run.
 
-Gate-level simulation in Verilator
-----------------------------------
+Gate-level simulation
+---------------------
 
-Both Verilator benches take their cells from the typical Liberty, read by
-Yosys into plain Verilog (``build/checks/models/cells.v``), with the clock-gate
-model of the testbench renamed for each gate size and empty modules for the
-physical cells. The kit's own Verilog cells were tried first. Their flops are
+The scan and power benches take their cells from the typical Liberty, written
+by synthesis as plain Verilog (``build/checks/models/cells.v``), with the
+clock-gate model of the testbench renamed for each gate size and empty modules
+for the physical cells. Both benches ran in Verilator up to commit
+``736d4c7`` and gave the same results there (``tools/README.rst``). The kit's own Verilog cells were tried first. Their flops are
 user-defined primitives, and at zero delay a flop behind a clock gate takes its
 clock one step after the flop that feeds it, so it takes the new data. Nine of
 the sixteen chains then shifted through one to four flops early. With the
 cells from Liberty, whose flops use non-blocking assignments, every chain
-shifts at its length. Verilator also refuses a netlist in which a cell has the
-name of a net, which Verilog does not allow, so such a layout fails both
-Verilator checks until its names are mended.
+shifts at its length.
 
 Scan shift
 ----------
@@ -74,7 +74,7 @@ longest chain plus 256 bits. For every chain the bench finds the shortest delay
 at which ``scan_out[k]`` repeats ``scan_in[k]`` with no unknown bit until the
 end, and passes only when that delay equals the listed length.
 
-.. list-table:: Chains of the routed layout
+.. list-table:: Chains of the routed layout (run 16)
    :header-rows: 1
 
    * - Chain
@@ -85,16 +85,17 @@ end, and passes only when that delay equals the listed length.
      - ``hclk``
      - 517
      - PASS
-   * - 1, 4, 7, 10, 13
+   * - 1
      - ``clk_sample``
-     - 1,028
+     - 1,204
      - PASS
-   * - 2, 3, 5, 6, 8, 9, 11, 12, 14, 15
+   * - 2 to 15
      - ``clk_sample``
-     - 1,029
+     - 1,205
      - PASS
 
-The placed and the routed netlists both pass, 15,947 flops in all.
+The routed netlist of run 16 passes with 18,591 flops in all, in the
+simulator and earlier in Verilator.
 
 Seen to fail:
 
@@ -104,6 +105,11 @@ Seen to fail:
   (``chain  5 length 1029 shifts through after  529 FAIL``, ``SCAN FAIL``).
 - A chain list with chain 3 at 1,030 flops: ``chain  3 length 1030 shifts
   through after 1029 FAIL``.
+- An empty lengths file, which the bench first passed because every length
+  read as 0 and no chain repeats its input: the bench now stops with ``no
+  length for chain 0``. With chain 2 one flop long in the file, the routed
+  netlist of run 16 gives ``chain  2 length 1206 shifts through after 1205
+  FAIL``.
 
 Four-state run
 --------------
@@ -179,12 +185,11 @@ burst's state update has closed the predictor's gate. It holds the end-of-run
 host reads of the slot state. ``IDLE_WINDOW_NS="BEGIN END"`` sets another idle
 window, which is refused if any part of it is busy.
 
-``scripts/power_tb.sv`` runs the workload on the layout's netlist, built with
-Verilator's SAIF trace. Each run records the activity from time 0 to one of
-the four window ends, so the activity of a window is the later file less the
-earlier one, and ``idle_power.py saif`` writes it as a file of its own. A run
-without a trace shows that the netlist completes the workload: every
-measurement matches and the testbench passes. In
+``scripts/power_tb.sv`` runs the workload on the layout's netlist. One run for
+each window ends at the window's end, and the simulator writes the activity
+from the window's start as SAIF. A third run, to the end of the workload,
+shows that the netlist completes it: every measurement matches and the
+testbench passes. In
 ``scripts/window_power.tcl`` the router reads the database, the typical
 Liberty (``tt_025C_1v80``) with the SRAMs' typical views, the functional
 constraints and one window's activity, estimates the wires from the placement,
@@ -214,7 +219,10 @@ has the root gates and the gates of the measurement queue, the sequencer's
 descriptor fields, windows and held results, the request queue's words and
 the registers' configuration and counters. Commit ``ca11ca4`` adds the gates
 of the other storage (specification, section Power). The same run on the
-routed layout of commit ``ad52e50`` gave 14.6 of 66.8 mW, 21.9%.
+routed layout of commit ``ad52e50`` gave 14.6 of 66.8 mW, 21.9%. On the routed
+layout of run 16 it gives 4.336 of 59.381 mW, 7.3% (4.337 of 59.416 mW in
+Verilator), and on revision B's ECO database (run 17, ``POWER_RUN=revb_workload``
+with revision B's copy) 4.321 of 57.285 mW, 7.5%.
 
 The contributors are the sums of the instance report
 (``idle_instances.json``) over the cell kinds and the units.

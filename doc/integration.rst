@@ -308,13 +308,15 @@ The specification holds standard-cell power while idle between bursts to 15%
 of that of the sustained workload. ``make idle-power`` measures it on a
 layout's netlist (``tools/checks.mk``, described in the checks document,
 section Idle power): it runs the workload on the RTL to find a sustained and
-an idle window, runs the workload on the layout's netlist in Verilator with
+an idle window, runs the workload on the layout's netlist in the simulator with
 activity files, and reports power at the typical corner for each window,
 macros left out. It takes the latest database in ``build/etrk`` (``BUILD``
 or ``CHECK_DB`` name another), writes into ``build/checks`` (``CHECKS`` moves
 it), and prints the verdict, which is also kept in
-``build/checks/power/verdict.txt``. The run takes about 20 minutes. On the routed layout of run 16 it gave
-4.34 mW idle against 59.42 mW sustained, 7.3%, within the limit. On the trial outline before the storage
+``build/checks/power/verdict.txt``. The run takes about 10 minutes. On the
+routed layout of run 16 it gave 4.34 mW idle against 59.38 mW sustained,
+7.3%, within the limit, and on revision B's ECO database 4.32 against
+57.29 mW, 7.5%. On the trial outline before the storage
 clock gates (commit ``ad52e50``) it gave 21.9% (``runs/004-idle-power.rst``).
 
 Open items
