@@ -132,11 +132,15 @@ folder, took 44 minutes on this machine.
 `make signoff` builds the GDS and the hand-off views and runs the whole
 sign-off and the project's own checks (`make checks`).
 
-The project needs the machine's `signoff` command (the sign-off), the open
-tools named in the requirements (OpenROAD, Yosys, Verilator, KLayout, Magic,
-Netgen) and the sky130A kit with its SRAM macros. The synthesis, layout,
-simulation and equivalence tools are called only from [tools/](tools/),
-whose README lists their versions and the step each one runs.
+The project needs the machine's `signoff` command (the sign-off), the
+sky130A kit with its SRAM macros, and the tools that
+[tools/README.rst](tools/README.rst) lists with their versions and the step
+each one runs: the synthesis, layout, simulation and equivalence tools, which
+are called only from [tools/](tools/), OpenROAD's extractor for the route
+check, and KLayout's Python module for the GDS and the pictures. Revision B's
+helper targets `make eco-bench` and `make eco-cells` run Verilator and Yosys
+(`scripts/eco.py`), and `.ci/run` checks that Verilator is present, since the
+sign-off runs the testbench in it.
 
 ## Layout of the repository
 
