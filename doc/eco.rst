@@ -258,8 +258,8 @@ Sign-off
 the same locked limits as revision A's, takes the design description of the
 patched copy, and names revision B's synthesized netlist, DEF and GDS under
 ``build/revb/``. Its frozen table compares the layout with revision A's
-routed DEF: outline, pins and their order, placement (every macro and every
-start cell) and the clock tree are kept. The new flops and the gates that the
+routed DEF: outline, ports, pins and their order, placement (every macro and
+every start cell) and the clock tree are kept. The new flops and the gates that the
 ECO removes are the exceptions, the latter by name, so the list follows the
 base that the ECO was applied to. Wires on met4 and met5 are not kept,
 because the router moves signal wires there beside the rerouted nets (477
@@ -278,8 +278,12 @@ that had reported when this was written passed, among them equivalence, RTL,
 slack, corners, clocks, frozen, gate-level simulation, IR, routing and LVS;
 DRC, goals and the record had not reported. On the final database, made again
 from commit ``4c45887`` with the same figures, the whole sign-off passed 29
-checks and failed the record check alone, because ``runs/signoff.csv`` has no
-row of revision B yet (``runs/010-revb-eco.rst``).
+checks and failed the record check alone, because ``runs/signoff.csv`` had no
+row of revision B yet. A run with ``--record`` on that database then gave
+SIGNOFF PASS with 30 checks passed, the lock and the frozen ports among them,
+and wrote the row (``runs/010-revb-eco.rst``). ``make signoff`` on a clean
+checkout of commit ``819e26c`` rebuilt the same database and gave SIGNOFF
+PASS with 31 checks passed, the record among them (``runs/013-release.rst``).
 
 Open
 ----
@@ -298,5 +302,3 @@ Open
   and the table has to follow.
 - Scan chain 3 holds every descriptor table entry and takes the nine new
   sequencer flops, so it is 9 flops (0.7%) longer than the base's chains.
-- Revision B is not signed off: its whole sign-off needs a run with
-  ``--record`` to write its row of ``runs/signoff.csv``, and a run after it.

@@ -165,11 +165,61 @@ tree of the repository (where the lock check reads N/A):
     error run: runs/signoff.csv has no row for etrk-eco: run once with --record, and commit it
 
 Every check passed but the record, which compares the run's main figures
-with ``runs/signoff.csv`` and has no row of revision B to compare with. The
-figures of the run: setup +0.0694 ns, hold +0.0995 ns, 218 ECO cells,
-power 152.2 mW, wire length 5.965 m. A run with ``--record`` writes that row;
-at about 70 minutes it did not fit in the time left, so revision B is not
-signed off.
+with ``runs/signoff.csv`` and had no row of revision B to compare with.
+
+Recorded sign-off
+-----------------
+
+The frozen table then kept the ports as well (``ebf5bc8``), and
+``signoff run signoff/etrk-eco.toml --record`` ran on the same database from
+the project's working checkout, where the locked limits are found, so the
+lock check was compared. It wrote the 17 rows of ``etrk-eco`` to
+``runs/signoff.csv`` (commit ``819e26c``):
+
+::
+
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  frozen       7 of 7 items passed, 1042 s
+    PASS  ir           2 of 2 items passed, 1618 s
+    PASS  lvs          12 of 12 items passed, 2499 s
+    PASS  drc          3 of 3 items passed, 3833 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS etrk-eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+.. list-table:: Revision B against revision A (whole sign-off)
+   :header-rows: 1
+
+   * - Figure
+     - A, run 16
+     - B, run 17
+   * - Setup, func at ss
+     - +0.087 ns
+     - +0.069 ns
+   * - Hold, ff
+     - +0.100 ns
+     - +0.099 ns
+   * - Clock slew at typical
+     - 124.9 ps
+     - 130.4 ps
+   * - Port register from the mean arrival
+     - 0.286 ns
+     - 0.282 ns
+   * - IR drop
+     - 0.45% (8.0 mV)
+     - 0.45% (8.0 mV)
+   * - Placed cells
+     - 97,185
+     - 97,334
+   * - Power at the workload
+     - 154.0 mW
+     - 152.2 mW
+   * - DRC, LVS
+     - 0, clean
+     - 0, clean
+
+The run took about 65 minutes. A whole ``make signoff`` on a clean checkout then
+rebuilt both revisions and compared them with these rows
+(``013-release.rst``).
 
 Idle power
 ----------
@@ -179,11 +229,12 @@ Idle power
 database of commit ``8dd7322``, which differs from the final one only in the
 19 port loads that the fix moved behind their buffers: 4.32 mW idle against
 57.32 mW sustained standard-cell power, 7.5%, within the 15% limit.
-Revision A's layout read 7.3%.
+On the final database, rebuilt from a clean checkout of ``819e26c`` and run
+in the simulator: 4.321 mW against 57.285 mW, 7.5%. Revision A's layout
+read 7.3%.
 
 What was not run
 ----------------
 
 The ECO was not tried with a repair round on the extracted routes, which
-might recover the 18 ps of setup. The idle power was not measured again on
-the final database.
+might recover the 18 ps of setup.

@@ -6,8 +6,8 @@ Every run that decided something, in order. Slack figures are in ns, in
 scan flops, with ideal clocks before the clock tree, and on extracted
 parasitics with the largest RC after routing. Hold is at the fast corner. The
 idle-power runs are recorded in ``004-idle-power.rst``. ``signoff.csv`` is
-written by the sign-off's ``--record`` option on run 16, and later sign-offs
-hold their main figures to it. Run 13 wrote the version before it. Cells are standard
+written by the sign-off's ``--record`` option, on run 16 for revision A and
+on run 17 for revision B, and later sign-offs hold their main figures to it. Run 13 wrote the version before it. Cells are standard
 cells without taps, fill and decap. Area is the die.
 
 .. list-table::
@@ -124,12 +124,37 @@ cells without taps, fill and decap. Area is the die.
    * - 17
      - 4c45887
      - 20
-     - revision B ECO on the final base (``b8c2829``), route check
+     - revision B ECO on the final base (``b8c2829``), whole sign-off with
+       ``--record`` (``819e26c``), SIGNOFF PASS
      - 97,334
-     - +0.070 (route check)
+     - +0.069 (sign-off)
      - 0.00
      - +0.099
      - rerouted nets of the ECO only
      - 0 (router)
      - 5.05
      - ``010-revb-eco.rst``
+   * - 18
+     - 819e26c
+     - 20
+     - revision A from a clean checkout, ``make signoff``, SIGNOFF PASS
+     - 97,185
+     - +0.087 (sign-off)
+     - 0.00
+     - +0.100
+     - no overflow
+     - 0
+     - 5.05
+     - ``013-release.rst``
+   * - 19
+     - 819e26c
+     - 20
+     - revision B on run 18, ``make signoff``, SIGNOFF PASS
+     - 97,334
+     - +0.069 (sign-off)
+     - 0.00
+     - +0.099
+     - rerouted nets of the ECO only
+     - 0
+     - 5.05
+     - ``013-release.rst``
