@@ -327,9 +327,11 @@ Open items
   tree must allow for the insertion above.
 - Revision B keeps revision A's outline, pins, grid and clock tree, so the
   figures above hold for it, apart from its own timing views and setup,
-  which is +0.072 ns in ``func`` at the slow corner, 16 ps under revision A's
-  (``runs/010-revb-eco.rst``). Its views are built by ``make views`` on its
-  ECO database, as shown under Views.
+  which is +0.069 ns in ``func`` at the slow corner in its whole sign-off,
+  18 ps under revision A's (``runs/010-revb-eco.rst``), and its clock slew of
+  130.4 ps. Its views are built by ``make views`` on its ECO database, as
+  shown under Views. Both revisions passed their whole sign-off from a clean
+  checkout (``runs/013-release.rst``).
 - The joint of the chip's met5 straps with the block's strap ends, and a top
   timed on these views, have not been tried.
 - There is no timing view of shift mode.
