@@ -21,6 +21,9 @@ SIMULATE = poppy sim --timescale 1ns/1ps --threads $(CHECK_THREADS)
 KIT_CELLS = -nospecify -DFUNCTIONAL -DUNIT_DELAY= $(CELL_VERILOG)/primitives.v $(CELL_VERILOG)/sky130_fd_sc_hd.v
 CHECK_LAYOUT = laypnr -exit
 
+# one run of revision B's bench; scripts/eco.py fills in the fields from the design description
+BENCH_SIMULATE = poppy sim --timescale {timescale} --threads $(CHECK_THREADS) {files} --top {top} --seed 1 {plusargs}
+
 .PHONY: scan-sim xcheck idle-power checks checks-always
 
 checks: scan-sim xcheck idle-power

@@ -5,6 +5,9 @@ LAYOUT_THREADS ?= 8
 # synthesis at the slow corner, Tcl script in this folder
 SYNTHESIZE = gatesyn tools/synth.tcl
 
+# one unit alone, for revision B's cell estimate
+UNIT_SYNTHESIZE = gatesyn tools/unit_synth.tcl
+
 # place and route; the flow scripts use OpenROAD's commands, and the
 # options of this tool that OpenROAD lacks stand in their own file
 LAYOUT = laypnr -exit
