@@ -225,11 +225,12 @@ eco-rtl:
 	python3 scripts/eco.py relocate --design $(ECO_SOURCE)/design.json
 
 eco-bench: eco-rtl
-	python3 scripts/eco.py bench --design $(ECO_SOURCE)/design.json --out $(ECO)/bench \
+	python3 scripts/eco.py bench --design $(ECO_SOURCE)/design.json --out $(ECO)/bench --simulate '$(BENCH_SIMULATE)' \
 	  $(foreach model,$(sort $(wildcard $(ECO_SOURCE)/tb/models/*.v)),--model $(model))
 
 eco-cells: eco-rtl
-	python3 scripts/eco.py cells --base . --revised $(ECO_SOURCE) --liberty $(ECO_LIBERTY) --out $(ECO)/cells
+	python3 scripts/eco.py cells --base . --revised $(ECO_SOURCE) --liberty $(ECO_LIBERTY) --out $(ECO)/cells \
+	  --synthesize '$(UNIT_SYNTHESIZE)' --threads $(SYNTH_THREADS)
 
 # the patch is written with paths from the repository root and no dates
 eco-patch:
