@@ -56,10 +56,11 @@ Cell estimate
 -------------
 
 The changed units were synthesized alone, before and after the patch, by
-``make eco-cells`` (Yosys 0.69 with the slang front end, sky130_fd_sc_hd at
-ss, 100 C, 1.60 V; flattened, ABC mapping) on the commit that adds this
-document. These are estimates from a stand-alone synthesis, not cells of the
-ECO's database.
+``make eco-cells`` on commit ``de05f50``, with the flow's synthesis
+(``tools/README.rst``) at sky130_fd_sc_hd ss, 100 C, 1.60 V. No clock is
+given, so each unit is built for area, and registers keep their names and
+polarity as in the flow. These are estimates from a stand-alone synthesis,
+not cells of the ECO's database.
 
 .. list-table::
    :header-rows: 1
@@ -70,22 +71,26 @@ ECO's database.
      - Difference
      - Flops
    * - Extension correlator
-     - 19,333
-     - 19,402
-     - +69
+     - 11,358
+     - 11,353
+     - -5
      - +6
-   * - Sequencer
-     - 7,029
-     - 7,032
-     - +3
+   * - Sequencer (20 lanes)
+     - 5,555
+     - 5,594
+     - +39
      - +9
 
-ABC restructures the sequencer's 7,000 cells enough to hide its few new
-gates, so its figure is estimated from the change itself: the 9 flops, two
-8-to-1 multiplexers of the format bit (about 3 cells each), two AND gates and
-two more adder bits (about 6 cells), about 20 cells. With the two constant
-bits of ``ID`` in the host read multiplexer, the ECO adds about 90 cells
-(69 + 20 + 2), against the 250 cells added or moved that the ECO may use.
+The flops added are exact. The cell differences are not, because synthesis
+draws the whole unit anew for a small change of its text: over seeds 0 to
+3 the extension correlator's difference ran from -11 to +33 cells. Before
+the ECO was made the change was put at about 90 cells: 69 for the extension
+correlator from an earlier stand-alone synthesis (``tools/README.rst``),
+about 20 for the sequencer counted from the change itself (9 flops, two
+8-to-1 multiplexers of the format bit, two AND gates and two more adder
+bits), and the two constant bits of ``ID``. The ECO then added 181 cells for
+the patch (see Results), against the 250 cells added or moved that it may
+use.
 
 Building and testing
 --------------------
@@ -100,9 +105,10 @@ Building and testing
        applies the patch without fuzz and points the copied design
        description at the copy
    * - ``make eco-bench``
-     - Builds the testbench of the copy with Verilator and plays each run of
-       its design description from the repository root, as the sign-off's
-       bench check does, printing each run's line, figures and verdict
+     - Plays each run of the copy's design description in the simulator
+       from the repository root, with its plusargs and the clock period, as
+       the sign-off's bench check does, printing each run's line, figures and
+       verdict, and fails if any run fails
    * - ``make eco-cells``
      - The cell estimate above
    * - ``make eco-patch``

@@ -358,3 +358,12 @@ stay listed:
        in every state
      - The multiplier's done pulse comes only while the state machine waits
        for it in one of the two wait states, which count it already.
+
+One mutant found outside the sign-off's draw survives and is not listed
+above, since a bench with two equal magnitudes could tell it from the
+design. The peak search taking a magnitude equal to the running maximum as a
+new peak (``>=`` for ``>`` in ``new_best`` of ``etrk_peak``) passed all
+twelve runs of revision B's bench (``make eco-bench`` on a scratch copy of
+commit ``de05f50``). The specification takes the lowest lag on a tie.
+Whether any run meets a tie was not traced, and no test for it has been
+added.

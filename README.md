@@ -93,9 +93,10 @@ Open:
   so those figures are estimates.
 - DRC density is not checked: the sign-off configuration leaves the kit's
   density rules off (`[decks] density`), and no run of them was made.
-- Revision B's helper targets `make eco-bench` and `make eco-cells` still
-  run Verilator and Yosys; they were not tried in the team's simulator and
-  synthesis tool (`tools/README.rst`).
+- Revision B's cell estimate (`make eco-cells`) gives the extension
+  correlator -5 cells for its 6 new flops, inside the spread of -11 to +33
+  cells between synthesis seeds, so only the ECO's own count of 181 cells
+  from the patch measures the change (`doc/eco.rst`).
 
 ## Release 1.0
 
@@ -155,10 +156,8 @@ sky130A kit with its SRAM macros, and the tools that
 [tools/README.rst](tools/README.rst) lists with their versions and the step
 each one runs: the synthesis, layout, simulation and equivalence tools, which
 are called only from [tools/](tools/), OpenROAD's extractor for the route
-check, and KLayout's Python module for the GDS and the pictures. Revision B's
-helper targets `make eco-bench` and `make eco-cells` run Verilator and Yosys
-(`scripts/eco.py`), and `.ci/run` checks that Verilator is present, since the
-sign-off runs the testbench in it.
+check, and KLayout's Python module for the GDS and the pictures. `.ci/run`
+checks that Verilator is present, since the sign-off runs the testbench in it.
 
 ## Layout of the repository
 
