@@ -35,3 +35,16 @@ proc repair_patch_timing {margin} {
   repair_timing -setup -setup_margin $margin -skip_pin_swap -sequence size
   repair_timing -setup -setup_margin $margin -skip_pin_swap -skip_cell_moves
 }
+
+# Setup repair on the extracted routes of the finished ECO, sizing first and
+# then buffers a few at a time. No start cell is moved or taken out, and the
+# clock tree, which the last steps of a near miss would change, stays as it is.
+proc repair_routed_setup {margin} {
+  repair_timing -setup -setup_margin $margin -sequence size -skip_last_gasp
+  repair_timing -setup -setup_margin $margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_cell_moves -skip_last_gasp -few_cells
+}
+
+# hold cells only at ends that miss the margin
+proc repair_routed_hold {margin} {
+  repair_timing -hold -hold_margin $margin -hold_missed_only
+}
