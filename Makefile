@@ -255,7 +255,8 @@ include tools/checks.mk
 
 # Revision B's layout on the routed base: synthesis of the patched copy, the
 # edits that bring the base's netlist to it, and the ECO stage on the base's
-# database. BASE is the folder of the routed base.
+# database. BASE is the folder of the routed base, whose closing report gives
+# the setup slack that revision B must keep.
 BASE ?= $(BUILD)
 ECO_RTL = $(patsubst rtl/%,$(ECO_SOURCE)/rtl/%,$(RTL))
 ECO_LIBS = $(ECO_LIBERTY) $(foreach sram,$(SRAMS),$(KIT)/$(sram)_TT_1p8V_25C.lib)
@@ -275,10 +276,10 @@ $(ECO)/eco_edits.txt: $(ECO)/synth.hash $(BASE)/6_final.odb scripts/eco_cones.py
 	  --points eco/revb_points.txt --edits $@ --report $(ECO)/eco_report.txt
 
 $(ECO)/6_final.odb: $(ECO)/eco_edits.txt $(BASE)/6_final.odb flow/eco.tcl flow/extract.tcl $(ECO_OPTIONS) $(CORNER_SCRIPTS) $(LAYOUT_OPTIONS) $(RULE_LEF)
-	env $(LAYOUT_ENV) RESULTS=$(ECO) START_DB=$(BASE)/6_final.odb ECO_EDITS=$(ECO)/eco_edits.txt ECO_OPTIONS=$(ECO_OPTIONS) EXTRACT="$(EXTRACT)" \
-	  $(LAYOUT) flow/eco.tcl > $(ECO)/eco.log 2>&1 || { tail -20 $(ECO)/eco.log; exit 1; }
+	env $(LAYOUT_ENV) RESULTS=$(ECO) START_DB=$(BASE)/6_final.odb BASE_SLACK=$(BASE)/6_final_slack.rpt ECO_EDITS=$(ECO)/eco_edits.txt \
+	  ECO_OPTIONS=$(ECO_OPTIONS) EXTRACT="$(EXTRACT)" $(LAYOUT) flow/eco.tcl > $(ECO)/eco.log 2>&1 || { tail -20 $(ECO)/eco.log; exit 1; }
 	grep -E '^eco:' $(ECO)/eco.log
-	cat $(ECO)/6_final_slack.rpt
+	cat $(ECO)/eco_repair.rpt $(ECO)/6_final_slack.rpt
 
 $(ECO)/6_final.gds: $(ECO)/6_final.odb scripts/stream_gds.py
 	$(LAYOUT_PYTHON) scripts/stream_gds.py --def $(ECO)/6_final.def --top $(DESIGN) \

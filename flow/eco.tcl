@@ -15,11 +15,13 @@ proc is_fill {inst} {
   return [string match sky130_fd_sc_hd__fill_* [[$inst getMaster] getName]]
 }
 
-# places of the start database, for the count of moved cells
+# places and sizes of the start database, for the count of moved and resized cells
 set start_places [dict create]
+set start_masters [dict create]
 foreach inst [$block getInsts] {
   if {[is_fill $inst]} continue
   dict set start_places [$inst getName] [list [$inst getLocation] [$inst getOrient]]
+  dict set start_masters [$inst getName] [[$inst getMaster] getName]
 }
 
 # shapes of the supply nets, which the ECO must leave as they are
@@ -260,6 +262,224 @@ estimate_parasitics -global_routing
 report_scenes eco_repaired
 
 route_eco $results
+
+# Timing as the sign-off reads it: the kit's extraction rules on the routed
+# DEF, the largest RC at the slow corner and the least at the fast one, and
+# the port budgets taken once the parasitics are read.
+proc read_extracted {name} {
+  set jobs {}
+  foreach extreme {max min} {
+    lappend jobs "env KIT_DIR=$::env(KIT_DIR) DEF=$::results/$name.def EXTREME=$extreme SPEF=$::results/${name}_$extreme.spef\
+      $::env(EXTRACT) flow/extract.tcl > $::results/${name}_extract_$extreme.log 2>&1 & jobs=\"\$jobs \$!\""
+  }
+  exec sh -c "jobs=''; [join $jobs {; }]; status=0; for job in \$jobs; do wait \$job || status=1; done; exit \$status"
+  foreach mode {func shift} {
+    read_spef -corner ${mode}_ss_100C_1v60 $::results/${name}_max.spef
+    read_spef -corner ${mode}_ff_n40C_1v95 $::results/${name}_min.spef
+  }
+  read_modes_again
+}
+
+proc worst_setup {} {
+  return [tcl::mathfunc::min [worst_slack -max -scene func_ss_100C_1v60] [worst_slack -max -scene shift_ss_100C_1v60]]
+}
+
+proc worst_hold {} {
+  return [tcl::mathfunc::min [worst_slack -min -scene func_ff_n40C_1v95] [worst_slack -min -scene shift_ff_n40C_1v95]]
+}
+
+# the base's setup slack at the slow corner, from its closing report
+proc base_setup_slack {report} {
+  set slacks {}
+  set file [open $report]
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^\S+\s+\S+_ss_100C_1v60\s+setup\s+(\S+)} $line -> slack]} {
+      lappend slacks $slack
+    }
+  }
+  close $file
+  if {[llength $slacks] == 0} {
+    error "eco: no setup slack at the slow corner in $report"
+  }
+  return [tcl::mathfunc::min {*}$slacks]
+}
+
+proc cell_states {} {
+  set states [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  return $states
+}
+
+proc resized_start_cells {} {
+  set resized {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $::start_masters $name] && [dict get $::start_masters $name] ne [[$inst getMaster] getName]} {
+      lappend resized $name
+    }
+  }
+  return $resized
+}
+
+# start cells that overlap the given cells
+proc blocked_cells {names} {
+  set block [ord::get_db_block]
+  set boxes [dict create]
+  foreach name $names {
+    set box [[$block findInst $name] getBBox]
+    dict set boxes $name [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set blocked {}
+  if {[dict size $boxes] == 0} {
+    return $blocked
+  }
+  foreach inst [$block getInsts] {
+    if {![dict exists $::start_places [$inst getName]]} continue
+    set box [$inst getBBox]
+    dict for {name bounds} $boxes {
+      lassign $bounds x0 y0 x1 y1
+      if {$name ne [$inst getName] && [$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+        lappend blocked $name
+      }
+    }
+  }
+  return [lsort -unique $blocked]
+}
+
+# A start cell is resized only in place, since a start cell may not move.
+# The repair can shift a cell that it sizes up: such a cell goes back to its
+# place, and if it overlaps a neighbour there it gets its old size back and
+# is held, and the repair runs again.
+proc put_back {inst} {
+  lassign [dict get $::start_places [$inst getName]] location orient
+  if {[$inst getLocation] ne $location || [$inst getOrient] ne $orient} {
+    $inst setLocation {*}$location
+    $inst setOrient $orient
+  }
+}
+
+proc repair_in_place {setup_margin hold_margin} {
+  set block [ord::get_db_block]
+  for {set try 1} {$try <= 4} {incr try} {
+    set before [cell_states]
+    repair_routed_setup $setup_margin
+    repair_routed_hold $hold_margin
+    set resized {}
+    dict for {name state} $before {
+      if {![dict exists $::start_places $name]} continue
+      set inst [$block findInst $name]
+      put_back $inst
+      if {[lindex $state 0] ne [[$inst getMaster] getName]} {
+        lappend resized $name
+      }
+    }
+    set blocked [blocked_cells $resized]
+    foreach name $blocked {
+      set inst [$block findInst $name]
+      set line "taken back $name [[$inst getMaster] getName], which does not fit in place"
+      puts $::repair_report $line
+      utl::report "eco: $line"
+      replace_cell $inst [lindex [dict get $before $name] 0]
+      put_back $inst
+      $inst setDoNotTouch 1
+    }
+    utl::report "eco: repair try $try, [llength $resized] start cells resized, [llength $blocked] of them taken back"
+    if {[llength $blocked] == 0} break
+  }
+}
+
+# signal nets of the cells that are new or changed since the given states
+proc changed_nets {before} {
+  set nets [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  return [dict values $nets]
+}
+
+# Setup repair on the extracted routes. The rerouted nets of the patch can
+# slow paths of the base beside it, and revision B must keep the base's
+# setup slack. Each round repairs the ends below that slack alone, with the
+# clock nets held, and routes the nets of the changed cells again. The base's
+# report gives its slack to the picosecond, so a round passes 2 ps above it,
+# and the repair aims 3 ps further for the change of the routes.
+set base_setup [base_setup_slack $::env(BASE_SLACK)]
+set setup_target [expr {$base_setup + 0.002}]
+set hold_margin 0.02
+set repair_report [open $results/eco_repair.rpt w]
+puts $repair_report "base setup slack $base_setup, target $setup_target, hold margin $hold_margin"
+set rounds 3
+for {set round 1} {$round <= $rounds} {incr round} {
+  write_def $results/eco_routed.def
+  read_extracted eco_routed
+  report_scenes eco_round$round
+  set setup [worst_setup]
+  set hold [worst_hold]
+  puts $repair_report [format "round %d extracted setup %.4f hold %.4f" $round $setup $hold]
+  flush $repair_report
+  utl::report [format "eco: round %d, setup %.4f hold %.4f against the base's setup %.3f" $round $setup $hold $base_setup]
+  if {$setup >= $setup_target && $hold >= $hold_margin} break
+  if {$round == $rounds} {
+    error "eco: setup or hold still short after [expr {$rounds - 1}] repair rounds"
+  }
+
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+      $net setDoNotTouch 1
+    }
+  }
+  # the repair sizes no locked cell, so start cells are locked only to legalize
+  set before [cell_states]
+  global_route -start_incremental
+  repair_in_place [expr {$setup_target + 0.003}] $hold_margin
+  dict for {name status} $start_statuses {
+    [$block findInst $name] setPlacementStatus LOCKED
+  }
+  place_new_cells
+  dict for {name status} $start_statuses {
+    [$block findInst $name] setPlacementStatus $status
+  }
+  foreach inst [$block getInsts] {
+    $inst setDoNotTouch 0
+  }
+  foreach net [$block getNets] {
+    $net setDoNotTouch 0
+  }
+
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {![dict exists $before $name]} {
+      set line "round $round added $name $master"
+    } elseif {[lindex [dict get $before $name] 0] ne $master} {
+      set line "round $round resized $name [lindex [dict get $before $name] 0] $master"
+    } else {
+      continue
+    }
+    puts $repair_report $line
+    utl::report "eco: $line"
+  }
+  flush $repair_report
+  set changed [changed_nets $before]
+  foreach net $changed {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  utl::report "eco: round $round, [llength $changed] nets routed again after repair"
+  global_route -end_incremental
+  route_eco $results
+}
+close $repair_report
 utl::report "eco: [llength [moved_start_cells]] start cells moved after routing"
 if {[grid_shapes] ne $start_grid} {
   error "eco: the supply grid changed"
@@ -292,26 +512,22 @@ foreach name [dict keys $start_places] {
 foreach name $moved_names {
   puts $count "moved $name"
 }
+set resized [resized_start_cells]
+foreach name $resized {
+  puts $count "resized $name [dict get $start_masters $name] [[[$block findInst $name] getMaster] getName]"
+}
 puts $count "cells added $added"
 puts $count "cells moved $moved"
+puts $count "cells resized [llength $resized]"
 puts $count "added and moved [expr {$added + $moved}]"
 close $count
+utl::report "eco: [llength $resized] start cells resized in place"
 utl::report "eco: $added cells added and $moved moved, [expr {$added + $moved}] of the 250 allowed"
 save_stage 6_final
 write_verilog $results/6_final.v
 
-# Timing as the sign-off reads it: the kit's extraction rules on the routed
-# DEF, the largest RC at the slow corner and the least at the fast one, and
-# the port budgets taken once the parasitics are read.
-foreach extreme {max min} {
-  exec env KIT_DIR=$::env(KIT_DIR) DEF=$results/6_final.def EXTREME=$extreme SPEF=$results/6_final_$extreme.spef \
-    {*}$::env(EXTRACT) flow/extract.tcl > $results/6_final_extract_$extreme.log 2>@1
-}
-foreach mode {func shift} {
-  read_spef -corner ${mode}_ss_100C_1v60 $results/6_final_max.spef
-  read_spef -corner ${mode}_ff_n40C_1v95 $results/6_final_min.spef
-}
-read_modes_again
+# timing as the sign-off reads it
+read_extracted 6_final
 report_scenes 6_final
 report_checks -path_delay max -scenes func_ss_100C_1v60 -group_path_count 5 -fields {slew cap fanout} -digits 3 > $results/6_final_setup.rpt
 report_checks -path_delay min -scenes func_ff_n40C_1v95 -group_path_count 5 -fields {slew cap fanout} -digits 3 > $results/6_final_hold.rpt
