@@ -201,7 +201,7 @@ ci:
 signoff: gds views check-route
 	signoff run signoff/etrk.toml
 	$(MAKE) checks
-	$(MAKE) eco eco-check-route eco-equiv eco-checks
+	$(MAKE) eco eco-check-route eco-equiv eco-checks eco-idle-power eco-views
 	signoff run signoff/etrk-eco.toml
 
 # revision B: the frozen RTL, testbench and design description in a copy, with
@@ -261,7 +261,7 @@ BASE ?= $(BUILD)
 ECO_RTL = $(patsubst rtl/%,$(ECO_SOURCE)/rtl/%,$(RTL))
 ECO_LIBS = $(ECO_LIBERTY) $(foreach sram,$(SRAMS),$(KIT)/$(sram)_TT_1p8V_25C.lib)
 
-.PHONY: eco eco-equiv eco-check-route eco-checks
+.PHONY: eco eco-equiv eco-check-route eco-checks eco-idle-power eco-views
 
 # The copy is made afresh each time, and synthesis runs when its content
 # changed; the hash of the netlist then moves the date of synth.hash.
@@ -305,3 +305,14 @@ eco-checks: $(ECO)/6_final.odb
 	sed 's|^|$(ECO_SOURCE)/|' tb/bench.f > $(ECO)/bench.f
 	rm -rf $(ECO)/checks/netlist
 	$(MAKE) -k scan-sim xcheck BUILD=$(ECO) RTL="$(ECO_RTL)" -o $(ECO)/6_final.odb -o $(abspath $(ECO))/6_final.odb CHECKS=$(ECO)/checks XCHECK_RTL=$(ECO)/rtl.f XCHECK_BENCH=$(ECO)/bench.f XCHECK_RUN=revb_reset_tracker
+
+# revision B's idle power and hand-off views, on its database as built
+eco-idle-power: $(ECO)/6_final.odb
+	sed 's|^|$(ECO_SOURCE)/|' tb/rtl.f > $(ECO)/rtl.f
+	sed 's|^|$(ECO_SOURCE)/|' tb/bench.f > $(ECO)/bench.f
+	rm -rf $(ECO)/checks/netlist
+	$(MAKE) idle-power BUILD=$(ECO) CHECKS=$(ECO)/checks POWER_RTL=$(ECO)/rtl.f POWER_BENCH=$(ECO)/bench.f POWER_RUN=revb_workload \
+	  -o $(ECO)/6_final.odb -o $(abspath $(ECO))/6_final.odb
+
+eco-views: $(ECO)/6_final.gds
+	$(MAKE) views BUILD=$(ECO) -o $(ECO)/6_final.gds -o $(abspath $(ECO))/6_final.gds -o $(ECO)/6_final.odb
