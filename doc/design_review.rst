@@ -265,3 +265,272 @@ and replica paths, the grid and its feed).
      - None: the offset was found by routing these macros on this kit, where
        other offsets left pins without access.
      - The router's pin access on the final layout (no unconnected pin).
+
+Clock structure review (release 1.1)
+------------------------------------
+
+The proposed ``clk_sample`` structure copies every clock gate once per
+cluster of its register clock pins, lets each copy drive its cluster
+directly, puts a ``clkbuf_4`` over each cluster of ungated registers and each
+ungated SRAM clock pin, and feeds all of these leaf drivers from an ungated
+trunk of ``clkinv_16`` nodes and ``clkinv_8`` leaf inverters. It was reviewed
+against the requirements, the plan's clock, power, floorplan and scan
+sections, the floorplan document and the work-in-progress tree scripts.
+
+Figures come from three sources, and nothing else was run. Cell delays,
+slews, pin capacitances and internal power were taken from the Liberty files
+(``ss_100C_1v60``, ``tt_025C_1v80``, ``ff_n40C_1v95``) with the static timer
+on single cells under lumped loads, with an input slew of 120 ps and flop
+clock pins at 2.0 fF. A cluster of N flops spanning S um was given
+0.7 x sqrt(N) x S um of wire at 0.17 fF/um. Wire lengths of the trunk are
+rectilinear spanning trees over the cell positions of the trial tree with
+1,628 leaf drivers (1,572 gate copies, 4-way trunk, 256 leaf inverters, 88
+``clkinv_16``), and the timing paths quoted are from the static timer on that
+trial's placed database with placement parasitics at ss, before repair. The
+arrival figures are those the trial runs printed at the tree stage. All
+figures are estimates before routing. None of the checks named under
+'Covered by' has been run on the proposed structure, and those marked
+(proposal) are not yet part of the flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - Idle frame. Every root gate and storage gate is closed, but the whole
+       trunk and every copy's ``CLK`` pin still toggle. At the typical corner
+       and 102.4 MHz a closed ``sdlclkp_4`` takes 2.87 uW of internal power
+       and 1.42 uW on its 4.28 fF ``CLK`` pin, 4.3 uW a copy. For the trial
+       tree: copies 6.7 mW (1,556 gate pins), trunk inverter inputs 8.6 pF
+       (2.9 mW), trunk wire 86 mm at 0.14 to 0.21 fF/um (4.0 to 6.0 mW),
+       inverter internal power 2.1 mW, free drivers 0.6 mW, so 16 to 18 mW of
+       idle clock. The specification allows 15% of 59.4 mW, 8.9 mW for all
+       idle standard-cell power, of which about 1.3 mW is not clock (4.34 mW
+       measured on run 16 less about 3 mW of ungated tree). Idle comes to
+       about 30% against 15%. The storage gates make it worse: their
+       registers are spread out, so copies drive 2 to 3 flops each
+       (``g_held[1]`` in 29 copies for 72 pins) and a closed copy costs more
+       than its flops would running ungated.
+     - high
+     - Gate where the trunk fans out, not at the register clusters. Group
+       each root gate's clusters first, give each group of about 100 to 150
+       flops one gate copy at the leaf-inverter level, and drive its clusters
+       through clock buffers below it (about 250 copies in all). Storage and
+       other unit gates under about 100 flops keep a single gate. In the
+       trial tree the trunk above the leaf inverters has 39 mm of wire, so
+       the ungated clock then comes to about 5 mW.
+     - ``make idle-power`` on the tree-stage database (proposal); the
+       estimate above, repeated on each trial tree (proposal).
+   * - C2
+     - Clock slew at the typical corner with a gate copy driving its flops
+       directly. The rising output slew of ``sdlclkp_4`` at tt is 122 ps for
+       8 flops over 60 um, 159 ps for 14 over 50 um (the script's defaults),
+       187 ps for 16 over 60 um, 249 ps for 20 over 80 um and 314 ps for 24
+       over 100 um, against the 150 ps limit. The second-level gates are
+       ``sdlclkp_2``, which gives 313 ps for 16 flops over 60 um. The lane
+       copies of the trial tree average 18.5 flops each. Repair does not
+       catch this, because it works to the 1.5 ns transition limit of the
+       constraints at the slow corner.
+     - high
+     - Bound each copy by load, not by pin count: at most about 40 fF on a
+       ``sdlclkp_4`` output (about 10 flops within 50 um), or a
+       ``clkbuf_8`` below the copy (see C1). Replace the ``sdlclkp_2``
+       second-level gates by ``sdlclkp_4`` or put a buffer below them. Report
+       the worst register clock slew at tt at the tree stage.
+     - The sign-off's clock check (slew at typical); a tree-stage slew
+       report at tt (proposal).
+   * - C3
+     - The trunk's inversion count is taken from the first leaf inverter
+       alone. Halving stops at the leaf size, so when the parts at one level
+       are of sizes L and L + 1 (L the leaf size), the L parts become leaves
+       and the L + 1 parts get one more level. Their leaf drivers then see
+       the opposite edge, half a period (4.88 ns) away. With binary halving
+       and L = 10 this happens for 1,281 to 1,407 and 2,561 to 2,815 leaf
+       drivers, and with L = 9 for 2,305 to 2,559: the 2,359 leaf drivers
+       of the 14-pin trial would give 55 parts of 10, so 110 leaf inverters
+       and 550 leaf drivers one inversion off. With 4-way splits and
+       L = 10 it happens for 641 to 703 and 2,561 to 2,815. The trial trees
+       happened to fall outside these bands.
+     - high
+     - Give every leaf the same depth: fix the number of levels from the
+       leaf-driver count and halve every part to that depth, or pad shallow
+       branches with an inverter pair. The trunk script must count the
+       inversions to every leaf driver and stop with an error on any odd
+       count.
+     - A check in the trunk script on every leaf driver (proposal);
+       ``make clocks`` and setup at ss would show half-period paths.
+   * - C4
+     - ``hclk`` is changed, although the proposal says it is not. The tree
+       builder now gets ``hclk`` and each ``hclk`` gate's output as separate
+       clock nets, so each gated subtree is built on its own and none is
+       balanced against the root. In the trial trees the ``hclk`` arrivals
+       at ss run from 0.65 to 1.59 ns (mean 1.48 ns, spread 0.93 ns,
+       against 0.04 ns in run 16), and 0.26 to 0.60 ns at ff. The
+       ``hreadyout`` register is ungated, so it sits on the root net at about
+       0.65 ns, 0.83 ns before the mean at ss, against the 0.5 ns port
+       register limit. Paths from ungated into gated ``hclk`` registers lose
+       up to 0.34 ns of hold at ff.
+     - high
+     - Build ``hclk`` from its root alone as in release 1.0, so that the
+       tree builder balances the gated subtrees with the free registers, and
+       take only ``clk_sample`` out of its hands.
+     - The sign-off's clock check (port registers within 0.5 ns at every
+       corner); ``make clocks`` (``hclk`` spread back near 0.04 ns).
+   * - C5
+     - Burst start. Each copy keeps the gate's ``GATE`` net, so one enable
+       now reaches many copies across the die: ``gate_lanes[3]`` reaches 137
+       copies over 1,074 x 1,007 um from one ``sdfrtp_1``, ``gate_peak`` 103
+       copies over 1,406 um of height, and one storage enable (a
+       ``nand2b_1``) 53 copies over 1,949 um. The worst path before repair
+       runs from ``u_sequencer.peak_taken`` through a ``nor2_1`` with 26
+       copies on it (0.81 pF, 22.8 ns slew) and misses setup by 14.2 ns; all
+       1,556 copies' enables fail at that stage (TNS -7,025 ns). After
+       buffering the budget is enough: the copy's clock arrives at 3.06 ns
+       against 3.70 ns at the launching register, so with 0.17 ns of
+       pessimism removal, 0.30 ns uncertainty and the 0.45 ns ``GATE`` setup
+       at ss about 1.2 ns of the period is gone before any logic, which
+       leaves about 7.5 ns. The risk is that repair buffers these nets as
+       chains, as it did the tracker reset (40 buffers, 7 ns late). The
+       ``test_mode`` net has 1,582 ``SCE`` pins on one ``buf_4`` in the
+       trial.
+     - medium
+     - Give each root enable and ``test_mode`` a planned fan-out tree over
+       the copies, like the reset and ``scan_en`` trees, before repair. Keep
+       storage gates with a combinational enable to one copy, or to copies
+       within about 100 um of each other (see C1).
+     - Setup at ss in the sign-off; a tree-stage timing report after the
+       fan-out trees (proposal).
+   * - C6
+     - Second-level gates and the two-levels-up compensation. Moving a
+       parent copy two levels up skips a ``clkinv_16`` and a ``clkinv_8``,
+       about 0.38 ns at ss. The copy also drives its own flops, which
+       therefore arrive about 0.38 ns early, while the flops behind the
+       second gate (``sdlclkp_2``, 16 flops, 0.63 ns at ss) still arrive
+       about 0.25 ns late. The two groups sit in one unit (lag-sum,
+       predictor) and talk to each other, with 0.63 ns between them at ss
+       (0.19 ns early and 0.06 ns late at ff). All copies of a second-level
+       gate also hang on the single parent copy whose cluster held the
+       original, so that copy's net runs outside its span to reach them
+       (``clockgate$_20`` has 3 copies).
+     - medium
+     - Remove the second level. Give each second-level gate's registers a
+       gate whose enable is the AND of both enables, since the parent's
+       enable closes both anyway, so every register passes one gate. If the
+       netlist must keep two levels, drive the second-level gates from a
+       parent copy of their own that drives no flops, and cluster the
+       second-level copies with it.
+     - ``make clocks`` (arrivals of the lag-sum and predictor registers);
+       setup at ss and hold at ff in the sign-off.
+   * - C7
+     - SRAM clock pins. A copy or ``clkbuf_4`` driving only a 6.9 fF macro
+       pin switches in 0.32 to 0.33 ns at ss, against 0.51 to 0.66 ns for a
+       copy driving 16 to 24 flops. In the trial trees every SRAM pin
+       arrives before its read registers, by 0.08 to 0.51 ns (``LS1``
+       0.50 ns, ``ST1`` 0.49 ns, ``LS3`` 0.45 ns, ``SB0`` read port
+       0.51 ns). Reads gain that much over the 4.9 ns read budget. Writes
+       (address, data, write enable, chip select) lose it, and the SRAMs
+       carry 10% derate. This hits the ``LS3`` write leg (about 700 um) in
+       particular. In release 1.0 the SRAM pins trailed their read registers
+       by up to 0.47 ns, so the write paths were timed with the opposite
+       sign.
+     - medium
+     - Hang each SRAM's clock driver from the leaf inverter that feeds its
+       read registers, with a load-matched cell, aimed at the mean arrival
+       of its read and write registers. For a gated SRAM, the same copy as
+       its read registers is simplest, as in release 1.0.
+     - ``make clocks`` (SRAM pin against its registers); setup at ss on the
+       SRAM input paths in the sign-off.
+   * - C8
+     - Port registers. At the tree stage ``clk_sample`` arrivals at ss run
+       from 3.08 to 3.94 ns about a mean of 3.55 ns, so the earliest
+       register is 0.47 ns before the mean against the 0.5 ns limit, with
+       routing still to come. The earliest are the ungated ones behind
+       ``clkbuf_4`` (0.29 ns for 3 flops at ss, against 0.51 to 0.66 ns for
+       a loaded copy). The ingest ``ready`` register that drives
+       ``s_axis_tready`` is on the ungated clock.
+     - medium
+     - Make the free drivers match the copies: use the same ``sdlclkp_4``
+       with its enable tied high (``SCE`` on ``test_mode``), with clusters
+       of the same load, so delay and load track at every corner. Report the
+       port registers' distance from the mean at the tree stage.
+     - The sign-off's clock check (port registers at every corner).
+   * - C9
+     - Fast-corner hold. The new tree is shorter at ff (mean 1.50 ns
+       against 1.84 ns) but wider (spread 0.38 ns against 0.24 ns in run
+       16). Copy delays at ff run from 0.11 ns (2 flops) to 0.26 ns (24
+       flops) and a ``clkbuf_4`` takes 0.12 ns, so ungated and lightly
+       loaded clusters launch up to 0.15 ns ahead of loaded ones from load
+       alone. Hold at the tree stage reads -0.150 ns with TNS -3.04 ns,
+       against -0.092 ns and -1.89 ns for the tree builder's tree on the
+       same placement at the same stage. The extra hold buffers land in the lane regions, where setup
+       already misses on the broadcast paths.
+     - medium
+     - Equalize copy loads (merge clusters under about 8 flops into a
+       neighbour of the same gate, C1 and C8), then compare the hold buffer
+       count after repair with release 1.0's.
+     - Hold at ff in the sign-off; hold buffer count in the tree-stage run
+       record (proposal).
+   * - C10
+     - Scan shift. ``test_mode`` opens every copy, so every chain still sees
+       its clock, but the chains were stitched gate by gate before the
+       copies existed. A chain now crosses a cluster boundary at least once
+       every 11 flops on average (18,074 registers in 1,628 clusters), and
+       each hop meets the skew between two copies. Shift-mode
+       hold at ff at the tree stage reads -0.150 ns, TNS -2.90 ns, against
+       -0.092 ns and -1.89 ns before. Hops between gated subtrees already
+       took about 3,200 hold cells once.
+     - medium
+     - Order each chain by copy after the copies are made: the flops of one
+       copy in sequence, then copies under the same leaf inverter.
+     - ``scan-sim`` on the tree-stage netlist; shift-mode hold at ff in the
+       sign-off.
+   * - C11
+     - Synchronizers among the ungated flops. In the trial the 176 ungated
+       sinks fall into 72 clusters (2.4 each), so a median cut can put the
+       two stages of a reset or crossing synchronizer on different free
+       drivers under different leaf inverters. Stage 1 to stage 2 is a
+       direct ``Q`` to ``D`` path, so hold repair would put delay cells
+       between the stages. The sign-off's crossing check wants each stage
+       to feed the next flip-flop and nothing else.
+     - low
+     - Keep each synchronizer's stages, and each reset synchronizer, in one
+       free-driver cluster by grouping on the instance before the split.
+     - The sign-off's crossings check; hold at ff.
+
+The following cases were worked and showed no fault beyond the rows above.
+The enable's hold at ff is safe, because a copy's clock arrives before that
+of the register that launches its enable (3.06 ns against 3.70 ns at ss) and
+the ``GATE`` hold in the fast library is -0.03 ns. After buffering, the root
+enables' setup leaves about 7.5 ns, so they do not need the sequencer to open
+the gates early. Scan shift works in principle, since every copy's ``SCE`` is
+on ``test_mode`` and the 40 ns shift period leaves setup ample. ``scan-sim``
+was not run on a trial netlist. The SRAM read path gains 0.08 to 0.51 ns from
+the early SRAM clocks, and read data keep hold through the falling-edge
+launch. The port repeaters (``clkinv_16`` every 700 um) and trunk nodes
+switch in 0.10 to 0.20 ns at tt with slews of 0.10 to 0.20 ns at their
+inverter inputs, and their outputs drive no register. The sign-off's
+equivalence check proves clock gates as enables, and every copy carries the
+original's ``GATE`` and ``SCE`` nets, so each register's clock function is
+unchanged. The crossing check treats gated and buffered clocks as their
+master's, so the copies and free drivers form no new domain. Neither check
+was run on a trial netlist. The copies add about 35,000 um2 of cell area
+(1,572 x 22.5 um2), about 1.6% of the standard-cell area, after the regions
+have been removed.
+
+Outcome. Row C1 was then measured: ``make idle-power`` on the tree-stage
+database of a structure with 1,688 gate copies at the leaves gave 24.6 mW idle
+against 80.9 mW sustained, 30.4%, where the 1.0 tree's ``4_cts`` database gave
+7.3%. The structure was not adopted; release 1.1 keeps the 1.0 tree, and the
+scripts stay behind ``make cts CLOCK_TREE=trunk`` for further work. Rows C3
+and C4 were fixed in those scripts before the later trials (every branch of
+the trunk is halved the same number of times and every leaf driver's
+inversions are counted, with an error on an odd count; ``hclk`` is built by
+the tree builder from its root while ``clk_sample``'s port is cut off from
+the tree). Rows C2 and C5 to C11 apply to the scripted structure only and are
+not covered, since it did not go into the layout. The trials and the
+measurement are in ``runs/014-clock-structure.rst``.
