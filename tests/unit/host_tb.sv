@@ -79,6 +79,7 @@ module host_tb;
   etrk_host u_dut (
     .hclk                (hclk),
     .hreset_n            (host_reset_n),
+    .test_mode           (1'b0),
     .clk_sample          (clk_sample),
     .sample_reset_n      (sample_reset_n),
     .hsel                (hsel),
