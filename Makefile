@@ -26,7 +26,7 @@ SRAM_GDS = $(foreach sram,$(SRAMS),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macr
 CELL_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
 TECH_LEF = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
 
-.PHONY: all synth floorplan place check-floorplan cts route gds views picture check-route clocks clean ci signoff FORCE
+.PHONY: all synth floorplan place check-floorplan cts route gds views picture check-route clocks clean ci signoff unit FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -200,6 +200,29 @@ clean:
 # continuous integration: every step, with a closing count of passes and failures
 ci:
 	python3 scripts/ci.py
+
+# unit testbenches: atan2, divider and peak search on vectors from the reference model, and the host interface
+UNIT = build/unit
+UNIT_ATAN2 = rtl/etrk_atan2_table.sv rtl/etrk_atan2.sv
+
+unit:
+	@mkdir -p $(UNIT)
+	python3 tests/unit/gen_unit_vectors.py $(UNIT)
+	status=0; \
+	$(SIMULATE) $(UNIT_ATAN2) tests/unit/atan2_tb.sv --top atan2_tb --seed 1 \
+	  +vectors=$(UNIT)/atan2_vectors.hex > $(UNIT)/atan2.log 2>&1 || status=1; \
+	$(SIMULATE) rtl/etrk_divider.sv tests/unit/divider_tb.sv --top divider_tb --seed 1 \
+	  +vectors=$(UNIT)/divider_vectors.hex > $(UNIT)/divider.log 2>&1 || status=1; \
+	$(SIMULATE) $(UNIT_ATAN2) rtl/etrk_divider.sv rtl/etrk_peak.sv tests/unit/peak_tb.sv --top peak_tb --seed 1 \
+	  +vectors=$(UNIT)/peak_vectors.hex > $(UNIT)/peak.log 2>&1 || status=1; \
+	$(SIMULATE) $(RTL) -f tb/models.f tests/unit/host_tb.sv --top host_tb --seed 1 > $(UNIT)/host.log 2>&1 || status=1; \
+	for bench in atan2 divider peak; do \
+	  grep -E "^(FAIL|$$bench: )" $(UNIT)/$$bench.log; \
+	  grep -q -E "^$$bench: [1-9][0-9]* passed, 0 failed" $(UNIT)/$$bench.log || { echo "$$bench: FAIL"; status=1; }; \
+	done; \
+	grep -E '^(PASS|ERROR)' $(UNIT)/host.log | head -10; \
+	grep -q '^PASS host' $(UNIT)/host.log || { echo "host: FAIL"; status=1; }; \
+	exit $$status
 
 # the whole sign-off of the routed block and of revision B's ECO on it, then
 # the project's own checks of both

@@ -233,6 +233,38 @@ repository root, with Verilator 5::
 add ``tb/etrk_gate_checker.sv`` after ``-f tb/bench.f`` and run with
 ``+gate_check=1``.
 
+Unit testbenches
+----------------
+
+``make unit``, a CI step, writes vectors with
+``tests/unit/gen_unit_vectors.py`` from the reference model and runs four
+unit testbenches in the simulator. Each must print its own pass line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Testbench
+     - Checks
+   * - ``atan2_tb``, ``divider_tb``
+     - 200,000 atan2 and 100,000 divider results and their latency against
+       the model (see the atan2 document)
+   * - ``peak_tb``
+     - 2,000 bursts into ``etrk_peak``, one result every three to six
+       clocks from the first uncut lag to the last. Lag, magnitude, epoch
+       and the threshold compare of every burst, and delta and phase of
+       every burst above the threshold, against a reference search in the
+       generator that takes the lowest lag on a tie. The directed bursts
+       hold equal maxima apart and side by side, a tie at the first and at
+       the last lag, all magnitudes equal, and a single lag. Most random
+       bursts draw from a few magnitudes, so 1,220 of the 2,000 hold a
+       tie. ``busy`` is checked during the search, ``peak_done`` as one
+       pulse, and the results as held until the next burst is done.
+   * - ``host_tb``
+     - The host interface and its request queue against a memory behind
+       the queue: ordered traffic, error responses, back-pressure, each
+       reset alone with a read in flight, short tracker resets and a
+       tracker reset in mid-traffic, at the default clocks and seed 1
+
 Not checked
 -----------
 
@@ -359,11 +391,14 @@ stay listed:
      - The multiplier's done pulse comes only while the state machine waits
        for it in one of the two wait states, which count it already.
 
-One mutant found outside the sign-off's draw survives and is not listed
-above, since a bench with two equal magnitudes could tell it from the
-design. The peak search taking a magnitude equal to the running maximum as a
-new peak (``>=`` for ``>`` in ``new_best`` of ``etrk_peak``) passed all
-twelve runs of revision B's bench (``make eco-bench`` on a scratch copy of
-commit ``de05f50``). The specification takes the lowest lag on a tie.
-Whether any run meets a tie was not traced, and no test for it has been
-added.
+One mutant found outside the sign-off's draw is listed here rather than
+above, since only a unit testbench catches it. The peak search taking a
+magnitude equal to the running maximum as a new peak (``>=`` for ``>`` in
+``new_best`` of ``etrk_peak``) passed all twelve runs of revision B's bench
+(``make eco-bench`` on a scratch copy of commit ``de05f50``), although the
+specification takes the lowest lag on a tie. Whether any run meets a tie was
+not traced. ``peak_tb`` (see Unit testbenches) kills it: with the mutant in
+a scratch copy of ``etrk_peak.sv``, each of the 1,220 bursts with equal
+maxima reported a later lag and failed, and the other 780 passed. The
+top-level runs were not repeated on the mutant, and the sign-off's mutation
+check, which runs only the top-level bench, has not drawn it.

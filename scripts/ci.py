@@ -9,6 +9,7 @@ import time
 STEPS = [
     ("model", "python3 tests/test_model.py"),
     ("atan2-table", "python3 scripts/gen_atan2.py --check"),
+    ("unit", "make unit"),
     ("cases-current", "python3 tests/gen_cases.py --out build/ci/cases > /dev/null && diff -r -q tests/cases build/ci/cases"),
     ("sign-off-function", "signoff run signoff/etrk.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci-function"),
     ("revision-b-function", "make eco-rtl && signoff run signoff/etrk-eco.toml --only lock,design,bench --out build/signoff-ci-revb"),

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Write the unit test vectors of etrk_atan2 and etrk_divider from the reference model."""
+"""Write the unit test vectors of etrk_atan2, etrk_divider and etrk_peak from the reference model."""
 
 import argparse
 import pathlib
@@ -110,11 +110,86 @@ def divider_inputs(generator, count):
     return inputs
 
 
+LAGS = 96
+TOP = (1 << 32) - 1
+
+
+def peak_search(first, magnitudes, parts, threshold):
+    # running maximum, the lowest lag on a tie
+    best = 0
+    for index in range(1, len(magnitudes)):
+        if magnitudes[index] > magnitudes[best]:
+            best = index
+    peak = magnitudes[best]
+
+    # neighbours exist only inside the burst's uncut lags
+    if 0 < best < len(magnitudes) - 1:
+        left = magnitudes[best - 1]
+        right = magnitudes[best + 1]
+        delta = etrk_atan2.nq(right - left, 2 * (2 * peak - left - right))
+    else:
+        delta = 0
+    phase = etrk_atan2.atan2(*parts[best])
+    below = int(peak < threshold)
+    return first + best, peak, delta, phase, below
+
+
+def peak_bursts(generator, count):
+    # (first uncut lag, magnitudes from it to the last lag)
+    bursts = []
+
+    def tied(first, value, lags, base):
+        magnitudes = [generator.randint(0, base) for _ in range(first, LAGS)]
+        for lag in lags:
+            magnitudes[lag - first] = value
+        return first, magnitudes
+
+    # equal maxima at two or three lags, apart and side by side
+    for first in (0, 1, 17, 50):
+        for spacing in (1, 2, 5, 30):
+            lag = generator.randint(first + 1, LAGS - 2 - spacing)
+            bursts.append(tied(first, 1000, (lag, lag + spacing), 999))
+            if lag + 2 * spacing < LAGS - 1:
+                bursts.append(tied(first, 1000, (lag, lag + spacing, lag + 2 * spacing), 999))
+        lag = generator.randint(first + 1, LAGS - 4)
+        bursts.append(tied(first, TOP, (lag, lag + 1, lag + 2), TOP - 1))
+
+    # a tie at the first lag and at the last lag
+    for first in (0, 1, 30, 90, 94):
+        for later in sorted({first + 1, (first + LAGS) // 2, LAGS - 1}):
+            bursts.append(tied(first, 5000, (first, later), 4999))
+        for earlier in sorted({first + 1, (first + LAGS) // 2, LAGS - 2}):
+            if earlier < LAGS - 1:
+                bursts.append(tied(first, 5000, (earlier, LAGS - 1), 4999))
+
+    # every magnitude equal, and a burst of a single lag
+    for first in (0, 1, 47, 94, 95):
+        for value in (0, 1, 1 << 31, TOP, generator.getrandbits(32)):
+            bursts.append((first, [value] * (LAGS - first)))
+    bursts.append((95, [generator.getrandbits(32)]))
+
+    # random bursts, most with few magnitude values so that ties are common
+    while len(bursts) < count:
+        first = generator.choice((0, 0, 0, generator.randint(0, LAGS - 1)))
+        kind = generator.random()
+        if kind < 0.6:
+            top = generator.choice((1, 2, 3, 7, 15))
+            offset = generator.choice((0, 1 << 20, TOP - top))
+            magnitudes = [offset + generator.randint(0, top) for _ in range(first, LAGS)]
+        elif kind < 0.8:
+            magnitudes = [generator.getrandbits(generator.randint(1, 32)) for _ in range(first, LAGS)]
+        else:
+            magnitudes = [generator.getrandbits(32) for _ in range(first, LAGS)]
+        bursts.append((first, magnitudes))
+    return bursts
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("directory", type=pathlib.Path)
     parser.add_argument("--atan2", type=int, default=200000)
     parser.add_argument("--divider", type=int, default=100000)
+    parser.add_argument("--peak", type=int, default=2000)
     parser.add_argument("--seed", type=int, default=1)
     arguments = parser.parse_args()
     generator = random.Random(arguments.seed)
@@ -129,6 +204,20 @@ def main():
         for n, d in divider_inputs(generator, arguments.divider):
             quotient = etrk_atan2.nq(n, d)
             output.write(f"{n & (1 << 40) - 1:010x} {d:010x} {quotient & 0x1FF:03x}\n")
+
+    # a line per burst with its expected results, then a line per lag
+    with open(arguments.directory / "peak_vectors.hex", "w") as output:
+        for first, magnitudes in peak_bursts(generator, arguments.peak):
+            parts = [(generator.randint(LOW, HIGH), generator.randint(LOW, HIGH)) for _ in magnitudes]
+            peak = max(magnitudes)
+            threshold = generator.choice((0, peak, peak + 1, max(0, peak - 1), generator.getrandbits(32)))
+            threshold = min(threshold, TOP)
+            epoch = generator.randint(0, 3)
+            lag, peak, delta, phase, below = peak_search(first, magnitudes, parts, threshold)
+            output.write(f"{first:02x} {len(magnitudes):02x} {threshold:08x} {epoch:x} "
+                         f"{lag:02x} {peak:08x} {delta & 0x1FF:03x} {phase:04x} {below:x}\n")
+            for magnitude, (i, q) in zip(magnitudes, parts):
+                output.write(f"{magnitude:08x} {i & 0xFFFFFF:06x} {q & 0xFFFFFF:06x}\n")
     return 0
 
 
