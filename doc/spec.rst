@@ -510,474 +510,6 @@ Power
 Idle means no window open, no extension running and no prediction pending,
 while samples still arrive. Root-level clock gates stop the ingest datapath,
 each group of N/4 lanes, the lag-sum unit, the peak search, the extension
-correlator and the predictor; the time base runs on. The sequencer opens each
-gate at least four cycles before its unit works, so the gate enables are not
-timing critical. Idle standard-cell power must stay within 15% of the
-sustained-workload power.
-
-RTL freeze and outline
-----------------------
-
-The RTL is frozen as of this revision of the specification. Later RTL changes
-need a reason from a report, a review or a failing test, and are recorded in
-``runs/``. Revision B leaves the frozen RTL as it is and changes a copy of it
-through the ECO's patch (see the revision B ECO).
-
-The outline is fixed where the starting utilization (synthesized
-standard-cell area with scan flops over the core area left free by the macros
-and their 20 um halos) is 55% at an aspect ratio of 1.4 : 1. With the frozen
-RTL's 995,266 um2 of standard cells and 3,193,888 um2 of macros with halos:
-
-- core area = 995,266 / 0.55 + 3,193,888 = 5,003,463 um2;
-- the flow insets the core by 4 sites (1.84 um) at the west and east edges and
-  by 2 rows (5.44 um) at the south and north edges, so the die is 3.68 um
-  wider and 10.88 um taller than the core;
-- die height H from (1.4 H - 3.68) (H - 10.88) = 5,003,463 um2: 1,897.2 um,
-  rounded up to whole rows of 2.72 um: 1,898.56 um (698 rows);
-- die width = 1.4 x 1,898.56 = 2,657.98 um, rounded up to whole sites of
-  0.46 um: 2,658.34 um;
-- die area 2,658.34 x 1,898.56 um = 5,047,017 um2 (5.05 mm2), with a core of
-  2,654.66 x 1,887.68 um (5,011,189 um2), on which the frozen RTL starts at
-  54.8%.
-
-This outline is the default of the floorplan script. An earlier version of
-this derivation took the die equal to the core (2,646.8 x 1,893.1 um), which
-starts at 55.9% once the core is inset. ``TARGET_UTILIZATION`` still sizes a
-trial outline for another target.
-
-The block is one flat level, ``etrk``, on sky130hd with twelve SRAM macros.
-Ports, formats, registers and reset behaviour are in ``doc/interface.rst``.
-Every number below is reproduced exactly by the reference model
-``model/etrk_model.py``; the testbench compares the design with it
-measurement by measurement.
-
-Notation
---------
-
-All arithmetic is on integers. ``asr(x, k)`` is the floor of x / 2^k.
-``tdiv(a, b)`` divides and truncates towards zero. ``sat(x, n)`` clamps x to
-the signed n-bit range and ``satu(x, n)`` to [0, 2^n - 1]. ``bitlen(u)`` is the
-number of bits of an unsigned u (0 for 0). Times are 24-bit sample counts; a
-time difference is taken modulo 2^24 as a signed 24-bit number. ``N`` is
-``N_LANES`` and the lags are 0 to 4N - 1.
-
-The magnitude of a complex sum is
-``mag(I, Q) = max(|I|, |Q|) + asr(min(|I|, |Q|), 1)``.
-
-The normalized quotient ``nq(num, den)`` is used for both fractional
-estimates. With ``s = max(0, bitlen(den) - 16)``, ``n = |num| >> s`` and
-``d = den >> s``, it is 0 when d is 0 and otherwise
-``sign(num) x min(128, floor(256 n / d))``, a value in [-128, 128] in units of
-1/256 sample.
-
-Units and data flow
--------------------
-
-.. list-table::
-   :header-rows: 1
-
-   * - Unit
-     - Module
-     - Function
-   * - Ingest
-     - ``etrk_ingest``
-     - Input register, time base, second-order NCO, derotator
-   * - Correlator bank
-     - ``etrk_corr_bank``, ``etrk_corr_lane``
-     - Lane chain with sample broadcast, replica chain and result chain
-   * - Lag-sum
-     - ``etrk_lag_sum``
-     - Magnitude of each finished lag and its combination in the lag-sum banks
-   * - Peak search
-     - ``etrk_peak``, ``etrk_atan2``, ``etrk_divider``
-     - Running maximum, parabolic interpolation, phase of the peak
-   * - Extension correlator
-     - ``etrk_extend``, ``etrk_atan2``, ``etrk_divider``
-     - Early, prompt and late sums per segment over the whole burst
-   * - State predictor
-     - ``etrk_predictor``
-     - Prediction over the transmit gap and the state update
-   * - Burst sequencer
-     - ``etrk_sequencer``
-     - Descriptor queue, window timing, bank ownership, contexts,
-       measurement order, counts
-   * - Host interface
-     - ``etrk_ahb``, ``etrk_cdc_fifo``, ``etrk_regs``
-     - AHB-Lite slave, request queue into ``clk_sample``, registers
-   * - Measurement queue
-     - ``etrk_meas_queue``
-     - Eight-entry output queue
-   * - Wrappers
-     - ``etrk_sram_*``, ``etrk_clock_gate``, ``etrk_sync``,
-       ``etrk_reset_sync``
-     - SRAMs, clock gates, synchronizers
-
-Prediction
-----------
-
-When the predictor takes a descriptor (start T, slot s, carrier c) it reads the
-slot's state: delay tau, Doppler D, rate R, last start T_last and the valid bit.
-If the slot is not valid the prediction is tau_p = D_p = R_p = 0 and dt = 0.
-Otherwise:
-
-- ``dt = (T - T_last) mod 2^24``, and 0 if that is 2^23 or more.
-- ``D_p = sat(D + asr(R dt, 16), 24)``.
-- ``D_mid = sat(D + asr(R dt, 17), 24)``, the mean Doppler over the gap.
-- ``m = asr(D_mid dt, 20)``.
-- ``tau_p = sat(tau - asr(m K, 24), 24)``, with K the ``DELAY_PER_DOPPLER``
-  register. K is the sample rate over the reference carrier frequency in
-  units of 2^-24. A positive Doppler shortens the delay.
-- ``R_p = R``.
-
-The window's integer delay is ``d = asr(tau_p + 128, 8)``, and its nominal start
-is ``W = T + d - 2N``, so lag 2N is the predicted delay. The NCO's frequency is
-``F0 = (D_p c) << 6`` (48 bits, units of 2^-48 cycles per sample) and its rate
-``A = asr(R_p c, 10)`` (same units, per sample).
-
-A descriptor of a slot that has an earlier burst still in flight is predicted
-only after that burst has been dropped or its update step (which writes the
-slot, if it is the last of its group) is done. The predictor works on one descriptor at a time, in order, and
-finishes a prediction within 512 clock cycles of taking it.
-
-Window timing
--------------
-
-One NCO and one sample buffer serve one burst at a time.
-
-- The window of burst B starts at its nominal start W_B: its replica enters
-  the correlator and its bank is claimed if it is ready. A burst whose bank
-  was not ready is dropped with ``DROP_BANK`` at the sample where its window
-  would open, or with ``DROP_CUT`` if every lag is cut before then.
-- The window opens at the first sample t with t >= W_B and t > A_last, where A
-  is the last earlier burst that claimed its bank and was not dropped. The NCO switches to B at
-  that sample, with phase 0 and frequency F0_B.
-- Lag l of B is cut when W_B + l is before the opening. A cut lag is not
-  searched. When every lag is cut, B is dropped with ``DROP_CUT``.
-- A_last is the last sample that A needs. Until sample E_A + 16, with
-  E_A = W_A + 4N + Lp_A - 2 the last sample of A's window, it is
-  W_A + 4N - 1 + len_A, from A's latest lag. From sample E_A + 16 on it is
-  s0_A + len_A when A was measured, and E_A when A was below threshold.
-- A B whose nominal start W_B is at or before W_A + Lp_A - 1 cannot have an
-  uncut lag, and is dropped with ``DROP_CUT`` at W_B without claiming its
-  bank. Otherwise ``DROP_CUT`` is decided when sample W_B + 4N - 1 passes
-  without an opening, and the bank claimed at W_B is freed.
-
-- The host's ``CONTROL.ENABLE`` gates descriptor intake only. Bursts already
-  accepted complete.
-
-Drop reasons are decided in time order: format and context when the descriptor
-is accepted, late when it is predicted, then cut, then bank. The first that
-applies is reported. A descriptor is late when its prediction finishes after
-the time base has reached W_B, which is always the case for one accepted
-after W_B.
-
-Descriptors must keep their windows in time order. Bursts predicted early by up
-to half the lags behind a previous burst lose only their front lags.
-
-Ingest and derotation
----------------------
-
-The time base counts accepted samples. The NCO holds a 32-bit phase p and a
-48-bit signed frequency F. For each accepted sample it derotates with the
-current phase and then steps ``p = (p + asr(F, 16)) mod 2^32`` and
-``F = F + A`` (48-bit wrap). At each window opening p = 0 and F = F0. After a
-tracker reset p, F and A are 0.
-
-The sine table is ``S[i] = round(2047 sin(2 pi (i + 0.5) / 1024))`` for i from
-0 to 255. With ``k = p[31:22]``, quadrant ``q = k[9:8]`` and ``i = k[7:0]``:
-
-.. list-table::
-   :header-rows: 1
-
-   * - q
-     - sin
-     - cos
-   * - 0
-     - S[i]
-     - S[255 - i]
-   * - 1
-     - S[255 - i]
-     - -S[i]
-   * - 2
-     - -S[i]
-     - -S[255 - i]
-   * - 3
-     - -S[255 - i]
-     - S[i]
-
-A sample (x_I, x_Q) becomes
-
-- ``y_I = sat(asr(x_I cos + x_Q sin + 1024, 11), 16)``
-- ``y_Q = sat(asr(x_Q cos - x_I sin + 1024, 11), 16)``
-
-The 16-bit (y_I, y_Q) is written to the sample buffer at address t mod 1024.
-The lanes take ``z = (asr(y_I, 4), asr(y_Q, 4))``, 12 bits each.
-
-Correlator bank
----------------
-
-The replica symbol n of a burst is r_n = (r_I, r_Q), 4-bit signed, from its
-bank. The correlation at lag l is
-
-``C_l = sum over n = 0 .. Lp - 1 of z[W + l + n] conj(r_n)``
-
-with ``z conj(r) = (z_I r_I + z_Q r_Q) + j (z_Q r_I - z_I r_Q)``, in 24 bits per
-part (with 12-bit samples, 4-bit symbols and Lp at most 128 no sum overflows).
-
-Lane k holds lags 4k to 4k + 3. The derotated sample is broadcast to every lane
-and held for four clocks, one clock for each of the lane's lags. The replica
-moves one tap a sample along a chain of 4N taps, with first and last flags
-beside each symbol, so tap l holds the symbol that lag l needs and each lag
-starts (clear) and ends its integration on its own. Each lag accumulates in a
-one-cycle loop, a 24-bit add with a clear mux. The sample, the lane phase and
-the replica pass through the same register stages along the bank. A lag whose
-first symbol meets a sample of another burst is cut and gives no result.
-
-A result chain carries each finished lag to the bank's tail, one register a
-lane. A lane puts its result on the chain at the end of the sample period in
-which the lag finished, so results reach the tail in lag order and never meet.
-
-Lag-sum
--------
-
-Lag l lives in lag-sum bank ``g = floor(l / N)`` at word ``x N + (l mod N)``
-of context x. There are ``floor(256 / N)`` contexts (12 at 20 lanes); a larger
-context number drops the burst with ``DROP_CONTEXT``. Each context has a valid
-bit.
-
-A burst starts its context when it is the first of its group or the context is
-not valid. When its window opens the context becomes valid, and if it starts
-the context, the words of its cut lags are written with 0. For each uncut lag
-l with magnitude ``m_l = mag(C_l)``:
-
-- a starting burst writes ``M_l = m_l``;
-- any other burst writes ``M_l = satu(word + m_l, 32)``.
-
-The words of cut lags of a burst that does not start its context are left
-alone. A first-of-group burst that is dropped clears its context's valid bit
-(``DROP_CONTEXT`` aside). The combined magnitudes M_l go on to the peak search.
-
-Peak search
------------
-
-The peak is the uncut lag l* with the largest M_l, the lowest lag on a tie, and
-M* its value. When M* is below ``PEAK_THRESHOLD`` the burst ends with
-``BELOW_THRESHOLD`` and quality ``satu(asr(M*, 10), 16)``, and its bank is
-freed.
-
-Otherwise:
-
-- With a = M at l* - 1 and c = M at l* + 1, when both lags exist and are uncut,
-  ``delta = nq(c - a, 2 (2 M* - a - c))``, the vertex of the parabola through
-  the three points; else delta = 0.
-- The preamble phase ``phi = atan2(C_l*)``, 16 bits for a full circle.
-- The prompt start is ``s0 = W + l*``.
-
-The refined state (s0, delta, phi) is loaded into the extension correlator.
-
-Extension correlator
---------------------
-
-The burst of length L = 64 K is taken in K segments of 64 samples, using the
-16-bit samples y from the sample buffer and the replica r_n, n from 0 to L - 1.
-For segment k, over n = 64 k to 64 k + 63:
-
-- ``E_k = sum y[s0 + n - 1] conj(r_n)``
-- ``P_k = sum y[s0 + n] conj(r_n)``
-- ``L_k = sum y[s0 + n + 1] conj(r_n)``
-
-in 28 bits per part. When s0 is the opening itself (the peak is the first
-uncut lag), the sample y[s0 - 1] precedes the opening, belongs to no burst and
-is taken as 0. After each segment:
-
-- ``ES += mag(E_k)``, ``PS += mag(P_k)``, ``LS += mag(L_k)`` (34 bits);
-- ``SP += P_k`` (complex, 34 bits a part);
-- for k >= 1, ``CR += P'_k conj(P'_{k-1})`` with ``P' = asr(P, 10)`` in each
-  part (complex, 40 bits a part).
-
-At the end:
-
-- ``dtau = nq(LS - ES, ES + PS + LS)``, the early-minus-late discriminator.
-- The residual phase slope: for K = 1, rho = 0. Otherwise CR is shifted right
-  (asr, both parts alike) by the fewest bits that fit both parts in 24-bit
-  signed, ``psi = atan2`` of the result taken as a signed 16-bit angle, and
-  ``rho = 64 psi``, in 2^-28 cycles per sample at the burst's carrier.
-- The residual derotation turns SP by the preamble phase: with the sine table
-  at index ``phi[15:6]``, ``quality = satu(asr(max(0, asr(SP_I cos + SP_Q sin,
-  11)), 8), 16)``.
-
-The replica bank is freed when the extension ends.
-
-Measurement and state update
-----------------------------
-
-For a measured burst:
-
-- ``rho_ref = tdiv(rho 16384, c)`` (0 when c is 0), the residual at the
-  reference carrier.
-- ``tau_m = sat((d - 2N + l*) 256 + asr(delta + dtau, 1), 24)``.
-- ``D_m = sat(D_p + rho_ref, 24)``.
-
-When the burst is the last of its group, the slot is updated:
-
-- if it was valid, with ``e_tau = tau_m - tau_p`` and ``e_D = D_m - D_p``:
-  ``tau' = sat(tau_p + asr(G_tau e_tau, 16), 24)``,
-  ``D' = sat(D_p + asr(G_D e_D, 16), 24)`` and
-  ``R' = sat(R + tdiv(G_R e_D, dt), 16)`` (R' = R when dt is 0);
-- otherwise tau' = tau_m, D' = D_m and R' = 0;
-- T_last = T, valid = 1, the update count is incremented (saturating at 127)
-  and the quality is stored.
-
-The measurement carries tau_m, D_m, the rate (R' when the slot was updated,
-else R_p) and the quality.
-
-atan2
------
-
-``atan2(I, Q)`` of 24-bit signed parts gives the angle of I + jQ in 16 bits for
-a full circle. It reduces the input to the first octant (absolute values, and a
-swap so that v <= u), normalizes u into [2048, 4095] by a shift of both parts,
-and evaluates atan(v / u) on that domain from a table of quadratic patches.
-The patch is found by a binary split of the (u, v) domain and evaluated in
-Horner form on offsets from the patch's centre, the method of "Black-box
-approximation of bivariate functions for FPGAs" (Thomas, Imperial College
-London), sections on segmentation by binary split and the 2D Horner form. The
-octant is then restored. atan2(0, 0) is 0. The table is generated by
-``scripts/gen_atan2.py``, which checks every point of the normalized domain
-against the exact angle; the largest error is given in
-``doc/atan2.rst``.
-
-Memories
---------
-
-.. list-table::
-   :header-rows: 1
-
-   * - Use
-     - Macro
-     - Count
-     - Organization
-   * - Replica banks REP0 to REP3
-     - ``sky130_sram_1kbyte_1rw1r_8x1024_8``
-     - 4
-     - one burst a bank, one symbol a byte, port 0 only
-   * - Sample buffer SB0, SB1
-     - ``sky130_sram_2kbyte_1rw1r_32x512_8``
-     - 2
-     - 1,024 samples, address bit 9 selects the macro; port 0 writes,
-       port 1 reads
-   * - Lag-sum banks LS0 to LS3
-     - ``sky130_sram_1kbyte_1rw1r_32x256_8``
-     - 4
-     - bank g holds lags gN to gN + N - 1 of every context, port 0 only
-   * - Slot state ST0, ST1
-     - ``sky130_sram_2kbyte_1rw1r_32x512_8``
-     - 2
-     - side by side as 512 x 64 bits, word 2 s + w of slot s, port 0 only
-
-Every SRAM is clocked by ``clk_sample`` and gives read data after the falling
-edge, so read data go straight into a register beside the macro. Chip select is
-high on every idle cycle. The unused port 1 of a port-0-only macro is tied off
-(``csb1`` high, ``clk1`` and ``addr1`` low). Host accesses share port 0 with the
-tracker and wait for a free cycle.
-
-Clocks, resets and modes
-------------------------
-
-.. list-table::
-   :header-rows: 1
-
-   * - Clock
-     - Period
-     - Setup and hold uncertainty
-     - Contents
-   * - ``clk_sample``
-     - 9.765625 ns (102.4 MHz)
-     - 0.30 ns, 0.05 ns
-     - all tracker logic and all twelve SRAMs
-   * - ``hclk``
-     - 12.5 ns (80 MHz), asynchronous
-     - 0.35 ns, 0.05 ns
-     - AHB-Lite slave and the write side of the request queue
-
-In the ``shift`` mode both clocks run at 40 ns with ``scan_en`` and
-``test_mode`` at 1. In ``func`` both are 0.
-
-Each reset is asserted asynchronously in its own domain and released through a
-two-flop synchronizer; ``test_mode`` selects the raw pin instead. Into the other
-domain each reset passes as a level through a two-flop synchronizer, asserted
-and released synchronously, and acts there as a synchronous clear of the
-crossing logic, so the domain that keeps running never sees an asynchronous
-edge. The Gray pointers of the request queue cross through three flops, so the
-clear always arrives before a pointer that the reset moved. A read waiting for
-data when the tracker's reset is seen ends with ERROR, even if the reset has
-ended by then.
-
-A tracker reset shorter than the pointer crossing would let the tracker side
-leave reset before the cleared write pointer had reached it, and replay old
-requests. After its own reset the tracker side therefore waits for a
-write-side-cleared flag from ``hclk``, and then two more cycles, before it
-takes requests; if no clear happened on the ``hclk`` side, that side performs
-one on request.
-
-Clock domain crossings
-----------------------
-
-.. list-table::
-   :header-rows: 1
-
-   * - Crossing
-     - Scheme
-   * - Request queue pointers
-     - Gray-coded, three-flop synchronizers
-   * - Request queue words
-     - held data, qualified by the synchronized write pointer
-   * - Read data to ``hclk``
-     - toggle handshake through two flops, data held until acknowledged
-   * - Reset of each domain into the other
-     - level through a two-flop synchronizer
-   * - Request-queue clear handshake
-     - one-bit levels through two-flop synchronizers each way
-
-Each crossing path is bounded by a maximum delay of 9.5 ns with its hold check
-cut. No other path crosses between the clocks.
-
-Latency budget
---------------
-
-The budget below is by design; the testbench's workload run measures 42
-cycles, since the peak search and the hand-off finish sooner than budgeted.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Stage
-     - Cycles
-   * - Input register, NCO and derotation
-     - 7
-   * - Broadcast to the last lane
-     - 3
-   * - Local copy, lane product, combine and final accumulate
-     - 5
-   * - Result chain to the tail and magnitude
-     - 4
-   * - Lag-sum read, add and write
-     - 4
-   * - To the peak search and final compare
-     - 5
-   * - Interpolation divider and atan2, in parallel
-     - 14
-   * - Refined state formed and carried to the extension correlator
-     - 6
-   * - Total, against a limit of 80
-     - 48
-
-Power
------
-
-Idle means no window open, no extension running and no prediction pending,
-while samples still arrive. Root-level clock gates stop the ingest datapath,
-each group of N/4 lanes, the lag-sum unit, the peak search, the extension
 correlator and the predictor; the time base runs on. The sequencer opens
 each gate at least four cycles before its unit works, so the gate enables are
 not timing critical. Idle standard-cell power must stay within 15% of the
@@ -1095,7 +627,8 @@ RTL freeze and outline
 
 The RTL is frozen as of this revision of the specification. Later RTL changes
 need a reason from a report, a review or a failing test, and are recorded in
-``runs/``.
+``runs/``. Revision B leaves the frozen RTL as it is and changes a copy of it
+through the ECO's patch (see the revision B ECO).
 
 The outline is fixed where the starting utilization (synthesized
 standard-cell area with scan flops over the core area left free by the macros
@@ -1103,15 +636,18 @@ and their 20 um halos) is 55% at an aspect ratio of 1.4 : 1. With the frozen
 RTL's 995,266 um2 of standard cells and 3,193,888 um2 of macros with halos:
 
 - core area = 995,266 / 0.55 + 3,193,888 = 5,003,463 um2;
-- height = sqrt(5,003,463 / 1.4) = 1,890.5 um, rounded up to whole rows of
-  2.72 um: 1,893.1 um;
-- width = 1.4 x 1,890.5 = 2,646.7 um, rounded up to whole sites of 0.46 um:
-  2,646.8 um;
-- die area 2,646.8 x 1,893.1 um = 5,010,786 um2 (5.01 mm2).
+- the flow insets the core by 4 sites (1.84 um) at the west and east edges and
+  by 2 rows (5.44 um) at the south and north edges, so the die is 3.68 um
+  wider and 10.88 um taller than the core;
+- die height H from (1.4 H - 3.68) (H - 10.88) = 5,003,463 um2: 1,897.2 um,
+  rounded up to whole rows of 2.72 um: 1,898.56 um (698 rows);
+- die width = 1.4 x 1,898.56 = 2,657.98 um, rounded up to whole sites of
+  0.46 um: 2,658.34 um;
+- die area 2,658.34 x 1,898.56 um = 5,047,017 um2 (5.05 mm2), with a core of
+  2,654.66 x 1,887.68 um (5,011,189 um2), on which the frozen RTL starts at
+  54.8%.
 
-``make place TARGET_UTILIZATION=55`` builds that outline. The layouts recorded
-so far use the trial outline of 2,725.0 x 1,947.5 um (5.31 mm2), on which the
-frozen RTL starts at 50.6%.
-
-The block is one flat level, so its timing is signed off flat on the whole
-layout and no timing across a hierarchy of levels is needed.
+This outline is the default of the floorplan script. An earlier version of
+this derivation took the die equal to the core (2,646.8 x 1,893.1 um), which
+starts at 55.9% once the core is inset. ``TARGET_UTILIZATION`` still sizes a
+trial outline for another target.
