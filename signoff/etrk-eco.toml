@@ -167,3 +167,24 @@ sources.VSS = [
   ["met5", 1.0, 1699.04], ["met5", 2657.34, 1699.04], ["met5", 1.0, 1759.04], ["met5", 2657.34, 1759.04],
   ["met5", 1.0, 1819.04], ["met5", 2657.34, 1819.04], ["met5", 1.0, 1879.04], ["met5", 2657.34, 1879.04],
 ]
+
+# release 1.1: clock network and power
+[[goal]]
+figure = "clock_latency_ns"
+max = 3.0
+
+[[goal]]
+figure = "clock_skew_ns"
+max = 0.3
+
+[[goal]]
+figure = "clock_power_mw"
+max = 15.0
+
+[[goal]]
+figure = "power_mw"
+max = 150.0
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.087
