@@ -12,9 +12,14 @@ balances every branch to the deepest gated subtree, and each level of
 
 The aims for 1.1 were 3.0 ns of insertion, 0.3 ns of spread, 15 mW of clock
 power and 150 mW for the block, with idle power within the specification's
-15% and setup no worse than +0.087 ns. None of the structures below met the
-first four without breaking the idle-power limit, so release 1.1 keeps the
-1.0 tree, and the four aims stay open in ``signoff/pending``.
+15% and setup no worse than +0.087 ns. Three kinds of structure were tried:
+the tree builder's own tree over copies of the gates, a scripted trunk down
+to gate copies at the leaves, and a scripted trunk down to gate copies
+higher in the tree with buffer levels below them. None met the insertion or
+the spread aim; the one nearest on insertion raised sustained standard-cell
+power by 22 mW and idle power past the specification's limit. Release 1.1
+therefore keeps the 1.0 tree, and the four aims stay open in
+``signoff/pending``.
 
 How the trials were judged
 --------------------------
@@ -191,3 +196,52 @@ load (an equal number of leaf buffers of equal size) so that the leaf stages
 match by construction; a trunk from a pin nearer the middle of the west edge
 or from two pins; and gating at the trunk's last inverter level, with about a
 hundred copies, which the review estimates at 5 mW of idle clock.
+
+Release 1.1 against 1.0
+-----------------------
+
+Whole sign-offs with the 1.1 goals from the working checkout (runs 21 and
+22, commit ``3364b64``) against those of the release run of 1.0 (runs 18 and
+19). Revision A's layout is that of 1.0; revision B is rebuilt by the ECO
+stage with its repair rounds on the extracted routes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - A, 1.0 and 1.1
+     - B, 1.0
+     - B, 1.1
+   * - Tree levels; leaf and tree buffers (``clk_sample``)
+     - 10 to 14; 1,453 and 2,015
+     - as A
+     - as A
+   * - Insertion, spread at ss (ns)
+     - 5.029, 0.719
+     - not recorded here
+     - 5.034, 0.712
+   * - Insertion, spread at ff (ns, ``make clocks``, run 16)
+     - 1.843, 0.236
+     - not recorded here
+     - not recorded here
+   * - Clock network, block power (mW)
+     - 20.07, 154.05
+     - not recorded here, 152.2
+     - 19.63, 152.23
+   * - Idle power over sustained
+     - 7.3%
+     - 7.5%
+     - 7.5%
+   * - Setup at ss, hold at ff (ns)
+     - +0.087, +0.100
+     - +0.069, +0.099
+     - +0.099, +0.099
+   * - Clock slew at typical (ps)
+     - 124.9
+     - 130.4
+     - 130.4
+   * - Verdict
+     - 1.0 PASS; 1.1 OPEN (goals)
+     - PASS
+     - OPEN (goals)
+

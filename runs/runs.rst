@@ -7,7 +7,9 @@ scan flops, with ideal clocks before the clock tree, and on extracted
 parasitics with the largest RC after routing. Hold is at the fast corner. The
 idle-power runs are recorded in ``004-idle-power.rst``. ``signoff.csv`` is
 written by the sign-off's ``--record`` option, on run 16 for revision A and
-on run 17 for revision B, and later sign-offs hold their main figures to it. Run 13 wrote the version before it. Cells are standard
+on run 17 for revision B, again on runs 21 and 22 with the same layout of
+revision A and the repaired ECO of revision B, and later sign-offs hold
+their main figures to it. Run 13 wrote the version before it. Cells are standard
 cells without taps, fill and decap. Area is the die.
 
 .. list-table::
@@ -158,3 +160,40 @@ cells without taps, fill and decap. Area is the die.
      - 0
      - 5.05
      - ``013-release.rst``
+   * - 20
+     - db4445f with development versions of the clock scripts
+     - 20
+     - scripted ``clk_sample`` tree (gate copies at the leaves, inverter trunk), routed and closed; no sign-off, idle power 30.4% on a like tree
+     - 99,521
+     - +0.361 (closing report)
+     - 0.00
+     - +0.088
+     - no overflow
+     - 0 (router)
+     - 5.05
+     - ``014-clock-structure.rst``
+   * - 21
+     - 3364b64 (working checkout)
+     - 20
+     - revision A on run 18's layout, whole sign-off with the 1.1 goals, SIGNOFF OPEN (goals)
+     - 97,185
+     - +0.087 (sign-off)
+     - 0.00
+     - +0.100
+     - no overflow
+     - 0
+     - 5.05
+     - ``014-clock-structure.rst``
+   * - 22
+     - 3364b64 (working checkout)
+     - 20
+     - revision B with the ECO's repair rounds on run 18's layout, whole sign-off with the 1.1 goals, SIGNOFF OPEN (goals)
+     - 97,334
+     - +0.099 (sign-off)
+     - 0.00
+     - +0.099
+     - rerouted nets of the ECO only
+     - 0
+     - 5.05
+     - ``014-clock-structure.rst``
+

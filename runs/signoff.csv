@@ -18,7 +18,7 @@ etrk,wire_length_um,5.94614e+06
 etrk-eco,bench_latency_cycles,42
 etrk-eco,bench_lost_bursts,0
 etrk-eco,bench_msps,25.6
-etrk-eco,cell_area_um2,1.10285e+06
+etrk-eco,cell_area_um2,1.10284e+06
 etrk-eco,core_area_um2,5.01115e+06
 etrk-eco,die_area_um2,5.04702e+06
 etrk-eco,eco_cells,218
@@ -27,8 +27,8 @@ etrk-eco,exceptions,16
 etrk-eco,hold_slack_ns,0.099474
 etrk-eco,max_delays_ns,9.5
 etrk-eco,period_ns,9.76562
-etrk-eco,power_mw,152.228
-etrk-eco,setup_slack_ns,0.0694
+etrk-eco,power_mw,152.229
+etrk-eco,setup_slack_ns,0.099356
 etrk-eco,synth_cells,87553
 etrk-eco,timed_endpoints,89925
-etrk-eco,wire_length_um,5.96504e+06
+etrk-eco,wire_length_um,5.9646e+06
