@@ -202,13 +202,29 @@ then checks that no start cell moved and that every shape of the supply
 grid is unchanged, places fill, counts the cells added and moved against
 the base, and times the result on the kit's extraction of the routed DEF.
 
+Revision B's setup may not fall below the base's. The stage therefore reads
+the base's setup at ss from its closing report and, while the extracted
+setup is short of it, repairs setup on the extracted routes (at most two
+rounds): start cells are only resized in place, a resized cell that no
+longer fits goes back to its old size and is held, clock nets are held, and
+hold cells go only where hold misses. The nets of changed cells are routed
+again and the DEF is extracted again after each round; the stage stops with
+an error if the base's setup is still not reached. Each round's slack and
+every changed cell go into ``eco.log`` and ``build/revb/eco_repair.rpt``, and
+cells that the repair adds are counted with the ECO's.
+
 Results
 -------
 
 On the final base of revision A (run 16, commit ``b8c2829``) the ECO adds 218
 cells and moves none, against the 250 allowed: 181 from the patch and 37
 buffers from repair. It removes 69 dead gates. Run record
-``010-revb-eco.rst`` has the runs that led here.
+``010-revb-eco.rst`` has the runs that led here. The repair rounds on the
+extracted routes, added for release 1.1, resize two start cells in place
+(``load_slew1313`` from ``buf_16`` to ``buf_12`` in the first round, whose
+extracted setup then read -0.036 ns, and ``_124046_`` from ``fa_1`` to
+``fa_2`` in the second) and add no cell; a third resize, of
+``load_slew1894`` to ``clkbuf_16``, did not fit in place and was taken back.
 
 .. list-table::
    :header-rows: 1
@@ -230,7 +246,7 @@ buffers from repair. It removes 69 dead gates. Run record
      - 0
    * - Setup, ``func`` at ss on the largest RC
      - +0.088 ns
-     - +0.070 ns
+     - +0.099 ns (+0.070 ns before the repair rounds)
    * - Setup, ``shift`` at ss
      - +1.110 ns
      - +1.093 ns
@@ -291,15 +307,21 @@ and wrote the row (``runs/010-revb-eco.rst``). ``make signoff`` on a clean
 checkout of commit ``819e26c`` rebuilt the same database and gave SIGNOFF
 PASS with 31 checks passed, the record among them (``runs/013-release.rst``).
 
+With the repair rounds on the extracted routes and the release 1.1 goals,
+the whole sign-off with ``--record`` from the working checkout (run 22)
+passed 29 checks, frozen placement and clock tree among them with the two
+resized start cells, and left the goals open: the four clock and power goals
+that revision A misses too (``signoff/pending``); its setup, +0.0994 ns,
+meets the setup goal and is above revision A's +0.0874 ns. Verdict:
+``SIGNOFF OPEN etrk-eco (not signed off): 29 passed; open: goals``.
+
 Open
 ----
 
-- Setup in ``func`` at the slow corner is 0.070 ns on the ECO against the
-  base's 0.088 ns, so the ECO misses its own target of setup no worse than
-  the base by 18 ps. The worst path is the predictor's, which the patch does
-  not touch: the router moved wires beside it while rerouting the patch's
-  nets. A repair round on the extracted routes, as the base's closure stage
-  runs, was not tried.
+- The repair rounds keep a round that loses slack: on the 1.0 base the
+  first round extracted at -0.036 ns and the second made it up. A round that
+  makes setup worse is not taken back, and the repair's own view of a
+  resized cell's nets differed from the extraction.
 - The cone script compares by random patterns and proves nothing. Its
   points file was filled from the failures of the equivalence check, which
   is the proof; a new base or a new patch can need more entries.

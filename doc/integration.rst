@@ -15,13 +15,16 @@ one place here and names its run.
 Views
 -----
 
-``make views`` writes the hand-off views of the routed database in
-``$(BUILD)`` (``build/etrk`` by default) into ``$(BUILD)/handoff/``. They are
-built from the committed sources and are not committed. For a database that
-the flow did not make in that folder, such as a copy or the second revision,
-name the folder and keep make from rebuilding the database::
+``make signoff`` builds the hand-off of both revisions with no option:
+``make views`` writes the hand-off views of revision A's routed database in
+``$(BUILD)`` (``build/etrk`` by default) into ``$(BUILD)/handoff/``, and
+``make eco-views`` those of revision B's ECO database into
+``build/revb/handoff/``; ``make checks`` and ``make eco-idle-power`` measure
+the idle power of each. The views are built from the committed sources and
+are not committed. For a database that the flow did not make in that folder,
+such as a copy, name the folder and keep make from rebuilding the database::
 
-    make views BUILD=build/revb -o build/revb/6_final.odb
+    make views BUILD=build/copy -o build/copy/6_final.odb
 
 .. list-table::
    :header-rows: 1
@@ -326,11 +329,13 @@ Open items
   at the slow corner, against under 3 ns, with 0.72 ns of spread. The chip's
   tree must allow for the insertion above.
 - Revision B keeps revision A's outline, pins, grid and clock tree, so the
-  figures above hold for it, apart from its own timing views and setup,
-  which is +0.069 ns in ``func`` at the slow corner in its whole sign-off,
-  18 ps under revision A's (``runs/010-revb-eco.rst``), and its clock slew of
-  130.4 ps. Its views are built by ``make views`` on its ECO database, as
-  shown under Views. Both revisions passed their whole sign-off from a clean
+  figures above hold for it, apart from its own timing views, setup and
+  clock slew. In release 1.0 its setup was +0.069 ns in ``func`` at the slow
+  corner in its whole sign-off, 18 ps under revision A's
+  (``runs/010-revb-eco.rst``), and its clock slew 130.4 ps; the ECO stage's
+  repair rounds on the extracted routes now give +0.099 ns by the route
+  check. Its views are built by ``make eco-views``, as shown under Views.
+  Both revisions of release 1.0 passed their whole sign-off from a clean
   checkout (``runs/013-release.rst``).
 - The joint of the chip's met5 straps with the block's strap ends, and a top
   timed on these views, have not been tried.

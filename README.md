@@ -10,10 +10,11 @@ Doppler rate, quality) for every burst descriptor. It is one flat block on
 sky130hd at 102.4 MHz with twelve SRAM macros, on the frozen outline of
 2,658.3 x 1,898.6 um, taken to a routed GDS. Revision B, which adds pilot
 blocks to a burst format, is a functional ECO of 218 cells on that layout
-([doc/eco.rst](doc/eco.rst)). `make signoff` on a clean checkout of commit
-`819e26c` gave SIGNOFF PASS for revision A and for revision B; the aims that are
-still missed are listed under Status, and [signoff/pending](signoff/pending)
-is empty.
+([doc/eco.rst](doc/eco.rst)). Release 1.0, `make signoff` on a clean checkout
+of commit `819e26c`, gave SIGNOFF PASS for revision A and for revision B.
+Release 1.1, which aims at a shallower and cheaper clock network, is not made
+yet: its clock and power goals are judged by the sign-off and missed, and
+are listed in [signoff/pending](signoff/pending) and under Status.
 
 ![layout](doc/layout.png)
 
@@ -39,8 +40,11 @@ are in the release section.
 | Port budgets, slew, capacitance, fanout | specification | met (electrical, sdc, constrained) | met |
 | Clock slew at typical | <= 150 ps | 124.9 ps | met |
 | Port register from the mean clock arrival | <= 0.5 ns | 0.286 ns | met |
-| clk_sample insertion at ss (aim) | < 3 ns | 5.03 ns mean | missed, see Status |
-| Register arrival spread at ss (aim) | < 0.3 ns | 0.72 ns | missed, see Status |
+| clk_sample mean insertion at ss (1.1 goal) | <= 3.0 ns | 5.03 ns | missed, pending |
+| Register arrival spread at ss (1.1 goal) | <= 0.3 ns | 0.72 ns | missed, pending |
+| Clock network power at the workload (1.1 goal) | <= 15.0 mW | 20.1 mW | missed, pending |
+| Block power at the workload (1.1 goal) | <= 150.0 mW | 154.0 mW | missed, pending |
+| Setup, func at ss (1.1 goal) | >= +0.087 ns | +0.087 ns | met |
 | Sample throughput | 25.6 Msps | 25.6 Msps | met |
 | Bursts lost in the sustained workload | 0 | 0 | met |
 | Latency, last preamble sample to refined state | <= 80 cycles | 42 cycles | met |
@@ -64,31 +68,63 @@ about 5,000 cells.
 
 The RTL is frozen (see the specification); its one change since the freeze,
 the ready port's next-state logic, is recorded in `runs/009-closure.rst`.
-Both revisions are signed off: `make signoff` on a clean checkout of
-`819e26c` beside the project (runs 18 and 19, record `runs/013-release.rst`)
-gave SIGNOFF PASS for `etrk` and `etrk-eco`, with the lock check passing, and
-the project's scan shift, four-state and idle-power checks passed on both.
-The run records of the closure are `runs/008` (frozen-outline floorplan),
-`009` (ready port, closure rounds, cells by kind, idle power), `011` (clock
-clusters and slew), `012` (whole sign-off of revision A), `010` (revision B's
-ECO and its recorded sign-off) and `013` (release run).
+Release 1.0 is signed off: `make signoff` on a clean checkout of `819e26c`
+beside the project (runs 18 and 19, record `runs/013-release.rst`) gave
+SIGNOFF PASS for `etrk` and `etrk-eco`, with the lock check passing, and the
+project's scan shift, four-state and idle-power checks passed on both. The
+run records of the closure are `runs/008` (frozen-outline floorplan), `009`
+(ready port, closure rounds, cells by kind, idle power), `011` (clock
+clusters and slew), `012` (whole sign-off of revision A), `010` (revision
+B's ECO and its recorded sign-off), `013` (release run) and `014` (clock
+structure trials for release 1.1).
+
+Release 1.1 (a shallower and cheaper clock network on both revisions) is
+under way and not made. What stands at this commit:
+
+- Both sign-off configurations judge the 1.1 goals as `[[goal]]` entries:
+  mean `clk_sample` insertion at ss 3.0 ns or less, register arrival spread
+  0.3 ns or less, clock network power 15.0 mW or less, block power 150.0 mW
+  or less, and setup +0.087 ns or more. The first four are missed and stand
+  in `signoff/pending` with their figures and causes.
+- Revision A keeps the 1.0 layout and clock tree. Eight clock structures
+  were judged at the tree stage and one was routed (record
+  `runs/014-clock-structure.rst`, and the clock structure review in
+  `doc/design_review.rst`): a scripted inverter trunk with gate copies near
+  the registers routed at 4.11 ns mean insertion (5.03 ns in 1.0) and +0.361
+  ns of setup, but with gates at the leaves idle power measured 30.4%
+  against the specification's 15%, and no structure came under 0.78 ns of
+  spread. The scripts stay behind `make cts CLOCK_TREE=trunk`; the default
+  flow builds the 1.0 tree.
+- Revision B's ECO stage now repairs setup on its extracted routes: B's setup
+  at ss is +0.099 ns by the route check, against the base's +0.088 ns (1.0:
+  +0.070 ns), with 218 cells added, 0 moved and two start cells resized in
+  place (`doc/eco.rst`).
+- `make signoff` builds the hand-off views and the idle-power figure of both
+  revisions (`make eco-views`, `make eco-idle-power`).
+- `make eco-bench` and `make eco-cells` run in the team's simulator and
+  synthesis tool (`tools/README.rst`).
+- `make unit` (a CI step) runs the unit benches; a new peak-search bench with
+  ties kills a mutant that the top-level benches let through, and the host
+  unit bench, which had failed since the host interface took `test_mode`,
+  passes again (`doc/verification.rst`).
 
 Open:
 
-- The clock tree aims (mean insertion under 3 ns and arrival spread under
-  0.3 ns at ss) are missed: 5.03 ns and 0.72 ns. Three trees were tried
-  (record `011-clock-clusters.rst`). The tree builder balances every branch
-  to the deepest gated subtree and each level costs 0.3 to 0.5 ns at ss.
-  Neither is a sign-off limit, and slew and port skew are met.
-- Five mutants survive (one over all modules, four in control logic). Each
-  is listed in `doc/verification.rst` with the reason that no port
-  behaviour can tell it from the design.
+- The four 1.1 clock and power goals above are missed (figures in the
+  targets table). What limits them is in `runs/014-clock-structure.rst`:
+  about eight stages from a west-edge pin to 18,591 registers at ss, unequal
+  leaf loads, and idle power, which rises past its limit as gating moves
+  toward the leaves.
+- The release run for 1.1 (a clean clone, `make signoff` on the commit that
+  holds the record) has not been made.
+- Five mutants of the sign-off's draw survive (one over all modules, four in
+  control logic). Each is listed in `doc/verification.rst` with the reason
+  that no port behaviour can tell it from the design.
 - The flow's route check reads setup and hold under 1 ps more optimistic
   than the sign-off (+0.088 against +0.087 ns); the cause was not traced
   (record `012-signoff-b8c2829.rst`).
-- Revision B's setup, +0.069 ns, is 18 ps under revision A's, which misses
-  the ECO's own aim of no loss; a repair round on its extracted routes was
-  not tried (record `010-revb-eco.rst`).
+- Revision B's repair rounds keep a round that loses slack (the first round
+  read -0.036 ns before the second made it up); no round is taken back.
 - SRAM timing, power and IR drop rest on the kit's typical-only SRAM views,
   so those figures are estimates.
 - DRC density is not checked: the sign-off configuration leaves the kit's
@@ -97,6 +133,7 @@ Open:
   correlator -5 cells for its 6 new flops, inside the spread of -11 to +33
   cells between synthesis seeds, so only the ECO's own count of 181 cells
   from the patch measures the change (`doc/eco.rst`).
+- Scan chain 3 is 9 flops longer than the others after the ECO.
 
 ## Release 1.0
 
@@ -126,11 +163,40 @@ modes, and Liberty and SPEF at each corner) are built by `make views` and
 [doc/integration.rst](doc/integration.rst). The open items are those under
 Status.
 
+## Release 1.1
+
+Not made. The release needs a clean clone beside the project running
+`make signoff` on the commit that holds both revisions' sign-off record, with
+the 1.1 goals met or listed as misses. At this commit the whole sign-off of
+each revision has been run from the working checkout with the 1.1 goals,
+with the design, scripts and configuration of commit `3364b64` (run table
+rows 21 and 22; in revision A's run one reason of the pending list was worded
+differently):
+
+| Revision | Layout | Whole sign-off with the 1.1 goals | Misses |
+|---|---|---|---|
+| A | 1.0 layout (run 18), unchanged | `SIGNOFF OPEN etrk (not signed off): 28 passed; open: goals; not applicable: frozen, rebuilt, levels, faults, record` | the four clock and power goals |
+| B | `make eco` with the repair rounds, on revision A | `SIGNOFF OPEN etrk-eco (not signed off): 29 passed; open: goals; not applicable: rebuilt, levels, faults, record` | the four clock and power goals |
+
+| Figure | A (run 21) | B (run 22) | B in 1.0 (run 19) |
+|---|---|---|---|
+| Setup, func at ss | +0.087 ns | +0.099 ns | +0.069 ns |
+| Hold, ff | +0.100 ns | +0.099 ns | +0.099 ns |
+| Clock slew at typical | 124.9 ps | 130.4 ps | 130.4 ps |
+| Port register from the mean arrival | 0.286 ns | 0.282 ns | 0.282 ns |
+| clk_sample insertion, spread at ss | 5.03 ns, 0.72 ns | 5.03 ns, 0.71 ns | not recorded here |
+| Clock network, block power | 20.1 mW, 154.0 mW | 19.6 mW, 152.2 mW | not recorded here, 152.2 mW |
+| Idle power over sustained | 7.3% (1.0's `make checks`) | 7.5% (`make eco-idle-power`) | 7.5% |
+| Cells added and moved by the ECO | | 218 and 0, of 250; 2 start cells resized in place | 218 and 0 |
+
+Both runs recorded their figures (`--record`); revision A's equal those of
+1.0, and revision B's setup row moved from +0.0694 to +0.0994 ns.
+
 ## Building and testing
 
 The test command is `make ci` (what `.ci/run` calls). It runs the model
 self-check, the atan2 table check, a check that the generated cases are
-current, the sign-off's lock, design, bench, coverage and mutant checks, the
+current, the unit benches (`make unit`), the sign-off's lock, design, bench, coverage and mutant checks, the
 sign-off's lock, design and bench checks of revision B on the patched copy, the
 flow at full size through detailed routing, the floorplan and scan check,
 the sign-off's early check on the placed layout, the route check, the
@@ -140,16 +206,18 @@ failures.
 A CI run on a clean checkout of commit `b8c2829`, with an empty build
 folder, took 44 minutes on this machine; one on a clean checkout of
 `1b6919b`, with a copy of the release run's build folder, passed 13 of 13
-steps in 15 minutes.
+steps in 15 minutes. `.ci/run` with an empty HOME on a clean checkout of
+`3364b64`, with an empty build folder and revision B's whole sign-off
+running beside it, passed 14 of 14 steps in 39 minutes.
 
 `make signoff` builds revision A's GDS, hand-off views and route check, runs
 its whole sign-off and the project's own checks (`make checks`), then builds
 revision B by `make eco`, runs its route check, equivalence, scan and
-four-state checks, and its whole sign-off. On a clean checkout it took 40
+four-state checks, its idle power and hand-off views (`make eco-idle-power
+eco-views`), and its whole sign-off. On a clean checkout it took 40
 minutes of layout and 2 hours 11 minutes after that (record
-`runs/013-release.rst`). Revision B's hand-off views are built by
-`make views BUILD=build/revb`, and its idle power by the `make idle-power`
-command given in that record.
+`runs/013-release.rst`), when it did not yet build revision B's idle power
+and views.
 
 The project needs the machine's `signoff` command (the sign-off), the
 sky130A kit with its SRAM macros, and the tools that
