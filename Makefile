@@ -85,18 +85,13 @@ check-floorplan: $(BUILD)/3_place.odb
 	python3 scripts/check_floorplan.py --def $(BUILD)/3_place.def --settings $(BUILD)/2_floorplan.settings \
 	  --netlist $(BUILD)/synth/etrk.v --lef $(CELL_LEF) $(foreach sram,$(SRAMS),--lef $(KIT)/$(sram).lef)
 
-# clock trees, then timing repair at both corners in both modes; CLOCK_TREE=trunk
-# builds clk_sample's tree by script instead (gate copies, inverter trunk)
-CLOCK_TREE ?= builder
-CTS_SCRIPT = $(if $(filter trunk,$(CLOCK_TREE)),flow/cts_trunk.tcl,flow/cts.tcl)
-CTS_EXTRA = $(if $(filter trunk,$(CLOCK_TREE)),flow/clock_gates.tcl flow/clock_trunk.tcl flow/clock_balance.tcl)
-
+# clock trees, then timing repair at both corners in both modes
 $(BUILD)/cts.hash: $(BUILD)/3_place.odb FORCE
-	$(call input_hash,$(BUILD)/3_place.odb $(CORNER_SCRIPTS) $(CTS_SCRIPT) $(CTS_EXTRA) $(LAYOUT_OPTIONS) $(RULE_LEF) $(SDC_ALL),$(LAYOUT_VERSION))
+	$(call input_hash,$(BUILD)/3_place.odb $(CORNER_SCRIPTS) flow/cts.tcl $(LAYOUT_OPTIONS) $(RULE_LEF) $(SDC_ALL),$(LAYOUT_VERSION))
 
 $(BUILD)/4_cts.odb: $(BUILD)/cts.hash
 	env $(LAYOUT_ENV) START_DB=$(BUILD)/3_place.odb \
-	  $(LAYOUT) $(CTS_SCRIPT) > $(BUILD)/4_cts.log 2>&1 || { tail -20 $(BUILD)/4_cts.log; exit 1; }
+	  $(LAYOUT) flow/cts.tcl > $(BUILD)/4_cts.log 2>&1 || { tail -20 $(BUILD)/4_cts.log; exit 1; }
 	grep -E '^(cts:|4_cts )' $(BUILD)/4_cts.log
 
 cts: $(BUILD)/4_cts.odb

@@ -526,7 +526,9 @@ Outcome. Row C1 was then measured: ``make idle-power`` on the tree-stage
 database of a structure with 1,688 gate copies at the leaves gave 24.6 mW idle
 against 80.9 mW sustained, 30.4%, where the 1.0 tree's ``4_cts`` database gave
 7.3%. The structure was not adopted; release 1.1 keeps the 1.0 tree, and the
-scripts stay behind ``make cts CLOCK_TREE=trunk`` for further work. Rows C3
+scripts, which stood behind ``make cts CLOCK_TREE=trunk`` at commit
+``c5829a2``, were then taken out of the flow (``runs/014-clock-structure.rst``
+says which of its rows they rebuild). Rows C3
 and C4 were fixed in those scripts before the later trials (every branch of
 the trunk is halved the same number of times and every leaf driver's
 inversions are counted, with an error on an odd count; ``hclk`` is built by

@@ -265,14 +265,13 @@ root gates in a column beside the clock pin: every gated subtree then spanned
 the die from the west edge, the free registers waited behind twelve balancing
 buffers, and the slow corner had 5.6 ns of mean insertion and 1.1 ns of skew.
 
-``make cts CLOCK_TREE=trunk`` builds ``clk_sample``'s tree by script instead
-(``flow/cts_trunk.tcl``): every gate copied for each group of its registers
-(``flow/clock_gates.tcl``), an inverter trunk from a buffer at the pin
-(``flow/clock_trunk.tcl``) and sizing rounds on the leaves
-(``flow/clock_balance.tcl``), with ``hclk``'s tree from the tree builder as
-here. It is not the release's tree: it shortened the routed insertion to
-4.11 ns, but with gates near the leaves idle power rose past its limit and
-the spread stayed over 0.78 ns (``runs/014-clock-structure.rst``).
+A tree built by script instead (every gate copied for each group of its
+registers, an inverter trunk from a buffer at the pin and sizing rounds on
+the leaves) was tried for release 1.1 and is not the release's tree: it
+shortened the routed insertion to 4.11 ns, but with gates near the leaves
+idle power rose past its limit and the spread stayed over 0.78 ns. Its
+scripts are not in the flow; ``runs/014-clock-structure.rst`` names the
+commit that held them and the command that ran them.
 
 The tree builder would give the SRAMs a shallow tree of their own, which
 clocked them about 3 ns before the registers that take their read data. Their

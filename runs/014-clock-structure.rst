@@ -29,15 +29,22 @@ Each trial started from the placement of run 18 (``3_place`` of commit
 mean of the early and late arrival of the rising edge at every
 ``clk_sample`` register at ss and ff, on placement wires, read the way the
 flow's ``make clocks`` reads them on routed wires, by a scratch script that
-is not part of the flow. The structures were built by development versions
-of ``flow/clock_gates.tcl``, ``flow/clock_trunk.tcl`` and
-``flow/clock_balance.tcl``. The committed versions, run by ``make cts
-CLOCK_TREE=trunk`` (``flow/cts_trunk.tcl``), build the structure of the last
-row with their default settings, and the others by the settings named at the
-top of each script (``GATE_GROUP_SIZE`` and the rest, by environment); the
-rows before the scripted inverter trunk came from earlier versions and are
-not rebuilt by the committed files. The default flow, ``CLOCK_TREE`` unset,
-is the 1.0 tree, unchanged.
+is not part of the flow and was not committed.
+
+Which rows the committed files rebuild. The trial scripts
+(``flow/clock_gates.tcl``, ``flow/clock_trunk.tcl``,
+``flow/clock_balance.tcl`` and ``flow/cts_trunk.tcl``) stood in the flow at
+commit ``c5829a2`` and were taken out of ``flow/`` and the Makefile after it,
+since the release does not use them. At ``c5829a2``, ``make cts
+CLOCK_TREE=trunk`` on run 18's placement builds the structure of the last row
+(copies of at most 256 registers) with the scripts' default settings; the
+command is ``git checkout c5829a2`` and then ``make cts CLOCK_TREE=trunk`` in
+a build folder that holds run 18's placement. The first row is the tree that
+the default flow's tree stage (``make cts``) builds before its repairs, which
+every commit rebuilds. The other rows, and the routed trial below, were built by
+development versions of the scripts that no commit holds; whether the
+settings at the top of the scripts at ``c5829a2`` (``GATE_GROUP_SIZE`` and
+the rest, by environment) rebuild any of them was not tried.
 
 .. list-table:: Tree stage, ``clk_sample`` registers, placement wires
    :header-rows: 1

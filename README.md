@@ -93,8 +93,8 @@ under way and not made. What stands at this commit:
   the registers routed at 4.11 ns mean insertion (5.03 ns in 1.0) and +0.361
   ns of setup, but with gates at the leaves idle power measured 30.4%
   against the specification's 15%, and no structure came under 0.78 ns of
-  spread. The scripts stay behind `make cts CLOCK_TREE=trunk`; the default
-  flow builds the 1.0 tree.
+  spread. The trial scripts are not in the flow (the record names
+  the commit that held them and the command); the flow builds the 1.0 tree.
 - Revision B's ECO stage now repairs setup on its extracted routes: B's setup
   at ss is +0.099 ns by the route check, against the base's +0.088 ns (1.0:
   +0.070 ns), with 218 cells added, 0 moved and two start cells resized in
