@@ -314,12 +314,17 @@ resized start cells, and left the goals open: the four clock and power goals
 that revision A misses too (``signoff/pending``); its setup, +0.0994 ns,
 meets the setup goal and is above revision A's +0.0874 ns. Verdict:
 ``SIGNOFF OPEN etrk-eco (not signed off): 29 passed; open: goals``.
+The release 1.1 run, ``make signoff`` on a clean checkout of ``cbafb61``
+(run 24, ``runs/015-release-1.1.rst``), rebuilt the same ECO DEF byte for
+byte and gave ``SIGNOFF OPEN etrk-eco (not signed off): 30 passed; open:
+goals; not applicable: rebuilt, levels, faults``, the record check passing.
 
 Open
 ----
 
 - The repair rounds keep a round that loses slack: on the 1.0 base the
-  first round extracted at -0.036 ns and the second made it up. A round that
+  first round's repair took the extracted setup from +0.070 to -0.036 ns,
+  and the second round's repair brought it to +0.099 ns. A round that
   makes setup worse is not taken back, and the repair's own view of a
   resized cell's nets differed from the extraction.
 - The cone script compares by random patterns and proves nothing. Its

@@ -336,7 +336,10 @@ Open items
   repair rounds on the extracted routes now give +0.099 ns by the route
   check. Its views are built by ``make eco-views``, as shown under Views.
   Both revisions of release 1.0 passed their whole sign-off from a clean
-  checkout (``runs/013-release.rst``).
+  checkout (``runs/013-release.rst``). Release 1.1 (commit ``cbafb61``,
+  ``runs/015-release-1.1.rst``) hands over the same revision A layout and
+  revision B with the repair rounds (+0.099 ns in its whole sign-off); both
+  are SIGNOFF OPEN, not signed off, on the four clock and power goals alone.
 - The joint of the chip's met5 straps with the block's strap ends, and a top
   timed on these views, have not been tried.
 - There is no timing view of shift mode.

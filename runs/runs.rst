@@ -197,3 +197,27 @@ cells without taps, fill and decap. Area is the die.
      - 5.05
      - ``014-clock-structure.rst``
 
+   * - 23
+     - cbafb61 (clean checkout beside the project, empty build folder)
+     - 20
+     - release 1.1 run, revision A: ``make signoff``, layout byte for byte that of runs 16 and 18, SIGNOFF OPEN (the four clock and power goals)
+     - 97,185
+     - +0.087 (sign-off)
+     - 0.00
+     - +0.100
+     - no overflow
+     - 0
+     - 5.05
+     - ``015-release-1.1.rst``
+   * - 24
+     - cbafb61 (same run)
+     - 20
+     - release 1.1 run, revision B: ``make eco`` with the repair rounds on run 23's layout, ECO DEF byte for byte that of run 22, SIGNOFF OPEN (the four clock and power goals)
+     - 97,334
+     - +0.099 (sign-off)
+     - 0.00
+     - +0.099
+     - rerouted nets of the ECO only
+     - 0
+     - 5.05
+     - ``015-release-1.1.rst``

@@ -10,11 +10,16 @@ Doppler rate, quality) for every burst descriptor. It is one flat block on
 sky130hd at 102.4 MHz with twelve SRAM macros, on the frozen outline of
 2,658.3 x 1,898.6 um, taken to a routed GDS. Revision B, which adds pilot
 blocks to a burst format, is a functional ECO of 218 cells on that layout
-([doc/eco.rst](doc/eco.rst)). Release 1.0, `make signoff` on a clean checkout
-of commit `819e26c`, gave SIGNOFF PASS for revision A and for revision B.
-Release 1.1, which aims at a shallower and cheaper clock network, is not made
-yet: its clock and power goals are judged by the sign-off and missed, and
-are listed in [signoff/pending](signoff/pending) and under Status.
+([doc/eco.rst](doc/eco.rst)).
+
+**Release 1.1 is not signed off.** `make signoff` on a clean checkout of
+commit `cbafb61` gave SIGNOFF OPEN for revision A (`etrk`) and revision B
+(`etrk-eco`): four goals of the clock and power work are missed (mean
+`clk_sample` insertion, register arrival spread, clock network power and
+block power) and stand in [signoff/pending](signoff/pending). Every other
+check passed, every limit of the specification among them, and the lock
+check passed. Release 1.0, commit `819e26c`, is the last release with
+SIGNOFF PASS for both revisions.
 
 ![layout](doc/layout.png)
 
@@ -25,14 +30,15 @@ integration is covered in [doc/integration.rst](doc/integration.rst).
 
 ## Targets and results
 
-Figures are those of revision A in the release run, `make signoff` on a
-clean checkout of commit `819e26c` (run 18, record
-[runs/013-release.rst](runs/013-release.rst), run table
-[runs/runs.rst](runs/runs.rst)), whose layout is byte for byte that of run 16
-([runs/012-signoff-b8c2829.rst](runs/012-signoff-b8c2829.rst)). Revision B's
-are in the release section.
+Figures are those of revision A in the release run of 1.1, `make signoff`
+on a clean checkout of commit `cbafb61` (run 23, record
+[runs/015-release-1.1.rst](runs/015-release-1.1.rst), run table
+[runs/runs.rst](runs/runs.rst)), whose routed layout is byte for byte that
+of release 1.0 (run 18, [runs/013-release.rst](runs/013-release.rst)) and of
+run 16 ([runs/012-signoff-b8c2829.rst](runs/012-signoff-b8c2829.rst)), so
+the figures equal 1.0's. Revision B's are in the release sections.
 
-| Target | Limit | Measured (run 18) | Status |
+| Target | Limit | Measured (run 23) | Status |
 |---|---|---|---|
 | Setup, every mode and corner, 5% OCV, extracted at the largest RC | >= 0 | +0.087 ns (func, ss 100 C 1.60 V) | met |
 | Hold, every mode and corner | >= 0 | +0.100 ns (ff -40 C 1.95 V) | met |
@@ -75,25 +81,31 @@ project's scan shift, four-state and idle-power checks passed on both. The
 run records of the closure are `runs/008` (frozen-outline floorplan), `009`
 (ready port, closure rounds, cells by kind, idle power), `011` (clock
 clusters and slew), `012` (whole sign-off of revision A), `010` (revision
-B's ECO and its recorded sign-off), `013` (release run) and `014` (clock
-structure trials for release 1.1).
+B's ECO and its recorded sign-off), `013` (release 1.0 run), `014` (clock
+structure trials for release 1.1) and `015` (release 1.1 run).
 
-Release 1.1 (a shallower and cheaper clock network on both revisions) is
-under way and not made. What stands at this commit:
+Release 1.1 (a shallower and cheaper clock network on both revisions) was
+made by `make signoff` on a clean checkout of `cbafb61` beside the project
+(runs 23 and 24, record `runs/015-release-1.1.rst`). It is not signed off:
+SIGNOFF OPEN for `etrk` and `etrk-eco`, with only the four clock and power
+goals open, every other check passing and the lock check passing; the
+project's scan shift, four-state and idle-power checks passed on both
+revisions. What it holds beyond 1.0:
 
 - Both sign-off configurations judge the 1.1 goals as `[[goal]]` entries:
   mean `clk_sample` insertion at ss 3.0 ns or less, register arrival spread
   0.3 ns or less, clock network power 15.0 mW or less, block power 150.0 mW
   or less, and setup +0.087 ns or more. The first four are missed and stand
-  in `signoff/pending` with their figures and causes.
+  in `signoff/pending`, each with the released figure, the best of the
+  three attempts and what limits it.
 - Revision A keeps the 1.0 layout and clock tree. Eight clock structures
   were judged at the tree stage and one was routed (record
   `runs/014-clock-structure.rst`, and the clock structure review in
   `doc/design_review.rst`): a scripted inverter trunk with gate copies near
   the registers routed at 4.11 ns mean insertion (5.03 ns in 1.0) and +0.361
   ns of setup, but with gates at the leaves idle power measured 30.4%
-  against the specification's 15%, and no structure came under 0.78 ns of
-  spread. The trial scripts are not in the flow (the record names
+  against the specification's 15%, and no scripted structure came under
+  0.78 ns of spread. The trial scripts are not in the flow (the record names
   the commit that held them and the command); the flow builds the 1.0 tree.
 - Revision B's ECO stage now repairs setup on its extracted routes: B's setup
   at ss is +0.099 ns by the route check, against the base's +0.088 ns (1.0:
@@ -111,20 +123,20 @@ under way and not made. What stands at this commit:
 Open:
 
 - The four 1.1 clock and power goals above are missed (figures in the
-  targets table). What limits them is in `runs/014-clock-structure.rst`:
+  targets table and the release 1.1 section), so release 1.1 is not signed
+  off. What limits them is in `runs/014-clock-structure.rst`:
   about eight stages from a west-edge pin to 18,591 registers at ss, unequal
   leaf loads, and idle power, which rises past its limit as gating moves
   toward the leaves.
-- The release run for 1.1 (a clean clone, `make signoff` on the commit that
-  holds the record) has not been made.
 - Five mutants of the sign-off's draw survive (one over all modules, four in
   control logic). Each is listed in `doc/verification.rst` with the reason
   that no port behaviour can tell it from the design.
 - The flow's route check reads setup and hold under 1 ps more optimistic
   than the sign-off (+0.088 against +0.087 ns); the cause was not traced
   (record `012-signoff-b8c2829.rst`).
-- Revision B's repair rounds keep a round that loses slack (the first round
-  read -0.036 ns before the second made it up); no round is taken back.
+- Revision B's repair rounds keep a round that loses slack (the first
+  round's repair took the extracted setup from +0.070 to -0.036 ns, and the
+  second round's repair brought it to +0.099 ns); no round is taken back.
 - SRAM timing, power and IR drop rest on the kit's typical-only SRAM views,
   so those figures are estimates.
 - DRC density is not checked: the sign-off configuration leaves the kit's
@@ -165,32 +177,59 @@ Status.
 
 ## Release 1.1
 
-Not made. The release needs a clean clone beside the project running
-`make signoff` on the commit that holds both revisions' sign-off record, with
-the 1.1 goals met or listed as misses. At this commit the whole sign-off of
-each revision has been run from the working checkout with the 1.1 goals,
-with the design, scripts and configuration of commit `3364b64` (run table
-rows 21 and 22; in revision A's run one reason of the pending list was worded
-differently):
+Release 1.1 is **not signed off**. Its design, scripts, pending list and
+sign-off configurations are those of commit `cbafb61`, on which the release
+run was made: `make signoff` on a clean checkout beside the project with an
+empty build folder, 2 hours 51 minutes (runs 23 and 24, record
+[runs/015-release-1.1.rst](runs/015-release-1.1.rst)). Later commits change
+documents only. Both verdicts are SIGNOFF OPEN with only the four clock and
+power goals open; every other check passed, every limit of the
+specification among them, and the lock and record checks passed. The
+sign-off record it was compared with is that of runs 21 and 22 (commit
+`b6ce54a`). Release 1.0 (`819e26c`) is the last release with SIGNOFF PASS
+for both revisions.
 
-| Revision | Layout | Whole sign-off with the 1.1 goals | Misses |
+| Revision | Layout | Whole sign-off (`make signoff`, clean checkout of `cbafb61`) | Open |
 |---|---|---|---|
-| A | 1.0 layout (run 18), unchanged | `SIGNOFF OPEN etrk (not signed off): 28 passed; open: goals; not applicable: frozen, rebuilt, levels, faults, record` | the four clock and power goals |
-| B | `make eco` with the repair rounds, on revision A | `SIGNOFF OPEN etrk-eco (not signed off): 29 passed; open: goals; not applicable: rebuilt, levels, faults, record` | the four clock and power goals |
+| A, the frozen RTL | 1.0 layout, rebuilt byte for byte (run 23) | `SIGNOFF OPEN etrk (not signed off): 29 passed; open: goals; not applicable: frozen, rebuilt, levels, faults` | the four goals below |
+| B, pilot blocks (burst format 1) | `make eco` with the repair rounds on run 23's layout (run 24) | `SIGNOFF OPEN etrk-eco (not signed off): 30 passed; open: goals; not applicable: rebuilt, levels, faults` | the four goals below |
 
-| Figure | A (run 21) | B (run 22) | B in 1.0 (run 19) |
+| Goal (1.1) | Bound | A (run 23) | B (run 24) | Best of three attempts |
+|---|---|---|---|---|
+| `clk_sample` mean insertion at ss | <= 3.0 ns | 5.029 ns | 5.034 ns | 4.11 ns routed, at 30.4% idle power |
+| Register arrival spread at ss | <= 0.3 ns | 0.719 ns | 0.712 ns | 0.275 ns at the tree stage only |
+| Clock network power at the workload | <= 15.0 mW | 20.07 mW | 19.63 mW | none lower |
+| Block power at the workload | <= 150.0 mW | 154.05 mW | 152.23 mW | none lower |
+| Setup, func at ss | >= +0.087 ns | +0.087 ns | +0.099 ns | met |
+
+| Figure | A (run 23) | B (run 24) | B in 1.0 (run 19) |
 |---|---|---|---|
 | Setup, func at ss | +0.087 ns | +0.099 ns | +0.069 ns |
 | Hold, ff | +0.100 ns | +0.099 ns | +0.099 ns |
 | Clock slew at typical | 124.9 ps | 130.4 ps | 130.4 ps |
 | Port register from the mean arrival | 0.286 ns | 0.282 ns | 0.282 ns |
-| clk_sample insertion, spread at ss | 5.03 ns, 0.72 ns | 5.03 ns, 0.71 ns | not recorded here |
-| Clock network, block power | 20.1 mW, 154.0 mW | 19.6 mW, 152.2 mW | not recorded here, 152.2 mW |
-| Idle power over sustained | 7.3% (1.0's `make checks`) | 7.5% (`make eco-idle-power`) | 7.5% |
+| IR drop | 0.45% (8.0 mV) | 0.45% (8.0 mV) | 0.45% (8.0 mV) |
+| DRC, LVS | 0, clean | 0, clean | 0, clean |
+| Idle power over sustained (`make checks`, `make eco-idle-power`) | 7.3% (4.336 of 59.381 mW) | 7.5% (4.321 of 57.285 mW) | 7.5% |
+| Scan shift, four-state run | 16 of 16 chains, pass | 16 of 16 chains, pass | pass |
 | Cells added and moved by the ECO | | 218 and 0, of 250; 2 start cells resized in place | 218 and 0 |
 
-Both runs recorded their figures (`--record`); revision A's equal those of
-1.0, and revision B's setup row moved from +0.0694 to +0.0994 ns.
+No figure differs from the working checkout's sign-offs of the same layouts
+(runs 21 and 22); those had the record check not applicable, since they
+wrote the record, which is the one passed check fewer in their verdict
+lines. `make signoff` also built the hand-off views of both revisions
+(`build/etrk/handoff`, `build/revb/handoff`; [doc/integration.rst](doc/integration.rst)).
+
+Open items of release 1.1, besides the four goals:
+
+- Five mutants of the sign-off's draw survive (`doc/verification.rst`).
+- The route check reads under 1 ps more optimistic than the sign-off.
+- SRAM timing, power and IR drop rest on typical-only SRAM views (estimates).
+- DRC density is not checked (`[decks] density` is off).
+- Revision B's ECO keeps a repair round that loses slack: the first round's
+  repair took the extracted setup from +0.070 to -0.036 ns, and the second
+  round's repair brought it to +0.099 ns.
+- Scan chain 3 is nine flops longer than the others after the ECO.
 
 ## Building and testing
 
@@ -214,10 +253,9 @@ running beside it, passed 14 of 14 steps in 39 minutes.
 its whole sign-off and the project's own checks (`make checks`), then builds
 revision B by `make eco`, runs its route check, equivalence, scan and
 four-state checks, its idle power and hand-off views (`make eco-idle-power
-eco-views`), and its whole sign-off. On a clean checkout it took 40
-minutes of layout and 2 hours 11 minutes after that (record
-`runs/013-release.rst`), when it did not yet build revision B's idle power
-and views.
+eco-views`), and its whole sign-off. On a clean checkout of `cbafb61` with
+an empty build folder it took 2 hours 51 minutes, 29 of them for revision
+A's layout, views and route check (record `runs/015-release-1.1.rst`).
 
 The project needs the machine's `signoff` command (the sign-off), the
 sky130A kit with its SRAM macros, and the tools that
