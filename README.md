@@ -230,6 +230,8 @@ Open items of release 1.1, besides the four goals:
   repair took the extracted setup from +0.070 to -0.036 ns, and the second
   round's repair brought it to +0.099 ns.
 - Scan chain 3 is nine flops longer than the others after the ECO.
+- Revision B's cell estimate (`make eco-cells`) sits inside the spread
+  between synthesis seeds; only the ECO's own count measures the change.
 
 ## Building and testing
 
@@ -247,7 +249,9 @@ folder, took 44 minutes on this machine; one on a clean checkout of
 `1b6919b`, with a copy of the release run's build folder, passed 13 of 13
 steps in 15 minutes. `.ci/run` with an empty HOME on a clean checkout of
 `3364b64`, with an empty build folder and revision B's whole sign-off
-running beside it, passed 14 of 14 steps in 39 minutes.
+running beside it, passed 14 of 14 steps in 39 minutes; and on a clean
+checkout of `cbafb61` (the release 1.1 commit), with an empty build folder,
+14 of 14 in 23 minutes.
 
 `make signoff` builds revision A's GDS, hand-off views and route check, runs
 its whole sign-off and the project's own checks (`make checks`), then builds
