@@ -536,3 +536,128 @@ the tree builder from its root while ``clk_sample``'s port is cut off from
 the tree). Rows C2 and C5 to C11 apply to the scripted structure only and are
 not covered, since it did not go into the layout. The trials and the
 measurement are in ``runs/014-clock-structure.rst``.
+
+Spare cells and revision C review (release 1.2)
+-----------------------------------------------
+
+Release 1.2 puts clusters of spare cells into revision A's base layers and
+makes revision C (pilot blocks after every 128 data symbols) as a metal-only
+ECO on revision B's routed database. The plan of that change was first read
+against the requirements, the floorplan document, the specification's
+revision B sections and the sign-off configurations, with cell delays from
+the slow Liberty file and wire RC from the platform's layer table. Nothing
+was run for it. Its findings and what answers each are below. Rows marked
+(not yet run) name a test or run of a later step of the release that has not
+been made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The regions where late changes land have no room for spares. Beside
+       the replica banks the cells start at 49.7% of a 50% limit, which
+       leaves 1,000 to 1,650 um2, seven to eleven clusters of about 140 um2,
+       and the host strip is sized at exactly 60%. Band 1 has room for about
+       150 clusters.
+     - high
+     - Each region is sized for its cells and its spare clusters together,
+       at the region's own spare pitch, so that it keeps its starting
+       utilization limit with the spares counted. The limits stay as they
+       are, and band 1 gives up the height that band 2 needs.
+     - Floorplan check of every region with the spares counted, on the
+       layout with spares (not yet run).
+   * - P2
+     - 200 um of met2 costs 2 to 3 ps of RC, but a spare ``nand2_1`` or flop
+       that drives the 27 fF of that wire adds 0.20 to 0.25 ns at ss and an
+       ``xor2_1`` 0.6 ns, so a spare pitch set by wire delay leaves spares
+       that no path of a tight unit can use.
+     - high
+     - The reach of a spare is derived per unit from the stage delay it
+       adds at ss (the Liberty tables for the path's driver into the tap
+       wire and the spare's pin, and for the spare into the wire back and
+       the load, slews included, with the cluster's buffer first on long
+       taps) against the setup slack of the unit's worst tenth of
+       endpoints less the 0.087 ns goal. The pitch follows per unit, 90 um
+       in the extension correlator (see the floorplan document, Spare
+       cells).
+     - ``scripts/spare_reach.py`` on the slow-corner endpoint slacks of
+       release 1.1's routed revision A (floorplan document); revision C's
+       setup at ss after its ECO stage (not yet run).
+   * - P3
+     - Revision C would read revision B's ``ID`` (0x4554_0002), yet a
+       320-symbol format 1 burst has one pilot block in revision B and two
+       in revision C, so software cannot tell the parts apart.
+     - high
+     - Revision C reads 0x4554_0003, made by spare cells beside the host
+       interface, with a row in the interface table.
+     - Revision C's test reads ``ID`` and checks 0x4554_0003 (not yet run).
+   * - P4
+     - The record check compares each level with ``runs/signoff.csv``, which
+       has no ``etrk-revc`` rows and whose ``etrk`` and ``etrk-eco`` rows are
+       those of the layouts without spares, so the release run would end in
+       SIGNOFF FAIL after four hours.
+     - high
+     - Before the release run each level's whole sign-off runs with
+       ``--record`` on the release commit's layouts, and the file is
+       committed.
+     - The three record runs (not yet run).
+   * - P5
+     - The router moves neighbouring wires and clock trunks when it routes
+       changed nets (revision B's ECO moved 477 nets on met4 and met5), so
+       "only the changed nets are routed again" cannot hold as stated.
+     - high
+     - Revision C's stage holds the other nets' wiring where the router
+       allows it and writes every net whose wiring changed, by layer.
+     - The changed-net list of revision C's stage and its ``frozen`` check
+       (not yet run).
+   * - P6
+     - A spare flop left on the ``clk_sample`` root becomes a leaf of its
+       own, balanced to about 5 ns and running while idle.
+     - low
+     - Each spare flop takes the clock net of the nearest register of its
+       unit and clock at placement, before the tree is built, so the tree
+       builder puts it into that register's gated subtree.
+     - ``make clocks`` and ``make idle-power`` on the layout with spares
+       (not yet run).
+   * - P7
+     - ``hclk`` spares in every cluster would put host-domain flops far
+       from the host interface and into the tracker's regions.
+     - low
+     - Only the clusters of the host strip carry ``hclk`` flops, and they
+       join chain 0.
+     - Scan stitching report and ``make scan-sim`` on the layout with
+       spares (not yet run).
+   * - P8
+     - Spare flops of another kind, or without the asynchronous clear,
+       could not take the place of the design's registers.
+     - low
+     - Spare flops are ``sdfrtp_1`` with their clear on the reset net of the
+       nearest register of their unit and clock, ``D`` tied low, ``SCE`` on
+       ``scan_en`` and stitched into the chains.
+     - ``make xcheck`` and ``make scan-sim`` on the layout with spares (not
+       yet run).
+   * - P9
+     - The sign-off's ``base_layers`` comparison counts fill cells, so a
+       metal-only stage that refills the rows would fail it.
+     - low
+     - Revision C's stage leaves the fill as it is.
+     - Revision C's ``frozen`` check with ``base_layers`` kept (not yet run).
+   * - P10
+     - Revision B's ``[frozen]`` except list names the removed gates of the
+       base without spares by number, so it would not match the new base.
+     - low
+     - The list is written again from the ECO stage's cell report on the
+       new base.
+     - Revision B's ``frozen`` check on the new base (not yet run).
+   * - P11
+     - The README and the floorplan document give different region figures
+       (49.5% and 59.3% against 49.7% and 59.6%).
+     - low
+     - Both take their figures from one floorplan check, named in each.
+     - The floorplan check of the layout with spares (not yet run).

@@ -319,6 +319,68 @@ The release 1.1 run, ``make signoff`` on a clean checkout of ``cbafb61``
 byte and gave ``SIGNOFF OPEN etrk-eco (not signed off): 30 passed; open:
 goals; not applicable: rebuilt, levels, faults``, the record check passing.
 
+Revision C plan
+---------------
+
+Revision C is revision B with the pilot blocks of burst format 1 after every
+128 data symbols instead of every 256, still none after the last, and
+``ID`` reading 0x4554_0003. It is made as a metal-only ECO on revision B's
+routed database: only spare cells of the base (floorplan document, Spare
+cells) and tie connections are rewired, and no cell is added, removed,
+moved or resized. Its RTL and test changes are a second patch,
+``eco/revc.patch``, applied over revision B's patched copy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Change
+     - Spares (estimate)
+   * - Extension correlator
+     - The pilot counter is loaded when symbol 128 j + 127 is read and more
+       data follow: ``symbol[6:0]`` is compared with 0x7f instead of
+       ``symbol[7:0]`` with 0xff.
+     - none where the compare's gate takes ``symbol[7]`` directly (that input
+       is tied high instead), otherwise one or two gates
+   * - Sequencer
+     - The span after the refinement counts ``floor((L - 1) / 128)`` pilot
+       blocks: ``owner_length[3:1]`` sixteens, which reach the span's bit 6,
+       so the pilot term is added to ``owner_length + 1`` instead of being
+       placed beside it.
+     - about ten gates (a five-bit increment by one or two, and the new bits
+       into the adder's inputs)
+   * - AHB-Lite slave
+     - ``ID`` reads 0x4554_0003: bit 0 of the read data is set on a read of
+       ``ID``.
+     - one or two gates beside the host interface
+
+The stage runs in these steps:
+
+1. The patched copy is synthesized, and its netlist is ``files.synth`` of
+   ``signoff/etrk-revc.toml``, so that equivalence is proved against
+   revision C's RTL.
+2. The cone script lists the changed cones as gates. A mapping step binds
+   each new gate to a free spare of its kind in the nearest cluster within
+   the unit's reach, rewriting a kind that the clusters lack into their kinds
+   (an ``and2`` as ``nand2`` and ``inv``), and moves the connections of the
+   cones' dead gates to a tie cell so that they hold no net of the design.
+3. In a session read from revision B's routed DEF, every net that keeps its
+   pins is made special with its shapes as special wires, the changed nets
+   are routed, and their wiring is written into the patched DEF. The fill
+   stays as it is.
+4. The changed nets are listed with their wire length by layer before and
+   after, and setup and hold are timed at ss and ff on extracted parasitics
+   before and after. If setup at ss falls below +0.087 ns, the failing path
+   is repaired by moving a spare stage to a nearer cluster or by a second
+   routing; a cell is never added. If that cannot hold the goal, the spare
+   plan in the base is revisited once before the miss is listed.
+
+``signoff/etrk-revc.toml`` has revision B's limits and goals and a
+``[frozen]`` table whose start is revision B's routed DEF and which keeps
+``base_layers``, ``clock_tree``, ``pins``, ``pin_order``, ``ports`` and
+``outline``. Revision C gets its own hand-off views, idle power, scan shift
+and four-state runs, and a picture of the changed nets in ``doc/``.
+
 Open
 ----
 

@@ -249,6 +249,149 @@ mux of the synchronizer) is placed beside the pin that drives it, and repair
 buffers the wire from there to the root. Repair keeps the upper nets of the
 tree and may still buffer the leaf nets.
 
+Spare cells
+-----------
+
+Revision A carries clusters of spare cells in its base layers, so that a
+change found after the base masks are made needs new metal masks only. Each
+cluster holds the kinds that revision B's patch used most (its 181 added
+cells were mainly inverters, two-input gates, and-or gates, exclusive-ors,
+full adders and 15 flops with the asynchronous clear) and those that
+revision C's pilot spacing needs (a compare input, an increment by two and
+one bit of ``ID``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Area (um2)
+   * - ``inv_1``, ``nand2_1``, ``nor2_1``
+     - 2 each
+     - 22.5
+   * - ``nand3_1``, ``a21oi_1``, ``o21ai_1``
+     - 1 each
+     - 15.0
+   * - ``a22oi_1``, ``mux2_1``, ``xor2_1``, ``xnor2_1``
+     - 1 each
+     - 36.3
+   * - ``fa_1``
+     - 1
+     - 20.0
+   * - ``buf_4``, for long taps
+     - 1
+     - 7.5
+   * - ``conb_1``, the tie cell
+     - 1
+     - 3.8
+   * - ``sdfrtp_1``, scan flop with asynchronous clear
+     - 2
+     - 62.6
+   * - Cluster
+     - 18
+     - 167.6
+
+How far a spare may stand from the path that uses it follows from the delay
+it adds at the slow corner, not from the wire's own RC: 200 um of met2 costs
+2 to 3 ps of RC, but its 27 fF costs a weak gate a few hundred picoseconds.
+``scripts/spare_reach.py`` takes the Liberty tables at ss for the path's
+driver (a ``nand2_1`` with 5 fF of its own load) into the tap wire and the
+spare's input, and for the spare into the wire back and a 4.5 fF load pin,
+slews included, with the cluster's ``buf_4`` after the spare where that is
+faster. A unit may spend the setup slack of its worst tenth of endpoints
+less the 0.087 ns goal, and the reach is the longest tap at which every gate
+kind but the full adder and the multiplexer still fits. Those two add 0.9 and
+1.4 ns on their own and serve paths with more slack. The slacks are those of
+release 1.1's routed revision A at ss on the largest RC (``make unit-slack``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Tenth-percentile slack (ns)
+     - Reach (um)
+     - Pitch (um)
+   * - Extension correlator
+     - 1.004
+     - 90
+     - 90
+   * - Replica control
+     - 2.572
+     - 645
+     - 90, with the extension correlator
+   * - Sequencer and descriptor table
+     - 1.462
+     - 245
+     - 100
+   * - Peak search
+     - 1.458
+     - 245
+     - 100
+   * - Measurement queue
+     - 1.491
+     - 255
+     - 100
+   * - Registers
+     - 1.846
+     - 390
+     - 100
+   * - Host interface
+     - 4.505
+     - 1,340
+     - 100
+   * - Lanes
+     - 1.672
+     - 325
+     - 300
+   * - Lag-sum unit
+     - 1.842
+     - 390
+     - 300
+   * - Correlator bank's common registers
+     - 3.844
+     - 1,100
+     - 300
+   * - Ingest
+     - 0.762
+     - 50
+     - 300
+   * - Predictor
+     - 0.663
+     - 30
+     - 300
+
+Late changes land in the first seven units, so they get a cluster within
+about 100 um of every cell, and the extension correlator, whose slack is
+least, within 90 um. The rest get a 300 um grid. A spare there serves a path
+with at least 1.18 ns of slack (an ``xor2_1`` at 150 um, plus the goal), which
+73% of the ingest endpoints, 79% of the predictor's, 97% of the lanes' and
+95% of the lag-sum unit's have.
+
+The spare script (``flow/spares.tcl``) runs after global placement, before
+the chains are stitched and the reset and scan enable trees are built. The
+regions get clusters on a grid of their pitch over each of their boxes, so
+many along and across a box as its length over the pitch, rounded, and at
+least one: beside the replica banks at 90 um, the host strip at 100 um and
+each lane group at 300 um. Each cluster joins its region's group. Outside
+the regions each unit, densest first, gets a cluster at the centre of its
+registers in each square of its pitch that holds at least eight of them,
+unless a cluster already stands within half a pitch. The gates and the tie
+cell are dont_touch, and every gate input and each flop's ``D`` is tied low
+through the cluster's ``conb_1``. The flops stay open to the tree builder
+and to repair. Each takes the clock and clear nets of the nearest register
+of its unit, so the tree builder puts it in that register's gated subtree
+and using it changes neither the tree nor the chains. Only the clusters of
+the host strip take the nearest ``hclk`` register, and their flops join
+chain 0. ``SCE`` is on ``scan_en``, and the flops are stitched into the
+chains with the rest.
+
+The regions are sized with their clusters counted. Beside the replica banks
+the region is widened until its cells and the clusters of its 90 um grid
+start at 49.5%, the host strip until its cells and clusters start at 60%,
+and each lane group is sized at 59.5% less the area share of a 300 um grid
+(0.19%). Outside the regions the clusters count in band 1 and the zones,
+whose limit is 60%.
+
 Clock trees
 -----------
 
