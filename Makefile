@@ -26,7 +26,7 @@ SRAM_GDS = $(foreach sram,$(SRAMS),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macr
 CELL_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
 TECH_LEF = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
 
-.PHONY: all synth floorplan place check-floorplan cts route gds views picture check-route clocks clean ci signoff unit FORCE
+.PHONY: all synth floorplan place check-floorplan cts route gds views picture check-route clocks unit-slack clean ci signoff unit FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -60,7 +60,7 @@ synth: $(BUILD)/synth/etrk.v
 
 # floorplan, grid, taps and scan flops
 $(BUILD)/floorplan.hash: $(BUILD)/synth/etrk.v $(KIT_VIEWS) FORCE
-	$(call input_hash,$(BUILD)/synth/etrk.v flow/setup.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl $(SDC_ALL) $(KIT_VIEWS),$(TARGET_UTILIZATION) $(LAYOUT_VERSION))
+	$(call input_hash,$(BUILD)/synth/etrk.v flow/setup.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl flow/spares.tcl $(SDC_ALL) $(KIT_VIEWS),$(TARGET_UTILIZATION) $(LAYOUT_VERSION))
 
 $(BUILD)/2_floorplan.odb: $(BUILD)/floorplan.hash
 	env $(LAYOUT_ENV) NETLIST=$(BUILD)/synth/etrk.v TARGET_UTILIZATION=$(TARGET_UTILIZATION) \
@@ -71,12 +71,12 @@ floorplan: $(BUILD)/2_floorplan.odb
 
 # global placement, scan stitching, repair and detailed placement
 $(BUILD)/place.hash: $(BUILD)/2_floorplan.odb FORCE
-	$(call input_hash,$(BUILD)/2_floorplan.odb flow/setup.tcl flow/place.tcl flow/scan.tcl flow/trees.tcl flow/clock_nets.tcl $(SDC_ALL),$(PLACE_DENSITY) $(LAYOUT_VERSION))
+	$(call input_hash,$(BUILD)/2_floorplan.odb flow/setup.tcl flow/place.tcl flow/scan.tcl flow/trees.tcl flow/clock_nets.tcl flow/spares.tcl $(SDC_ALL),$(PLACE_DENSITY) $(LAYOUT_VERSION))
 
 $(BUILD)/3_place.odb: $(BUILD)/place.hash
 	env $(LAYOUT_ENV) START_DB=$(BUILD)/2_floorplan.odb PLACE_DENSITY=$(PLACE_DENSITY) \
 	  $(LAYOUT) flow/place.tcl > $(BUILD)/3_place.log 2>&1 || { tail -20 $(BUILD)/3_place.log; exit 1; }
-	grep -E '^scan:' $(BUILD)/3_place.log
+	grep -E '^(scan|spares):' $(BUILD)/3_place.log
 	cat $(BUILD)/3_place_wns.rpt
 
 place: $(BUILD)/3_place.odb
@@ -188,6 +188,16 @@ clocks: $(BUILD)/6_final.odb $(ROUTE_CHECKS)/rc_max.spef $(ROUTE_CHECKS)/rc_min.
 	env $(LAYOUT_ENV) START_DB=$(BUILD)/6_final.odb SPEF_DIR=$(ROUTE_CHECKS) $(LAYOUT) flow/clock_report.tcl > $(BUILD)/clocks.log 2>&1 \
 	  || { tail -20 $(BUILD)/clocks.log; exit 1; }
 	cat $(BUILD)/clocks.rpt
+
+# each register's setup slack at ss, and from it the reach of a spare cell per unit
+SPARE_KINDS = inv_1 nand2_1 nor2_1 nand3_1 a21oi_1 o21ai_1 a22oi_1 xor2_1 xnor2_1 sdfrtp_1
+SPARE_SLOW_KINDS = mux2_1 fa_1 buf_4 conb_1
+
+unit-slack: $(BUILD)/6_final.odb $(ROUTE_CHECKS)/rc_max.spef
+	env $(LAYOUT_ENV) START_DB=$(BUILD)/6_final.odb SPEF=$(ROUTE_CHECKS)/rc_max.spef OUT=$(BUILD)/unit_slack.txt \
+	  $(LAYOUT) flow/unit_slack.tcl > $(BUILD)/unit_slack.log 2>&1 || { tail -20 $(BUILD)/unit_slack.log; exit 1; }
+	python3 scripts/spare_reach.py --liberty $(ECO_LIBERTY) --slack $(BUILD)/unit_slack.txt \
+	  --kinds $(addprefix sky130_fd_sc_hd__,$(SPARE_KINDS) $(SPARE_SLOW_KINDS)) --reach-kinds $(addprefix sky130_fd_sc_hd__,$(SPARE_KINDS))
 
 clean:
 	rm -rf $(BUILD)

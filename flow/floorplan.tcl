@@ -1,5 +1,6 @@
 source flow/setup.tcl
 source flow/scan.tcl
+source flow/spares.tcl
 read_netlist
 
 set block [ord::get_db_block]
@@ -276,7 +277,27 @@ dict for {lane area} $lane_area {
   set lane_total [expr {$lane_total + $area}]
 }
 set lane_start 0.595
-set band_two_need [expr {[area_of {u_extend u_replica}] / 0.495 + $lane_total / $lane_start + [area_of u_host] / 0.6 + 16.0 * ($core_right - $core_left)}]
+
+# Spare clusters count in the regions' sizing: each region keeps its starting
+# utilization with the clusters of its own pitch.
+set spare_area [spare_cluster_area]
+proc spare_share {region} {
+  set pitch [dict get $::spare_region_pitch $region]
+  return [expr {$::spare_area / ($pitch * $pitch)}]
+}
+set lane_start_cells [expr {$lane_start - [spare_share lanes_0]}]
+
+# the host strip along the north pins, taller by its row of clusters
+set host_width [expr {$core_right - [row_end C] - $halo}]
+set host_height 20.0
+for {set round 0} {$round < 4} {incr round} {
+  set host_spares [spare_grid_area 0 0 $host_width $host_height [dict get $spare_region_pitch host]]
+  set host_height [expr {max(20.0, ([area_of u_host] + $host_spares) / (0.6 * $host_width))}]
+}
+set host_spares [spare_grid_area 0 0 $host_width $host_height [dict get $spare_region_pitch host]]
+
+set band_two_need [expr {[area_of {u_extend u_replica}] / (0.495 - [spare_share beside_replica]) + $lane_total / $lane_start_cells \
+  + ([area_of u_host] + $host_spares) / 0.6 + 16.0 * ($core_right - $core_left)}]
 
 set band_width [expr {$core_right - $core_left}]
 set row_a_top [expr {$row_a_bottom + [row_height A]}]
@@ -286,7 +307,7 @@ set south_east [expr {($core_right - [row_end A] - $halo) * ($row_a_top + $face_
 set opening [expr {($opening_right - $opening_left) * ([row_height B] + 2 * $face_halo)}]
 set free [expr {$band_width * $between + $north_east + $south_east + $opening}]
 set share [expr {$cell_area / $free}]
-set host_room [expr {[area_of u_host] / 0.6}]
+set host_room [expr {([area_of u_host] + $host_spares) / 0.6}]
 set band_two_height [expr {($band_two_need - $host_room - $opening) / $band_width}]
 set band_two_height [expr {min(max($band_two_height, 0.2 * $between), 0.8 * $between)}]
 set row_b_top [expr {$row_c_bottom - 2 * $face_halo - $band_two_height}]
@@ -444,14 +465,20 @@ set row_c_low [expr {$row_c_low - $strip}]
 set row_b_high [expr {$row_b_high + $strip}]
 set band_two_height [expr {$row_c_low - $row_b_high}]
 
-# the extension correlator and the replica control beside the replica banks start at 49.5%, within the 50% that the change in that region needs
+# the extension correlator and the replica control beside the replica banks
+# start at 49.5% with their spare clusters, within the 50% that the change in
+# that region needs
 set beside_replica_units {u_extend u_replica}
-set beside_replica_right [expr {$core_left + [area_of $beside_replica_units] / (0.495 * $band_two_height)}]
+set beside_replica_width [expr {[area_of $beside_replica_units] / (0.495 * $band_two_height)}]
+for {set round 0} {$round < 4} {incr round} {
+  set beside_replica_spares [spare_grid_area 0 0 $beside_replica_width $band_two_height [dict get $spare_region_pitch beside_replica]]
+  set beside_replica_width [expr {([area_of $beside_replica_units] + $beside_replica_spares) / (0.495 * $band_two_height)}]
+}
+set beside_replica_right [expr {$core_left + $beside_replica_width}]
 make_region beside_replica [list [list $core_left $row_b_high $beside_replica_right $row_c_low]] \
   [members [list in_units $beside_replica_units]]
 
 # the host interface takes a strip along the north pins
-set host_height [expr {max(20.0, [area_of u_host] / (0.6 * ($core_right - $north_east_left)))}]
 set host_bottom [expr {$core_top - $host_height}]
 make_region host [list [list $north_east_left $host_bottom $core_right $core_top]] [members [list in_units u_host]]
 
@@ -485,7 +512,7 @@ for {set group 0} {$group < 4 && $lanes > 0} {incr group} {
   set last [expr {($group + 1) * $lanes / 4 - 1}]
   set need 0.0
   for {set lane $first} {$lane <= $last} {incr lane} {
-    set need [expr {$need + [dict get $lane_area $lane] / $lane_start}]
+    set need [expr {$need + [dict get $lane_area $lane] / $lane_start_cells}]
   }
   set boxes {}
   while {$need > 1.0} {

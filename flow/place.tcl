@@ -2,6 +2,7 @@ source flow/setup.tcl
 source flow/scan.tcl
 source flow/trees.tcl
 source flow/clock_nets.tcl
+source flow/spares.tcl
 read_design
 
 # Regions are closed to cells outside their groups, so a buffer that repair
@@ -101,6 +102,7 @@ proc join_regions {before} {
 set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0 sky130_fd_sc_hd__o21ai_0} -left 1 -right 1
 
 global_placement -timing_driven -density $::env(PLACE_DENSITY) -skip_io
+insert_spare_clusters $::env(RESULTS)/spare_cells.txt
 
 # legalizing brings region members that global placement left outside into
 # their boxes, so that chains and trees are built on the final places

@@ -2,7 +2,9 @@
 """Hold a placed layout of etrk to its floorplan and scan targets.
 
 Reads the placed DEF, the LEF views, the synthesized netlist and the
-settings file that the floorplan step writes. Prints every figure and exits
+settings file that the floorplan step writes. Spare cells (named spare_*)
+count in every region's starting utilization and are reported apart from the
+design's own cells. Prints every figure and exits
 with 1 when any of them misses its target.
 """
 
@@ -389,11 +391,18 @@ def main():
     starting = 0.0
     placed_cells = 0
     placed_area = 0.0
+    spare_cells = 0
+    spare_area = 0.0
     cells = []
     for name, (master, x, y, _) in components.items():
         if master.startswith("sky130_sram") or master.startswith(NOT_COUNTED):
             continue
         area = sizes[master][0] * sizes[master][1]
+        if name.startswith("spare_"):
+            spare_cells += 1
+            spare_area += area
+            cells.append((x + sizes[master][0] / 2, y + sizes[master][1] / 2, area))
+            continue
         placed_cells += 1
         placed_area += area
         if name in synthesized:
@@ -401,7 +410,9 @@ def main():
             cells.append((x + sizes[master][0] / 2, y + sizes[master][1] / 2, area))
     utilization = 100.0 * starting / free
     check.figure("synthesized cell area with scan (um2)", f"{starting:.0f}", True, "")
-    check.figure("placed cells (no taps, fill, decap)", placed_cells, True, "")
+    check.figure("placed cells (no taps, fill, decap, spares)", placed_cells, True, "")
+    check.figure("spare cells", spare_cells, True, "")
+    check.figure("spare cell area (um2)", f"{spare_area:.0f}", True, "")
     # the outline was fixed from 55% with the netlist at RTL freeze; later cells only show here
     check.figure("utilization, starting (%)", f"{utilization:.1f}", True, "55 at RTL freeze")
     check.figure("utilization, placed (%)", f"{100.0 * placed_area / free:.1f}", True, "")
@@ -420,6 +431,13 @@ def main():
         area = sum(a for x, y, a in cells if box[0] <= x < box[2] and box[1] <= y < box[3])
         share = 100.0 * area / ((box[2] - box[0]) * (box[3] - box[1]))
         check.figure("starting utilization, beside replica (%)", f"{share:.1f}", share <= arguments.max_beside_replica, f"<= {arguments.max_beside_replica:g}")
+    for region, boxes in sorted(settings["region"].items()):
+        if region == "beside_replica":
+            continue
+        area = sum(a for x, y, a in cells if any(b[0] <= x < b[2] and b[1] <= y < b[3] for b in boxes))
+        room = sum((b[2] - b[0]) * (b[3] - b[1]) for b in boxes)
+        share = 100.0 * area / room
+        check.figure(f"starting utilization, {region} (%)", f"{share:.1f}", share <= arguments.max_region, f"<= {arguments.max_region:g}")
 
     # wires across row B, counted against the vertical tracks of each opening (met2 and met4)
     if len(macros) == 12:
