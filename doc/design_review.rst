@@ -583,9 +583,9 @@ been made.
        wire and the spare's pin, and for the spare into the wire back and
        the load, slews included, with the cluster's buffer first on long
        taps) against the setup slack of the unit's worst tenth of
-       endpoints less the 0.087 ns goal. The pitch follows per unit, 90 um
-       in the extension correlator (see the floorplan document, Spare
-       cells).
+       endpoints less the 0.087 ns goal. The pitch follows per unit, 70 um
+       in the extension correlator once row Q2 is applied (see the
+       floorplan document, Spare cells).
      - ``scripts/spare_reach.py`` on the slow-corner endpoint slacks of
        release 1.1's routed revision A (floorplan document); revision C's
        setup at ss after its ECO stage (not yet run).
@@ -661,3 +661,97 @@ been made.
      - low
      - Both take their figures from one floorplan check, named in each.
      - The floorplan check of the layout with spares (not yet run).
+
+The detailed spare plan (floorplan document, Spare cells) and the revision C
+plan (ECO document) were then reviewed against the requirements and the
+specification alone. The review ran a copy of the reach model on the slow
+Liberty tables and the platform's wire RC; nothing else was run. Its
+findings follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Q1
+     - A cluster at the centre of a 300 um square is 300 um of routed wire
+       from the square's corner, not 150 um, so a spare there needs about
+       1.56 ns of slack and serves fewer ingest and predictor paths than
+       stated.
+     - medium
+     - The worst tap of a grid is taken as one pitch. ``scripts/spare_reach.py``
+       gives the share of each unit's endpoints with the slack for it, and
+       the floorplan document states it (60% of ingest and 63% of the
+       predictor at 300 um). These units take no late change in the plan
+       and keep the sparse grid.
+     - ``make unit-slack`` on release 1.1's routed revision A.
+   * - Q2
+     - Beside the replica banks the pitch equals the 90 um reach. Counts
+       rounded to the nearest integer space clusters up to 1.5 pitches
+       apart (112 um in a band just under 135 um high), and on met1 rather
+       than met2 the reach is about 75 um.
+     - medium
+     - Cluster counts are rounded up, so no two are more than a pitch
+       apart. The reach is computed on met1's capacitance (70 um in the
+       extension correlator), and the region beside the replica banks
+       takes a 70 um pitch, the lanes 250 um.
+     - Floorplan check of the region with its clusters counted, on the
+       layout with spares (not yet run).
+   * - Q3
+     - Revision C's span change needs about ten gates three levels deep
+       with two ``xor2`` and two ``xnor2``, so it spans two clusters. At the
+       sequencer's 245 um reach the chain adds 1.62 ns against a 1.375 ns
+       budget, and each tap slows the tapped net's other loads.
+     - medium
+     - Each cluster holds two ``xor2_1`` and two ``xnor2_1``. Revision C's
+       mapping binds each changed cone to the nearest one or two clusters
+       and holds the sum of its stages, hops and added loads to the slack of
+       each endpoint it touches, at ss on extracted wires.
+     - Revision C's setup and hold at ss and ff before and after its stage
+       (not yet run).
+   * - Q4
+     - Reaches above about 620 um take a ``nand2_1`` driver past its 1.5 ns
+       slew and 93 fF capacitance limits.
+     - low
+     - The reach stops where the tap would break either limit (485 um).
+     - ``scripts/spare_reach.py``.
+   * - Q5
+     - A spare flop on the nearest register's clock can sit under a
+       storage gate that opens only on claim or release, and cannot then
+       count. Most registers have no clear.
+     - medium
+     - Each spare flop takes the clock and clear nets that most registers of
+       its unit or region share, and the floorplan document lists the gate
+       of every group.
+     - The spare report of the placement stage (not yet run).
+   * - Q6
+     - With a block every 128 symbols the Doppler rate slope reads high by
+       up to 12.5% (odd segment counts), 11.7% at 1,024 symbols, against 6.25%
+       in revision B. The reference model reproduces the bias, so the
+       testbench cannot find it.
+     - medium
+     - The specification's revision C section states the bias for every
+       burst length. Correcting it needs cells, which a metal-only change
+       does not allow.
+     - Specification, revision C (not yet written).
+   * - Q7
+     - Statements of the specification become false in revision C. The
+       first block now starts 128 samples after the burst's start, inside
+       the lags that a preamble window searches after the peak, and the
+       edge lengths of 256 to 1,024 symbols become multiples of 128.
+     - low
+     - The revision C section restates the window and edge cases, and
+       revision C's cases include a pilot block inside the searched lags.
+     - Revision C's cases (not yet run).
+   * - Q8
+     - The plan gave 0.9 ns and 1.4 ns for the multiplexer and the full
+       adder alone. Those figures include a 25 um tap; with none they add
+       0.70 to 0.80 ns and 0.92 to 1.27 ns.
+     - low
+     - The figures are given with their tap, and the multiplexer is used
+       where its delay fits.
+     - ``scripts/spare_reach.py``.

@@ -257,8 +257,8 @@ change found after the base masks are made needs new metal masks only. Each
 cluster holds the kinds that revision B's patch used most (its 181 added
 cells were mainly inverters, two-input gates, and-or gates, exclusive-ors,
 full adders and 15 flops with the asynchronous clear) and those that
-revision C's pilot spacing needs (a compare input, an increment by two and
-one bit of ``ID``):
+revision C's pilot spacing needs (a compare input, an increment by one or two
+that takes two exclusive-ors and two exclusive-nors, and one bit of ``ID``):
 
 .. list-table::
    :header-rows: 1
@@ -272,9 +272,12 @@ one bit of ``ID``):
    * - ``nand3_1``, ``a21oi_1``, ``o21ai_1``
      - 1 each
      - 15.0
-   * - ``a22oi_1``, ``mux2_1``, ``xor2_1``, ``xnor2_1``
+   * - ``a22oi_1``, ``mux2_1``
      - 1 each
-     - 36.3
+     - 18.8
+   * - ``xor2_1``, ``xnor2_1``
+     - 2 each
+     - 35.0
    * - ``fa_1``
      - 1
      - 20.0
@@ -288,8 +291,8 @@ one bit of ``ID``):
      - 2
      - 62.6
    * - Cluster
-     - 18
-     - 167.6
+     - 20
+     - 185.2
 
 How far a spare may stand from the path that uses it follows from the delay
 it adds at the slow corner, not from the wire's own RC: 200 um of met2 costs
@@ -298,11 +301,14 @@ it adds at the slow corner, not from the wire's own RC: 200 um of met2 costs
 driver (a ``nand2_1`` with 5 fF of its own load) into the tap wire and the
 spare's input, and for the spare into the wire back and a 4.5 fF load pin,
 slews included, with the cluster's ``buf_4`` after the spare where that is
-faster. A unit may spend the setup slack of its worst tenth of endpoints
+faster. Wire is taken at met1's 0.172 fF/um, the layer of the flow's
+estimates. A unit may spend the setup slack of its worst tenth of endpoints
 less the 0.087 ns goal, and the reach is the longest tap at which every gate
-kind but the full adder and the multiplexer still fits. Those two add 0.9 and
-1.4 ns on their own and serve paths with more slack. The slacks are those of
-release 1.1's routed revision A at ss on the largest RC (``make unit-slack``):
+kind but the full adder and the multiplexer still fits and the driver keeps
+its slew and capacitance limits. With a 25 um tap those two add 0.92 and
+1.40 ns (0.70 to 0.80 and 0.92 to 1.27 ns with none) and serve paths with more
+slack. The slacks are those of release 1.1's routed revision A at ss on the
+largest RC (``make unit-slack``):
 
 .. list-table::
    :header-rows: 1
@@ -313,84 +319,88 @@ release 1.1's routed revision A at ss on the largest RC (``make unit-slack``):
      - Pitch (um)
    * - Extension correlator
      - 1.004
-     - 90
-     - 90
+     - 70
+     - 70
    * - Replica control
      - 2.572
-     - 645
-     - 90, with the extension correlator
+     - 485
+     - 70, with the extension correlator
    * - Sequencer and descriptor table
      - 1.462
-     - 245
+     - 195
      - 100
    * - Peak search
      - 1.458
-     - 245
+     - 190
      - 100
    * - Measurement queue
      - 1.491
-     - 255
+     - 200
      - 100
    * - Registers
      - 1.846
-     - 390
+     - 310
      - 100
    * - Host interface
      - 4.505
-     - 1,340
+     - 485
      - 100
    * - Lanes
      - 1.672
-     - 325
-     - 300
+     - 255
+     - 250
    * - Lag-sum unit
      - 1.842
-     - 390
+     - 310
      - 300
    * - Correlator bank's common registers
      - 3.844
-     - 1,100
+     - 485
      - 300
    * - Ingest
      - 0.762
-     - 50
+     - 35
      - 300
    * - Predictor
      - 0.663
-     - 30
+     - 25
      - 300
 
-Late changes land in the first seven units, so they get a cluster within
-about 100 um of every cell, and the extension correlator, whose slack is
-least, within 90 um. The rest get a 300 um grid. A spare there serves a path
-with at least 1.18 ns of slack (an ``xor2_1`` at 150 um, plus the goal), which
-73% of the ingest endpoints, 79% of the predictor's, 97% of the lanes' and
-95% of the lag-sum unit's have.
+Clusters stand at most a pitch apart each way, so the longest tap to the
+nearest cluster is one pitch of routed wire. Late changes land in the first
+seven units, which get a cluster within 100 um of every cell, and the
+extension correlator, whose slack is least, within 70 um. The lanes take
+their reach. The lag-sum unit, the bank's common registers, ingest and the
+predictor take no late change in this plan and get a 300 um grid, whose
+worst tap needs 1.80 ns of slack. That is found at 91% of the lag-sum unit's
+endpoints, every one of the common registers, 60% of ingest's and 63% of the
+predictor's, so a change there may need a path with slack or a nearer cell
+of the design's own.
 
 The spare script (``flow/spares.tcl``) runs after global placement, before
-the chains are stitched and the reset and scan enable trees are built. The
-regions get clusters on a grid of their pitch over each of their boxes, so
-many along and across a box as its length over the pitch, rounded, and at
-least one: beside the replica banks at 90 um, the host strip at 100 um and
-each lane group at 300 um. Each cluster joins its region's group. Outside
-the regions each unit, densest first, gets a cluster at the centre of its
-registers in each square of its pitch that holds at least eight of them,
-unless a cluster already stands within half a pitch. The gates and the tie
-cell are dont_touch, and every gate input and each flop's ``D`` is tied low
-through the cluster's ``conb_1``. The flops stay open to the tree builder
-and to repair. Each takes the clock and clear nets of the nearest register
-of its unit, so the tree builder puts it in that register's gated subtree
-and using it changes neither the tree nor the chains. Only the clusters of
-the host strip take the nearest ``hclk`` register, and their flops join
-chain 0. ``SCE`` is on ``scan_en``, and the flops are stitched into the
-chains with the rest.
+the chains are stitched and the reset and scan enable trees are built. Each
+region gets clusters on a grid of its pitch over each of its boxes, as many
+each way as keep them a pitch apart, and they join the region's group. Outside
+the regions each unit gets a cluster at the centre of each square of its
+pitch, counted from the core's corner, that holds at least eight of its
+registers. The 100 and 300 um squares share their centres, so a cluster
+serves every unit whose square it centres. A centre on a macro or its halo
+gives way to the middle of the unit's registers in that square. The gates
+and the tie cell are dont_touch, and every gate input and each flop's ``D``
+is tied low through the cluster's ``conb_1``. The flops stay open to the
+tree builder and to repair. Their clock and clear nets are those that most
+registers of the unit or region share, chosen before the tree is built, so
+the tree builder puts them in that clock's subtree and using one changes
+neither the tree nor the chains. Only the clusters of the host strip take
+``hclk``, and their flops join chain 0. ``SCE`` is on ``scan_en``, and the
+flops are stitched into the chains with the rest.
 
 The regions are sized with their clusters counted. Beside the replica banks
-the region is widened until its cells and the clusters of its 90 um grid
+the region is widened until its cells and the clusters of its 70 um grid
 start at 49.5%, the host strip until its cells and clusters start at 60%,
-and each lane group is sized at 59.5% less the area share of a 300 um grid
-(0.19%). Outside the regions the clusters count in band 1 and the zones,
-whose limit is 60%.
+and the lane groups are laid out again with their clusters until each group
+starts at 59.5%. Outside the regions the clusters count in band 1 and the
+zones, whose limit is 60%.
 
 Clock trees
 -----------

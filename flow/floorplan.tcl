@@ -285,7 +285,6 @@ proc spare_share {region} {
   set pitch [dict get $::spare_region_pitch $region]
   return [expr {$::spare_area / ($pitch * $pitch)}]
 }
-set lane_start_cells [expr {$lane_start - [spare_share lanes_0]}]
 
 # the host strip along the north pins, taller by its row of clusters
 set host_width [expr {$core_right - [row_end C] - $halo}]
@@ -296,7 +295,7 @@ for {set round 0} {$round < 4} {incr round} {
 }
 set host_spares [spare_grid_area 0 0 $host_width $host_height [dict get $spare_region_pitch host]]
 
-set band_two_need [expr {[area_of {u_extend u_replica}] / (0.495 - [spare_share beside_replica]) + $lane_total / $lane_start_cells \
+set band_two_need [expr {[area_of {u_extend u_replica}] / (0.495 - [spare_share beside_replica]) + $lane_total / ($lane_start - [spare_share lanes_0]) \
   + ([area_of u_host] + $host_spares) / 0.6 + 16.0 * ($core_right - $core_left)}]
 
 set band_width [expr {$core_right - $core_left}]
@@ -504,37 +503,65 @@ set slots [concat [band_slots $beside_replica_right $opening_right] \
   [list [list $opening_left [expr {$row_b_bottom - $face_halo}] $opening_right $band_two_floor y]] \
   [band_slots $opening_right $core_right] \
   [list [list $north_east_left $band_two_ceiling $core_right $host_bottom y]]]
-set slot 0
-set used 0.0
-set lanes [llength [dict keys $lane_area]]
-for {set group 0} {$group < 4 && $lanes > 0} {incr group} {
-  set first [expr {$group * $lanes / 4}]
-  set last [expr {($group + 1) * $lanes / 4 - 1}]
-  set need 0.0
-  for {set lane $first} {$lane <= $last} {incr lane} {
-    set need [expr {$need + [dict get $lane_area $lane] / $lane_start_cells}]
+# Each group is sized for its lanes and its spare clusters at 59.5%. The
+# clusters depend on the boxes, so the boxes are laid out again with the
+# clusters of the last layout until they stay the same.
+proc lane_boxes {spares} {
+  set slot 0
+  set used 0.0
+  set lanes [llength [dict keys $::lane_area]]
+  set layout [dict create]
+  for {set group 0} {$group < 4 && $lanes > 0} {incr group} {
+    set first [expr {$group * $lanes / 4}]
+    set last [expr {($group + 1) * $lanes / 4 - 1}]
+    set need [expr {[dict get $spares $group] / $::lane_start}]
+    for {set lane $first} {$lane <= $last} {incr lane} {
+      set need [expr {$need + [dict get $::lane_area $lane] / $::lane_start}]
+    }
+    set boxes {}
+    while {$need > 1.0} {
+      lassign [lindex $::slots $slot] x0 y0 x1 y1 direction
+      set across [expr {$direction eq "x" ? $y1 - $y0 : $x1 - $x0}]
+      set length [expr {$direction eq "x" ? $x1 - $x0 : $y1 - $y0}]
+      set take [expr {min($need / $across, $length - $used)}]
+      if {$slot == [llength $::slots] - 1} {
+        set take [expr {$need / $across}]
+      }
+      if {$direction eq "x"} {
+        lappend boxes [list [expr {$x0 + $used}] $y0 [expr {$x0 + $used + $take}] $y1]
+      } else {
+        lappend boxes [list $x0 [expr {max($y0, $y1 - $used - $take)}] $x1 [expr {$y1 - $used}]]
+      }
+      set need [expr {$need - $take * $across}]
+      set used [expr {$used + $take}]
+      if {$used >= $length - 1.0 && $slot < [llength $::slots] - 1} {
+        incr slot
+        set used 0.0
+      }
+    }
+    dict set layout $group [list $first $last $boxes]
   }
-  set boxes {}
-  while {$need > 1.0} {
-    lassign [lindex $slots $slot] x0 y0 x1 y1 direction
-    set across [expr {$direction eq "x" ? $y1 - $y0 : $x1 - $x0}]
-    set length [expr {$direction eq "x" ? $x1 - $x0 : $y1 - $y0}]
-    set take [expr {min($need / $across, $length - $used)}]
-    if {$slot == [llength $slots] - 1} {
-      set take [expr {$need / $across}]
+  return $layout
+}
+
+proc lane_spares {layout} {
+  set spares [dict create]
+  dict for {group item} $layout {
+    set area 0.0
+    foreach box [lindex $item 2] {
+      set area [expr {$area + [spare_grid_area {*}$box [dict get $::spare_region_pitch lanes_$group]]}]
     }
-    if {$direction eq "x"} {
-      lappend boxes [list [expr {$x0 + $used}] $y0 [expr {$x0 + $used + $take}] $y1]
-    } else {
-      lappend boxes [list $x0 [expr {max($y0, $y1 - $used - $take)}] $x1 [expr {$y1 - $used}]]
-    }
-    set need [expr {$need - $take * $across}]
-    set used [expr {$used + $take}]
-    if {$used >= $length - 1.0 && $slot < [llength $slots] - 1} {
-      incr slot
-      set used 0.0
-    }
+    dict set spares $group $area
   }
+  return $spares
+}
+
+set lane_groups [lane_boxes [dict create 0 0.0 1 0.0 2 0.0 3 0.0]]
+for {set round 0} {$round < 4} {incr round} {
+  set lane_groups [lane_boxes [lane_spares $lane_groups]]
+}
+dict for {group item} $lane_groups {
+  lassign $item first last boxes
   make_region lanes_$group $boxes [members [list in_lanes $first $last]]
   foreach box $boxes {
     utl::report [format "floorplan: lanes %d to %d in %.0f %.0f %.0f %.0f" $first $last {*}$box]

@@ -8,17 +8,17 @@ set spare_kinds {
   sky130_fd_sc_hd__o21ai_1 1
   sky130_fd_sc_hd__a22oi_1 1
   sky130_fd_sc_hd__mux2_1 1
-  sky130_fd_sc_hd__xor2_1 1
-  sky130_fd_sc_hd__xnor2_1 1
+  sky130_fd_sc_hd__xor2_1 2
+  sky130_fd_sc_hd__xnor2_1 2
   sky130_fd_sc_hd__fa_1 1
   sky130_fd_sc_hd__buf_4 1
   sky130_fd_sc_hd__sdfrtp_1 2
 }
 set spare_tie sky130_fd_sc_hd__conb_1
 
-# Pitch in um by unit and by region, from the reach of a spare at ss
+# Pitch in um by unit and by region, at most the reach of a spare at ss
 # (scripts/spare_reach.py). Units where late changes land get 100 um or
-# less, the rest 300 um.
+# less, the rest 300 um, and the lanes their reach.
 set spare_unit_pitch {
   u_sequencer 100
   u_peak 100
@@ -30,12 +30,12 @@ set spare_unit_pitch {
   u_predictor 300
 }
 set spare_region_pitch {
-  beside_replica 90
+  beside_replica 70
   host 100
-  lanes_0 300
-  lanes_1 300
-  lanes_2 300
-  lanes_3 300
+  lanes_0 250
+  lanes_1 250
+  lanes_2 250
+  lanes_3 250
 }
 set spare_least_registers 8
 
@@ -53,10 +53,10 @@ proc spare_cluster_area {} {
   return $area
 }
 
-# a box's clusters: its length and height over the pitch, rounded, at least one each way
+# a box's clusters: as many each way as keep them at most a pitch apart
 proc spare_grid {x0 y0 x1 y1 pitch} {
-  set columns [expr {max(1, round(($x1 - $x0) / $pitch))}]
-  set rows [expr {max(1, round(($y1 - $y0) / $pitch))}]
+  set columns [expr {max(1, int(ceil(($x1 - $x0) / double($pitch) - 1e-6)))}]
+  set rows [expr {max(1, int(ceil(($y1 - $y0) / double($pitch) - 1e-6)))}]
   set points {}
   for {set row 0} {$row < $rows} {incr row} {
     for {set column 0} {$column < $columns} {incr column} {
@@ -88,45 +88,67 @@ proc inside_box {x y box} {
   return [expr {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1}]
 }
 
-# registers a spare flop may follow: scan flops with a clear, by clock
+# a scan flop's place, clock, clock net and clear net
 proc spare_register {inst} {
-  set master [[$inst getMaster] getName]
-  if {![string match sky130_fd_sc_hd__sdfrtp_* $master]} {
+  if {![is_scan_flop $inst]} {
     return ""
   }
   set clock [$inst findITerm CLK]
-  set clear [$inst findITerm RESET_B]
-  if {[$clock getNet] eq "NULL" || [$clear getNet] eq "NULL"} {
+  if {[$clock getNet] eq "NULL"} {
     return ""
   }
+  set clear [$inst findITerm RESET_B]
+  set clear_net [expr {$clear eq "NULL" ? "NULL" : [$clear getNet]}]
   lassign [flop_location $inst] x y
-  return [list $x $y [clock_source $clock] [$clock getNet] [$clear getNet] $inst]
+  return [list $x $y [clock_source $clock] [$clock getNet] $clear_net]
 }
 
-proc nearest_register {registers x y clock} {
-  set best ""
-  set best_distance 0
-  foreach register $registers {
-    lassign $register rx ry register_clock
-    if {$register_clock ne $clock} continue
-    set distance [expr {abs($rx - $x) + abs($ry - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $register
-      set best_distance $distance
+# The clock and clear nets that most registers of a unit share. The clock
+# is the unit's own root gate where it has one (u_gate_*, g_gate_*), else the
+# free clock, never a storage gate that opens only for its own registers.
+proc most_common {nets} {
+  set counts [dict create]
+  foreach net $nets {
+    if {$net ne "NULL"} {
+      dict incr counts $net
     }
   }
-  return $best
+  if {[dict size $counts] == 0} {
+    return "NULL"
+  }
+  return [lindex [lsort -stride 2 -index 1 -integer -decreasing $counts] 0]
 }
 
-proc make_spare_cluster {index x y group registers clock} {
+proc is_root_clock {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [[$iterm getInst] findITerm GCLK] ne "NULL"} {
+      return [regexp {^(u_gate_|g_gate_)} [[$iterm getInst] getName]]
+    }
+  }
+  return 1
+}
+
+proc home_nets {registers clock} {
+  set clocks {}
+  set clears {}
+  foreach register $registers {
+    lassign $register - - register_clock clock_net clear_net
+    if {$register_clock ne $clock} continue
+    if {[is_root_clock $clock_net]} {
+      lappend clocks $clock_net
+    }
+    lappend clears $clear_net
+  }
+  return [list [most_common $clocks] [most_common $clears]]
+}
+
+proc make_spare_cluster {index x y group clock_net clear_net} {
   set db [ord::get_db]
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  set register [nearest_register $registers $x $y $clock]
-  if {$register eq ""} {
-    error "spares: no $clock register with a clear for the cluster at [expr {$x / $dbu}] [expr {$y / $dbu}]"
+  if {$clock_net eq "NULL" || $clear_net eq "NULL"} {
+    error "spares: no clock or clear net for the cluster at [expr {$x / $dbu}] [expr {$y / $dbu}]"
   }
-  lassign $register - - - clock_net clear_net leader
   set scan_enable [port_net scan_en]
 
   set low [odb::dbNet_create $block spare_${index}_low]
@@ -172,19 +194,21 @@ proc make_spare_cluster {index x y group registers clock} {
     }
   }
   $low setDoNotTouch 1
-  return [list [clock_gate_of [lindex $cells end]] [$leader getName]]
+  return [clock_gate_of [lindex $cells end]]
 }
 
 # Spare clusters after global placement, before the chains and the reset and
-# scan enable trees. The regions take a grid of their own pitch; outside them
-# each unit takes a cluster at the centre of its registers in each square of
-# its pitch, where no cluster stands within half a pitch.
+# scan enable trees. The regions take a grid of their own pitch. Outside them
+# each unit takes a cluster at the centre of each square of its pitch that
+# holds at least a few of its registers; the squares of all units start at
+# the core's corner, so those of 100 and 300 um share their centres. A centre
+# on a macro or its halo gives way to the middle of the unit's registers there.
 proc insert_spare_clusters {report} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
 
   set registers [dict create]
-  set region_registers [dict create]
   set boxes {}
   foreach {name pitch} $::spare_region_pitch {
     set region [$block findRegion $name]
@@ -192,14 +216,12 @@ proc insert_spare_clusters {report} {
     foreach box [$region getBoundaries] {
       lappend boxes [list $name [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
     }
-    set members {}
     foreach inst [[$block findGroup $name] getInsts] {
       set register [spare_register $inst]
       if {$register ne ""} {
-        lappend members $register
+        dict lappend registers $name $register
       }
     }
-    dict set region_registers $name $members
   }
   foreach inst [$block getInsts] {
     if {[$inst getGroup] ne "NULL"} continue
@@ -209,6 +231,13 @@ proc insert_spare_clusters {report} {
     if {$register ne ""} {
       dict lappend registers $unit $register
     }
+  }
+  set blocked {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set halo [expr {20 * $dbu}]
+    lappend blocked [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
   }
 
   set sites {}
@@ -220,6 +249,7 @@ proc insert_spare_clusters {report} {
     }
   }
 
+  set taken [dict create]
   foreach {unit pitch} $::spare_unit_pitch {
     if {![dict exists $registers $unit]} continue
     set pitch [expr {$pitch * $dbu}]
@@ -227,51 +257,55 @@ proc insert_spare_clusters {report} {
     foreach register [dict get $registers $unit] {
       lassign $register x y clock
       if {$clock ne "clk_sample"} continue
-      dict lappend squares "[expr {int($x / $pitch)}] [expr {int($y / $pitch)}]" [list $x $y]
+      set column [expr {int(($x - [$core xMin]) / $pitch)}]
+      set row [expr {int(($y - [$core yMin]) / $pitch)}]
+      dict lappend squares "$column $row" [list $x $y]
     }
     foreach key [lsort -dictionary [dict keys $squares]] {
       set points [dict get $squares $key]
       if {[llength $points] < $::spare_least_registers} continue
-      set sum_x 0
-      set sum_y 0
-      foreach point $points {
-        incr sum_x [lindex $point 0]
-        incr sum_y [lindex $point 1]
-      }
-      set x [expr {$sum_x / [llength $points]}]
-      set y [expr {$sum_y / [llength $points]}]
-      set taken 0
+      lassign $key column row
+      set x [expr {round([$core xMin] + ($column + 0.5) * $pitch)}]
+      set y [expr {round([$core yMin] + ($row + 0.5) * $pitch)}]
+      set inside 0
       foreach item $boxes {
         if {[inside_box $x $y [lindex $item 1]]} {
-          set taken 1
+          set inside 1
         }
       }
-      foreach site $sites {
-        if {abs([lindex $site 0] - $x) < $pitch / 2 && abs([lindex $site 1] - $y) < $pitch / 2} {
-          set taken 1
+      if {$inside || [dict exists $taken "$x $y"]} continue
+      dict set taken "$x $y" 1
+      foreach box $blocked {
+        if {[inside_box $x $y $box]} {
+          set sum_x 0
+          set sum_y 0
+          foreach point $points {
+            incr sum_x [lindex $point 0]
+            incr sum_y [lindex $point 1]
+          }
+          set x [expr {$sum_x / [llength $points]}]
+          set y [expr {$sum_y / [llength $points]}]
+          break
         }
       }
-      if {!$taken} {
-        lappend sites [list $x $y $unit ""]
-      }
+      lappend sites [list $x $y $unit ""]
     }
   }
 
+  set homes [dict create]
   set file [open $report w]
   set index 0
   set flops [dict create]
   foreach site $sites {
     lassign $site x y owner region
-    if {$region ne ""} {
-      set group [$block findGroup $region]
-      set pool [dict get $region_registers $region]
-    } else {
-      set group "NULL"
-      set pool [dict get $registers $owner]
-    }
+    set group [expr {$region ne "" ? [$block findGroup $region] : "NULL"}]
     set clock [expr {$region eq "host" ? "hclk" : "clk_sample"}]
-    lassign [make_spare_cluster $index [expr {round($x)}] [expr {round($y)}] $group $pool $clock] gate leader
-    puts $file [format "%d %s %.1f %.1f %s %s %s" $index $owner [expr {$x / $dbu}] [expr {$y / $dbu}] $clock $gate $leader]
+    if {![dict exists $homes $owner]} {
+      dict set homes $owner [home_nets [dict get $registers $owner] $clock]
+    }
+    lassign [dict get $homes $owner] clock_net clear_net
+    set gate [make_spare_cluster $index [expr {round($x)}] [expr {round($y)}] $group $clock_net $clear_net]
+    puts $file [format "%d %s %.1f %.1f %s %s %s" $index $owner [expr {$x / $dbu}] [expr {$y / $dbu}] $clock $gate [$clear_net getName]]
     dict incr flops "$owner $clock $gate" [dict get $::spare_kinds sky130_fd_sc_hd__sdfrtp_1]
     incr index
   }

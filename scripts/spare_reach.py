@@ -5,6 +5,9 @@ The delay that a spare stage adds at the slow corner is taken from the
 Liberty tables: the path's own driver sees the wire to the spare and the
 spare's input pin, and the spare drives the wire back and the load's pin.
 On long taps the spare drives the cluster's buffer, which drives the wire.
+Wire is taken at met1's capacitance, the layer of the flow's estimates and
+above met2's, and a tap may not take the driver past its slew or
+capacitance limit.
 A unit may spend the setup slack of its worst tenth of endpoints less the
 goal's margin, and the reach is the longest tap at which every gate kind
 named for it still fits.
@@ -15,8 +18,9 @@ import re
 import statistics
 import sys
 
-WIRE_CAP = 0.136e-3
+WIRE_CAP = 0.172e-3
 WIRE_RES = 0.893e-3
+MAX_SLEW = 1.5
 LOAD_PIN = 0.0045
 DRIVER = "sky130_fd_sc_hd__nand2_1"
 DRIVER_LOAD = 0.005
@@ -61,6 +65,8 @@ def table(block, kind):
 
 def parse_cell(text):
     cell = {"area": float(re.search(r"\barea\s*:\s*([0-9.]+)", text).group(1)), "pins": {}, "arcs": []}
+    caps = [float(v) for v in re.findall(r"max_capacitance\s*:\s*([0-9.]+)", text)]
+    cell["max_cap"] = min(caps) if caps else float("inf")
     for match in re.finditer(r'pin \("(\w+)"\) \{', text):
         body = text[match.end():]
         head = body[:body.find("timing ()")] if "timing ()" in body else body[:2000]
@@ -110,6 +116,13 @@ def wire(length, load):
     return WIRE_RES * length * (WIRE_CAP * length / 2 + load)
 
 
+def tap_fits(cells, kind, length):
+    driver = cells[DRIVER]
+    spare_pin = max(cells[kind]["pins"].values()) if cells[kind]["pins"] else 0.0
+    load = DRIVER_LOAD + WIRE_CAP * length + spare_pin
+    return load <= driver["max_cap"] and stage(driver, DRIVER_SLEW, load)[1] <= MAX_SLEW
+
+
 def added_delay(cells, kind, length):
     spare = cells[kind]
     buffer = cells[BUFFER]
@@ -147,6 +160,8 @@ def main():
     parser.add_argument("--slack", required=True, help="register name, x, y, setup slack at ss, a line each")
     parser.add_argument("--kinds", nargs="+", required=True)
     parser.add_argument("--reach-kinds", nargs="+", required=True)
+    parser.add_argument("--pitches", nargs="*", type=float, default=[],
+                        help="grid pitches whose worst tap, a pitch away, is held to every endpoint")
     args = parser.parse_args()
 
     cells = read_liberty(args.liberty, sorted(set(args.kinds + args.reach_kinds + [BUFFER, DRIVER])))
@@ -176,12 +191,26 @@ def main():
         limit = ""
         for kind in args.reach_kinds:
             length = 0.0
-            while length < 2000 and added_delay(cells, kind, length + STEP) <= budget:
+            while (length < 2000 and tap_fits(cells, kind, length + STEP)
+                   and added_delay(cells, kind, length + STEP) <= budget):
                 length += STEP
             if limit == "" or length < reach:
                 reach = length
                 limit = kind
         print(f"{unit:18s} {len(values):8d} {values[0]:6.3f} {quantile:6.3f} {budget:6.3f}  {reach:8.0f}    {limit}")
+    if args.pitches:
+        coverage(cells, args.reach_kinds, slacks, args.pitches)
+
+
+def coverage(cells, kinds, slacks, pitches):
+    print()
+    print("share of endpoints with the slack for the worst tap of each pitch (%)")
+    print("unit              " + "".join(f"{pitch:8.0f}" for pitch in pitches))
+    needs = [max(added_delay(cells, kind, pitch) for kind in kinds) + GOAL_MARGIN for pitch in pitches]
+    print("slack needed (ns) " + "".join(f"{need:8.2f}" for need in needs))
+    for unit, values in sorted(slacks.items()):
+        shares = [100.0 * sum(1 for value in values if value >= need) / len(values) for need in needs]
+        print(f"{unit:18s}" + "".join(f"{share:8.1f}" for share in shares))
 
 
 if __name__ == "__main__":
