@@ -197,7 +197,8 @@ unit-slack: $(BUILD)/6_final.odb $(ROUTE_CHECKS)/rc_max.spef
 	env $(LAYOUT_ENV) START_DB=$(BUILD)/6_final.odb SPEF=$(ROUTE_CHECKS)/rc_max.spef OUT=$(BUILD)/unit_slack.txt \
 	  $(LAYOUT) flow/unit_slack.tcl > $(BUILD)/unit_slack.log 2>&1 || { tail -20 $(BUILD)/unit_slack.log; exit 1; }
 	python3 scripts/spare_reach.py --liberty $(ECO_LIBERTY) --slack $(BUILD)/unit_slack.txt \
-	  --kinds $(addprefix sky130_fd_sc_hd__,$(SPARE_KINDS) $(SPARE_SLOW_KINDS)) --reach-kinds $(addprefix sky130_fd_sc_hd__,$(SPARE_KINDS))
+	  --kinds $(addprefix sky130_fd_sc_hd__,$(SPARE_KINDS) $(SPARE_SLOW_KINDS)) --reach-kinds $(addprefix sky130_fd_sc_hd__,$(SPARE_KINDS)) \
+	  --pitches 70 100 250 300
 
 clean:
 	rm -rf $(BUILD)
@@ -282,6 +283,45 @@ eco-rebase:
 	patch -p1 --no-backup-if-mismatch -d $(ECO_EDIT) < $(ECO_PATCH)
 	$(ECO_BASE_HASH) > $(ECO_EDIT).base
 	$(MAKE) eco-patch
+
+# Revision C: revision B's copy with the patch eco/revc.patch over it, which
+# also carries the model, the case generator and revision C's cases. The
+# patch is written from an edit copy against revision B's copy.
+REVC = build/revc
+REVC_SOURCE = $(REVC)/src
+REVC_EDIT = $(REVC)/edit
+REVC_PATCH = eco/revc.patch
+REVC_BASE_FILES = rtl tb design.json model tests
+
+.PHONY: revc-rtl revc-bench revc-edit revc-patch
+
+define revb_copy
+	rm -rf $(1)
+	mkdir -p $(1)
+	cp -r $(REVC_BASE_FILES) $(1)
+	patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(1) < $(ECO_PATCH)
+endef
+
+revc-rtl:
+	$(call revb_copy,$(REVC_SOURCE))
+	test -s $(REVC_PATCH)
+	patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(REVC_SOURCE) < $(REVC_PATCH)
+	python3 scripts/eco.py relocate --design $(REVC_SOURCE)/design.json
+
+revc-bench: revc-rtl
+	python3 scripts/eco.py bench --design $(REVC_SOURCE)/design.json --out $(REVC)/bench --simulate '$(BENCH_SIMULATE)' \
+	  $(foreach model,$(sort $(wildcard $(ECO_SOURCE)/tb/models/*.v) $(wildcard tb/models/*.v)),--model $(model))
+
+# an edit copy holding revision C's patch as it stands, and the patch written again from it
+revc-edit:
+	$(call revb_copy,$(REVC_EDIT))
+	if [ -s $(REVC_PATCH) ]; then patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(REVC_EDIT) < $(REVC_PATCH); fi
+
+revc-patch:
+	test -d $(REVC_EDIT)
+	$(call revb_copy,$(REVC)/base)
+	cd $(REVC) && { diff -ruN -x __pycache__ base edit > revc.diff; test $$? -eq 1; }
+	sed -E 's/^(---|\+\+\+) ([^[:space:]]+)[[:space:]].*/\1 \2/' $(REVC)/revc.diff > $(REVC_PATCH)
 
 include tools/equiv.mk
 include tools/checks.mk

@@ -5,7 +5,9 @@ The block ``etrk`` takes the received sample stream, burst descriptors from the
 frame scheduler and host accesses, and returns one measurement for every
 accepted descriptor. Everything seen at the ports and registers is defined
 here. Revision B differs from revision A only where this text says so: it
-accepts descriptors of format 1 and reads 0x4554_0002 in ``ID``. The arithmetic behind the measurement fields is defined in the
+accepts descriptors of format 1 and reads 0x4554_0002 in ``ID``. Revision C
+is revision B with the pilot blocks of format 1 after every 128 data symbols
+instead of every 256, and reads 0x4554_0003 in ``ID``. The arithmetic behind the measurement fields is defined in the
 specification (``doc/spec.rst``), whose reference model is
 ``model/etrk_model.py``.
 
@@ -103,8 +105,9 @@ valid/ready interface: a descriptor is accepted on a clock edge with both high.
    * - [47:46]
      - ``format``
      - Burst format. 0 is a plain burst. 1 carries a 16-sample pilot
-       block after every 256 data symbols (revision B only; see the
-       specification, pilot blocks). 2 and 3 are reserved.
+       block after every 256 data symbols in revision B and every 128 in
+       revision C, and is reserved in revision A (see the specification,
+       pilot blocks and revision C). 2 and 3 are reserved.
    * - [63:48]
      - ``carrier``
      - Ratio of the burst's carrier to the reference carrier, unsigned with
@@ -245,7 +248,8 @@ Host registers
      - Bits
    * - 0x000
      - ``ID``
-     - Read-only. 0x4554_0001 in revision A, 0x4554_0002 in revision B.
+     - Read-only. 0x4554_0001 in revision A, 0x4554_0002 in revision B,
+       0x4554_0003 in revision C.
    * - 0x004
      - ``HOST_STATUS``
      - [0] tracker in reset (live); [1] tracker reset seen, sticky, write 1

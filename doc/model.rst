@@ -170,6 +170,20 @@ same bounds, and fail them when their echoes are sent without the pilot
 blocks; the drop run gives revision A's statuses, and the edge run gives the
 openings, cut lags and drops that the specification's rules set.
 
+Revision C
+----------
+
+Revision C's model, case generator, model checks and cases are not in this
+tree. They are part of revision C's patch, which applies over revision B's
+copy (``make revc-rtl``), and the cases are generated again there by the
+patched generator. In that model each revision carries its ``ID`` value, its
+formats and its pilot spacing (256 data symbols in revision B, 128 in
+revision C). Its runs ``revc_workload``, ``revc_edges``, ``revc_drops``,
+``revc_host_race`` and ``revc_reset_tracker`` take the place of revision B's
+in revision C's testbench, and the testbench finds them through the
+``+cases`` plusarg, which names the copy's case folder. The generator gives
+the cases of revisions A and B unchanged, byte for byte.
+
 What the model leaves out
 -------------------------
 

@@ -13,10 +13,11 @@ group, updates the slot's state.
 The block is one flat level, ``etrk``, on sky130hd with twelve SRAM macros.
 Ports, formats, registers and reset behaviour are in ``doc/interface.rst``.
 
-Two revisions are delivered. Revision A is the design as frozen. Revision B
+Three revisions are delivered. Revision A is the design as frozen. Revision B
 adds burst format 1, whose bursts carry pilot blocks (see pilot blocks
-below), as one functional ECO on revision A's routed database. Whatever this
-text states without naming a revision holds for both.
+below), as one functional ECO on revision A's routed database. Revision C is
+revision B with the pilot blocks twice as frequent (see revision C below).
+Whatever this text states without naming a revision holds for all three.
 Every number below is reproduced exactly by the reference model
 ``model/etrk_model.py``; the testbench compares the design with it
 measurement by measurement.
@@ -129,8 +130,9 @@ One NCO and one sample buffer serve one burst at a time.
   s0_A + S_A when A was measured, and E_A when A was below threshold. The
   span S_A is len_A, plus 16 samples for each pilot block of a format 1
   burst. Before E_A + 16 the pilot blocks need not be counted: a burst with
-  one has at least 320 symbols, so W_A + 4N - 1 + len_A lies beyond
-  E_A + 16 and no later window can open or be cut against that bound.
+  one has at least 320 symbols (192 in revision C), so W_A + 4N - 1 + len_A
+  lies beyond E_A + 16 and no later window can open or be cut against that
+  bound.
 - A B whose nominal start W_B is at or before W_A + Lp_A - 1 cannot have an
   uncut lag, and is dropped with ``DROP_CUT`` at W_B without claiming its
   bank. Otherwise ``DROP_CUT`` is decided when sample W_B + 4N - 1 passes
@@ -338,7 +340,211 @@ settled as follows.
        whole window lies within A's span.
    * - Format 1 in revision A
      - Dropped with ``DROP_FORMAT`` when accepted, like formats 2 and 3,
-       which both revisions drop.
+       which every revision drops.
+
+Revision C
+----------
+
+Revision C is revision B with one change to burst format 1. A pilot block of
+16 samples follows every 128 data symbols that more data symbols follow,
+instead of every 256, and ``ID`` reads 0x4554_0003. The rules of the pilot
+blocks section hold with 128 in place of 256. A burst of L data symbols has
+``P = floor((L - 1) / 128)`` pilot blocks (0 to 7) and spans
+``S = L + 16 P`` samples from s0, and data symbol n lies at sample
+
+``p(n) = s0 + n + 16 floor(n / 128)``.
+
+Format 0 is unchanged, and so are the descriptor, the replica (data symbols
+only) and the measurement.
+
+.. list-table:: Pilot blocks, span and slope bias of format 1
+   :header-rows: 1
+
+   * - L
+     - P, revision B
+     - S, revision B
+     - Slope high by, revision B
+     - P, revision C
+     - S, revision C
+     - Slope high by, revision C
+   * - 64
+     - 0
+     - 64
+     - 0.00%
+     - 0
+     - 64
+     - 0.00%
+   * - 128
+     - 0
+     - 128
+     - 0.00%
+     - 0
+     - 128
+     - 0.00%
+   * - 192
+     - 0
+     - 192
+     - 0.00%
+     - 1
+     - 208
+     - 12.50%
+   * - 256
+     - 0
+     - 256
+     - 0.00%
+     - 1
+     - 272
+     - 8.33%
+   * - 320
+     - 1
+     - 336
+     - 6.25%
+     - 2
+     - 352
+     - 12.50%
+   * - 384
+     - 1
+     - 400
+     - 5.00%
+     - 2
+     - 416
+     - 10.00%
+   * - 448
+     - 1
+     - 464
+     - 4.17%
+     - 3
+     - 496
+     - 12.50%
+   * - 512
+     - 1
+     - 528
+     - 3.57%
+     - 3
+     - 560
+     - 10.71%
+   * - 576
+     - 2
+     - 608
+     - 6.25%
+     - 4
+     - 640
+     - 12.50%
+   * - 640
+     - 2
+     - 672
+     - 5.56%
+     - 4
+     - 704
+     - 11.11%
+   * - 704
+     - 2
+     - 736
+     - 5.00%
+     - 5
+     - 784
+     - 12.50%
+   * - 768
+     - 2
+     - 800
+     - 4.55%
+     - 5
+     - 848
+     - 11.36%
+   * - 832
+     - 3
+     - 880
+     - 6.25%
+     - 6
+     - 928
+     - 12.50%
+   * - 896
+     - 3
+     - 944
+     - 5.77%
+     - 6
+     - 992
+     - 11.54%
+   * - 960
+     - 3
+     - 1,008
+     - 5.36%
+     - 7
+     - 1,072
+     - 12.50%
+   * - 1,024
+     - 3
+     - 1,072
+     - 5.00%
+     - 7
+     - 1,136
+     - 11.67%
+
+The cases at the edges are settled as in revision B.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Rule
+   * - Data that end where a pilot block would follow (L a multiple of 128)
+     - The burst ends with its last data symbol and S does not count the
+       block sent after it. The next window may open on that block, and the
+       late sample of the last symbol is the block's first sample.
+   * - A pilot block at a segment boundary
+     - 128 symbols are two segments, so every pilot block lies between
+       segments 2j + 1 and 2j + 2 and none is split. The late sample of
+       symbol 128 j + 127 is the block's first sample and the early sample
+       of symbol 128 (j + 1) its last.
+   * - A preamble window that a pilot block reaches
+     - The first block starts at s0 + 128 and a search window ends at
+       W + 4N + Lp - 2, which can lie beyond it (at 20 lanes, for a peak
+       near lag 2N and preambles of 96 or 128 symbols). A preamble has at
+       most 128 symbols, so the peak lag never meets a pilot sample. Later
+       lags meet the block as they would meet later data symbols in
+       format 0, and with a 128-symbol preamble the peak's late neighbour
+       ends on the block's first sample. The search takes the
+       samples as they arrive, so no rule changes.
+   * - The next window against a span with pilot blocks
+     - A_last counts S_A from E_A + 16 on, as in revision B. A burst with a
+       pilot block has at least 192 symbols, so before E_A + 16 the bound
+       W_A + 4N - 1 + len_A is at least W_A + 4N + 191, beyond
+       E_A + 16 = W_A + 4N + Lp_A + 14 for every preamble.
+
+Window and end timing follow the span. The extension correlator reads the
+S + 2 samples from s0 - 1 to s0 + S, up to 1,138 for 1,024 symbols. It ends
+with the late sample of the last data symbol, at s0 + S, and the replica bank
+is freed then. The span can exceed the 1,024-sample buffer, as it does in
+revision B (1,072 samples). The extension starts by sample
+E + 16, at most 4N + Lp + 14 samples after s0, and reads up to one sample a
+clock cycle, four a sample period, so it overtakes the incoming samples long
+before the buffer wraps onto any sample it still needs.
+
+Latency and throughput are those of revision B. The pilot blocks follow the
+preamble, so the preamble search, the refinement and the latency are those
+of format 0, against the limit of 80 cycles. The sample port takes the full
+25.6 Msps without stalls. A format 1 burst occupies S samples of the stream,
+so a 1,024-symbol burst takes 1,136 samples (90.1% data) against 1,072
+(95.5%) in revision B, and the next window can open on sample s0 + S + 1.
+The ``revc_workload`` run of the testbench (``make revc-bench``) measured
+25.60 Msps, no lost burst and a ``LATENCY_MAX`` of 42 cycles.
+
+The residual phase slope keeps revision B's bias. CR pairs the segments
+around a block like any others, although their prompt sums lie 80 samples
+apart instead of 64, and rho is not corrected for that. Of the K - 1 pairs of
+a burst of K segments, P lie across a block. While the residual turns little
+within a segment, the angle of CR is close to the mean of its terms' angles
+weighted by their magnitudes, so with segments of equal magnitude the slope
+reads high by ``16 P / (64 (K - 1)) = P / (4 (K - 1))`` of its value, as in the
+table above. For 1,024 symbols, 7 of 15 pairs lie across a block and the
+slope reads 11.7% high, against 3 of 15 pairs and 5.0% in revision B. The
+largest bias is 12.5%, for every length of 128 j + 64 symbols (j blocks over
+2j pairs), against 6.25% in revision B (320, 576 and 832 symbols). On six
+bursts with little noise and a residual of 3e-4 cycles per sample, the
+model's slope is 1.1172 times format 0's for 1,024 symbols and 1.1246 times
+for 320 symbols in revision C, and 1.0481 and 1.0612 times in revision B
+(the model check ``test_pilot_slope_bias`` of revision C). The bias passes
+into D_m and the rate update. Correcting it is not part of revision C.
 
 Measurement and state update
 ----------------------------
@@ -628,7 +834,8 @@ RTL freeze and outline
 The RTL is frozen as of this revision of the specification. Later RTL changes
 need a reason from a report, a review or a failing test, and are recorded in
 ``runs/``. Revision B leaves the frozen RTL as it is and changes a copy of it
-through the ECO's patch (see the revision B ECO).
+through the ECO's patch (see the revision B ECO), and revision C changes
+revision B's copy through a second patch.
 
 The outline is fixed where the starting utilization (synthesized
 standard-cell area with scan flops over the core area left free by the macros

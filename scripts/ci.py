@@ -13,6 +13,8 @@ STEPS = [
     ("cases-current", "python3 tests/gen_cases.py --out build/ci/cases > /dev/null && diff -r -q tests/cases build/ci/cases"),
     ("sign-off-function", "signoff run signoff/etrk.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci-function"),
     ("revision-b-function", "make eco-rtl && signoff run signoff/etrk-eco.toml --only lock,design,bench --out build/signoff-ci-revb"),
+    ("revision-c-model", "make revc-rtl && cd build/revc/src && python3 tests/test_model.py"),
+    ("revision-c-function", "make revc-rtl && signoff run signoff/etrk-revc.toml --only lock,design,bench --out build/signoff-ci-revc"),
     ("flow-place", "make place"),
     ("floorplan", "make check-floorplan"),
     ("sign-off-early", "signoff run signoff/etrk.toml --early build/etrk/3_place.def --out build/signoff-ci-early"),

@@ -13,6 +13,8 @@ def relocate(args):
     folder = os.path.dirname(args.design)
     design["files"] = [os.path.join(folder, name) for name in design["files"]]
     design["bench"]["files"] = [os.path.join(folder, name) for name in design["bench"]["files"]]
+    design["bench"]["data"] = [os.path.join(folder, name) if os.path.exists(os.path.join(folder, name)) else name
+                               for name in design["bench"].get("data", [])]
     with open(args.design, "w") as handle:
         json.dump(design, handle, indent=2)
         handle.write("\n")

@@ -1,0 +1,174 @@
+include = "signoff/etrk.limits.toml"
+design = "build/revc/src/design.json"
+
+# revision C: the RTL, model, cases and testbench of revision B's patch and
+# then revision C's (make revc-rtl), its synthesis, and revision B's routed
+# database with the spare cells rewired
+[files]
+synth = "build/revc/synth/etrk.v"
+def = "build/revc/6_final.def"
+gds = "build/revc/6_final.gds"
+
+# idle clock gating, as in revision B's configuration, on revision C's copy of the bench
+[[extra_bench]]
+top = "etrk_tb"
+files = ["build/revc/src/tb/etrk_tb_pkg.sv", "build/revc/src/tb/etrk_ahb_master.sv", "build/revc/src/tb/etrk_ahb_monitor.sv",
+         "build/revc/src/tb/etrk_stream_driver.sv", "build/revc/src/tb/etrk_desc_driver.sv", "build/revc/src/tb/etrk_meas_checker.sv",
+         "build/revc/src/tb/etrk_port_checker.sv", "build/revc/src/tb/etrk_gate_checker.sv", "build/revc/src/tb/etrk_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=combining +gate_check=1", "+test=revc_drops +gate_check=1 +cases=build/revc/src/tests/cases"]
+
+# A metal-only ECO on revision B's routed database: base layers (cells,
+# places and fill), clock tree, pins and outline stay exactly as they are.
+[frozen]
+start = "build/revb/6_final.def"
+keep = ["outline", "ports", "pins", "pin_order", "base_layers", "clock_tree"]
+reason = "revision C rewires spare cells and tie connections of revision B's routed database; no cell is added, removed, moved or resized"
+
+# cells added and moved by the ECO
+[[goal]]
+figure = "eco_cells"
+value = "cells_added + cells_moved"
+max = 250
+
+[[mode]]
+name = "func"
+sdc = ["constraints/etrk_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/etrk_shift.sdc"]
+
+# the layout was made with run-time copies of the SRAM views whose inputs carry a gate area for the antenna rule
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_8x1024_8"
+lef = "build/kit/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
+model = ["build/revc/src/tb/models/sky130_sram_1kbyte_1rw1r_8x1024_8.v"]
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+model = ["build/revc/src/tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
+
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+model = ["build/revc/src/tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+
+# the SRAM views limit address and mask slew to 0.04 ns, the edge of their own tables
+[[timing.macro_pin]]
+name = ["u_*u_macro/addr0", "u_*u_macro/addr1", "u_*u_macro/wmask0"]
+reason = "the SRAM views' 0.04 ns transition limit lies at the end of their tables and no cell drives that fast at the slow corner; the pins are held to the constraints' 1.5 ns"
+
+# scan is stitched in the layout
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, chains and the test enable of the inferred clock gates are added after synthesis"
+
+# request queue pointers, Gray coded, three flops
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_host.u_queue.write_gray", "u_host.u_queue.read_gray"]
+stages = 3
+reason = "Gray-coded request queue pointers"
+
+# read-return toggle and read-side state
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_host.u_queue.response_toggle", "u_host.u_queue.settle", "u_host.u_queue.clear_done"]
+reason = "read-return toggle and the queue's clear handshake, each one bit"
+
+# queue words and held read data
+[[crossing]]
+scheme = "qualified"
+from = ["u_host.u_queue.g_entry*.stored", "u_host.u_queue.response_hold"]
+reason = "queue words are read only once the synchronized write pointer shows them; read data are held until the host side sees the toggle"
+
+# each reset into the other domain
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_sample_reset.stage", "u_host_reset.stage"]
+reason = "reset bridges: each domain's reset passes into the other as a level through two flops"
+
+# the reset pins, in functional mode
+[[crossing]]
+scheme = "reset"
+from = ["rst_sample_n", "hresetn"]
+modes = ["func"]
+reason = "asynchronous reset pins, released through their own two-flop synchronizers"
+
+# in shift mode test_mode takes each reset straight from its pin
+[[crossing]]
+scheme = "other"
+from = ["rst_sample_n", "hresetn"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers so that the tester controls every reset"
+
+[[allow]]
+what = "unread_input"
+names = ["hburst", "hprot", "hmastlock", "htrans[0]"]
+reason = "the interface ignores these AHB-Lite signals and takes every burst as single transfers, so sequential and non-sequential transfers are alike"
+
+# static drop from the block's supply pins, the ends of the met5 straps on the west and east edges
+[power]
+mode = "func"
+workload = "+test=revc_workload +cases=build/revc/src/tests/cases"
+sources.VDD = [
+  ["met5", 1.0, 49.04], ["met5", 2657.34, 49.04], ["met5", 1.0, 109.04], ["met5", 2657.34, 109.04],
+  ["met5", 1.0, 169.04], ["met5", 2657.34, 169.04], ["met5", 1.0, 229.04], ["met5", 2657.34, 229.04],
+  ["met5", 1.0, 289.04], ["met5", 2657.34, 289.04], ["met5", 1.0, 349.04], ["met5", 2657.34, 349.04],
+  ["met5", 1.0, 409.04], ["met5", 2657.34, 409.04], ["met5", 1.0, 469.04], ["met5", 2657.34, 469.04],
+  ["met5", 1.0, 529.04], ["met5", 2657.34, 529.04], ["met5", 1.0, 589.04], ["met5", 2657.34, 589.04],
+  ["met5", 1.0, 649.04], ["met5", 2657.34, 649.04], ["met5", 1.0, 709.04], ["met5", 2657.34, 709.04],
+  ["met5", 1.0, 769.04], ["met5", 2657.34, 769.04], ["met5", 1.0, 829.04], ["met5", 2657.34, 829.04],
+  ["met5", 1.0, 889.04], ["met5", 2657.34, 889.04], ["met5", 1.0, 949.04], ["met5", 2657.34, 949.04],
+  ["met5", 1.0, 1009.04], ["met5", 2657.34, 1009.04], ["met5", 1.0, 1069.04], ["met5", 2657.34, 1069.04],
+  ["met5", 1.0, 1129.04], ["met5", 2657.34, 1129.04], ["met5", 1.0, 1189.04], ["met5", 2657.34, 1189.04],
+  ["met5", 1.0, 1249.04], ["met5", 2657.34, 1249.04], ["met5", 1.0, 1309.04], ["met5", 2657.34, 1309.04],
+  ["met5", 1.0, 1369.04], ["met5", 2657.34, 1369.04], ["met5", 1.0, 1429.04], ["met5", 2657.34, 1429.04],
+  ["met5", 1.0, 1489.04], ["met5", 2657.34, 1489.04], ["met5", 1.0, 1549.04], ["met5", 2657.34, 1549.04],
+  ["met5", 1.0, 1609.04], ["met5", 2657.34, 1609.04], ["met5", 1.0, 1669.04], ["met5", 2657.34, 1669.04],
+  ["met5", 1.0, 1729.04], ["met5", 2657.34, 1729.04], ["met5", 1.0, 1789.04], ["met5", 2657.34, 1789.04],
+  ["met5", 1.0, 1849.04], ["met5", 2657.34, 1849.04],
+]
+sources.VSS = [
+  ["met5", 1.0, 19.04], ["met5", 2657.34, 19.04], ["met5", 1.0, 79.04], ["met5", 2657.34, 79.04],
+  ["met5", 1.0, 139.04], ["met5", 2657.34, 139.04], ["met5", 1.0, 199.04], ["met5", 2657.34, 199.04],
+  ["met5", 1.0, 259.04], ["met5", 2657.34, 259.04], ["met5", 1.0, 319.04], ["met5", 2657.34, 319.04],
+  ["met5", 1.0, 379.04], ["met5", 2657.34, 379.04], ["met5", 1.0, 439.04], ["met5", 2657.34, 439.04],
+  ["met5", 1.0, 499.04], ["met5", 2657.34, 499.04], ["met5", 1.0, 559.04], ["met5", 2657.34, 559.04],
+  ["met5", 1.0, 619.04], ["met5", 2657.34, 619.04], ["met5", 1.0, 679.04], ["met5", 2657.34, 679.04],
+  ["met5", 1.0, 739.04], ["met5", 2657.34, 739.04], ["met5", 1.0, 799.04], ["met5", 2657.34, 799.04],
+  ["met5", 1.0, 859.04], ["met5", 2657.34, 859.04], ["met5", 1.0, 919.04], ["met5", 2657.34, 919.04],
+  ["met5", 1.0, 979.04], ["met5", 2657.34, 979.04], ["met5", 1.0, 1039.04], ["met5", 2657.34, 1039.04],
+  ["met5", 1.0, 1099.04], ["met5", 2657.34, 1099.04], ["met5", 1.0, 1159.04], ["met5", 2657.34, 1159.04],
+  ["met5", 1.0, 1219.04], ["met5", 2657.34, 1219.04], ["met5", 1.0, 1279.04], ["met5", 2657.34, 1279.04],
+  ["met5", 1.0, 1339.04], ["met5", 2657.34, 1339.04], ["met5", 1.0, 1399.04], ["met5", 2657.34, 1399.04],
+  ["met5", 1.0, 1459.04], ["met5", 2657.34, 1459.04], ["met5", 1.0, 1519.04], ["met5", 2657.34, 1519.04],
+  ["met5", 1.0, 1579.04], ["met5", 2657.34, 1579.04], ["met5", 1.0, 1639.04], ["met5", 2657.34, 1639.04],
+  ["met5", 1.0, 1699.04], ["met5", 2657.34, 1699.04], ["met5", 1.0, 1759.04], ["met5", 2657.34, 1759.04],
+  ["met5", 1.0, 1819.04], ["met5", 2657.34, 1819.04], ["met5", 1.0, 1879.04], ["met5", 2657.34, 1879.04],
+]
+
+# release 1.1: clock network and power
+[[goal]]
+figure = "clock_latency_ns"
+max = 3.0
+
+[[goal]]
+figure = "clock_skew_ns"
+max = 0.3
+
+[[goal]]
+figure = "clock_power_mw"
+max = 15.0
+
+[[goal]]
+figure = "power_mw"
+max = 150.0
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.087
