@@ -22,3 +22,6 @@ LAYOUT_VERSION := $(shell laypnr -version 2>/dev/null | head -1)
 
 # the router's own steps of the ECO on the routed database
 ECO_OPTIONS = tools/eco_route.tcl
+
+# the router's steps of the metal-only ECO, and its whole-design check
+METAL_OPTIONS = tools/eco_metal_route.tcl
