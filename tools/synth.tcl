@@ -13,7 +13,13 @@ foreach sram {sky130_sram_1kbyte_1rw1r_8x1024_8 sky130_sram_1kbyte_1rw1r_32x256_
 read_lef -tech $::env(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
 
 # cells the layout cannot use; plain latch gates are barred so that every gate has a test enable
-set_dont_use {sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow* sky130_fd_sc_hd__dlclkp* sky130_fd_sc_hd__*dfbbp* sky130_fd_sc_hd__edf* sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__dlx* sky130_fd_sc_hd__dlr*}
+set barred {sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow* sky130_fd_sc_hd__dlclkp* sky130_fd_sc_hd__*dfbbp* sky130_fd_sc_hd__edf* sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__dlx* sky130_fd_sc_hd__dlr*}
+
+# DONT_USE_MORE bars further cells, so that the logic is built from the spare kinds alone
+if {[info exists ::env(DONT_USE_MORE)] && $::env(DONT_USE_MORE) ne ""} {
+  set barred [concat $barred $::env(DONT_USE_MORE)]
+}
+set_dont_use $barred
 
 # registers keep their names and polarity for the equivalence check
 set_reset_inputs {rst_sample_n hresetn}
