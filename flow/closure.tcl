@@ -5,6 +5,9 @@ read_netlist
 read_modes
 source $::env(LAYOUT_OPTIONS)
 
+# the repair cells of these rounds keep the padding of the earlier stages
+set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0 sky130_fd_sc_hd__o21ai_0} -left 1 -right 1
+
 set results $::env(RESULTS)
 set block [ord::get_db_block]
 

@@ -278,25 +278,28 @@ dict for {lane area} $lane_area {
 }
 set lane_start 0.595
 
-# Spare clusters count in the regions' sizing: each region keeps its starting
-# utilization with the clusters of its own pitch.
-set spare_area [spare_cluster_area]
-proc spare_share {region} {
-  set pitch [dict get $::spare_region_pitch $region]
-  return [expr {$::spare_area / ($pitch * $pitch)}]
-}
-
-# the host strip along the north pins, taller by its row of clusters
+# The host strip along the north pins starts at 59.5% with its clusters, a
+# little below the limit because a few cells of its neighbours are
+# legalized into it. It is made taller until its clusters fit.
 set host_width [expr {$core_right - [row_end C] - $halo}]
 set host_height 20.0
-for {set round 0} {$round < 4} {incr round} {
-  set host_spares [spare_grid_area 0 0 $host_width $host_height [dict get $spare_region_pitch host]]
-  set host_height [expr {max(20.0, ([area_of u_host] + $host_spares) / (0.6 * $host_width))}]
+set host_spares 0.0
+while {1} {
+  set host_height [expr {max(20.0, ([area_of u_host] + $host_spares) / (0.595 * $host_width))}]
+  set clusters [spare_grid_area 0 0 $host_width $host_height [dict get $spare_region_pitch host]]
+  if {$clusters <= $host_spares} break
+  set host_spares $clusters
 }
-set host_spares [spare_grid_area 0 0 $host_width $host_height [dict get $spare_region_pitch host]]
 
-set band_two_need [expr {[area_of {u_extend u_replica}] / (0.495 - [spare_share beside_replica]) + $lane_total / ($lane_start - [spare_share lanes_0]) \
-  + ([area_of u_host] + $host_spares) / 0.6 + 16.0 * ($core_right - $core_left)}]
+# Band 2 takes the spare clusters of its regions too, at each region's share
+# of cluster area for its pitch; otherwise the last lane group would not fit
+# below the host strip.
+proc spare_share {region} {
+  set pitch [dict get $::spare_region_pitch $region]
+  return [expr {[spare_cluster_area] / ($pitch * $pitch)}]
+}
+set band_two_need [expr {[area_of {u_extend u_replica}] / (0.495 - [spare_share beside_replica]) \
+  + $lane_total / ($lane_start - [spare_share lanes_0]) + [area_of u_host] / 0.6 + 16.0 * ($core_right - $core_left)}]
 
 set band_width [expr {$core_right - $core_left}]
 set row_a_top [expr {$row_a_bottom + [row_height A]}]
@@ -306,7 +309,7 @@ set south_east [expr {($core_right - [row_end A] - $halo) * ($row_a_top + $face_
 set opening [expr {($opening_right - $opening_left) * ([row_height B] + 2 * $face_halo)}]
 set free [expr {$band_width * $between + $north_east + $south_east + $opening}]
 set share [expr {$cell_area / $free}]
-set host_room [expr {([area_of u_host] + $host_spares) / 0.6}]
+set host_room [expr {[area_of u_host] / 0.6}]
 set band_two_height [expr {($band_two_need - $host_room - $opening) / $band_width}]
 set band_two_height [expr {min(max($band_two_height, 0.2 * $between), 0.8 * $between)}]
 set row_b_top [expr {$row_c_bottom - 2 * $face_halo - $band_two_height}]
@@ -530,6 +533,9 @@ proc lane_boxes {spares} {
       if {$direction eq "x"} {
         lappend boxes [list [expr {$x0 + $used}] $y0 [expr {$x0 + $used + $take}] $y1]
       } else {
+        if {$y1 - $used - $take < $y0 - 0.5} {
+          error "floorplan: lanes $first to $last need [format %.0f [expr {($y0 - $y1 + $used + $take) * $across}]] um2 more than the last slot holds"
+        }
         lappend boxes [list $x0 [expr {max($y0, $y1 - $used - $take)}] $x1 [expr {$y1 - $used}]]
       }
       set need [expr {$need - $take * $across}]
