@@ -48,11 +48,11 @@ $(KIT_VIEWS) &: $(KIT)/inputs.hash
 
 # synthesis
 $(BUILD)/synth/inputs.hash: $(KIT_VIEWS) FORCE
-	$(call input_hash,$(RTL) $(SDC_ALL) tools/synth.tcl $(KIT_VIEWS),$(RTL) $(SYNTH_VERSION))
+	$(call input_hash,$(RTL) $(SDC_ALL) tools/synth.tcl $(KIT_VIEWS),$(RTL) $(SYNTH_VERSION)$(if $(DONT_USE_MORE), $(DONT_USE_MORE)))
 
 $(BUILD)/synth/etrk.v: $(BUILD)/synth/inputs.hash
 	rm -rf $(BUILD)/synth/stages
-	env RTL_FILES="$(RTL)" SDC_FILE=$(SDC_FUNC) KIT_DIR=$(KIT) RESULTS=$(BUILD)/synth THREADS=$(SYNTH_THREADS) \
+	env RTL_FILES="$(RTL)" SDC_FILE=$(SDC_FUNC) KIT_DIR=$(KIT) RESULTS=$(BUILD)/synth THREADS=$(SYNTH_THREADS) DONT_USE_MORE="$(DONT_USE_MORE)" \
 	  $(SYNTHESIZE) > $(BUILD)/synth/synth.log 2>&1 || { tail -20 $(BUILD)/synth/synth.log; exit 1; }
 	python3 scripts/count_cells.py --netlist $@ --top etrk | tee $(BUILD)/synth/cells.txt
 
@@ -389,3 +389,68 @@ eco-idle-power: $(ECO)/6_final.odb
 
 eco-views: $(ECO)/6_final.gds
 	$(MAKE) views BUILD=$(ECO) -o $(ECO)/6_final.gds -o $(abspath $(ECO))/6_final.gds -o $(ECO)/6_final.odb
+
+# Revision C on revision B's routed database, by its spare cells alone: the
+# patched copy's synthesis, a second synthesis of it from the spare kinds,
+# the cone edits from that netlist, their spare cells, and the metal-only
+# stage, which routes the changed nets and holds every other net's wiring.
+REVC_RTL = $(patsubst rtl/%,$(REVC_SOURCE)/rtl/%,$(RTL))
+REVC_CASES = +cases=$(REVC_SOURCE)/tests/cases
+
+.PHONY: revc revc-equiv revc-check-route revc-checks revc-idle-power revc-views
+
+$(REVC)/synth.hash: FORCE
+	$(MAKE) revc-rtl
+	$(MAKE) synth BUILD=$(REVC) RTL="$(REVC_RTL)"
+	$(call input_hash,$(REVC)/synth/etrk.v,)
+
+$(REVC)/cones.hash: $(REVC)/synth.hash scripts/spare_only.py flow/spares.tcl
+	$(MAKE) synth BUILD=$(REVC)/cones RTL="$(REVC_RTL)" \
+	  DONT_USE_MORE="$$(python3 scripts/spare_only.py --liberty $(ECO_LIBERTY) --spares flow/spares.tcl)"
+	$(call input_hash,$(REVC)/cones/synth/etrk.v,)
+
+$(REVC)/cone_edits.txt: $(REVC)/cones.hash $(ECO)/6_final.odb scripts/eco_cones.py eco/revc_points.txt $(KIT_VIEWS)
+	python3 scripts/eco_cones.py --base $(ECO)/6_final.v --base-def $(ECO)/6_final.def --new $(REVC)/cones/synth/etrk.v \
+	  $(foreach lib,$(ECO_LIBS),--lib $(lib)) --chains $(ECO)/scan_chains.txt --chains-out $(REVC)/scan_chains.txt \
+	  --points eco/revc_points.txt --edits $@ --report $(REVC)/cone_report.txt
+
+$(REVC)/metal_edits.txt: $(REVC)/cone_edits.txt scripts/eco_spares.py
+	python3 scripts/eco_spares.py --edits $< --base $(ECO)/6_final.v --base-def $(ECO)/6_final.def \
+	  $(foreach lib,$(ECO_LIBS),--lib $(lib)) --out $@ --report $(REVC)/spares_used.txt
+
+$(REVC)/6_final.odb: $(REVC)/metal_edits.txt $(ECO)/6_final.odb flow/eco_metal.tcl scripts/splice_def.py $(METAL_OPTIONS) $(LAYOUT_OPTIONS)
+	env $(LAYOUT_ENV) RESULTS=$(REVC) START_DB=$(ECO)/6_final.odb METAL_EDITS=$(REVC)/metal_edits.txt METAL_OPTIONS=$(METAL_OPTIONS) \
+	  $(LAYOUT) flow/eco_metal.tcl > $(REVC)/eco_metal.log 2>&1 || { tail -20 $(REVC)/eco_metal.log; exit 1; }
+	grep -E '^metal:' $(REVC)/eco_metal.log
+
+$(REVC)/6_final.gds: $(REVC)/6_final.odb scripts/stream_gds.py
+	$(LAYOUT_PYTHON) scripts/stream_gds.py --def $(REVC)/6_final.def --top $(DESIGN) \
+	  --tech $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt --lef $(TECH_LEF) --lef $(CELL_LEF) \
+	  $(foreach sram,$(SRAMS),--lef $(KIT)/$(sram).lef) --cells $(CELL_GDS) $(foreach gds,$(SRAM_GDS),--macro $(gds)) \
+	  --out $@
+
+revc: $(REVC)/6_final.gds
+
+revc-equiv: $(REVC)/6_final.odb
+	$(MAKE) equiv-final BUILD=$(REVC) RTL="$(REVC_RTL)" EQUIV_FINAL_NETLIST=$(REVC)/6_final.v
+
+revc-check-route: $(REVC)/6_final.odb
+	rm -rf $(REVC)/route_checks
+	$(MAKE) check-route BUILD=$(REVC) -o $(REVC)/6_final.odb
+
+revc-checks: $(REVC)/6_final.odb
+	sed 's|^|$(REVC_SOURCE)/|' tb/rtl.f > $(REVC)/rtl.f
+	sed 's|^|$(REVC_SOURCE)/|' tb/bench.f > $(REVC)/bench.f
+	rm -rf $(REVC)/checks/netlist
+	$(MAKE) -k scan-sim xcheck BUILD=$(REVC) RTL="$(REVC_RTL)" -o $(REVC)/6_final.odb -o $(abspath $(REVC))/6_final.odb CHECKS=$(REVC)/checks \
+	  XCHECK_RTL=$(REVC)/rtl.f XCHECK_BENCH=$(REVC)/bench.f XCHECK_RUN="revc_reset_tracker $(REVC_CASES)"
+
+revc-idle-power: $(REVC)/6_final.odb
+	sed 's|^|$(REVC_SOURCE)/|' tb/rtl.f > $(REVC)/rtl.f
+	sed 's|^|$(REVC_SOURCE)/|' tb/bench.f > $(REVC)/bench.f
+	rm -rf $(REVC)/checks/netlist
+	$(MAKE) idle-power BUILD=$(REVC) CHECKS=$(REVC)/checks POWER_RTL=$(REVC)/rtl.f POWER_BENCH=$(REVC)/bench.f \
+	  POWER_RUN="revc_workload $(REVC_CASES)" -o $(REVC)/6_final.odb -o $(abspath $(REVC))/6_final.odb
+
+revc-views: $(REVC)/6_final.gds
+	$(MAKE) views BUILD=$(REVC) -o $(REVC)/6_final.gds -o $(abspath $(REVC))/6_final.gds -o $(REVC)/6_final.odb

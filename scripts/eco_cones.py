@@ -528,9 +528,15 @@ class Patch:
     def emit(self, *words):
         self.lines.append(" ".join(str(word) for word in words))
 
+    # a base made by an earlier ECO already holds names of this form
     def fresh(self, unit):
-        self.counter += 1
-        return f"{unit}.eco_{self.counter}" if unit else f"eco_{self.counter}"
+        while True:
+            self.counter += 1
+            name = f"{unit}.eco_{self.counter}" if unit else f"eco_{self.counter}"
+            taken = (name in self.base.insts or name in self.base.driver or name in self.base.loads
+                     or f"{name}_net" in self.base.driver or f"{name}_net" in self.base.loads)
+            if not taken:
+                return name
 
     def add_cell(self, master, unit, target, name=None):
         name = name or self.fresh(unit)
@@ -794,6 +800,9 @@ class Rectifier:
             fixed = 0
             good = True
             for point in points:
+                # scan outputs follow the chains, which the stitching sets apart
+                if point not in self.targets:
+                    continue
                 target = self.targets[point]
                 value_low = self.point_value(point, low)
                 value_high = self.point_value(point, high)
@@ -1024,7 +1033,8 @@ def main():
     new_sim = Simulator(new, sources)
     report = []
 
-    base_flops = sorted(name for name in base.insts if base.kind(name) == "flop")
+    # spare flops of the base layers have no counterpart; their outputs reach only scan inputs
+    base_flops = sorted(name for name in base.insts if base.kind(name) == "flop" and not name.startswith("spare_"))
     new_flops = {name for name in new.insts if new.kind(name) == "flop"}
     lost = sorted(set(base_flops) - new_flops)
     if lost:

@@ -153,9 +153,9 @@ def compare(arguments):
     differing = sorted(name for name in set(start) | set(final) if start.get(name) != final.get(name))
     unexpected = [name for name in differing if name not in changed]
     unchanged = [name for name in changed if name not in differing]
-    if unexpected:
+    if unexpected and not arguments.moved:
         faults.append(f"{len(unexpected)} nets differ that were not changed: {' '.join(unexpected[:20])}")
-    if unchanged:
+    if unchanged and not arguments.moved:
         faults.append(f"{len(unchanged)} changed nets are as they were: {' '.join(unchanged[:20])}")
 
     by_layer = defaultdict(set)
@@ -191,6 +191,9 @@ def compare(arguments):
         outside = len(by_layer[layer] - set(changed))
         lines.append(f"{layer:<6} {len(by_layer[layer]):>6} nets, {outside} of them not changed")
     lines.append(f"nets differing in all: {len(differing)}, changed nets: {len(changed)}, nets compared: {len(set(start) | set(final))}")
+    if arguments.moved:
+        lines.append(f"nets moved by the router beside the changed ones: {len(unexpected)}")
+        lines.extend(f"moved {name}" for name in unexpected)
     lines.append("lines outside the NETS section: " + ("identical" if outside_equal else "differ"))
     lines.extend(f"FAIL {fault}" for fault in faults)
     lines.append("PASS" if not faults else "FAIL")
@@ -214,6 +217,8 @@ def main():
     step.add_argument("--final", required=True)
     step.add_argument("--nets", required=True)
     step.add_argument("--report", required=True)
+    step.add_argument("--moved", action="store_true",
+                      help="the router was free to move other nets: list them by layer instead of failing")
     arguments = parser.parse_args()
     if arguments.step == "splice":
         splice(arguments)
