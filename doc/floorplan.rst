@@ -106,8 +106,10 @@ closed to cells outside its group, so each cell that repair adds joins the
 group of the cell that drives it; otherwise it would be legalized outside the
 region, often hundreds of micrometres from its net.
 
-Results on the frozen outline, as placed from the netlist of the current RTL,
-from ``make check-floorplan`` (run record ``runs/008-frozen-outline.rst``):
+Results on the frozen outline, as placed from the netlist of the current RTL
+with the spare clusters, from ``make check-floorplan`` of run 29 (run record
+``runs/016-spare-cells.rst``). Region figures count the spare cells, and the
+whole core's starting utilization counts the design's own cells alone.
 
 .. list-table::
    :header-rows: 1
@@ -116,29 +118,64 @@ from ``make check-floorplan`` (run record ``runs/008-frozen-outline.rst``):
      - Starting utilization
      - Limit
    * - Band 1
-     - 55.7%
+     - 56.0%
      - 60%
    * - Band 2
-     - 54.8%
+     - 54.3%
      - 60%
    * - North-east zone
-     - 58.2%
+     - 51.3%
      - 60%
    * - South-east zone
-     - 56.6%
+     - 48.5%
      - 60%
    * - Opening of row B
-     - 59.6%
+     - 59.0%
      - 60%
    * - Beside the replica banks
-     - 49.7%
+     - 49.5%
      - 50%
-   * - Whole core
-     - 55.2%
+   * - Host strip
+     - 59.5%
+     - 60%
+   * - Each lane group
+     - 59.5%
+     - 60%
+   * - Whole core, without spares
+     - 54.5%
      - 55% at RTL freeze
 
-The whole core reads 55.2% because the current netlist has more cells than the
-frozen one; the outline does not change with it.
+The 210 spare clusters hold 4,200 cells and 38,887 um2: 80 beside the replica
+banks, 6 in the host strip, 31 in the lane groups, 49 for the sequencer, 25
+for peak search, 4 each for the measurement queue and the registers, 6 for
+ingest, 3 for the lag-sum unit and one each for the predictor and the bank's
+common registers. Their flops lie under these clocks, which decide what
+function each can take:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clusters
+     - Clock of the spare flops
+     - Flops
+   * - Beside the replica banks
+     - ``u_gate_extend`` (extension correlator's root gate)
+     - 160
+   * - Host strip
+     - free ``hclk``
+     - 12
+   * - Lane groups 0 to 3
+     - ``g_gate_lanes[0]`` to ``[3]``
+     - 12, 18, 12, 20
+   * - Sequencer, measurement queue, registers
+     - free ``clk_sample``
+     - 98, 8, 8
+   * - Peak search, lag-sum unit, ingest, predictor
+     - each unit's root gate
+     - 50, 6, 12, 2
+   * - Bank's common registers
+     - ``g_gate_lanes[0]``
+     - 2
 
 Pins
 ----
@@ -173,18 +210,24 @@ was sized from the count: at 90 um it took 204 wires of 288 tracks, at 130 um
    * - West of SB0
      - 40
      - 126
-     - 9
-     - 7%
+     - 2
+     - 2%
    * - Gap 1, SB0 to SB1
      - 110
      - 354
-     - 153
-     - 43%
+     - 209
+     - 59%
    * - Opening, SB1 to LS2
      - 642
      - 2,088
-     - 580
-     - 28%
+     - 423
+     - 20%
+
+The figures are those of run 29, with the spare clusters. Gap 1 carries more
+than half its tracks: the region beside the replica banks, widened for its
+clusters, reaches over the gap, and more of its nets cross there (153 wires
+in release 1.1). The layout routes without a router violation, and the miss
+is listed in ``signoff/pending``.
 
 Among the crossing wires are the sample broadcast to the lanes, the replica
 feed, the sequencer's links to the extension correlator and the replica

@@ -92,10 +92,13 @@ for {set round 1} {$round <= $rounds} {incr round} {
   report_scenes 6_1_round$round
   set setup_slack [tcl::mathfunc::min [worst_slack -max -scene func_ss_100C_1v60] [worst_slack -max -scene shift_ss_100C_1v60]]
   set hold_slack [tcl::mathfunc::min [worst_slack -min -scene func_ff_n40C_1v95] [worst_slack -min -scene shift_ff_n40C_1v95]]
-  if {$round > 1 && $setup_slack >= 0 && $hold_slack >= 0} {
+  # a slew or capacitance miss on the extracted wires takes another round too
+  set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  if {$round > 1 && $setup_slack >= 0 && $hold_slack >= 0 && $electrical == 0} {
     utl::report "closure: round $round not needed, setup $setup_slack hold $hold_slack"
     break
   }
+  utl::report "closure: round $round, $electrical slew and capacitance misses on the extracted wires"
   remove_fillers
 
   set hold_cells [hold_cells_on_late_paths]

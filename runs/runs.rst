@@ -221,3 +221,75 @@ cells without taps, fill and decap. Area is the die.
      - 0
      - 5.05
      - ``015-release-1.1.rst``
+   * - 25
+     - 571bc30 (working tree)
+     - 20
+     - trial 1 with spare clusters (119): routed and closed
+     - 98,477 + 2,142 spares
+     - -0.344
+     - -1.04
+     - +0.094
+     - 946 congestion markers at global route
+     - 0 after mending, 1 wiring fault
+     - 5.05
+     - ``016-spare-cells.rst``
+   * - 26
+     - 7a7a63e (working tree)
+     - 20
+     - trial 2 (211 clusters): stopped after repair at global route
+     - not routed
+     - -1.275 (global route)
+     - -1.60
+     - +0.109 (global route)
+     - 4,952 markers
+     - not routed
+     - 5.05
+     - ``016-spare-cells.rst``
+   * - 27
+     - 7a7a63e (working tree)
+     - 20
+     - trial 3 (201 clusters, band 2 at release 1.1's height): routed and closed; lanes 15 to 19 at 60.7%
+     - not counted + 4,020 spares
+     - +0.110
+     - 0.00
+     - +0.102
+     - 6,272 markers
+     - 0
+     - 5.05
+     - ``016-spare-cells.rst``
+   * - 28
+     - a841a31 without the closure padding
+     - 20
+     - trial 4 (210 clusters, band 2 sized with its regions' clusters): routed and closed
+     - not counted + 4,200 spares
+     - +0.120
+     - 0.00
+     - +0.093
+     - 182 markers
+     - 0
+     - 5.05
+     - ``016-spare-cells.rst``
+   * - 29
+     - a841a31
+     - 20
+     - revision A with spare clusters: routed, closed, route check clean
+     - 96,884 + 4,200 spares
+     - +0.120
+     - 0.00
+     - +0.095
+     - 182 markers
+     - 0
+     - 5.05
+     - ``016-spare-cells.rst``
+   * - 30
+     - 094ca1c with the closure round on slew (working tree)
+     - 20
+     - revision A with spare clusters: closure's second round for one slew miss, routed and closed
+     - not counted + 4,200 spares
+     - +0.120
+     - 0.00
+     - +0.093
+     - 182 markers
+     - 0
+     - 5.05
+     - ``016-spare-cells.rst``

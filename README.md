@@ -21,6 +21,11 @@ check passed, every limit of the specification among them, and the lock
 check passed. Release 1.0, commit `819e26c`, is the last release with
 SIGNOFF PASS for both revisions.
 
+**Release 1.2 is in progress and not released.** The working tree puts 210
+clusters of spare cells (4,200 cells, 38,887 um2) into revision A's base
+layers and holds revision C, a metal-only ECO on revision B; see
+[Release 1.2](#release-12-in-progress) for what is done and what is open.
+
 ![layout](doc/layout.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers
@@ -232,6 +237,61 @@ Open items of release 1.1, besides the four goals:
 - Scan chain 3 is nine flops longer than the others after the ECO.
 - Revision B's cell estimate (`make eco-cells`) sits inside the spread
   between synthesis seeds; only the ECO's own count measures the change.
+
+## Release 1.2 (in progress)
+
+Release 1.2 adds designed spare cells to the base layers, so that a change
+found after the base masks costs metal masks only, and proves the path with
+revision C: format 1's pilot blocks after every 128 data symbols and `ID`
+0x4554_0003, made by rewiring spares on revision B's routed database. It is
+not released, and no `make signoff` run of it exists.
+
+Done:
+
+- Review of the plan (rows P1 to P11) and the project's review of the
+  detailed spare plan and revision C (rows Q1 to Q8) in
+  [doc/design_review.rst](doc/design_review.rst); rows whose test or run
+  belongs to a later step say that it has not been run.
+- Spare plan in [doc/floorplan.rst](doc/floorplan.rst) (Spare cells): a
+  20-cell cluster (16 gates, a buffer, a tie cell and two `sdfrtp_1`), the reach of a spare per
+  unit from the slow Liberty tables against each unit's endpoint slack
+  (`make unit-slack`), 70 um beside the replica banks, 100 um in the other
+  units where late changes land, 250 um in the lanes, 300 um elsewhere.
+  `flow/spares.tcl` places them after global placement, and the regions and
+  band 2 are sized with them.
+- Revision A with spares, run 29 (commit `a841a31` with the closure round
+  that also takes slew misses, working tree; record
+  [runs/016-spare-cells.rst](runs/016-spare-cells.rst)): design cells 96,884
+  (release 1.1: 97,185) plus 4,200 spare cells, 941 hold cells (751), setup
+  +0.120 ns at ss and hold +0.093 ns at ff in the closure report, route check
+  clean, every region within its utilization limit with the spares counted.
+  Row B gap 1 carries 209 of 354 tracks against the floorplan's aim of half
+  and is listed in `signoff/pending`.
+- Revision C's function: specification section (pilot count, span and slope
+  bias per length), interface, model, cases and testbench in
+  `eco/revc.patch`, 12 of 12 bench runs, coverage 98.7% / 97.9%, mutants
+  29/30 and 16/20, `signoff/etrk-revc.toml`.
+- Revision C's stage (`make revc`): gates from a synthesis of the spare kinds
+  alone, bound to free spares, routed with the other nets held as special
+  wiring or, failing that, with them free.
+
+Open:
+
+- Revision A's whole sign-off on the spare layout: the first run (before the
+  closure round on slew) failed `electrical` on one pin at 1.845 ns against
+  1.5 ns, with every other check passing and the four 1.1 goals open
+  (clock insertion 4.73 ns, spread 0.585 ns, clock power 20.2 mW, block power
+  155.6 mW). The rerun on the repaired layout had not ended when this was
+  written.
+- Revision B has not been rebuilt on the new base; the first ECO on a trial
+  base (run 27) met its rules (219 cells added, setup +0.115 ns against the
+  base's +0.110 ns). Scan chain 3's nine extra flops are not balanced.
+- Revision C has not run to the end: on a trial base the held route left
+  2,481 router violations around spare pins and the free route was stopped.
+  Its equivalence, timing, hand-off views, idle power, scan and four-state
+  runs, the changed-net record, the picture and the three record runs are
+  not done.
+- The release 1.1 items stay open as listed below.
 
 ## Building and testing
 
