@@ -570,8 +570,9 @@ been made.
        at the region's own spare pitch, so that it keeps its starting
        utilization limit with the spares counted. The limits stay as they
        are, and band 1 gives up the height that band 2 needs.
-     - Floorplan check of every region with the spares counted, on the
-       layout with spares (not yet run).
+     - Floorplan check of every region with the spares counted: every region
+       within its limit on run 29 (``runs/016-spare-cells.rst``), after
+       run 27 read 60.7% for the last lane group when band 2 was not grown.
    * - P2
      - 200 um of met2 costs 2 to 3 ps of RC, but a spare ``nand2_1`` or flop
        that drives the 27 fF of that wire adds 0.20 to 0.25 ns at ss and an
@@ -631,8 +632,8 @@ been made.
      - low
      - Only the clusters of the host strip carry ``hclk`` flops, and they
        join chain 0.
-     - Scan stitching report and ``make scan-sim`` on the layout with
-       spares (not yet run).
+     - ``make scan-sim`` on run 30: 16 of 16 chains shift through, chain 0
+       of 529 ``hclk`` flops with the host strip's 12 spares.
    * - P8
      - Spare flops of another kind, or without the asynchronous clear,
        could not take the place of the design's registers.
@@ -640,8 +641,9 @@ been made.
      - Spare flops are ``sdfrtp_1`` with their clear on the reset net of the
        nearest register of their unit and clock, ``D`` tied low, ``SCE`` on
        ``scan_en`` and stitched into the chains.
-     - ``make xcheck`` and ``make scan-sim`` on the layout with spares (not
-       yet run).
+     - ``make xcheck`` on run 30 (0 unknown control outputs on the RTL, the
+       synthesized and the layout netlist) and ``make scan-sim`` (16 of 16
+       chains).
    * - P9
      - The sign-off's ``base_layers`` comparison counts fill cells, so a
        metal-only stage that refills the rows would fail it.
@@ -660,7 +662,8 @@ been made.
        (49.5% and 59.3% against 49.7% and 59.6%).
      - low
      - Both take their figures from one floorplan check, named in each.
-     - The floorplan check of the layout with spares (not yet run).
+     - The floorplan check of run 29, quoted by the floorplan document and
+       the README.
 
 The detailed spare plan (floorplan document, Spare cells) and the revision C
 plan (ECO document) were then reviewed against the requirements and the
@@ -699,8 +702,8 @@ findings follow.
        apart. The reach is computed on met1's capacitance (70 um in the
        extension correlator), and the region beside the replica banks
        takes a 70 um pitch, the lanes 250 um.
-     - Floorplan check of the region with its clusters counted, on the
-       layout with spares (not yet run).
+     - Floorplan check of the region with its clusters counted: 49.5% beside
+       the replica banks on run 29.
    * - Q3
      - Revision C's span change needs about ten gates three levels deep
        with two ``xor2`` and two ``xnor2``, so it spans two clusters. At the
@@ -727,7 +730,8 @@ findings follow.
      - Each spare flop takes the clock and clear nets that most registers of
        its unit or region share, and the floorplan document lists the gate
        of every group.
-     - The spare report of the placement stage (not yet run).
+     - The spare report of the placement stage of run 29, whose clocks the
+       floorplan document lists (no spare flop under a storage gate).
    * - Q6
      - With a block every 128 symbols the Doppler rate slope reads high by
        up to 12.5% (odd segment counts), 11.7% at 1,024 symbols, against 6.25%
