@@ -125,9 +125,18 @@ decap and SRAMs):
      - 153 / 354
      - 209 / 354 (listed)
 
-Clock power and idle power of run 29 come from its sign-off and from
-``make idle-power``; see the README for the figures of the run that made
-them.
+On run 30, ``make scan-sim`` shifted all 16 chains (1,489 cycles, chain 0
+of 529 ``hclk`` flops with the host strip's 12 spares), ``make xcheck``
+found no unknown control output, ``make equiv-final`` on the routed netlist
+gave EQUIVALENT, and ``make idle-power`` gave::
+
+    idle_power_mw 4.899
+    sustained_power_mw 60.296
+    idle_ratio_pct 8.1
+
+against 4.336 of 59.381 mW (7.3%) in run 23. The sign-off of run 29 measured
+clock network power 20.2 mW (run 23: 20.1 mW) and block power 155.6 mW
+(154.0 mW).
 
 Revision C's stage, first attempt
 ---------------------------------

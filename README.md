@@ -259,12 +259,14 @@ Done:
   units where late changes land, 250 um in the lanes, 300 um elsewhere.
   `flow/spares.tcl` places them after global placement, and the regions and
   band 2 are sized with them.
-- Revision A with spares, run 29 (commit `a841a31` with the closure round
-  that also takes slew misses, working tree; record
+- Revision A with spares, run 30 (commit `31062be`; record
   [runs/016-spare-cells.rst](runs/016-spare-cells.rst)): design cells 96,884
-  (release 1.1: 97,185) plus 4,200 spare cells, 941 hold cells (751), setup
-  +0.120 ns at ss and hold +0.093 ns at ff in the closure report, route check
-  clean, every region within its utilization limit with the spares counted.
+  in run 29 (release 1.1: 97,185) plus 4,200 spare cells, 941 hold cells
+  (751), setup +0.120 ns at ss and hold +0.095 ns at ff in `make
+  check-route` (clean), every region within its utilization limit with the
+  spares counted, `make scan-sim` 16 of 16 chains, `make xcheck` 0 unknown
+  control outputs, equivalence of the routed netlist proved, and idle power
+  4.899 of 60.296 mW, 8.1% (release 1.1: 7.3%).
   Row B gap 1 carries 209 of 354 tracks against the floorplan's aim of half
   and is listed in `signoff/pending`.
 - Revision C's function: specification section (pilot count, span and slope
