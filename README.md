@@ -283,8 +283,9 @@ Open:
   closure round on slew) failed `electrical` on one pin at 1.845 ns against
   1.5 ns, with every other check passing and the four 1.1 goals open
   (clock insertion 4.73 ns, spread 0.585 ns, clock power 20.2 mW, block power
-  155.6 mW). The rerun on the repaired layout had not ended when this was
-  written.
+  155.6 mW). The rerun on run 30's layout had passed 26 checks, `electrical`
+  among them, and was still in `drc` when this was written, so it has no
+  verdict and wrote no record.
 - Revision B has not been rebuilt on the new base; the first ECO on a trial
   base (run 27) met its rules (219 cells added, setup +0.115 ns against the
   base's +0.110 ns). Scan chain 3's nine extra flops are not balanced.
