@@ -230,13 +230,24 @@ unit:
 	grep -q '^PASS host' $(UNIT)/host.log || { echo "host: FAIL"; status=1; }; \
 	exit $$status
 
-# the whole sign-off of the routed block and of revision B's ECO on it, then
-# the project's own checks of both
-signoff: gds views check-route
-	signoff run signoff/etrk.toml
-	$(MAKE) checks
-	$(MAKE) eco eco-check-route eco-equiv eco-checks eco-idle-power eco-views
-	signoff run signoff/etrk-eco.toml
+# The three revisions' layouts and the project's own checks of each first,
+# then the whole sign-off of each, one at a time. A failing part does not
+# stop the later ones: each one's status is kept, and the target fails at
+# the end if any failed. SIGNOFF_ARGS passes options such as --record.
+SIGNOFF_ARGS ?=
+SIGNOFF_LEVELS = etrk etrk-eco etrk-revc
+
+signoff:
+	status=0; \
+	$(MAKE) gds views check-route checks || { echo "signoff: revision A's layout or checks failed"; status=1; }; \
+	$(MAKE) eco eco-check-route eco-equiv eco-checks eco-idle-power eco-views || { echo "signoff: revision B's layout or checks failed"; status=1; }; \
+	$(MAKE) revc revc-check-route revc-equiv revc-checks revc-idle-power revc-views || { echo "signoff: revision C's layout or checks failed"; status=1; }; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  begin=$$(date +%s); \
+	  signoff run signoff/$$level.toml $(SIGNOFF_ARGS) || { echo "signoff: $$level failed"; status=1; }; \
+	  echo "signoff: $$level took $$(( $$(date +%s) - begin )) s"; \
+	done; \
+	exit $$status
 
 # revision B: the frozen RTL, testbench and design description in a copy, with
 # the patch of eco/ applied; eco-patch writes the patch again from the edited
@@ -391,37 +402,31 @@ eco-views: $(ECO)/6_final.gds
 	$(MAKE) views BUILD=$(ECO) -o $(ECO)/6_final.gds -o $(abspath $(ECO))/6_final.gds -o $(ECO)/6_final.odb
 
 # Revision C on revision B's routed database, by its spare cells alone: the
-# patched copy's synthesis, a second synthesis of it from the spare kinds,
-# the cone edits from that netlist, their spare cells, and the metal-only
-# stage, which routes the changed nets and holds every other net's wiring.
+# patched copy's synthesis, against which equivalence is proved, and the
+# metal patch of eco/revc_edits.txt, written as gates and connections on
+# revision B's routed netlist; its gates take spare cells, and the
+# metal-only stage routes the changed nets, the other nets held where it can.
 REVC_RTL = $(patsubst rtl/%,$(REVC_SOURCE)/rtl/%,$(RTL))
 REVC_CASES = +cases=$(REVC_SOURCE)/tests/cases
+REVC_EDITS = eco/revc_edits.txt
 
-.PHONY: revc revc-equiv revc-check-route revc-checks revc-idle-power revc-views
+.PHONY: held-copy-check revc revc-picture revc-equiv revc-check-route revc-checks revc-idle-power revc-views
 
 $(REVC)/synth.hash: FORCE
 	$(MAKE) revc-rtl
 	$(MAKE) synth BUILD=$(REVC) RTL="$(REVC_RTL)"
 	$(call input_hash,$(REVC)/synth/etrk.v,)
 
-$(REVC)/cones.hash: $(REVC)/synth.hash scripts/spare_only.py flow/spares.tcl
-	$(MAKE) synth BUILD=$(REVC)/cones RTL="$(REVC_RTL)" \
-	  DONT_USE_MORE="$$(python3 scripts/spare_only.py --liberty $(ECO_LIBERTY) --spares flow/spares.tcl)"
-	$(call input_hash,$(REVC)/cones/synth/etrk.v,)
-
-$(REVC)/cone_edits.txt: $(REVC)/cones.hash $(ECO)/6_final.odb scripts/eco_cones.py eco/revc_points.txt $(KIT_VIEWS)
-	python3 scripts/eco_cones.py --base $(ECO)/6_final.v --base-def $(ECO)/6_final.def --new $(REVC)/cones/synth/etrk.v \
-	  $(foreach lib,$(ECO_LIBS),--lib $(lib)) --chains $(ECO)/scan_chains.txt --chains-out $(REVC)/scan_chains.txt \
-	  --points eco/revc_points.txt --edits $@ --report $(REVC)/cone_report.txt
-
-$(REVC)/metal_edits.txt: $(REVC)/cone_edits.txt scripts/eco_spares.py
-	python3 scripts/eco_spares.py --edits $< --base $(ECO)/6_final.v --base-def $(ECO)/6_final.def \
+$(REVC)/metal_edits.txt: $(REVC_EDITS) $(ECO)/6_final.odb scripts/eco_spares.py $(KIT_VIEWS)
+	@mkdir -p $(REVC)
+	python3 scripts/eco_spares.py --edits $(REVC_EDITS) --base $(ECO)/6_final.v --base-def $(ECO)/6_final.def \
 	  $(foreach lib,$(ECO_LIBS),--lib $(lib)) --out $@ --report $(REVC)/spares_used.txt
 
-$(REVC)/6_final.odb: $(REVC)/metal_edits.txt $(ECO)/6_final.odb flow/eco_metal.tcl scripts/splice_def.py $(METAL_OPTIONS) $(LAYOUT_OPTIONS)
-	env $(LAYOUT_ENV) RESULTS=$(REVC) START_DB=$(ECO)/6_final.odb METAL_EDITS=$(REVC)/metal_edits.txt METAL_OPTIONS=$(METAL_OPTIONS) \
-	  $(LAYOUT) flow/eco_metal.tcl > $(REVC)/eco_metal.log 2>&1 || { tail -20 $(REVC)/eco_metal.log; exit 1; }
+$(REVC)/6_final.odb: $(REVC)/synth.hash $(REVC)/metal_edits.txt $(ECO)/6_final.odb flow/eco_metal.tcl scripts/splice_def.py scripts/classify_markers.py $(METAL_OPTIONS) $(LAYOUT_OPTIONS) $(CORNER_SCRIPTS)
+	env $(LAYOUT_ENV) RESULTS=$(REVC) START_DB=$(ECO)/6_final.odb BASE_SPEF_MAX=$(ECO)/6_final_max.spef METAL_EDITS=$(REVC)/metal_edits.txt \
+	  METAL_OPTIONS=$(METAL_OPTIONS) $(LAYOUT) flow/eco_metal.tcl > $(REVC)/eco_metal.log 2>&1 || { tail -20 $(REVC)/eco_metal.log; exit 1; }
 	grep -E '^metal:' $(REVC)/eco_metal.log
+	cat $(REVC)/eco_metal_attempts.txt $(REVC)/eco_metal_report.txt
 
 $(REVC)/6_final.gds: $(REVC)/6_final.odb scripts/stream_gds.py
 	$(LAYOUT_PYTHON) scripts/stream_gds.py --def $(REVC)/6_final.def --top $(DESIGN) \
@@ -430,6 +435,18 @@ $(REVC)/6_final.gds: $(REVC)/6_final.odb scripts/stream_gds.py
 	  --out $@
 
 revc: $(REVC)/6_final.gds
+
+# the copy of a routed DEF's wiring into special wires, checked by the router alone
+held-copy-check: $(BUILD)/6_final.odb
+	@mkdir -p $(BUILD)/held_copy
+	env KIT_DIR=$(KIT) THREADS=$(LAYOUT_THREADS) LAYOUT_OPTIONS=$(LAYOUT_OPTIONS) METAL_OPTIONS=$(METAL_OPTIONS) DEF=$(BUILD)/6_final.def \
+	  OUT=$(BUILD)/held_copy $(LAYOUT) flow/held_copy_check.tcl > $(BUILD)/held_copy/run.log 2>&1 || { tail -20 $(BUILD)/held_copy/run.log; exit 1; }
+	grep '^held_copy:' $(BUILD)/held_copy/run.log
+
+# the changed nets' wiring by layer and the rewired cells, on the die and close up
+revc-picture: $(REVC)/6_final.odb scripts/metal_picture.py
+	$(LAYOUT_PYTHON) scripts/metal_picture.py --final $(REVC)/6_final.def --nets $(REVC)/eco_metal_nets.txt \
+	  --cells $(REVC)/eco_metal_cells.txt $(foreach sram,$(SRAMS),--lef $(KIT)/$(sram).lef) --out doc/revc_changes.png
 
 revc-equiv: $(REVC)/6_final.odb
 	$(MAKE) equiv-final BUILD=$(REVC) RTL="$(REVC_RTL)" EQUIV_FINAL_NETLIST=$(REVC)/6_final.v

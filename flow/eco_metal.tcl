@@ -2,20 +2,32 @@ source flow/setup.tcl
 
 set results $::env(RESULTS)
 set start_def [file rootname $::env(START_DB)].def
-set patched_def $results/eco_metal_patched.def
-set routed_def $results/eco_metal_routed.def
-set spliced_def $results/eco_metal_spliced.def
 set net_list $results/eco_metal_nets.txt
+set patched_def $results/eco_metal_patched.def
+set spliced_def $results/eco_metal_spliced.def
 set step [expr {[info exists ::env(METAL_STEP)] ? $::env(METAL_STEP) : "edit"}]
 
-# The router moves the wires of neighbours and clock trunks when it reroutes
-# nets on a routed database. The changed nets are therefore routed in a
-# session of their own, read from DEF, in which every other net is special
-# wiring, and their wires are spliced into the patched DEF.
-proc run_session {step} {
+# The route is tried in up to three ways, each in a session of its own read
+# from the patched DEF, and the first that ends with no router marker and
+# no wiring fault is the result. A held net's wiring is turned into special
+# wiring there, which the router cannot move (dont_touch does not hold a
+# net's wires), and the free nets' wiring is spliced into the patched DEF.
+# held: only the edited nets are routed. near: signal nets with wire within
+# NEAR_UM of a rewired cell and none on met4 or met5 are free as well. free:
+# every signal net is free. The clock nets are held in every way, since a
+# metal-only change has no cell to repair hold with.
+set attempts {held near free}
+set near_um 10
+set goal_setup 0.087
+
+# Each way has a time bound of 2,400 s, after which the router stops with its
+# markers left and the way counts as failed.
+set route_seconds [expr {[info exists ::env(METAL_ROUTE_SECONDS)] ? $::env(METAL_ROUTE_SECONDS) : 2400}]
+
+proc run_session {step args} {
   set log $::results/eco_metal_$step.log
   set begin [clock milliseconds]
-  if {[catch {exec env METAL_STEP=$step [info nameofexecutable] -exit [info script] >& $log}]} {
+  if {[catch {exec env METAL_STEP=$step {*}$args [info nameofexecutable] -exit [info script] >& $log}]} {
     puts [exec tail -20 $log]
     error "metal: the $step session failed, see $log"
   }
@@ -26,7 +38,9 @@ proc run_session {step} {
     }
   }
   close $file
-  utl::report [format "metal: %s session %.1f s" $step [expr {([clock milliseconds] - $begin) / 1000.0}]]
+  set seconds [expr {([clock milliseconds] - $begin) / 1000.0}]
+  utl::report [format "metal: %s session %.1f s" $step $seconds]
+  return $seconds
 }
 
 # db names keep the brackets of a flattened name escaped
@@ -50,9 +64,10 @@ proc find_pin {inst_name pin} {
   return [$inst findITerm $pin]
 }
 
-# connections only: no cell is added, removed, moved or resized
+# connections only: no cell is added, removed, moved or resized. A net that
+# the edits leave with no pin goes, wiring and all.
 proc apply_edits {} {
-  upvar #0 block block changed changed touched_cells touched_cells inputs inputs
+  upvar #0 block block changed changed touched_cells touched_cells
   set changed [dict create]
   set touched_cells [dict create]
   set inputs [dict create]
@@ -62,7 +77,7 @@ proc apply_edits {} {
     if {[llength $words] == 0 || [string match #* [lindex $words 0]]} continue
     switch -- [join [list [lindex $words 0] [llength $words]]] {
       "net 2" {
-        if {[$block findNet [lindex $words 1]] ne "NULL"} {
+        if {[$block findNet [db_name [lindex $words 1]]] ne "NULL"} {
           error "metal: net [lindex $words 1] exists"
         }
         set net [odb::dbNet_create $block [db_name [lindex $words 1]]]
@@ -106,160 +121,269 @@ proc apply_edits {} {
       error "metal: input $name is left open"
     }
   }
+  set emptied {}
   foreach name [dict keys $changed] {
     set net [$block findNet $name]
+    if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+      lappend emptied $name
+      continue
+    }
     set drivers [llength [$net getBTerms]]
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         incr drivers
       }
     }
-    if {$drivers > 1} {
+    if {$drivers != 1} {
       error "metal: net $name has $drivers drivers"
     }
   }
+  foreach name $emptied {
+    dict unset changed $name
+    odb::dbNet_destroy [$block findNet $name]
+  }
+  return $emptied
+}
+
+# the cells that the edits rewire, read from the edits alone
+proc edited_cells {} {
+  set cells [dict create]
+  set edits [open $::env(METAL_EDITS)]
+  while {[gets $edits line] >= 0} {
+    set words [regexp -inline -all {\S+} $line]
+    if {[lindex $words 0] in {connect disconnect}} {
+      dict set cells [lindex $words 1] 1
+    }
+  }
+  close $edits
+  return [dict keys $cells]
+}
+
+# setup slack at ss (both modes) of each connected signal pin of the cells
+proc pin_slacks {cells} {
+  set slacks [dict create]
+  foreach name $cells {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} {
+      error "metal: no cell $name"
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] eq "NULL" || ![$iterm isInputSignal] && ![$iterm isOutputSignal]} continue
+      set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+      if {[llength $pin] != 1} {
+        error "metal: no timing pin for $name/[[$iterm getMTerm] getName]"
+      }
+      set slack [get_property $pin slack_max]
+      if {$slack eq "" || $slack eq "INF"} continue
+      dict set slacks "$name/[[$iterm getMTerm] getName]" $slack
+    }
+  }
+  return $slacks
+}
+
+proc design_setup {} {
+  return [tcl::mathfunc::min [worst_slack -max -scene func_ss_100C_1v60] [worst_slack -max -scene shift_ss_100C_1v60]]
 }
 
 switch $step {
   edit {
     set start_time [clock milliseconds]
-    set begin $start_time
     if {![file exists $start_def]} {
       error "metal: no $start_def beside the start database"
     }
-    read_db $::env(START_DB)
+    source flow/corners.tcl
+    set ::clock_tree_built 1
+    read_netlist
+    read_modes
+    source $::env(METAL_OPTIONS)
     set block [ord::get_db_block]
 
-    apply_edits
-
-    # A spare's pins were never routed to, and the wires of neighbouring nets
-    # on li1 to met2 may cover every access point. Such nets are routed
-    # again with the changed ones, and are counted among them.
-    set dbu [$block getDbUnitsPerMicron]
-    set margin [expr {$dbu}]
-    set boxes {}
-    foreach name [dict keys $touched_cells] {
-      set box [[$block findInst [db_name $name]] getBBox]
-      lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
-        [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+    # The edits are timed at ss before any route. Each rewired pin's slack
+    # on the base's extracted wires moves by what the placement estimate of
+    # every net says the edits cost it; a pin that was not timed before, such
+    # as a spare's, takes its estimate less the estimate's bias on the base,
+    # the difference between the base's estimated and extracted worst slack.
+    # The worst such figure must hold the goal.
+    set cells [edited_cells]
+    foreach mode {func shift} {
+      read_spef -corner ${mode}_ss_100C_1v60 $::env(BASE_SPEF_MAX)
     }
-    proc overlaps {boxes x0 y0 x1 y1} {
-      foreach box $boxes {
-        lassign $box a0 b0 a1 b1
-        if {$x0 < $a1 && $x1 > $a0 && $y0 < $b1 && $y1 > $b0} {
-          return 1
-        }
+    read_modes_again
+    set extracted_design [design_setup]
+    set extracted [pin_slacks $cells]
+    estimate_parasitics -placement
+    set estimated_design [design_setup]
+    set before [pin_slacks $cells]
+    set touched_cells [dict create]
+    set emptied [apply_edits]
+    estimate_parasitics -placement
+    set after_design [design_setup]
+    set after [pin_slacks [dict keys $touched_cells]]
+    set bias [expr {$estimated_design - $extracted_design}]
+    set file [open $results/eco_metal_timing.txt w]
+    puts $file [format "base worst setup at ss: extracted %.3f ns, estimated %.3f ns; edited, estimated %.3f ns" \
+      $extracted_design $estimated_design $after_design]
+    puts $file [format "%-40s %9s %9s %9s %9s" pin extracted estimated edited expected]
+    set expected_worst 1e30
+    set worst_pin ""
+    foreach pin [lsort [dict keys $after]] {
+      set edited [dict get $after $pin]
+      if {[dict exists $before $pin] && [dict exists $extracted $pin]} {
+        set expected [expr {[dict get $extracted $pin] + $edited - [dict get $before $pin]}]
+        puts $file [format "%-40s %9.3f %9.3f %9.3f %9.3f" $pin [dict get $extracted $pin] [dict get $before $pin] $edited $expected]
+      } else {
+        set expected [expr {$edited - $bias}]
+        puts $file [format "%-40s %9s %9s %9.3f %9.3f" $pin - - $edited $expected]
       }
-      return 0
-    }
-    set tile [expr {50 * $dbu}]
-    set tiles [dict create]
-    foreach box $boxes {
-      lassign $box x0 y0 x1 y1
-      for {set i [expr {$x0 / $tile}]} {$i <= $x1 / $tile} {incr i} {
-        for {set j [expr {$y0 / $tile}]} {$j <= $y1 / $tile} {incr j} {
-          dict set tiles "$i $j" 1
-        }
-      }
-    }
-    proc near_tiles {bounds} {
-      set i0 [expr {[$bounds xMin] / $::tile}]
-      set i1 [expr {[$bounds xMax] / $::tile}]
-      set j0 [expr {[$bounds yMin] / $::tile}]
-      set j1 [expr {[$bounds yMax] / $::tile}]
-      for {set i $i0} {$i <= $i1} {incr i} {
-        for {set j $j0} {$j <= $j1} {incr j} {
-          if {[dict exists $::tiles "$i $j"]} {
-            return 1
-          }
-        }
-      }
-      return 0
-    }
-    set freed_nets [dict create]
-    set shape [odb::dbShape]
-    set shapes [odb::dbWireShapeItr]
-    foreach net [$block getNets] {
-      if {[$net isSpecial] || [dict exists $changed [$net getName]] || [$net getWire] eq "NULL"} continue
-      set wire [$net getWire]
-      if {![near_tiles [$wire getBBox]]} continue
-      set near 0
-      $shapes begin $wire
-      while {!$near && [$shapes next $shape]} {
-        if {[$shape isVia]} {
-          set via [$shape getTechVia]
-          set layer [expr {$via eq "NULL" ? "NULL" : [$via getBottomLayer]}]
-        } else {
-          set layer [$shape getTechLayer]
-        }
-        if {$layer ne "NULL" && [$layer getRoutingLevel] > 3} continue
-        set near [overlaps $boxes [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-      }
-      if {$near} {
-        dict set freed_nets [$net getName] 1
+      if {$expected < $expected_worst} {
+        set expected_worst $expected
+        set worst_pin $pin
       }
     }
-    utl::report "metal: [dict size $freed_nets] neighbouring nets routed again for pin access"
-    set file [open $results/eco_metal_edited.txt w]
-    puts $file [join [dict keys $changed] "\n"]
+    if {$worst_pin eq ""} {
+      error "metal: no timed pin on the rewired cells"
+    }
+    puts $file [format "worst expected setup at ss: %.3f ns at %s (goal %.3f)" $expected_worst $worst_pin $goal_setup]
     close $file
-    set changed [dict merge $changed $freed_nets]
-
+    utl::report [format "metal: expected setup at ss after the edits %.3f ns at %s, goal %.3f" $expected_worst $worst_pin $goal_setup]
+    if {$expected_worst < $goal_setup} {
+      puts [exec cat $results/eco_metal_timing.txt]
+      error "metal: the edits would leave setup at ss below $goal_setup ns; bind other spares"
+    }
+    utl::report "metal: [dict size $changed] nets changed, [llength $emptied] emptied, [dict size $touched_cells] cells rewired"
     set file [open $net_list w]
+    puts $file [join [lsort [dict keys $changed]] "\n"]
+    close $file
+    set file [open $results/eco_metal_cells.txt w]
+    puts $file [join [lsort [dict keys $touched_cells]] "\n"]
+    close $file
     foreach name [dict keys $changed] {
       set net [$block findNet $name]
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
       }
-      puts $file $name
-      utl::report "metal: changed net $name, [llength [$net getITerms]] pins"
     }
-    close $file
     write_def $patched_def
-    utl::report [format "metal: %d nets changed, edit %.1f s" [dict size $changed] [expr {([clock milliseconds] - $begin) / 1000.0}]]
 
-    run_session route
-    set file [open $results/eco_metal_route_markers.txt]
-    set markers [string trim [read $file]]
-    close $file
-    if {$markers == 0} {
-      set begin [clock milliseconds]
-      exec python3 scripts/splice_def.py splice --patched $patched_def --routed $routed_def --nets $net_list --out $spliced_def
-      utl::report [format "metal: splice %.1f s" [expr {([clock milliseconds] - $begin) / 1000.0}]]
-      set ::env(METAL_FREE) 0
-    } else {
-      # The router could not reach every pin around the held wiring. The
-      # changed nets are then routed with their neighbours free to move, and
-      # the final check lists every net whose wiring changed.
-      utl::report "metal: $markers router violations around the held wiring, routed again with the neighbours free"
-      run_session free
-      set ::env(METAL_FREE) 1
+    set result ""
+    set record [open $results/eco_metal_attempts.txt w]
+    foreach attempt $attempts {
+      set seconds [run_session route METAL_ATTEMPT=$attempt]
+      set file [open $results/eco_metal_${attempt}_markers.txt]
+      lassign [string trim [read $file]] markers faults held free
+      close $file
+      puts $record [format "%-5s markers %5d, wiring faults %3d, nets held %6d, nets free %5d, %.0f s" $attempt $markers $faults $held $free $seconds]
+      foreach line [router_iterations $results/eco_metal_route.log] {
+        puts $record "      $line"
+      }
+      file rename -force $results/eco_metal_route.log $results/eco_metal_route_$attempt.log
+      file rename -force $results/eco_metal_route_drc.rpt $results/eco_metal_route_drc_$attempt.rpt
+      # the markers left, by rule, layer and the nets involved
+      if {$markers > 0} {
+        foreach line [split [exec python3 scripts/classify_markers.py $results/eco_metal_route_drc_$attempt.rpt \
+          --changed $results/eco_metal_${attempt}_nets.txt --examples 3] "\n"] {
+          puts $record "      $line"
+        }
+      }
+      utl::report "metal: $attempt route left $markers markers and $faults wiring faults with $free nets free"
+      if {$markers == 0 && $faults == 0} {
+        set result $attempt
+        exec python3 scripts/splice_def.py splice --patched $patched_def --routed $results/eco_metal_$attempt.def \
+          --nets $results/eco_metal_${attempt}_nets.txt --out $spliced_def
+        break
+      }
     }
-    run_session final
+    close $record
+    puts [exec cat $results/eco_metal_attempts.txt]
+    if {$result eq ""} {
+      error "metal: no way of routing ended without markers, see $results/eco_metal_attempts.txt"
+    }
+    run_session final METAL_ATTEMPT=$result
     puts [exec cat $results/eco_metal_report.txt]
     utl::report [format "metal: %.1f s in all" [expr {([clock milliseconds] - $start_time) / 1000.0}]]
   }
 
   route {
+    # The patched DEF, with every net that this way holds turned into
+    # special wiring, which the router cannot move; the free nets' wiring is
+    # then spliced into the patched DEF, whose held nets keep theirs.
+    set attempt $::env(METAL_ATTEMPT)
     read_def $patched_def
     source $::env(LAYOUT_OPTIONS)
     source $::env(METAL_OPTIONS)
     set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
     set_routing_layers -signal met1-met5 -clock met3-met5
-
     set changed [dict create]
     set file [open $net_list]
     foreach name [split [string trim [read $file]] "\n"] {
       dict set changed $name 1
     }
     close $file
+    set touched_cells [dict create]
+    set file [open $results/eco_metal_cells.txt]
+    foreach name [split [string trim [read $file]] "\n"] {
+      dict set touched_cells $name 1
+    }
+    close $file
 
-    # every other net turns special, its wire segments and vias special wires
+    # the nets that this way frees besides the edited ones
+    set margin [expr {round($near_um * $dbu)}]
+    set boxes {}
+    foreach name [dict keys $touched_cells] {
+      set box [[$block findInst $name] getBBox]
+      lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+        [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+    }
+    proc near_and_low {net boxes} {
+      set wire [$net getWire]
+      if {$wire eq "NULL"} {
+        return 0
+      }
+      set near 0
+      set shape [odb::dbShape]
+      set shapes [odb::dbWireShapeItr]
+      $shapes begin $wire
+      while {[$shapes next $shape]} {
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          set layer [expr {$via eq "NULL" ? "NULL" : [$via getTopLayer]}]
+        } else {
+          set layer [$shape getTechLayer]
+        }
+        if {$layer ne "NULL" && [$layer getRoutingLevel] > 3} {
+          return 0
+        }
+        foreach box $boxes {
+          lassign $box a0 b0 a1 b1
+          if {[$shape xMin] < $a1 && [$shape xMax] > $a0 && [$shape yMin] < $b1 && [$shape yMax] > $b0} {
+            set near 1
+          }
+        }
+      }
+      return $near
+    }
     set held {}
+    set freed {}
     set shape [odb::dbShape]
     set shapes [odb::dbWireShapeItr]
     foreach net [$block getNets] {
-      if {[$net isSpecial] || [dict exists $changed [$net getName]]} continue
+      if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [dict exists $changed [$net getName]]} continue
+      if {[$net getSigType] eq "CLOCK"} {
+        set hold 1
+      } else {
+        switch $attempt {
+          held { set hold 1 }
+          near { set hold [expr {![near_and_low $net $boxes]}] }
+          free { set hold 0 }
+          default { error "metal: unknown way $attempt" }
+        }
+      }
+      if {!$hold} {
+        lappend freed [$net getName]
+        continue
+      }
+      # the net's wire segments and vias become special wires
       set wire [$net getWire]
       if {$wire ne "NULL"} {
         set swire [odb::dbSWire_create $net ROUTED]
@@ -281,54 +405,36 @@ switch $step {
       $net setSpecial
       lappend held $net
     }
-    utl::report "metal: [llength $held] nets held as special wiring"
+    utl::report "metal: $attempt: [dict size $changed] edited nets, [llength $freed] other nets free, [llength $held] held as special wiring"
+    set file [open $results/eco_metal_${attempt}_nets.txt w]
+    puts $file [join [lsort [concat [dict keys $changed] $freed]] "\n"]
+    close $file
 
     # The held nets fill gcells that were already full in the routed design,
     # so the global router sees congestion that the detailed router, which
     # works on the real shapes, does not meet. Its verdict is the final check.
-    global_route -allow_congestion -congestion_report_file $results/eco_metal_congestion.rpt
-    set markers [route_metal_nets $results/eco_metal_route_drc.rpt]
-    utl::report "metal: $markers router violations left on the changed nets"
-    set file [open $results/eco_metal_route_markers.txt w]
-    puts $file $markers
+    global_route -allow_congestion -congestion_report_file $results/eco_metal_congestion_$attempt.rpt
+    lassign [route_metal_nets $results/eco_metal_route_drc.rpt $route_seconds] markers faults rerouted
+    utl::report "metal: $attempt: $markers router violations and $faults wiring faults left, [llength $rerouted] nets routed again for wiring faults"
+    set file [open $results/eco_metal_${attempt}_markers.txt w]
+    puts $file "$markers $faults [llength $held] [llength $freed]"
     close $file
 
     # The held nets lose their special wiring again before the DEF is
     # written, since the writer refuses a special wire that is an odd number
-    # of units wide both ways, as some patches are. The patched DEF keeps
-    # their wiring as it was.
+    # of units wide both ways, as some patches are; the splice takes their
+    # wiring from the patched DEF.
     foreach net $held {
       foreach swire [$net getSWires] {
         odb::dbSWire_destroy $swire
       }
       $net clearSpecial
     }
-    write_def $routed_def
-  }
-
-  free {
-    read_db $::env(START_DB)
-    source $::env(LAYOUT_OPTIONS)
-    source $::env(METAL_OPTIONS)
-    set block [ord::get_db_block]
-    set_routing_layers -signal met1-met5 -clock met3-met5
-    global_route -start_incremental
-    apply_edits
-    set file [open $results/eco_metal_edited.txt]
-    foreach name [split [string trim [read $file]] "\n"] {
-      set net [$block findNet $name]
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    close $file
-    global_route -end_incremental -allow_congestion
-    set markers [route_metal_nets $results/eco_metal_route_drc.rpt]
-    utl::report "metal: $markers router violations left with the neighbours free"
-    write_def $spliced_def
+    write_def $results/eco_metal_$attempt.def
   }
 
   final {
+    set attempt $::env(METAL_ATTEMPT)
     read_def $spliced_def
     source $::env(LAYOUT_OPTIONS)
     source $::env(METAL_OPTIONS)
@@ -349,6 +455,7 @@ switch $step {
       antenna_violations [check_antennas -report_file $results/eco_metal_antenna.rpt] unrouted_nets $unrouted]
 
     set report [open $results/eco_metal_report.txt w]
+    puts $report "route: $attempt"
     set failed 0
     foreach {name value} $figures {
       puts $report [format "%-20s %6d  %s" $name $value [expr {$value == 0 ? "pass" : "FAIL"}]]
@@ -358,15 +465,14 @@ switch $step {
     }
     puts $report ""
 
-    # every net but the changed ones byte for byte as in the start DEF
-    set moved [expr {[info exists ::env(METAL_FREE)] && $::env(METAL_FREE) ? "--moved" : ""}]
+    # Every held net byte for byte as in the start DEF; the nets that the
+    # way freed beside the edited ones are listed by layer where they moved.
     if {[catch {exec python3 scripts/splice_def.py compare --start $start_def --final $results/6_final.def \
-      --nets $net_list --report $results/eco_metal_nets.rpt {*}$moved} compare]} {
+      --nets $net_list --free $results/eco_metal_${attempt}_nets.txt --report $results/eco_metal_nets.rpt} compare]} {
       incr failed
     }
     puts $report $compare
     close $report
-    puts [exec cat $results/eco_metal_report.txt]
     if {$failed > 0} {
       error "metal: $failed checks failed, see $results/eco_metal_report.txt"
     }

@@ -1,12 +1,22 @@
 #!/usr/bin/env python3
-"""Turn the edits of the cone script into a metal-only change on spare cells.
+"""Turn a functional patch into a metal-only change on spare cells.
 
-Each new gate of the edits takes a free spare of its function in the nearest
-cluster, a constant takes a cluster's tie cell, and every connection that
-moves is written as a disconnect and a connect. The gates that the edits
-would remove stay in place, since a metal-only change removes no cell: they
-keep their inputs and drive nothing that is read. No cell is added, removed,
-moved or resized.
+The patch is written in these lines:
+
+    cell NAME MASTER        a new gate
+    near NAME INST          the new gate goes as near INST as a spare allows
+    place NAME X Y          or as near this point, in microns
+    net NAME                a new net
+    connect INST PIN NET    INST new or of the base; a connected pin moves
+    tie INST PIN low|high   an input to a constant of the nearest tie cell
+    remove INST             a gate of the base that the patch leaves dead
+
+Each new gate takes a free spare of its function in the nearest cluster, and
+every connection that moves is written as a disconnect and a connect. A
+removed gate stays in place, since a metal-only change removes no cell: its
+output is disconnected and its inputs are moved to the low output of the
+nearest tie cell, so that it loads no net of the design. No cell is added,
+removed, moved or resized.
 """
 import argparse
 import re
@@ -18,6 +28,7 @@ from eco_cones import Netlist, read_liberty  # noqa: E402
 
 SPARE = re.compile(r"^spare_(\d+)_(.+)_(\d+)$")
 TIE = re.compile(r"^spare_(\d+)_tie$")
+TIE_NET = re.compile(r"^spare_(\d+)_(low|tie_high)$")
 
 
 def function_of(master):
@@ -77,15 +88,24 @@ def main():
     connections = []
     nets = []
     removed = []
+    constants = []
     with open(args.edits) as handle:
         for line in handle:
             words = line.split()
-            if not words:
+            if not words or words[0].startswith("#"):
                 continue
             if words[0] == "cell":
                 new_cells[words[1]] = words[2]
             elif words[0] == "place":
                 targets[words[1]] = (float(words[2]), float(words[3]))
+            elif words[0] == "near":
+                if words[2] not in places:
+                    sys.exit(f"eco_spares: no base cell {words[2]} to place {words[1]} near")
+                targets[words[1]] = places[words[2]]
+            elif words[0] == "tie":
+                if words[3] not in ("low", "high"):
+                    sys.exit(f"eco_spares: a tie is low or high: {line.strip()}")
+                constants.append((words[1], words[2], words[3]))
             elif words[0] == "connect":
                 connections.append((words[1], words[2], words[3]))
             elif words[0] == "net":
@@ -149,7 +169,41 @@ def main():
         for pin, net in base.insts[spare][1].items():
             if not base.is_output(base.insts[spare][0], pin):
                 edits.append(f"disconnect {spare} {pin}")
-    removed_set = set(removed)
+    # the nearest tie cell's low or high output; a high output gets a net of
+    # its own the first time it is used
+    def distance(a, b):
+        return abs(a[0] - b[0]) + abs(a[1] - b[1])
+
+    def place_of(inst):
+        return places[chosen[inst]] if inst in chosen else places[inst]
+
+    high_nets = {}
+
+    def constant(inst, level):
+        tie = min(ties, key=lambda tie: distance(places[tie], place_of(inst)))
+        tied.add(tie)
+        if level == "low":
+            return ties[tie]["LO"]
+        if "HI" in ties[tie]:
+            return ties[tie]["HI"]
+        if tie not in high_nets:
+            high_nets[tie] = f"{tie}_high"
+            edits.append(f"net {high_nets[tie]}")
+            edits.append(f"connect {tie} HI {high_nets[tie]}")
+        return high_nets[tie]
+
+    tied = set()
+    # a removed gate of the base gives up its output and its inputs go to a tie
+    removed_set = set(name for name in removed if name in base.insts)
+    for name in sorted(removed_set):
+        master, pins = base.insts[name]
+        if SPARE.match(name) or TIE.match(name):
+            sys.exit(f"eco_spares: {name} is a spare and cannot be removed")
+        for pin in sorted(pins):
+            edits.append(f"disconnect {name} {pin}")
+            if not base.is_output(master, pin):
+                edits.append(f"connect {name} {pin} {constant(name, 'low')}")
+    moved_pins = {(inst, pin) for inst, pin, _ in connections if inst in base.insts and pin in base.insts[inst][1]}
     for inst, pin, net in connections:
         net = renamed.get(net, net)
         if inst in chosen:
@@ -158,28 +212,38 @@ def main():
             master = base.insts[chosen[inst]][0]
             driver = base.driver.get(net)
             if base.is_output(master, pin) and driver is not None and driver[0] != "":
-                # a kept gate of the old cones gives up the net that a spare now drives
-                if driver[0] not in removed_set:
+                # a removed gate, or a base gate whose output the patch moves,
+                # has given up the net that a spare now drives
+                if driver[0] not in removed_set and (driver[0], driver[1]) not in moved_pins:
                     sys.exit(f"eco_spares: {net} would have two drivers, {driver[0]} and {chosen[inst]}")
-                edits.append(f"disconnect {driver[0]} {driver[1]}")
             edits.append(f"connect {chosen[inst]} {pin} {net}")
         elif inst in base.insts:
+            if inst in removed_set:
+                sys.exit(f"eco_spares: {inst} is removed and connected again")
             if pin in base.insts[inst][1]:
                 edits.append(f"disconnect {inst} {pin}")
             edits.append(f"connect {inst} {pin} {net}")
         else:
             sys.exit(f"eco_spares: {inst} is neither new nor in the base")
-
-    # no connection of a kept gate of the old cones may be left dangling
-    kept = [name for name in removed if name in base.insts]
+    for inst, pin, level in constants:
+        if inst in chosen:
+            edits.append(f"connect {chosen[inst]} {pin} {constant(inst, level)}")
+        elif inst in base.insts and inst not in removed_set:
+            if pin in base.insts[inst][1]:
+                edits.append(f"disconnect {inst} {pin}")
+            edits.append(f"connect {inst} {pin} {constant(inst, level)}")
+        else:
+            sys.exit(f"eco_spares: cannot tie {inst}/{pin}")
+    kept = sorted(removed_set)
 
     with open(args.out, "w") as handle:
         handle.write("\n".join(edits) + "\n")
     used = [spare for spare in chosen.values() if not TIE.match(spare)]
     summary = [
         f"spares used: {len(used)}",
-        f"tie cells used: {len(set(chosen.values()) - set(used))}",
-        f"gates of the old cones kept in place: {len(kept)}",
+        f"tie cells used: {len(tied | (set(chosen.values()) - set(used)))}",
+        f"tie connections: {sum(1 for edit in edits if edit.startswith('connect') and TIE_NET.match(edit.split()[3]))}",
+        f"removed gates kept in place with their inputs tied low: {len(kept)}",
         f"cells added: 0",
         f"connections changed: {sum(1 for edit in edits if edit.startswith('connect'))}",
     ]

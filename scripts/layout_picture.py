@@ -30,6 +30,8 @@ UNITS = [
     ("u_regs", "registers", 0xd4a017),
 ]
 OTHER_COLOUR = 0x8a8a8a
+SPARE_COLOUR = 0x000000
+SPARE = re.compile(r"^spare_(\d+)_")
 MACRO_NAMES = {"u_replica": "REP", "u_sample_buffer": "SB", "u_lag_sum": "LS", "u_predictor": "ST"}
 SKIPPED_MASTERS = re.compile(r"__(fill|tapvpwrvgnd)_")
 
@@ -109,6 +111,7 @@ def tile_maps(die, components, sizes, tile):
     area = numpy.zeros((rows, columns))
     named = numpy.zeros((len(UNITS), rows, columns))
     macros = []
+    spares = {}
     for name, master, x, y, orientation in components:
         if SKIPPED_MASTERS.search(master) or master not in sizes:
             continue
@@ -118,13 +121,16 @@ def tile_maps(die, components, sizes, tile):
         if master.startswith("sky130_sram"):
             macros.append((name, x, y, x + width, y + height))
             continue
+        spare = SPARE.match(name)
+        if spare:
+            spares.setdefault(spare.group(1), []).append((x + width / 2, y + height / 2))
         row = int((y + height / 2 - die[1]) / tile)
         column = int((x + width / 2 - die[0]) / tile)
         area[row, column] += width * height
         unit = unit_of(name)
         if unit is not None:
             named[unit, row, column] += width * height
-    return area / (tile * tile), named, macros
+    return area / (tile * tile), named, macros, spares
 
 
 def neighbourhood(maps, reach):
@@ -173,7 +179,7 @@ def main():
 
     sizes = read_sizes(arguments.lef)
     die, components, pins = read_def(arguments.def_file)
-    density, named, macros = tile_maps(die, components, sizes, arguments.tile)
+    density, named, macros, spares = tile_maps(die, components, sizes, arguments.tile)
     around = neighbourhood(named, 2)
     unit = numpy.where(around.sum(axis=0) > 0, around.argmax(axis=0), len(UNITS))
     step = numpy.digitize(neighbourhood(density[numpy.newaxis], 1)[0] / 9, DENSITY_STEPS)
@@ -218,6 +224,13 @@ def main():
         label.halign = db.HAlign.HAlignCenter
         label.valign = db.VAlign.VAlignCenter
         top.shapes(text_layer).insert(label)
+    # each spare cell as a mark of its own, so that a cell which the
+    # legalizer moved away from its cluster shows apart
+    spare_layer = add_layer(view, layout, 5, SPARE_COLOUR, SPARE_COLOUR, "spare cells")
+    spare_mark = 4.0
+    for centres in spares.values():
+        for x, y in centres:
+            top.shapes(spare_layer).insert(db.DBox(x - spare_mark, y - spare_mark, x + spare_mark, y + spare_mark))
     pin_layer = add_layer(view, layout, 4, 0x000000, 0x000000, "pins")
     mark = 6.0
     for _, x, y in pins:
@@ -233,7 +246,13 @@ def main():
         text = db.DText(title, left + 1.4 * size, y + size / 2)
         text.valign = db.VAlign.VAlignCenter
         top.shapes(text_layer).insert(text)
-    y = die[3] - (len(UNITS) + 2.5) * 1.6 * size
+    y = die[3] - (len(UNITS) + 1.5) * 1.6 * size
+    top.shapes(spare_layer).insert(db.DBox(left + size * 0.25, y + size * 0.3, left + size * 0.75, y + size * 0.7))
+    text = db.DText(f"spare cells, {len(spares)} clusters",
+                    left + 1.4 * size, y + size / 2)
+    text.valign = db.VAlign.VAlignCenter
+    top.shapes(text_layer).insert(text)
+    y = die[3] - (len(UNITS) + 3) * 1.6 * size
     for level in range(len(SHADES)):
         top.shapes(tiles[len(UNITS), level]).insert(db.DBox(left + level * size, y, left + (level + 1) * size, y + size))
     steps = ", ".join(f"{round(100 * step)}" for step in DENSITY_STEPS)
@@ -249,7 +268,7 @@ def main():
 
     placed = int((density > 0).sum())
     print(f"picture: {arguments.out}, {arguments.width} x {height}, {len(macros)} macros, {placed} tiles with cells, "
-          f"{len(pins)} pins, {os.path.getsize(arguments.out)} bytes")
+          f"{len(spares)} spare clusters, {len(pins)} pins, {os.path.getsize(arguments.out)} bytes")
     return 0 if macros and placed and pins else 1
 
 

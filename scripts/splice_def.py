@@ -151,10 +151,12 @@ def compare(arguments):
         faults.append("the nets are in another order")
 
     differing = sorted(name for name in set(start) | set(final) if start.get(name) != final.get(name))
-    unexpected = [name for name in differing if name not in changed]
+    free = set(read_names(arguments.free)) if arguments.free else set()
+    moved = [name for name in differing if name not in changed and (arguments.moved or name in free)]
+    unexpected = [name for name in differing if name not in changed and name not in moved]
     unchanged = [name for name in changed if name not in differing]
-    if unexpected and not arguments.moved:
-        faults.append(f"{len(unexpected)} nets differ that were not changed: {' '.join(unexpected[:20])}")
+    if unexpected:
+        faults.append(f"{len(unexpected)} nets differ that were neither changed nor free: {' '.join(unexpected[:20])}")
     if unchanged and not arguments.moved:
         faults.append(f"{len(unchanged)} changed nets are as they were: {' '.join(unchanged[:20])}")
 
@@ -191,9 +193,10 @@ def compare(arguments):
         outside = len(by_layer[layer] - set(changed))
         lines.append(f"{layer:<6} {len(by_layer[layer]):>6} nets, {outside} of them not changed")
     lines.append(f"nets differing in all: {len(differing)}, changed nets: {len(changed)}, nets compared: {len(set(start) | set(final))}")
-    if arguments.moved:
-        lines.append(f"nets moved by the router beside the changed ones: {len(unexpected)}")
-        lines.extend(f"moved {name}" for name in unexpected)
+    if arguments.moved or arguments.free:
+        lines.append(f"nets free to the router beside the changed ones: {len(free) if arguments.free else 'all'}")
+        lines.append(f"nets moved by the router beside the changed ones: {len(moved)}")
+        lines.extend(f"moved {name}" for name in moved)
     lines.append("lines outside the NETS section: " + ("identical" if outside_equal else "differ"))
     lines.extend(f"FAIL {fault}" for fault in faults)
     lines.append("PASS" if not faults else "FAIL")
@@ -218,7 +221,8 @@ def main():
     step.add_argument("--nets", required=True)
     step.add_argument("--report", required=True)
     step.add_argument("--moved", action="store_true",
-                      help="the router was free to move other nets: list them by layer instead of failing")
+                      help="the router was free to move every other net: list them instead of failing")
+    step.add_argument("--free", help="file of the nets that the router was free to move: list those, fail on others")
     arguments = parser.parse_args()
     if arguments.step == "splice":
         splice(arguments)
