@@ -23,8 +23,9 @@ proc count_markers {report} {
 # can close a ring of wire on a net; the finishing step opens rings where
 # it can, and a net that keeps a wiring fault loses its wiring and is routed
 # again, twice at most; markers left at the time bound go to the finishing
-# step once. Returns the markers and wiring faults left, and the nets routed
-# again.
+# step once, and a net that the antenna check still faults is routed again
+# with bridges, twice at most. Returns the markers, wiring faults and
+# antenna violations left, and the nets routed again.
 proc route_metal_nets {report seconds} {
   set block [ord::get_db_block]
   file delete $report
@@ -79,7 +80,46 @@ proc route_metal_nets {report seconds} {
     utl::report "metal: finish_route took the markers from $markers to $after"
     set markers $after
   }
-  return [list $markers $faults [lsort -unique $rerouted]]
+  # antenna violations that the router's own cure left: those nets are
+  # routed again, with bridges alone, twice at most
+  set antenna_report [file rootname $report]_antenna.rpt
+  set antennas [check_antennas -report_file $antenna_report]
+  for {set round 1} {$antennas > 0 && $round <= 2} {incr round} {
+    set nets {}
+    set file [open $antenna_report]
+    foreach line [split [read $file] "\n"] {
+      if {[regexp {^Net: (\S+)} $line -> name]} {
+        lappend nets $name
+      }
+    }
+    close $file
+    if {[llength $nets] == 0} {
+      error "metal: the antenna report names no net for its $antennas violations"
+    }
+    global_route -start_incremental
+    foreach name [lsort -unique $nets] {
+      set net [$block findNet $name]
+      if {$net eq "NULL" || [$net isSpecial]} {
+        error "metal: antenna violation on $name, which is no free net"
+      }
+      utl::report "metal: antenna round $round, $name routed again"
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      lappend rerouted $name
+    }
+    global_route -end_incremental -allow_congestion
+    file delete $report
+    detailed_route -output_drc $report -bottom_routing_layer met1 -top_routing_layer met5 -bridge_antennas -no_timing \
+      -droute_time_limit [expr {min($seconds, 900)}] -verbose 1
+    set faults [check_wiring]
+    file delete $report
+    detailed_route -check_only -output_drc $report
+    set markers [count_markers $report]
+    set antennas [check_antennas -report_file $antenna_report]
+    utl::report "metal: antenna round $round, $antennas violations, $markers markers, $faults wiring faults"
+  }
+  return [list $markers $faults $antennas [lsort -unique $rerouted]]
 }
 
 # router rules and wiring of the whole design, checked afresh
