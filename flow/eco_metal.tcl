@@ -8,8 +8,8 @@ set spliced_def $results/eco_metal_spliced.def
 set step [expr {[info exists ::env(METAL_STEP)] ? $::env(METAL_STEP) : "edit"}]
 
 # The route is tried in up to three ways, each in a session of its own read
-# from the patched DEF, and the first that ends with no router marker and
-# no wiring fault is the result. A held net's wiring is turned into special
+# from the patched DEF, and the first that ends with no router marker,
+# wiring fault or antenna violation is the result. A held net's wiring is turned into special
 # wiring there, which the router cannot move (dont_touch does not hold a
 # net's wires), and the free nets' wiring is spliced into the patched DEF.
 # held: only the edited nets are routed. near: signal nets with wire within
@@ -20,9 +20,9 @@ set attempts {held near free}
 set near_um 10
 set goal_setup 0.087
 
-# Each way has a time bound of 2,400 s, after which the router stops with its
+# Each way has a time bound of 3,600 s, after which the router stops with its
 # markers left and the way counts as failed.
-set route_seconds [expr {[info exists ::env(METAL_ROUTE_SECONDS)] ? $::env(METAL_ROUTE_SECONDS) : 2400}]
+set route_seconds [expr {[info exists ::env(METAL_ROUTE_SECONDS)] ? $::env(METAL_ROUTE_SECONDS) : 3600}]
 
 proc run_session {step args} {
   set log $::results/eco_metal_$step.log
@@ -270,9 +270,10 @@ switch $step {
     foreach attempt $attempts {
       set seconds [run_session route METAL_ATTEMPT=$attempt]
       set file [open $results/eco_metal_${attempt}_markers.txt]
-      lassign [string trim [read $file]] markers faults held free
+      lassign [string trim [read $file]] markers faults antennas held free
       close $file
-      puts $record [format "%-5s markers %5d, wiring faults %3d, nets held %6d, nets free %5d, %.0f s" $attempt $markers $faults $held $free $seconds]
+      puts $record [format "%-5s markers %5d, wiring faults %3d, antenna violations %3d, nets held %6d, nets free %5d, %.0f s" \
+        $attempt $markers $faults $antennas $held $free $seconds]
       foreach line [router_iterations $results/eco_metal_route.log] {
         puts $record "      $line"
       }
@@ -285,8 +286,8 @@ switch $step {
           puts $record "      $line"
         }
       }
-      utl::report "metal: $attempt route left $markers markers and $faults wiring faults with $free nets free"
-      if {$markers == 0 && $faults == 0} {
+      utl::report "metal: $attempt route left $markers markers, $faults wiring faults and $antennas antenna violations with $free nets free"
+      if {$markers == 0 && $faults == 0 && $antennas == 0} {
         set result $attempt
         exec python3 scripts/splice_def.py splice --patched $patched_def --routed $results/eco_metal_$attempt.def \
           --nets $results/eco_metal_${attempt}_nets.txt --out $spliced_def
@@ -414,10 +415,10 @@ switch $step {
     # so the global router sees congestion that the detailed router, which
     # works on the real shapes, does not meet. Its verdict is the final check.
     global_route -allow_congestion -congestion_report_file $results/eco_metal_congestion_$attempt.rpt
-    lassign [route_metal_nets $results/eco_metal_route_drc.rpt $route_seconds] markers faults rerouted
-    utl::report "metal: $attempt: $markers router violations and $faults wiring faults left, [llength $rerouted] nets routed again for wiring faults"
+    lassign [route_metal_nets $results/eco_metal_route_drc.rpt $route_seconds] markers faults antennas rerouted
+    utl::report "metal: $attempt: $markers router violations, $faults wiring faults and $antennas antenna violations left, [llength $rerouted] nets routed again for them"
     set file [open $results/eco_metal_${attempt}_markers.txt w]
-    puts $file "$markers $faults [llength $held] [llength $freed]"
+    puts $file "$markers $faults $antennas [llength $held] [llength $freed]"
     close $file
 
     # The held nets lose their special wiring again before the DEF is
