@@ -759,3 +759,134 @@ findings follow.
      - The figures are given with their tap, and the multiplexer is used
        where its delay fits.
      - ``scripts/spare_reach.py``.
+
+Review of the remaining release 1.2 work
+----------------------------------------
+
+A reading of what had landed for release 1.2 (rows G1 to G6) and a review of
+the plan for the rest of the release (rows H1 to H5) gave these findings.
+Revision A was rebuilt from the floorplan on commit ``d1dbd58`` (run 31,
+figures identical to run 30's), revision B by its ECO on it (run 32) and
+revision C by the metal-only stage on revision B (run 33); the runs are in
+``runs/runs.rst`` and revision C's in ``runs/017-revision-c.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The held route's cause was stated but not shown: freeing 568
+       neighbouring nets left its 2,481 markers as they were.
+     - serious
+     - The copy of held wiring into special wires was checked alone
+       (``flow/held_copy_check.tcl``): on run 31's routed DEF it makes no
+       marker (0 before, 0 after, 99,836 nets copied), so the copy is ruled
+       out. Each attempt's markers are now classed by rule, layer and nets
+       (``scripts/classify_markers.py``). On run 33's held route, 396 of
+       399 markers lie between two edited nets: shorts on met1 to met3
+       where the length registers, revision B's adder cells and spare
+       cluster 129 meet (x 720 to 760 um, y 540 to 620 um), with the 42-pin
+       hold net ``_010850_`` and ``owner_length[2]`` and ``[3]`` in most.
+       The cause is that an edited net is routed again from nothing among
+       fixed wiring in crowded rows; a net that loses one pin loses all its
+       wire. A trial that held the other nets by dont_touch reached 0
+       markers but moved 528 nets it was meant to hold, clock nets among
+       them: dont_touch does not hold a net's wires, so holding is done by
+       special wiring alone. A trim of only the wire that led to a lost pin
+       is not written.
+     - Runs 31 and 33 (``runs/017-revision-c.rst``).
+   * - G2
+     - The free route was stopped at 813 markers after 17 minutes with no
+       trend recorded.
+     - serious
+     - Every attempt records its markers after each router iteration and
+       each wall time (``eco_metal_attempts.txt``), and each route has a
+       time bound. Revision B's own ECO route on the release base spent 20
+       minutes at 43 to 53 markers in the same sequencer rows (x 700 to
+       740 um, y 520 to 650 um), so the slowness lies in that region's
+       crowding, which revision B's cells add to. The free way of run 33
+       reached 0 markers after 2,379 s, but moved about 1,400 nets and
+       ended on antenna violations of nets it had moved.
+     - Runs 32 and 33.
+   * - G3
+     - 108 spare gates and 350 connections against the plan's dozen, and
+       the old cones' gates left connected.
+     - serious
+     - The cone synthesis is replaced by a patch written by hand on
+       revision B's routed netlist (``eco/revc_edits.txt``): the pilot
+       compare drops ``symbol[7]`` by moving one input of its NAND to
+       ``symbol[6]`` (no spare), ``ID`` bit 0 takes one spare NAND, and the
+       span takes five spares in the sequencer, 6 spares and 35 connections
+       in all. No gate is left dead; a removed gate's inputs would go to a
+       tie cell (``scripts/eco_spares.py``).
+     - Run 33; revision C's equivalence.
+   * - G4
+     - ``doc/layout.png`` showed the layout without spares.
+     - low
+     - Drawn again from run 31 with each spare cell marked in a colour of
+       its own in the legend. It shows seven spare cells of three clusters
+       (156, 157 and 202, two tie cells among them) legalized 345 to 491 um
+       from their clusters on the east edge, listed as a weakness.
+     - ``make picture`` on run 31.
+   * - G5
+     - Revision C's mutant figures came from a scratch configuration.
+     - low
+     - Measured again with the committed ``signoff/etrk-revc.toml``: 29 of
+       30 and 16 of 20, as before (90.0% and 75.0% by revision C's own
+       bench alone); the five survivors are those listed in the
+       verification document.
+     - ``signoff run signoff/etrk-revc.toml --only
+       lock,design,bench,coverage,mutants`` on commit ``d1dbd58``.
+   * - G6
+     - Run 30 named a working tree, and ``runs/signoff.csv`` held run 29's
+       and the old base's rows.
+     - medium
+     - Runs 31 to 33 name their commits. The record rows are to come only
+       from the three recorded sign-offs on one release commit; they have
+       not been taken.
+     - Not yet run.
+   * - H1
+     - Records taken before revision C's route is settled go stale.
+     - serious
+     - Revision C's route is settled first; no record was taken yet.
+     - Not yet run.
+   * - H2
+     - Revision B's route could cover the spares' pins before revision C.
+     - serious
+     - Revision C starts from run 32's database. The free access points
+       of the six spares it binds were not counted; the held way's markers
+       gather around spare cluster 129, so access there is not ruled out.
+     - Not yet run (the count); run 33 for the markers.
+   * - H3
+     - Revision C has little setup to spend, and the carry of the span
+       sits on a path with 0.36 ns of slack in revision B.
+     - serious
+     - The stage times the bound edits at ss before any route: each
+       rewired pin's extracted slack in revision B moves by what the
+       placement estimate says the edits cost, and a binding under
+       +0.087 ns stops the stage. The first binding (carry through two
+       spares 50 um away) was rejected at -0.353 ns; the committed one
+       builds the carry from three NANDs and an inverter beside the adder
+       and expects +0.127 ns.
+     - Run 33's timing record; no route check, since the route did not
+       close.
+   * - H4
+     - ``make signoff`` stopped at the first failing sign-off.
+     - serious
+     - It builds the three layouts and their checks first, then runs the
+       three sign-offs, keeps each status and fails at the end.
+     - Not yet run.
+   * - H5
+     - The release run's length is a guess, and revision C's route had no
+       time bound.
+     - serious
+     - Each route attempt of revision C stops at 3,600 s with its markers
+       left. Being bounded by wall time, its outcome moves with the
+       machine's load (the held way gave 399 and 488 markers on the same
+       inputs). The release run's length waits for part 3's step times.
+     - Run 33; the rest not yet run.

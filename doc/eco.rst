@@ -354,26 +354,68 @@ moved or resized. Its RTL and test changes are a second patch,
        ``ID``.
      - one or two gates beside the host interface
 
-The stage runs in these steps:
+The stage (``make revc``) runs in these steps:
 
 1. The patched copy is synthesized, and its netlist is ``files.synth`` of
    ``signoff/etrk-revc.toml``, so that equivalence is proved against
    revision C's RTL.
-2. The cone script lists the changed cones as gates. A mapping step binds
-   each new gate to a free spare of its kind in the nearest cluster within
-   the unit's reach, rewriting a kind that the clusters lack into their kinds
-   (an ``and2`` as ``nand2`` and ``inv``), and moves the connections of the
-   cones' dead gates to a tie cell so that they hold no net of the design.
-3. In a session read from revision B's routed DEF, every net that keeps its
-   pins is made special with its shapes as special wires, the changed nets
-   are routed, and their wiring is written into the patched DEF. The fill
-   stays as it is.
-4. The changed nets are listed with their wire length by layer before and
-   after, and setup and hold are timed at ss and ff on extracted parasitics
-   before and after. If setup at ss falls below +0.087 ns, the failing path
-   is repaired by moving a spare stage to a nearer cluster or by a second
-   routing; a cell is never added. If that cannot hold the goal, the spare
-   plan in the base is revisited once before the miss is listed.
+2. The functional patch is written by hand on revision B's routed netlist,
+   as gates and connections (``eco/revc_edits.txt``, whose comments derive
+   each edit). ``scripts/eco_spares.py`` binds each new gate to a free spare
+   of its kind in the cluster nearest the cell it names, and writes the
+   metal edits: disconnects and connects only. A gate that the patch leaves
+   dead would keep its place with its inputs moved to the nearest tie cell's
+   low output. The patch of revision B's release base:
+
+   .. list-table::
+      :header-rows: 1
+
+      * - Unit
+        - Edit
+        - Spares
+      * - Extension correlator
+        - The compare's NAND ``eco_61`` takes ``symbol[6]`` on the input that
+          had ``symbol[7]``; its other input has ``symbol[6]`` already.
+        - none
+      * - Sequencer
+        - Bits 4 and 5 take the next lower length bit (``eco_279``,
+          ``eco_285``). The span's low bit at bit 6 is an XOR of
+          ``owner_length[0]`` and ``~b`` (``b = pilots & owner_length[3]``),
+          and the increment's carry into bit 7 is ``owner_length[0] | b``,
+          built by the NANDs ``_100773_`` and ``_100781_`` and the inverter
+          ``eco_290`` beside the adder and entering the full adder
+          ``eco_273`` on its carry input. Those NANDs and ``_101201_`` (a
+          second ``~b``) held three length registers; that part moves to
+          three spare NANDs, which take ``~opening`` from a spare inverter
+          on the four-pin net of the register ``opening`` rather than from
+          the 42-pin net ``_010850_``.
+        - five (three ``nand2_1``, one ``inv_1``, one ``xor2_1``)
+      * - AHB-Lite slave
+        - Bit 0 of the read data becomes ``~eco_240 | (group & ~(haddr[2] &
+          stage1))``: ``eco_247`` takes the synchronizer's stage in place of
+          the address group, one spare NAND joins the group, and both OR
+          inputs of ``eco_249`` take it.
+        - one ``nand2_1``
+
+3. In a session read from revision B's database the edits are applied and
+   timed at ss before any route: each rewired pin's slack on revision B's
+   extracted wires moves by what the placement estimate of every net says
+   the edits cost, and a spare's pin takes its estimate less the estimate's
+   bias on the base. The worst must hold +0.087 ns, or the stage stops.
+4. The edited nets lose their wiring, and the route is tried in up to three
+   ways, each from the patched DEF in a session of its own: held (only the
+   edited nets routed), near (also signal nets with wire within 10 um of a
+   rewired cell and none on met4 or met5) and free (every signal net). In
+   each, the nets held are turned into special wiring, which the router
+   cannot move, and the clock nets are held in all three. The first way
+   that ends with no router marker and no wiring fault is spliced into the
+   patched DEF. Each way has a time bound of 1,200 s and records its markers
+   after every router iteration and, if any are left, by rule, layer and
+   nets.
+5. The final session checks router rules, wiring, antennas and unrouted nets
+   on the whole design, and compares every net with revision B's DEF: a net
+   that the way held must be byte for byte as it was, and the changed and
+   freed nets are listed with their wire by layer.
 
 ``signoff/etrk-revc.toml`` has revision B's limits and goals and a
 ``[frozen]`` table whose start is revision B's routed DEF and which keeps
@@ -392,8 +434,16 @@ Open
 - The cone script compares by random patterns and proves nothing. Its
   points file was filled from the failures of the equivalence check, which
   is the proof; a new base or a new patch can need more entries.
-- The frozen table names the removed gates of the final base. An ECO on
-  another base removes gates of other names (``eco_cells.txt`` lists them),
-  and the table has to follow.
+- The frozen table names the removed cells of the base it was written for
+  (``eco_cells.txt`` lists them); it was renewed for release 1.2's base
+  (run 32: 70 cells, a repair buffer among them) and passed there. Another
+  base removes cells of other names, and the table has to follow.
 - Scan chain 3 holds every descriptor table entry and takes the nine new
-  sequencer flops, so it is 9 flops (0.7%) longer than the base's chains.
+  sequencer flops, so it is 1,241 flops against 1,232 to 1,235 in the
+  others (eight more shift cycles a pattern). It is left, since moving its
+  links to other chains would rewire scan across the die for 0.6% of the
+  shift time.
+- Revision C's patch names cells and nets of revision B's routed netlist on
+  the release 1.2 base; a new base or a new ECO of revision B renames them,
+  and the patch has to be written again (the stage stops on a missing
+  name). Its equivalence check is the proof that the patch is right.

@@ -402,3 +402,16 @@ a scratch copy of ``etrk_peak.sv``, each of the 1,220 bursts with equal
 maxima reported a later lag and failed, and the other 780 passed. The
 top-level runs were not repeated on the mutant, and the sign-off's mutation
 check, which runs only the top-level bench, has not drawn it.
+
+Revision C's bench under the committed configuration: ``signoff run
+signoff/etrk-revc.toml --only lock,design,bench,coverage,mutants`` on
+commit ``d1dbd58``, after ``make revc-rtl``, passed all five (lock, design
+14 of 14, bench 16 of 16, coverage with lines 98.7% and branches 97.9%,
+mutants 2 of 2 items, 532 s on five cores). It caught 29 of 30 mutants over
+all modules (96.7%) and 16 of 20 in control logic (80.0%), the figures
+measured before with a scratch copy of the configuration; by revision C's
+own bench alone, which is what binds at a release, 90.0% and 75.0%. The
+survivors are ``feed_preamble_last`` without reset and the four control
+mutants of the table above (ingest ``time_out``, the atan2 start, the
+lag-sum ``magnitude_address`` and the extension's ``product_step``), each
+with the reason given there.

@@ -293,3 +293,39 @@ cells without taps, fill and decap. Area is the die.
      - 0
      - 5.05
      - ``016-spare-cells.rst``
+   * - 31
+     - d1dbd58
+     - 20
+     - revision A with spare clusters, rebuilt from the floorplan in a new build folder: routed, closed, route check clean; the same figures as run 30
+     - 4,200 spares beside the design's cells
+     - +0.120
+     - 0.00
+     - +0.095
+     - not counted
+     - 0
+     - 5.05
+     - ``017-revision-c.rst``
+   * - 32
+     - d1dbd58
+     - 20
+     - revision B by its ECO on run 31: 224 cells added, 0 moved, 1 resized in place; route check clean
+     - 224 added
+     - +0.133
+     - 0.00
+     - +0.096
+     - not counted
+     - 0
+     - 5.05
+     - ``017-revision-c.rst``
+   * - 33
+     - d7bedb6 and its successor (antenna rounds)
+     - 20
+     - revision C's metal-only stage on run 32: timed +0.127 ns expected; no way of routing ended clean (held 399 and 488 markers, near 537, free 0 markers with 2 and 4 antenna violations)
+     - 6 spares rewired
+     - not routed
+     - not routed
+     - not routed
+     - not counted
+     - 0 markers, 4 antenna violations (free way)
+     - 5.05
+     - ``017-revision-c.rst``

@@ -21,9 +21,9 @@ check passed, every limit of the specification among them, and the lock
 check passed. Release 1.0, commit `819e26c`, is the last release with
 SIGNOFF PASS for both revisions.
 
-**Release 1.2 is in progress and not released.** The working tree puts 210
-clusters of spare cells (4,200 cells, 38,887 um2) into revision A's base
-layers and holds revision C, a metal-only ECO on revision B; see
+**Release 1.2 is in progress and not released.** It puts 210 clusters of
+spare cells (4,200 cells, 38,887 um2) into revision A's base layers, rebuilds
+revision B on them and holds revision C, a metal-only ECO on revision B; see
 [Release 1.2](#release-12-in-progress) for what is done and what is open.
 
 ![layout](doc/layout.png)
@@ -244,56 +244,73 @@ Release 1.2 adds designed spare cells to the base layers, so that a change
 found after the base masks costs metal masks only, and proves the path with
 revision C: format 1's pilot blocks after every 128 data symbols and `ID`
 0x4554_0003, made by rewiring spares on revision B's routed database. It is
-not released, and no `make signoff` run of it exists.
+not released, and no `make signoff` run of it exists. The figures below are
+from runs 31 to 33 (record [runs/017-revision-c.rst](runs/017-revision-c.rst)).
 
 Done:
 
-- Review of the plan (rows P1 to P11) and the project's review of the
-  detailed spare plan and revision C (rows Q1 to Q8) in
-  [doc/design_review.rst](doc/design_review.rst); rows whose test or run
-  belongs to a later step say that it has not been run.
+- Review rows P1 to P11 and Q1 to Q8 (plan and detailed spare plan), and G1
+  to G6 and H1 to H5 (what had landed and the plan for the rest) in
+  [doc/design_review.rst](doc/design_review.rst); rows whose run belongs to a
+  later part say that it has not been run.
 - Spare plan in [doc/floorplan.rst](doc/floorplan.rst) (Spare cells): a
-  20-cell cluster (16 gates, a buffer, a tie cell and two `sdfrtp_1`), the reach of a spare per
-  unit from the slow Liberty tables against each unit's endpoint slack
-  (`make unit-slack`), 70 um beside the replica banks, 100 um in the other
-  units where late changes land, 250 um in the lanes, 300 um elsewhere.
-  `flow/spares.tcl` places them after global placement, and the regions and
-  band 2 are sized with them.
-- Revision A with spares, run 30 (commit `31062be`; record
-  [runs/016-spare-cells.rst](runs/016-spare-cells.rst)): design cells 96,884
-  in run 29 (release 1.1: 97,185) plus 4,200 spare cells, 941 hold cells
-  (751), setup +0.120 ns at ss and hold +0.095 ns at ff in `make
-  check-route` (clean), every region within its utilization limit with the
-  spares counted, `make scan-sim` 16 of 16 chains, `make xcheck` 0 unknown
-  control outputs, equivalence of the routed netlist proved, and idle power
-  4.899 of 60.296 mW, 8.1% (release 1.1: 7.3%).
-  Row B gap 1 carries 209 of 354 tracks against the floorplan's aim of half
-  and is listed in `signoff/pending`.
-- Revision C's function: specification section (pilot count, span and slope
-  bias per length), interface, model, cases and testbench in
-  `eco/revc.patch`, 12 of 12 bench runs, coverage 98.7% / 97.9%, mutants
-  29/30 and 16/20, `signoff/etrk-revc.toml`.
-- Revision C's stage (`make revc`): gates from a synthesis of the spare kinds
-  alone, bound to free spares, routed with the other nets held as special
-  wiring or, failing that, with them free.
+  20-cell cluster (16 gates, a buffer, a tie cell and two `sdfrtp_1`), the
+  reach of a spare per unit from the slow Liberty tables against each unit's
+  endpoint slack (`make unit-slack`), 70 um beside the replica banks, 100 um
+  in the other units where late changes land, 250 um in the lanes, 300 um
+  elsewhere. `flow/spares.tcl` places them after global placement, and the
+  regions and band 2 are sized with them.
+- Revision A with spares, rebuilt from the floorplan on commit `d1dbd58`
+  (run 31, the figures of run 30 to the picosecond): 4,200 spare cells in
+  210 clusters (38,887 um2) beside the design's cells, setup +0.120 ns at ss
+  and hold +0.095 ns at ff in `make check-route` (clean), every region within
+  its utilization limit with the spares counted. Run 30's scan shift (16 of
+  16), four-state run, equivalence and idle power (4.899 of 60.296 mW, 8.1%;
+  release 1.1: 7.3%) hold for the same layout. The picture above is run 31
+  with each spare cell marked. Row B gap 1 carries 209 of 354 tracks and is
+  listed in `signoff/pending`.
+- Revision B on that base (run 32, `make eco` on `d1dbd58`): 224 cells added
+  and 0 moved of 250, one start cell resized in place, setup +0.133 ns at ss
+  (base +0.120 ns), hold +0.096 ns at ff, route check clean, routed netlist
+  EQUIVALENT, scan shift 16 of 16, four-state pass, idle power 8.4% (4.884 of
+  58.231 mW), the frozen check passing with its except list renewed for this
+  base.
+- Revision C's function: specification section, interface, model, cases and
+  testbench in `eco/revc.patch`; with the committed `signoff/etrk-revc.toml`
+  12 of 12 bench runs, coverage 98.7% / 97.9%, mutants 29 of 30 and 16 of 20
+  (90.0% and 75.0% by its own bench alone).
+- Revision C's patch, written by hand on revision B's routed netlist
+  (`eco/revc_edits.txt`): 6 spares, no dead gate, 35 connections, timed at
+  ss before any route (+0.127 ns expected against the +0.087 ns goal; the
+  first binding was rejected at -0.353 ns). The stage (`make revc`) tries
+  three ways of routing with the held nets as special wiring, each with a
+  time bound and a record of its markers by iteration and by rule, layer and
+  nets.
+- `make signoff` builds the three revisions and their checks first, then runs
+  the three sign-offs, keeps each status and fails at the end.
 
 Open:
 
-- Revision A's whole sign-off on the spare layout: the first run (before the
-  closure round on slew) failed `electrical` on one pin at 1.845 ns against
-  1.5 ns, with every other check passing and the four 1.1 goals open
-  (clock insertion 4.73 ns, spread 0.585 ns, clock power 20.2 mW, block power
-  155.6 mW). The rerun on run 30's layout had passed 26 checks, `electrical`
-  among them, and was still in `drc` when this was written, so it has no
-  verdict and wrote no record.
-- Revision B has not been rebuilt on the new base; the first ECO on a trial
-  base (run 27) met its rules (219 cells added, setup +0.115 ns against the
-  base's +0.110 ns). Scan chain 3's nine extra flops are not balanced.
-- Revision C has not run to the end: on a trial base the held route left
-  2,481 router violations around spare pins and the free route was stopped.
-  Its equivalence, timing, hand-off views, idle power, scan and four-state
-  runs, the changed-net record, the picture and the three record runs are
-  not done.
+- Revision C's route: no way of routing ended clean (run 33 on `d7bedb6`
+  and its successor). With the held nets as special wiring, held left 399 to
+  488 markers and near 537, shorts among the edited nets where the length
+  registers, revision B's adder and spare cluster 129 meet, since an edited
+  net is routed again from nothing; free (every signal net free, clocks
+  held) reached 0 markers and 0 wiring faults but left 2 and then 4 antenna
+  violations on nets it had moved, after 2,379 and 3,411 s. So revision C
+  has no routed database and none of its equivalence, timing, views, idle
+  power, scan, four-state, frozen check or picture. Next: trim only the
+  wire that led to a lost pin, so that edited nets keep their wiring.
+- The three recorded sign-offs on one commit (`runs/signoff.csv` still holds
+  rows of runs 29 and of the base without spares) and the release run have
+  not been taken, so no verdict of release 1.2 exists; the four 1.1 goals'
+  figures for the spare layout are run 29's (clock insertion 4.73 ns, spread
+  0.585 ns, clock power 20.2 mW, block power 155.6 mW).
+- Seven spare cells of three east-edge clusters, two tie cells among them,
+  were legalized 345 to 491 um from their clusters.
+- Scan chain 3 is nine flops longer than the others after revision B's ECO
+  (eight more shift cycles a pattern); left, since balancing would rewire
+  scan across the die.
 - The release 1.1 items stay open as listed below.
 
 ## Building and testing
@@ -314,15 +331,20 @@ steps in 15 minutes. `.ci/run` with an empty HOME on a clean checkout of
 `3364b64`, with an empty build folder and revision B's whole sign-off
 running beside it, passed 14 of 14 steps in 39 minutes; and on a clean
 checkout of `cbafb61` (the release 1.1 commit), with an empty build folder,
-14 of 14 in 23 minutes.
+14 of 14 in 23 minutes; and on a clean checkout of `d7bedb6`, with an empty
+HOME and an empty build folder and revision C's route running beside it,
+16 of 16 in 44 minutes.
 
-`make signoff` builds revision A's GDS, hand-off views and route check, runs
-its whole sign-off and the project's own checks (`make checks`), then builds
-revision B by `make eco`, runs its route check, equivalence, scan and
-four-state checks, its idle power and hand-off views (`make eco-idle-power
-eco-views`), and its whole sign-off. On a clean checkout of `cbafb61` with
-an empty build folder it took 2 hours 51 minutes, 29 of them for revision
-A's layout, views and route check (record `runs/015-release-1.1.rst`).
+`make signoff` builds revision A's GDS, hand-off views, route check and the
+project's own checks (`make checks`), revision B by `make eco` with its route
+check, equivalence, scan and four-state checks, idle power and hand-off views,
+and revision C by `make revc` with the same checks; then it runs the whole
+sign-off of each of the three, one at a time, keeps each one's status and
+fails at the end if any failed (`SIGNOFF_ARGS=--record` passes options). In
+release 1.1's form (two revisions, sign-off of A before B's layout) it took 2
+hours 51 minutes on a clean checkout of `cbafb61` with an empty build folder
+(record `runs/015-release-1.1.rst`); the three-revision form has not been
+run.
 
 The project needs the machine's `signoff` command (the sign-off), the
 sky130A kit with its SRAM macros, and the tools that
