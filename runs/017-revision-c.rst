@@ -64,7 +64,8 @@ Revision C: the route
 Each way starts from the patched DEF; the nets it holds are special wiring,
 the clock nets in every way.
 
-Two runs of the committed binding, the second with the antenna rounds that
+Two runs of the committed binding, the first on commit ``d7bedb6``, the
+second on ``b7fd5dd``, with the antenna rounds that
 ``tools/eco_metal_route.tcl`` gained after the first:
 
 .. list-table::

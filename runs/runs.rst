@@ -318,7 +318,7 @@ cells without taps, fill and decap. Area is the die.
      - 5.05
      - ``017-revision-c.rst``
    * - 33
-     - d7bedb6 and its successor (antenna rounds)
+     - d7bedb6, then b7fd5dd (antenna rounds)
      - 20
      - revision C's metal-only stage on run 32: timed +0.127 ns expected; no way of routing ended clean (held 399 and 488 markers, near 537, free 0 markers with 2 and 4 antenna violations)
      - 6 spares rewired

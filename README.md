@@ -291,8 +291,8 @@ Done:
 
 Open:
 
-- Revision C's route: no way of routing ended clean (run 33 on `d7bedb6`
-  and its successor). With the held nets as special wiring, held left 399 to
+- Revision C's route: no way of routing ended clean (run 33 on `d7bedb6`,
+  then on `b7fd5dd` with antenna rounds). With the held nets as special wiring, held left 399 to
   488 markers and near 537, shorts among the edited nets where the length
   registers, revision B's adder and spare cluster 129 meet, since an edited
   net is routed again from nothing; free (every signal net free, clocks
