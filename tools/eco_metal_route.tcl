@@ -15,22 +15,197 @@ proc count_markers {report} {
   return $markers
 }
 
+# The trimmed wiring of the edited nets, from the trim file of
+# scripts/trim_wires.py: each net's wiring is taken off and what the trim
+# keeps is written again, one path a segment, via or patch. Run between
+# global_route -start_incremental and -end_incremental, so that the detailed
+# route goes on from the kept wire. Given names, only those nets. Returns
+# the nets and the elements written.
+proc apply_trim {path {only {}}} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set file [open $path]
+  set lines [split [read $file] "\n"]
+  close $file
+  set nets 0
+  set written 0
+  set net ""
+  foreach line $lines {
+    set words [regexp -inline -all {\S+} $line]
+    if {[llength $words] == 0 || [string match #* [lindex $words 0]]} continue
+    switch [lindex $words 0] {
+      net {
+        set name [lindex $words 1]
+        if {[llength $only] > 0 && $name ni $only} {
+          set net ""
+          continue
+        }
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+          error "metal: the trim file names $name, which is no net"
+        }
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+        set count 0
+        set encoder ""
+        incr nets
+      }
+      end {
+        if {$net ne "" && $encoder ne ""} {
+          $encoder end
+          set shapes 0
+          set shape [odb::dbShape]
+          set iterator [odb::dbWireShapeItr]
+          $iterator begin [$net getWire]
+          while {[$iterator next $shape]} {
+            incr shapes
+          }
+          if {$shapes != $count} {
+            error "metal: the trim of [$net getName] wrote $count elements and the wire holds $shapes shapes"
+          }
+        }
+        set net ""
+      }
+      default {
+        if {$net eq ""} continue
+        if {$encoder eq ""} {
+          set encoder [odb::dbWireEncoder]
+          $encoder begin [odb::dbWire_create $net]
+        }
+        set layer [$tech findLayer [lindex $words 1]]
+        if {$layer eq "NULL"} {
+          error "metal: trim file: no layer in $line"
+        }
+        $encoder newPath $layer ROUTED
+        switch [lindex $words 0] {
+          seg {
+            lassign [lrange $words 2 5] x1 y1 x2 y2
+            $encoder addPoint $x1 $y1
+            $encoder addPoint $x2 $y2
+          }
+          via {
+            lassign [lrange $words 2 4] x y name
+            $encoder addPoint $x $y
+            set via [$tech findVia $name]
+            if {$via ne "NULL"} {
+              $encoder addTechVia $via
+            } else {
+              set via [$block findVia $name]
+              if {$via eq "NULL"} {
+                error "metal: trim file: no via $name"
+              }
+              $encoder addVia $via
+            }
+          }
+          rect {
+            lassign [lrange $words 2 7] x y dx1 dy1 dx2 dy2
+            $encoder addPoint $x $y
+            $encoder addRect $dx1 $dy1 $dx2 $dy2
+          }
+          default {
+            error "metal: trim file: unknown line $line"
+          }
+        }
+        incr count
+        incr written
+      }
+    }
+  }
+  return [list $nets $written]
+}
+
+proc trimmed_nets {path} {
+  set names {}
+  set file [open $path]
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^net (\S+) kept \d+ removed \d+ trimmed$} $line -> name]} {
+      lappend names $name
+    }
+  }
+  close $file
+  return $names
+}
+
+# the session's deadline, after which long steps end early and the route
+# call raises an error
+proc session_deadline {seconds} {
+  set_deadline $seconds
+}
+
+# The edited nets go first and give way last, each within a length bound:
+# the larger of 1.5 times its pins' half perimeter, that plus 20 um, and 1.2
+# times its wire before the patch. The stage times the edits on placement
+# estimates, so a detour in the crowded rows costs slack that the timing of
+# the edits did not see (the free way of the first trim run took
+# u_sequencer.opening from 45 to 419 um and setup to +0.038 ns). Returns a
+# line a bounded net.
+proc bound_edited_nets {names lengths} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set lines {}
+  set ::first_nets {}
+  foreach name $names {
+    set net [$block findNet $name]
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    if {[llength $xs] < 2} continue
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set hpwl [expr {($width + $height) / double($dbu)}]
+    set before [expr {[dict exists $lengths $name] ? [dict get $lengths $name] : 0.0}]
+    set bound [expr {max(1.5 * $hpwl, $hpwl + 20.0, 1.2 * $before)}]
+    set_net_routing -max_length [format %.1f $bound] [list $name]
+    lappend ::first_nets $name
+    lappend lines [format "%s half perimeter %.1f um, wire before %.1f um, bound %.1f um" $name $hpwl $before $bound]
+  }
+  return $lines
+}
+
+proc route_call {report} {
+  file delete $report
+  set first [expr {[info exists ::first_nets] && [llength $::first_nets] > 0 ? [list -first_nets $::first_nets] : {}}]
+  detailed_route -output_drc $report -bottom_routing_layer met1 -top_routing_layer met5 -bridge_antennas -no_timing -verbose 1 {*}$first
+  if {[deadline_passed]} {
+    error "metal: the session's deadline passed during the route; this is no result"
+  }
+}
+
+proc check_now {report} {
+  file delete $report
+  detailed_route -check_only -output_drc $report
+  return [count_markers $report]
+}
+
 # The nets that are not special wiring; the router moves no special wire,
 # while it may move the other nets' wires to make way, even under
 # dont_touch. A metal-only change adds no cell, so antennas are cured by
-# metal bridges alone, and no timing is loaded in this session. The route
-# stops after the given seconds with its markers left. An incremental route
-# can close a ring of wire on a net; the finishing step opens rings where
-# it can, and a net that keeps a wiring fault loses its wiring and is routed
-# again, twice at most; markers left at the time bound go to the finishing
-# step once, and a net that the antenna check still faults is routed again
-# with bridges, twice at most. Returns the markers, wiring faults and
-# antenna violations left, and the nets routed again.
-proc route_metal_nets {report seconds} {
+# metal bridges alone, and no timing is loaded in this session. No router
+# call has a time limit; the session's deadline (set_deadline) ends a route
+# that runs too long, and that is an error of the stage.
+#
+# An incremental route can close a ring of wire on a net; the finishing
+# step opens rings where it can. A net that keeps a wiring fault is routed
+# again, twice at most: a trimmed net goes back to its trimmed wiring, so
+# that only what the router added to it goes; another net loses its wiring.
+# Markers left go to the finishing step once. Antenna violations left are
+# taken in rounds, twice at most, each a trial: the faulted nets lose the
+# wire that this session read or wrote by script (all of a free net's, what
+# the router added besides a trimmed net's trim), so that the router's cure
+# acts on wire it makes; a round that does not lower the violations, or
+# that adds a marker or wiring fault, is taken back and ends the rounds, and
+# the way keeps its best round. Returns the markers, wiring faults and
+# antenna violations left, the nets routed again, and a line a round.
+proc route_metal_nets {report trim_file} {
   set block [ord::get_db_block]
-  file delete $report
-  detailed_route -output_drc $report -bottom_routing_layer met1 -top_routing_layer met5 -bridge_antennas -no_timing \
-    -droute_time_limit $seconds -verbose 1
+  set trimmed [trimmed_nets $trim_file]
+  set rounds {}
+  route_call $report
   set faults [check_wiring]
   set rerouted {}
   for {set round 1} {$faults > 0 && $round <= 2} {incr round} {
@@ -39,6 +214,7 @@ proc route_metal_nets {report seconds} {
       set faults [check_wiring -verbose]
     }
     utl::report "metal: wiring round $round, $faults faults after finish_route"
+    lappend rounds "wiring round $round: $faults faults after finish_route"
     if {$faults == 0} break
     set nets [dict create]
     foreach line [split $text "\n"] {
@@ -50,41 +226,42 @@ proc route_metal_nets {report seconds} {
       error "metal: check_wiring named no net for its $faults faults"
     }
     global_route -start_incremental
+    set again {}
     dict for {name kind} $nets {
       set net [$block findNet $name]
       if {$net eq "NULL"} {
         error "metal: check_wiring named $name, which is no net"
       }
-      utl::report "metal: $kind on $name, its wiring routed again"
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+      if {$name in $trimmed} {
+        utl::report "metal: $kind on $name, back to its trimmed wiring"
+        lappend again $name
+      } else {
+        utl::report "metal: $kind on $name, its wiring routed again"
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
       }
       lappend rerouted $name
     }
-    global_route -end_incremental -allow_congestion
-    file delete $report
-    detailed_route -output_drc $report -bottom_routing_layer met1 -top_routing_layer met5 -bridge_antennas -no_timing \
-      -droute_time_limit $seconds -verbose 1
+    if {[llength $again] > 0} {
+      apply_trim $trim_file $again
+    }
+    global_route -end_incremental
+    route_call $report
     set faults [check_wiring]
   }
-  file delete $report
-  detailed_route -check_only -output_drc $report
-  set markers [count_markers $report]
-  # markers that the time bound left go to the finishing step once
+  set markers [check_now $report]
   if {$markers > 0} {
     finish_route
     set faults [check_wiring]
-    file delete $report
-    detailed_route -check_only -output_drc $report
-    set after [count_markers $report]
+    set after [check_now $report]
     utl::report "metal: finish_route took the markers from $markers to $after"
+    lappend rounds "finish_route: markers $markers to $after"
     set markers $after
   }
-  # antenna violations that the router's own cure left: those nets are
-  # routed again, with bridges alone, twice at most
   set antenna_report [file rootname $report]_antenna.rpt
   set antennas [check_antennas -report_file $antenna_report]
-  for {set round 1} {$antennas > 0 && $round <= 2} {incr round} {
+  for {set round 1} {$antennas > 0 && $markers == 0 && $faults == 0 && $round <= 2} {incr round} {
     set nets {}
     set file [open $antenna_report]
     foreach line [split [read $file] "\n"] {
@@ -96,30 +273,46 @@ proc route_metal_nets {report seconds} {
     if {[llength $nets] == 0} {
       error "metal: the antenna report names no net for its $antennas violations"
     }
+    begin_trial
     global_route -start_incremental
+    set again {}
     foreach name [lsort -unique $nets] {
       set net [$block findNet $name]
       if {$net eq "NULL" || [$net isSpecial]} {
         error "metal: antenna violation on $name, which is no free net"
       }
-      utl::report "metal: antenna round $round, $name routed again"
-      if {[$net getWire] ne "NULL"} {
+      if {$name in $trimmed} {
+        lappend again $name
+      } elseif {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
       }
-      lappend rerouted $name
+      utl::report "metal: antenna round $round, $name routed again"
     }
-    global_route -end_incremental -allow_congestion
-    file delete $report
-    detailed_route -output_drc $report -bottom_routing_layer met1 -top_routing_layer met5 -bridge_antennas -no_timing \
-      -droute_time_limit [expr {min($seconds, 900)}] -verbose 1
-    set faults [check_wiring]
-    file delete $report
-    detailed_route -check_only -output_drc $report
-    set markers [count_markers $report]
-    set antennas [check_antennas -report_file $antenna_report]
-    utl::report "metal: antenna round $round, $antennas violations, $markers markers, $faults wiring faults"
+    if {[llength $again] > 0} {
+      apply_trim $trim_file $again
+    }
+    global_route -end_incremental
+    route_call $report
+    set round_faults [check_wiring]
+    set round_markers [check_now $report]
+    set round_antennas [check_antennas -report_file $antenna_report]
+    set line "antenna round $round: $round_antennas violations (from $antennas), $round_markers markers, $round_faults wiring faults"
+    if {$round_antennas < $antennas && $round_markers == 0 && $round_faults == 0} {
+      end_trial -keep
+      lappend rerouted {*}$nets
+      set antennas $round_antennas
+      lappend rounds "$line, kept"
+      utl::report "metal: $line, kept"
+    } else {
+      end_trial -undo
+      lappend rounds "$line, taken back; the rounds end"
+      utl::report "metal: $line, taken back"
+      # the report of the best round again
+      set antennas [check_antennas -report_file $antenna_report]
+      break
+    }
   }
-  return [list $markers $faults $antennas [lsort -unique $rerouted]]
+  return [list $markers $faults $antennas [lsort -unique $rerouted] $rounds]
 }
 
 # router rules and wiring of the whole design, checked afresh

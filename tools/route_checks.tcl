@@ -19,6 +19,9 @@ if {[info exists ::env(CHECK_SCENE)]} {
   read_scene $mode $corner $spef
   figure slack_setup_${mode}_$corner [format %.3f [worst_slack -max]]
   figure slack_hold_${mode}_$corner [format %.3f [worst_slack -min]]
+  figure slew_violations_${mode}_$corner [sta::max_slew_violation_count]
+  figure capacitance_violations_${mode}_$corner [sta::max_capacitance_violation_count]
+  report_check_types -max_slew -max_capacitance -violators -digits 3 > $results/${mode}_${corner}_electrical.rpt
   report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 3 > $results/${mode}_${corner}_setup.rpt
   report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 3 > $results/${mode}_${corner}_hold.rpt
   close $figures
