@@ -166,6 +166,7 @@ $(ROUTE_CHECKS)/rc_max.spef $(ROUTE_CHECKS)/rc_min.spef &: $(BUILD)/6_final.odb 
 
 # the routed result against the targets that CI holds it to; the layout is
 # checked in one session and each mode at each corner is timed in another
+ROUTE_LEVEL ?= etrk
 ROUTE_SCENES = func:ss_100C_1v60:max shift:ss_100C_1v60:max func:ff_n40C_1v95:min shift:ff_n40C_1v95:min
 
 check-route: $(BUILD)/6_final.odb $(ROUTE_CHECKS)/rc_max.spef $(ROUTE_CHECKS)/rc_min.spef
@@ -180,7 +181,7 @@ check-route: $(BUILD)/6_final.odb $(ROUTE_CHECKS)/rc_max.spef $(ROUTE_CHECKS)/rc
 	for job in $$jobs; do wait $$job || status=1; done; \
 	if [ $$status -ne 0 ]; then tail -20 $(ROUTE_CHECKS)/*.log; exit 1; fi
 	cat $(ROUTE_CHECKS)/*.txt > $(BUILD)/route_checks.txt
-	python3 scripts/check_route.py --figures $(BUILD)/route_checks.txt --def $(BUILD)/6_final.def \
+	python3 scripts/check_route.py --level $(ROUTE_LEVEL) --figures $(BUILD)/route_checks.txt --def $(BUILD)/6_final.def \
 	  $(foreach sram,$(SRAMS),--macro-lef $(KIT)/$(sram).lef) --pending signoff/pending
 
 # insertion delay and skew per clock and corner
@@ -239,9 +240,13 @@ SIGNOFF_LEVELS = etrk etrk-eco etrk-revc
 
 signoff:
 	status=0; \
-	$(MAKE) gds views check-route checks || { echo "signoff: revision A's layout or checks failed"; status=1; }; \
-	$(MAKE) eco eco-check-route eco-equiv eco-checks eco-idle-power eco-views || { echo "signoff: revision B's layout or checks failed"; status=1; }; \
-	$(MAKE) revc revc-check-route revc-equiv revc-checks revc-idle-power revc-views || { echo "signoff: revision C's layout or checks failed"; status=1; }; \
+	begin=$$(date +%s); \
+	$(MAKE) -k gds views check-route checks || { echo "signoff: revision A's layout or checks failed"; status=1; }; \
+	echo "signoff: revision A's layout and checks took $$(( $$(date +%s) - begin )) s"; begin=$$(date +%s); \
+	$(MAKE) -k eco eco-check-route eco-equiv eco-checks eco-idle-power eco-views || { echo "signoff: revision B's layout or checks failed"; status=1; }; \
+	echo "signoff: revision B's layout and checks took $$(( $$(date +%s) - begin )) s"; begin=$$(date +%s); \
+	$(MAKE) -k revc revc-check-route revc-equiv revc-checks revc-idle-power revc-views || { echo "signoff: revision C's layout or checks failed"; status=1; }; \
+	echo "signoff: revision C's layout and checks took $$(( $$(date +%s) - begin )) s"; \
 	for level in $(SIGNOFF_LEVELS); do \
 	  begin=$$(date +%s); \
 	  signoff run signoff/$$level.toml $(SIGNOFF_ARGS) || { echo "signoff: $$level failed"; status=1; }; \
@@ -382,7 +387,7 @@ eco-equiv: $(ECO)/6_final.odb
 
 eco-check-route: $(ECO)/6_final.odb
 	rm -rf $(ECO)/route_checks
-	$(MAKE) check-route BUILD=$(ECO) -o $(ECO)/6_final.odb
+	$(MAKE) check-route BUILD=$(ECO) ROUTE_LEVEL=etrk-eco -o $(ECO)/6_final.odb
 
 eco-checks: $(ECO)/6_final.odb
 	sed 's|^|$(ECO_SOURCE)/|' tb/rtl.f > $(ECO)/rtl.f
@@ -422,7 +427,7 @@ $(REVC)/metal_edits.txt: $(REVC_EDITS) $(ECO)/6_final.odb scripts/eco_spares.py 
 	python3 scripts/eco_spares.py --edits $(REVC_EDITS) --base $(ECO)/6_final.v --base-def $(ECO)/6_final.def \
 	  $(foreach lib,$(ECO_LIBS),--lib $(lib)) --out $@ --report $(REVC)/spares_used.txt
 
-$(REVC)/6_final.odb: $(REVC)/synth.hash $(REVC)/metal_edits.txt $(ECO)/6_final.odb flow/eco_metal.tcl scripts/splice_def.py scripts/classify_markers.py $(METAL_OPTIONS) $(LAYOUT_OPTIONS) $(CORNER_SCRIPTS)
+$(REVC)/6_final.odb: $(REVC)/synth.hash $(REVC)/metal_edits.txt $(ECO)/6_final.odb flow/eco_metal.tcl scripts/splice_def.py scripts/classify_markers.py scripts/trim_wires.py scripts/access_points.py tools/route_checks.tcl scripts/check_route.py $(METAL_OPTIONS) $(LAYOUT_OPTIONS) $(CORNER_SCRIPTS)
 	env $(LAYOUT_ENV) RESULTS=$(REVC) START_DB=$(ECO)/6_final.odb BASE_SPEF_MAX=$(ECO)/6_final_max.spef METAL_EDITS=$(REVC)/metal_edits.txt \
 	  METAL_OPTIONS=$(METAL_OPTIONS) $(LAYOUT) flow/eco_metal.tcl > $(REVC)/eco_metal.log 2>&1 || { tail -20 $(REVC)/eco_metal.log; exit 1; }
 	grep -E '^metal:' $(REVC)/eco_metal.log
@@ -453,7 +458,7 @@ revc-equiv: $(REVC)/6_final.odb
 
 revc-check-route: $(REVC)/6_final.odb
 	rm -rf $(REVC)/route_checks
-	$(MAKE) check-route BUILD=$(REVC) -o $(REVC)/6_final.odb
+	$(MAKE) check-route BUILD=$(REVC) ROUTE_LEVEL=etrk-revc -o $(REVC)/6_final.odb
 
 revc-checks: $(REVC)/6_final.odb
 	sed 's|^|$(REVC_SOURCE)/|' tb/rtl.f > $(REVC)/rtl.f

@@ -9,20 +9,31 @@ set step [expr {[info exists ::env(METAL_STEP)] ? $::env(METAL_STEP) : "edit"}]
 
 # The route is tried in up to three ways, each in a session of its own read
 # from the patched DEF, and the first that ends with no router marker,
-# wiring fault or antenna violation is the result. A held net's wiring is turned into special
+# wiring fault or antenna violation, and whose spliced result meets the
+# timing goals, is the result. A held net's wiring is turned into special
 # wiring there, which the router cannot move (dont_touch does not hold a
 # net's wires), and the free nets' wiring is spliced into the patched DEF.
 # held: only the edited nets are routed. near: signal nets with wire within
 # NEAR_UM of a rewired cell and none on met4 or met5 are free as well. free:
 # every signal net is free. The clock nets are held in every way, since a
 # metal-only change has no cell to repair hold with.
-set attempts {held near free}
+#
+# The edited nets keep their wiring, trimmed: the wire that served a pin
+# which the patch took off the net goes, back to where the rest still joins
+# kept pins (scripts/trim_wires.py), and the router routes only the new pins
+# to what is left. The trim is applied in each session between the start
+# and the end of an incremental global route, so that the detailed route
+# goes on from the kept wire.
+set attempts [expr {[info exists ::env(METAL_WAYS)] ? $::env(METAL_WAYS) : {held near free}}]
 set near_um 10
 set goal_setup 0.087
 
-# Each way has a time bound of 3,600 s, after which the router stops with its
-# markers left and the way counts as failed.
-set route_seconds [expr {[info exists ::env(METAL_ROUTE_SECONDS)] ? $::env(METAL_ROUTE_SECONDS) : 3600}]
+# No router call has a time limit, since the router acts on a limit before
+# it trips it and a limited route can differ from run to run. Each session
+# has a deadline instead (METAL_OPTIONS), and a session that reaches it is
+# a stage error, never a result: 3 h, against 20 to 57 min measured for a
+# way's session in runs 32 and 33.
+set session_seconds [expr {[info exists ::env(METAL_SESSION_SECONDS)] ? $::env(METAL_SESSION_SECONDS) : 10800}]
 
 proc run_session {step args} {
   set log $::results/eco_metal_$step.log
@@ -145,6 +156,151 @@ proc apply_edits {} {
   return $emptied
 }
 
+# the pins of each net that the edits touch, before any edit, by net name
+proc snapshot_edit_nets {} {
+  set block [ord::get_db_block]
+  set names [dict create]
+  set edits [open $::env(METAL_EDITS)]
+  while {[gets $edits line] >= 0} {
+    set words [regexp -inline -all {\S+} $line]
+    switch -- [join [list [lindex $words 0] [llength $words]]] {
+      "disconnect 3" {
+        set net [[find_pin [lindex $words 1] [lindex $words 2]] getNet]
+        if {$net ne "NULL"} {
+          dict set names [$net getName] 1
+        }
+      }
+      "connect 4" {
+        set net [$block findNet [db_name [lindex $words 3]]]
+        if {$net ne "NULL"} {
+          dict set names [$net getName] 1
+        }
+      }
+    }
+  }
+  close $edits
+  set before [dict create]
+  foreach name [dict keys $names] {
+    dict set before $name [net_pins [$block findNet $name]]
+  }
+  return $before
+}
+
+# a net's pins as INST/PIN, with the ports as PIN
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return $pins
+}
+
+# Each pin of each changed net, before or after the edits, with its role
+# (kept, removed or new) and its shapes, for the trim of the wiring.
+proc write_edit_pins {before path} {
+  upvar #0 changed changed
+  set block [ord::get_db_block]
+  set file [open $path w]
+  puts $file "# pin NET ROLE INST/PIN LAYER X1 Y1 X2 Y2, written by flow/eco_metal.tcl"
+  foreach name [lsort [dict keys $changed]] {
+    set after [net_pins [$block findNet $name]]
+    set old [expr {[dict exists $before $name] ? [dict get $before $name] : {}}]
+    foreach pin [lsort -unique [concat $old $after]] {
+      set role [expr {$pin ni $after ? "removed" : ($pin in $old ? "kept" : "new")}]
+      set boxes {}
+      if {[string first / $pin] >= 0} {
+        set iterm [find_pin [file dirname $pin] [file tail $pin]]
+        foreach geometry [$iterm getGeometries] {
+          lassign $geometry layer rect
+          lappend boxes [list [$layer getName] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+        }
+      } else {
+        foreach bpin [[$block findBTerm $pin] getBPins] {
+          foreach box [$bpin getBoxes] {
+            lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+          }
+        }
+      }
+      if {[llength $boxes] == 0} {
+        error "metal: pin $pin of $name has no shape"
+      }
+      foreach box $boxes {
+        puts $file "pin $name $role $pin [join $box]"
+      }
+    }
+  }
+  close $file
+}
+
+# The route check's figures of a build folder, by name; the check is run
+# there first if its figures are missing.
+proc route_figures {folder level} {
+  if {![file exists $folder/route_checks.txt]} {
+    file delete -force $folder/route_checks
+    catch {exec make check-route BUILD=$folder ROUTE_LEVEL=$level -o $folder/6_final.odb -o $::env(KIT_DIR)/inputs.hash \
+      >& $folder/route_checks.log}
+  }
+  set figures [dict create]
+  if {[file exists $folder/route_checks.txt]} {
+    set file [open $folder/route_checks.txt]
+    foreach line [split [read $file] "\n"] {
+      if {[llength $line] == 2} {
+        dict set figures {*}$line
+      }
+    }
+    close $file
+  }
+  return $figures
+}
+
+# The spliced layout of a way, timed as the route check times it (extracted
+# at both extremes of the RC rules, each mode at ss and ff, slew and load
+# limits): 1 and a line of figures if setup at ss holds the goal, hold at ff
+# is at or above zero, and the slew and capacitance violations that the
+# route check's timer reads are no more than on revision B (the sign-off's
+# electrical item judges those limits; see scripts/check_route.py).
+proc way_timing {} {
+  file delete -force $::results/route_checks $::results/route_checks.txt
+  set figures [route_figures $::results etrk-revc]
+  set base [route_figures [file dirname $::env(START_DB)] etrk-eco]
+  set needed {}
+  foreach mode {func shift} {
+    lappend needed slack_setup_${mode}_ss_100C_1v60 slack_hold_${mode}_ff_n40C_1v95
+    foreach corner {ss_100C_1v60 ff_n40C_1v95} {
+      lappend needed slew_violations_${mode}_$corner capacitance_violations_${mode}_$corner
+    }
+  }
+  foreach name $needed {
+    if {![dict exists $figures $name]} {
+      return [list 0 "no figure $name, see $::results/route_checks.log"]
+    }
+    if {[string match *violations* $name] && ![dict exists $base $name]} {
+      return [list 0 "no figure $name of revision B"]
+    }
+  }
+  set setup [expr {min([dict get $figures slack_setup_func_ss_100C_1v60], [dict get $figures slack_setup_shift_ss_100C_1v60])}]
+  set hold [expr {min([dict get $figures slack_hold_func_ff_n40C_1v95], [dict get $figures slack_hold_shift_ff_n40C_1v95])}]
+  set new_limits 0
+  set counts {}
+  foreach mode {func shift} {
+    foreach corner {ss_100C_1v60 ff_n40C_1v95} {
+      foreach kind {slew capacitance} {
+        set name ${kind}_violations_${mode}_$corner
+        if {[dict get $figures $name] > [dict get $base $name]} {
+          incr new_limits
+        }
+      }
+      lappend counts "$mode $corner [dict get $figures slew_violations_${mode}_$corner]/[dict get $figures capacitance_violations_${mode}_$corner]"
+    }
+  }
+  set ok [expr {$setup >= $::goal_setup && $hold >= 0 && $new_limits == 0}]
+  return [list $ok [format "setup %.3f ns at ss (goal %.3f), hold %.3f ns at ff, slew/capacitance violations %s (%d above revision B's): %s" \
+    $setup $::goal_setup $hold [join $counts {, }] $new_limits [expr {$ok ? "met" : "missed"}]]]
+}
+
 # the cells that the edits rewire, read from the edits alone
 proc edited_cells {} {
   set cells [dict create]
@@ -215,6 +371,7 @@ switch $step {
     set estimated_design [design_setup]
     set before [pin_slacks $cells]
     set touched_cells [dict create]
+    set pins_before [snapshot_edit_nets]
     set emptied [apply_edits]
     estimate_parasitics -placement
     set after_design [design_setup]
@@ -257,27 +414,45 @@ switch $step {
     set file [open $results/eco_metal_cells.txt w]
     puts $file [join [lsort [dict keys $touched_cells]] "\n"]
     close $file
-    foreach name [dict keys $changed] {
-      set net [$block findNet $name]
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
+    # The patched DEF keeps the edited nets' wiring from before the edits;
+    # each routing session trims it as the trim file says.
+    write_edit_pins $pins_before $results/eco_metal_pins.txt
     write_def $patched_def
+    exec python3 scripts/trim_wires.py trim --def $patched_def --pins $results/eco_metal_pins.txt --nets $net_list \
+      --out $results/eco_metal_trim.txt --report $results/eco_metal_trim.rpt
+    exec python3 scripts/trim_wires.py check --def $patched_def --pins $results/eco_metal_pins.txt --trim $results/eco_metal_trim.txt
+    puts [exec cat $results/eco_metal_trim.rpt]
 
     set result ""
+    set best ""
+    set ranks [dict create]
     set record [open $results/eco_metal_attempts.txt w]
+    puts $record "trim: [exec grep -c { trimmed$} $results/eco_metal_trim.txt] nets trimmed; see eco_metal_trim.rpt"
     foreach attempt $attempts {
       set seconds [run_session route METAL_ATTEMPT=$attempt]
       set file [open $results/eco_metal_${attempt}_markers.txt]
       lassign [string trim [read $file]] markers faults antennas held free
       close $file
+      set file [open $results/eco_metal_${attempt}_rounds.txt]
+      set rounds [split [string trim [read $file]] "\n"]
+      close $file
+      file rename -force $results/eco_metal_route.log $results/eco_metal_route_$attempt.log
+      if {$markers < 0} {
+        puts $record [format "%-5s %s, nets held %6d, nets free %5d, %.0f s" $attempt [lindex $rounds 0] $held $free $seconds]
+        utl::report "metal: $attempt [lindex $rounds 0]"
+        continue
+      }
       puts $record [format "%-5s markers %5d, wiring faults %3d, antenna violations %3d, nets held %6d, nets free %5d, %.0f s" \
         $attempt $markers $faults $antennas $held $free $seconds]
-      foreach line [router_iterations $results/eco_metal_route.log] {
+      foreach line [split [string trim [exec cat $results/eco_metal_access_$attempt.txt]] "\n"] {
+        puts $record "      access: $line"
+      }
+      foreach line [router_iterations $results/eco_metal_route_$attempt.log] {
         puts $record "      $line"
       }
-      file rename -force $results/eco_metal_route.log $results/eco_metal_route_$attempt.log
+      foreach line $rounds {
+        puts $record "      $line"
+      }
       file rename -force $results/eco_metal_route_drc.rpt $results/eco_metal_route_drc_$attempt.rpt
       # the markers left, by rule, layer and the nets involved
       if {$markers > 0} {
@@ -287,19 +462,42 @@ switch $step {
         }
       }
       utl::report "metal: $attempt route left $markers markers, $faults wiring faults and $antennas antenna violations with $free nets free"
+      # the fallback, should no way close: no wiring fault, then the fewest
+      # markers, then the fewest antenna violations
+      dict set ranks $attempt [list $markers $antennas $faults]
+      if {$faults == 0} {
+        if {$best eq "" || $markers < [lindex [dict get $ranks $best] 0] || \
+          ($markers == [lindex [dict get $ranks $best] 0] && $antennas < [lindex [dict get $ranks $best] 1])} {
+          set best $attempt
+        }
+      }
       if {$markers == 0 && $faults == 0 && $antennas == 0} {
-        set result $attempt
         exec python3 scripts/splice_def.py splice --patched $patched_def --routed $results/eco_metal_$attempt.def \
           --nets $results/eco_metal_${attempt}_nets.txt --out $spliced_def
-        break
+        run_session final METAL_ATTEMPT=$attempt
+        lassign [way_timing] timed timing_line
+        puts $record "      timing of the spliced layout: $timing_line"
+        if {$timed} {
+          set result $attempt
+          break
+        }
       }
+    }
+    if {$result eq "" && $best ne ""} {
+      puts $record "no way closed: revision C's layout is the $best way's, which has no wiring fault and the fewest markers, then antenna violations"
+      utl::report "metal: no way closed; the layout is the $best way's, a listed miss"
+      exec python3 scripts/splice_def.py splice --patched $patched_def --routed $results/eco_metal_$best.def \
+        --nets $results/eco_metal_${best}_nets.txt --out $spliced_def
+      run_session final METAL_ATTEMPT=$best METAL_FALLBACK=1
+      lassign [way_timing] timed timing_line
+      puts $record "      timing of the spliced layout: $timing_line"
+      set result $best
     }
     close $record
     puts [exec cat $results/eco_metal_attempts.txt]
     if {$result eq ""} {
-      error "metal: no way of routing ended without markers, see $results/eco_metal_attempts.txt"
+      error "metal: every way left a wiring fault; revision C has no layout, see $results/eco_metal_attempts.txt"
     }
-    run_session final METAL_ATTEMPT=$result
     puts [exec cat $results/eco_metal_report.txt]
     utl::report [format "metal: %.1f s in all" [expr {([clock milliseconds] - $start_time) / 1000.0}]]
   }
@@ -414,11 +612,53 @@ switch $step {
     # The held nets fill gcells that were already full in the routed design,
     # so the global router sees congestion that the detailed router, which
     # works on the real shapes, does not meet. Its verdict is the final check.
+    session_deadline $session_seconds
     global_route -allow_congestion -congestion_report_file $results/eco_metal_congestion_$attempt.rpt
-    lassign [route_metal_nets $results/eco_metal_route_drc.rpt $route_seconds] markers faults antennas rerouted
+    set lengths [dict create]
+    foreach name [dict keys $changed] {
+      set wire [[$block findNet $name] getWire]
+      dict set lengths $name [expr {$wire eq "NULL" ? 0.0 : [$wire getLength] / double($dbu)}]
+    }
+    global_route -start_incremental
+    lassign [apply_trim $results/eco_metal_trim.txt] trim_nets trim_elements
+    global_route -end_incremental
+    utl::report "metal: $attempt: trim applied to $trim_nets edited nets, $trim_elements elements kept"
+    set file [open $results/eco_metal_bounds_$attempt.txt w]
+    puts $file [join [bound_edited_nets [dict keys $changed] $lengths] "\n"]
+    close $file
+
+    # Before the route, the free access points of each pin that the patch
+    # connects, under the wiring that this way holds; a way other than free
+    # is skipped if a pin has none.
+    exec python3 scripts/access_points.py --def $patched_def --pins $results/eco_metal_pins.txt \
+      --trim $results/eco_metal_trim.txt --free $results/eco_metal_${attempt}_nets.txt --way $attempt \
+      --out $results/eco_metal_access_$attempt.txt
+    set closed {}
+    set file [open $results/eco_metal_access_$attempt.txt]
+    foreach line [split [read $file] "\n"] {
+      if {[regexp {^(\S+)\s.*free\s+0$} $line -> pin]} {
+        lappend closed $pin
+      }
+    }
+    close $file
+    set rounds {}
+    if {[llength $closed] > 0 && $attempt ne "free"} {
+      utl::report "metal: $attempt: skipped, no free access point on [join $closed {, }]"
+      set file [open $results/eco_metal_${attempt}_markers.txt w]
+      puts $file "-1 -1 -1 [llength $held] [llength $freed]"
+      close $file
+      set file [open $results/eco_metal_${attempt}_rounds.txt w]
+      puts $file "skipped: no free access point on [join $closed {, }]"
+      close $file
+      exit 0
+    }
+    lassign [route_metal_nets $results/eco_metal_route_drc.rpt $results/eco_metal_trim.txt] markers faults antennas rerouted rounds
     utl::report "metal: $attempt: $markers router violations, $faults wiring faults and $antennas antenna violations left, [llength $rerouted] nets routed again for them"
     set file [open $results/eco_metal_${attempt}_markers.txt w]
     puts $file "$markers $faults $antennas [llength $held] [llength $freed]"
+    close $file
+    set file [open $results/eco_metal_${attempt}_rounds.txt w]
+    puts $file [join $rounds "\n"]
     close $file
 
     # The held nets lose their special wiring again before the DEF is
@@ -474,7 +714,7 @@ switch $step {
     }
     puts $report $compare
     close $report
-    if {$failed > 0} {
+    if {$failed > 0 && ![info exists ::env(METAL_FALLBACK)]} {
       error "metal: $failed checks failed, see $results/eco_metal_report.txt"
     }
   }

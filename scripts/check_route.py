@@ -3,9 +3,12 @@
 
 Reads the figures that the route check writes (router violations, unrouted
 nets, wiring faults, antennas, supply pins and grid, placement, and the
-setup and hold slack of each mode at each corner) and the routed DEF for the
-macros. A figure that is missing fails. A miss fails unless a row
-of the pending list names it. Exits with 1 on any miss that is not pending.
+setup and hold slack of each mode at each corner, with the slew and
+capacitance violations, which are told and not judged) and the routed DEF
+for the macros. A figure that is missing
+fails. A miss fails unless a row of the pending list names it under the
+level that the caller gives (etrk, etrk-eco or etrk-revc). Exits with 1 on
+any miss that is not pending.
 """
 
 import argparse
@@ -13,7 +16,6 @@ import fnmatch
 import re
 import sys
 
-DESIGN = "etrk"
 MANUFACTURING_GRID = 5  # database units of 1 nm
 
 # each mode is timed at both corners, for setup and hold
@@ -69,8 +71,8 @@ def read_pending(path):
     return keys
 
 
-def is_pending(key, pending):
-    full = f"{DESIGN}:{key}"
+def is_pending(level, key, pending):
+    full = f"{level}:{key}"
     return any(fnmatch.fnmatchcase(full, row) or fnmatch.fnmatchcase(row, full) for row in pending)
 
 
@@ -133,6 +135,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--macro-lef", action="append", default=[], help="LEF of a macro that the layout holds")
     parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--level", required=True, help="the level whose pending rows count: etrk, etrk-eco or etrk-revc")
     arguments = parser.parse_args()
 
     figures, unread = read_figures(arguments.figures)
@@ -145,7 +148,7 @@ def main():
         nonlocal failed
         if good:
             verdict = "ok"
-        elif value != "missing" and is_pending(key, pending):
+        elif value != "missing" and is_pending(arguments.level, key, pending):
             verdict = "PENDING"
         else:
             verdict = "FAIL"
@@ -167,6 +170,20 @@ def main():
                     judge(name, "missing", False, key)
                 else:
                     judge(name, f"{figures[name]:.3f} ns", figures[name] >= SLACK_MARGIN_NS, key)
+
+    # Slew and load limits at each scene are reported, not judged: the
+    # sign-off's electrical item judges them on its own parasitics, and this
+    # timer reads violations on one repair net (net11320, 1.88 ns against
+    # 1.5 ns at ss on the largest RC) that the sign-off passes. The metal-only
+    # stage compares its own count with revision B's.
+    for kind in ("slew", "capacitance"):
+        for mode in MODES:
+            for corner in CORNERS:
+                name = f"{kind}_violations_{mode}_{corner}"
+                if name not in figures:
+                    judge(name, "missing", False, "electrical")
+                else:
+                    print(f"{'info':8} {name:36} {figures[name]:g}")
 
     count, misses = macro_misses(arguments.def_file, arguments.macro_lef)
     judge("macros", f"{count} placed", count > 0 and not misses, "macros")
