@@ -479,6 +479,73 @@ for {set round 1} {$round <= $rounds} {incr round} {
   global_route -end_incremental
   route_eco $results
 }
+# Slew and load limits on the extracted routes, which the sign-off's
+# electrical item holds at every mode and corner. A net of the base that the
+# route moves to make way can come out far longer: in run 32 net11320 went
+# from 830 um to 2,007 um and broke both limits at ss. Each net that breaks
+# a limit loses its wiring and is routed again, with no other net's wiring
+# taken off; a net that still breaks one then gets the repair's buffers, and
+# the stage fails if any is left or if setup or hold fall below the targets.
+proc electrical_nets {} {
+  with_output_to_variable text {
+    report_check_types -max_slew -max_capacitance -violators -digits 3
+  }
+  set nets [dict create]
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin]} {
+      set pin_object [get_pins -quiet $pin]
+      if {[llength $pin_object] != 1} {
+        error "eco: no pin $pin of the electrical report"
+      }
+      set net [sta::sta_to_db_net [get_nets -of_objects $pin_object]]
+      dict set nets [$net getName] $net
+    }
+  }
+  return $nets
+}
+for {set round 1} {$round <= 3} {incr round} {
+  set nets [electrical_nets]
+  puts $repair_report "electrical round $round: [dict size $nets] nets over a slew or capacitance limit[expr {[dict size $nets] ? ": [join [dict keys $nets] {, }]" : ""}]"
+  flush $repair_report
+  utl::report "eco: electrical round $round, [dict size $nets] nets over a slew or capacitance limit"
+  if {[dict size $nets] == 0} break
+  if {$round == 3} {
+    error "eco: nets still over a slew or capacitance limit: [join [dict keys $nets] {, }]"
+  }
+  set before [cell_states]
+  global_route -start_incremental
+  if {$round == 1} {
+    dict for {name net} $nets {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  } else {
+    repair_design_with_test_nets
+    dict for {name status} $start_statuses {
+      [$block findInst $name] setPlacementStatus LOCKED
+    }
+    place_new_cells
+    dict for {name status} $start_statuses {
+      [$block findInst $name] setPlacementStatus $status
+    }
+    foreach net [changed_nets $before] {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  global_route -end_incremental
+  route_eco $results
+  write_def $results/eco_routed.def
+  read_extracted eco_routed
+  set setup [worst_setup]
+  set hold [worst_hold]
+  puts $repair_report [format "electrical round %d extracted setup %.4f hold %.4f" $round $setup $hold]
+  if {$setup < $setup_target || $hold < $hold_margin} {
+    error [format "eco: setup %.4f or hold %.4f below the targets after electrical round %d" $setup $hold $round]
+  }
+}
 close $repair_report
 utl::report "eco: [llength [moved_start_cells]] start cells moved after routing"
 if {[grid_shapes] ne $start_grid} {
