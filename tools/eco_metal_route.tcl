@@ -133,44 +133,9 @@ proc session_deadline {seconds} {
   set_deadline $seconds
 }
 
-# The edited nets go first and give way last, each within a length bound:
-# the larger of 1.5 times its pins' half perimeter, that plus 20 um, and 1.2
-# times its wire before the patch. The stage times the edits on placement
-# estimates, so a detour in the crowded rows costs slack that the timing of
-# the edits did not see (the free way of the first trim run took
-# u_sequencer.opening from 45 to 419 um and setup to +0.038 ns). Returns a
-# line a bounded net.
-proc bound_edited_nets {names lengths} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set lines {}
-  set ::first_nets {}
-  foreach name $names {
-    set net [$block findNet $name]
-    set xs {}
-    set ys {}
-    foreach iterm [$net getITerms] {
-      set box [$iterm getBBox]
-      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
-      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
-    }
-    if {[llength $xs] < 2} continue
-    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    set hpwl [expr {($width + $height) / double($dbu)}]
-    set before [expr {[dict exists $lengths $name] ? [dict get $lengths $name] : 0.0}]
-    set bound [expr {max(1.5 * $hpwl, $hpwl + 20.0, 1.2 * $before)}]
-    set_net_routing -max_length [format %.1f $bound] [list $name]
-    lappend ::first_nets $name
-    lappend lines [format "%s half perimeter %.1f um, wire before %.1f um, bound %.1f um" $name $hpwl $before $bound]
-  }
-  return $lines
-}
-
 proc route_call {report} {
   file delete $report
-  set first [expr {[info exists ::first_nets] && [llength $::first_nets] > 0 ? [list -first_nets $::first_nets] : {}}]
-  detailed_route -output_drc $report -bottom_routing_layer met1 -top_routing_layer met5 -bridge_antennas -no_timing -verbose 1 {*}$first
+  detailed_route -output_drc $report -bottom_routing_layer met1 -top_routing_layer met5 -bridge_antennas -no_timing -verbose 1
   if {[deadline_passed]} {
     error "metal: the session's deadline passed during the route; this is no result"
   }
