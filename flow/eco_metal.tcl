@@ -614,18 +614,10 @@ switch $step {
     # works on the real shapes, does not meet. Its verdict is the final check.
     session_deadline $session_seconds
     global_route -allow_congestion -congestion_report_file $results/eco_metal_congestion_$attempt.rpt
-    set lengths [dict create]
-    foreach name [dict keys $changed] {
-      set wire [[$block findNet $name] getWire]
-      dict set lengths $name [expr {$wire eq "NULL" ? 0.0 : [$wire getLength] / double($dbu)}]
-    }
     global_route -start_incremental
     lassign [apply_trim $results/eco_metal_trim.txt] trim_nets trim_elements
     global_route -end_incremental
     utl::report "metal: $attempt: trim applied to $trim_nets edited nets, $trim_elements elements kept"
-    set file [open $results/eco_metal_bounds_$attempt.txt w]
-    puts $file [join [bound_edited_nets [dict keys $changed] $lengths] "\n"]
-    close $file
 
     # Before the route, the free access points of each pin that the patch
     # connects, under the wiring that this way holds; a way other than free
