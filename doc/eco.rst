@@ -402,20 +402,46 @@ The stage (``make revc``) runs in these steps:
    extracted wires moves by what the placement estimate of every net says
    the edits cost, and a spare's pin takes its estimate less the estimate's
    bias on the base. The worst must hold +0.087 ns, or the stage stops.
-4. The edited nets lose their wiring, and the route is tried in up to three
-   ways, each from the patched DEF in a session of its own: held (only the
-   edited nets routed), near (also signal nets with wire within 10 um of a
-   rewired cell and none on met4 or met5) and free (every signal net). In
-   each, the nets held are turned into special wiring, which the router
-   cannot move, and the clock nets are held in all three. The first way
-   that ends with no router marker and no wiring fault is spliced into the
-   patched DEF. Each way has a time bound of 1,200 s and records its markers
-   after every router iteration and, if any are left, by rule, layer and
-   nets.
-5. The final session checks router rules, wiring, antennas and unrouted nets
+4. The edited nets keep their wiring, trimmed (``scripts/trim_wires.py``):
+   the wire that served a pin which the patch took off a net goes, back to
+   the nearest point that still joins kept pins, with the loose vias and
+   patches, and a net that keeps fewer than two wired pins loses it all. Each
+   trimmed net is checked for rings, dead ends, kept pins apart and removed
+   pins still touched (``tests/test_trim.py`` sees the check fail on four bad
+   trims); a net that fails is routed anew whole. The pins of each edited
+   net, with their roles and shapes, are in ``eco_metal_pins.txt``.
+5. The route is tried in up to three ways, each from the patched DEF in a
+   session of its own: held (only the edited nets routed), near (also signal
+   nets with wire within 10 um of a rewired cell and none on met4 or met5)
+   and free (every signal net). In each, the nets held are turned into
+   special wiring, which the router cannot move, and the clock nets are
+   held in all three. The trim is applied between the start and the end of
+   an incremental global route, so that the detailed route goes on from the
+   kept wire. Before the route, each pin that the
+   patch connects has its free access points counted under the held wiring
+   (``scripts/access_points.py``); a way other than free is skipped if a pin
+   has none. No router call has a time limit; each session has a deadline of
+   3 h, and reaching it is an error of the stage. Wiring faults are mended
+   by the router's finishing step, then by routing the net again (a trimmed
+   net goes back to its trim); antenna violations are taken in up to two
+   rounds, each a trial that is taken back unless it lowers the count.
+6. A way that ends with no router marker, wiring fault or antenna violation
+   is spliced into the patched DEF and timed as the route check times it
+   (``make check-route`` on the spliced layout): it is the result if setup
+   at ss holds +0.087 ns, hold at ff is at or above zero, and the route
+   check's timer reads no more slew or load violations than on revision B.
+   If no way qualifies, the way with no wiring fault and the fewest markers,
+   then antenna violations, is kept as revision C's layout, the log and
+   ``eco_metal_attempts.txt`` say so, and what its checks then fail stands
+   in ``signoff/pending`` as ``etrk-revc`` rows. If every way leaves a
+   wiring fault, the stage fails and revision C has no layout.
+7. The final session checks router rules, wiring, antennas and unrouted nets
    on the whole design, and compares every net with revision B's DEF: a net
    that the way held must be byte for byte as it was, and the changed and
-   freed nets are listed with their wire by layer.
+   freed nets are listed with their wire by layer. The record of the ways
+   (``eco_metal_attempts.txt``) gives each way's access counts, markers after
+   every router iteration, rounds, the markers left by rule, layer and nets,
+   and the timing of a spliced layout.
 
 ``signoff/etrk-revc.toml`` has revision B's limits and goals and a
 ``[frozen]`` table whose start is revision B's routed DEF and which keeps
