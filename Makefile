@@ -465,6 +465,7 @@ revc-checks: $(REVC)/6_final.odb
 	sed 's|^|$(REVC_SOURCE)/|' tb/bench.f > $(REVC)/bench.f
 	rm -rf $(REVC)/checks/netlist
 	$(MAKE) -k scan-sim xcheck BUILD=$(REVC) RTL="$(REVC_RTL)" -o $(REVC)/6_final.odb -o $(abspath $(REVC))/6_final.odb CHECKS=$(REVC)/checks \
+	  SCAN_CHAINS=$(ECO)/scan_chains.txt \
 	  XCHECK_RTL=$(REVC)/rtl.f XCHECK_BENCH=$(REVC)/bench.f XCHECK_RUN="revc_reset_tracker $(REVC_CASES)"
 
 revc-idle-power: $(REVC)/6_final.odb
