@@ -2,7 +2,7 @@ name,figure,value
 etrk,bench_latency_cycles,42
 etrk,bench_lost_bursts,0
 etrk,bench_msps,25.6
-etrk,cell_area_um2,1.12726e+06
+etrk,cell_area_um2,1.12727e+06
 etrk,core_area_um2,5.01115e+06
 etrk,die_area_um2,5.04702e+06
 etrk,excepted_endpoints,15452
@@ -10,25 +10,42 @@ etrk,exceptions,16
 etrk,hold_slack_ns,0.095422
 etrk,max_delays_ns,9.5
 etrk,period_ns,9.76562
-etrk,power_mw,155.575
-etrk,setup_slack_ns,0.120443
+etrk,power_mw,155.576
+etrk,setup_slack_ns,0.120583
 etrk,synth_cells,87458
 etrk,timed_endpoints,91515
-etrk,wire_length_um,5.9286e+06
+etrk,wire_length_um,5.92682e+06
 etrk-eco,bench_latency_cycles,42
 etrk-eco,bench_lost_bursts,0
 etrk-eco,bench_msps,25.6
-etrk-eco,cell_area_um2,1.10284e+06
+etrk-eco,cell_area_um2,1.12876e+06
 etrk-eco,core_area_um2,5.01115e+06
 etrk-eco,die_area_um2,5.04702e+06
-etrk-eco,eco_cells,218
-etrk-eco,excepted_endpoints,14642
+etrk-eco,eco_cells,224
+etrk-eco,excepted_endpoints,15482
 etrk-eco,exceptions,16
-etrk-eco,hold_slack_ns,0.099474
+etrk-eco,hold_slack_ns,0.096088
 etrk-eco,max_delays_ns,9.5
 etrk-eco,period_ns,9.76562
-etrk-eco,power_mw,152.229
-etrk-eco,setup_slack_ns,0.099356
+etrk-eco,power_mw,153.796
+etrk-eco,setup_slack_ns,0.128066
 etrk-eco,synth_cells,87553
-etrk-eco,timed_endpoints,89925
-etrk-eco,wire_length_um,5.9646e+06
+etrk-eco,timed_endpoints,91605
+etrk-eco,wire_length_um,5.94538e+06
+etrk-revc,bench_latency_cycles,42
+etrk-revc,bench_lost_bursts,0
+etrk-revc,bench_msps,25.6
+etrk-revc,cell_area_um2,1.12876e+06
+etrk-revc,core_area_um2,5.01115e+06
+etrk-revc,die_area_um2,5.04702e+06
+etrk-revc,eco_cells,0
+etrk-revc,excepted_endpoints,15482
+etrk-revc,exceptions,16
+etrk-revc,hold_slack_ns,0.095592
+etrk-revc,max_delays_ns,9.5
+etrk-revc,period_ns,9.76562
+etrk-revc,power_mw,149.468
+etrk-revc,setup_slack_ns,0.058061
+etrk-revc,synth_cells,91739
+etrk-revc,timed_endpoints,91605
+etrk-revc,wire_length_um,5.94547e+06
