@@ -846,22 +846,24 @@ revision C by the metal-only stage on revision B (run 33); the runs are in
      - Run 30 named a working tree, and ``runs/signoff.csv`` held run 29's
        and the old base's rows.
      - medium
-     - Runs 31 to 33 name their commits. The record rows are to come only
-       from the three recorded sign-offs on one release commit; they have
-       not been taken.
-     - Not yet run.
+     - Runs 31 to 33 name their commits. The record rows come only from the
+       three recorded sign-offs on one commit (runs 37 to 39).
+     - Runs 37 to 39 (``runs/018-revision-c-trim.rst``).
    * - H1
      - Records taken before revision C's route is settled go stale.
      - serious
-     - Revision C's route is settled first; no record was taken yet.
-     - Not yet run.
+     - Revision C's route was settled first (run 36), and the records were
+       taken after it, back to back, on one commit.
+     - Runs 36 to 39.
    * - H2
      - Revision B's route could cover the spares' pins before revision C.
      - serious
-     - Revision C starts from run 32's database. The free access points
-       of the six spares it binds were not counted; the held way's markers
-       gather around spare cluster 129, so access there is not ruled out.
-     - Not yet run (the count); run 33 for the markers.
+     - Revision C starts from revision B's database. The free access points
+       of every pin the patch connects are counted before each way (row
+       J3): the two outputs of spare cluster 129's NANDs keep 7 of 15,390
+       via positions under the held way, so access there is nearly closed
+       by revision B's and the base's met1.
+     - Run 33 for the markers; run 36 for the count.
    * - H3
      - Revision C has little setup to spend, and the carry of the span
        sits on a path with 0.36 ns of slack in revision B.
@@ -873,20 +875,155 @@ revision C by the metal-only stage on revision B (run 33); the runs are in
        spares 50 um away) was rejected at -0.353 ns; the committed one
        builds the carry from three NANDs and an inverter beside the adder
        and expects +0.127 ns.
-     - Run 33's timing record; no route check, since the route did not
-       close.
+     - Run 33's timing record; run 36's route check of the spliced layout,
+       in which the free way's detours took the span's path to the
+       figure given in row J2's run record.
    * - H4
      - ``make signoff`` stopped at the first failing sign-off.
      - serious
      - It builds the three layouts and their checks first, then runs the
-       three sign-offs, keeps each status and fails at the end.
-     - Not yet run.
+       three sign-offs, keeps each status and fails at the end; each
+       revision's checks run with ``-k``.
+     - The records (runs 37 to 39) ran the three sign-offs one at a time;
+       ``make signoff`` as a whole was not run.
    * - H5
      - The release run's length is a guess, and revision C's route had no
        time bound.
      - serious
-     - Each route attempt of revision C stops at 3,600 s with its markers
-       left. Being bounded by wall time, its outcome moves with the
-       machine's load (the held way gave 399 and 488 markers on the same
-       inputs). The release run's length waits for part 3's step times.
-     - Run 33; the rest not yet run.
+     - The time bound is gone (row J1): each session has a deadline that is
+       an error. The release run's length is estimated from the step times
+       of runs 35 to 39 in ``runs/018-revision-c-trim.rst``; the release run
+       was not taken.
+     - Run 33; runs 35 to 39 for the step times.
+
+Review of revision C's route and the release records
+-----------------------------------------------------
+
+A reading of what had landed after runs 31 to 33 (rows J1 to J5) and a
+review of the plan for revision C's third attempt by reading (rows K1 to
+K5) gave these findings. Run 34 is revision B's ``slack``, ``electrical``,
+``routing`` and ``antenna`` checks on run 32's layout, run 35 revision B
+rebuilt with the electrical round, and run 36 revision C's stage on run 35;
+the trials on run 32 and the records are in ``runs/018-revision-c-trim.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - J1
+     - Every route of the stage ran under a time limit, on which the router
+       acts before it trips (late nets are not routed again in the last
+       quarter, the antenna cure gets what is left); run 33's free way
+       ended inside that quarter, so a record run and a release run could
+       differ.
+     - serious
+     - No router call has a time limit. Each routing session has a deadline
+       of 3 h (the tool's own, through ``session_deadline`` in
+       ``tools/eco_metal_route.tcl``), and reaching it is an error of the
+       stage, never a result. The session's thread count is pinned at 8.
+       Two runs of the free way's session on one commit, the second beside
+       the first, gave the same markers after each of 76 iterations and
+       the same routed DEF (sha256 ``3e1aabb6d8cf...``). The repeat ran
+       beside the stage, not beside a CI run.
+     - Run 36 (no limit: the free way ran 1,656 s to its end) and its
+       repeat.
+   * - J2
+     - The held and near ways removed each edited net's wiring whole, so
+       the 42-pin ``_010850_`` and the length registers' nets were routed
+       again from nothing in the block's most crowded rows.
+     - serious
+     - ``scripts/trim_wires.py`` keeps each edited net's wiring less the
+       wire that served a pin the patch removed, back to the nearest point
+       that still joins kept pins, drops loose pieces with their vias and
+       patches, and checks each trimmed net (no ring, no dead end, kept
+       pins joined, no removed pin touched); the route sessions write the
+       trimmed wiring again between the incremental global route's start
+       and end. On run 35: 15 nets trimmed, 5 left with fewer than two
+       wired pins, 6 new; ``_010850_`` keeps 488 of 502 elements. The held
+       and near ways still did not close (593 and 588 markers,
+       nearly all between two edited nets): the edited nets cross each
+       other in rows where every other net is held.
+     - ``tests/test_trim.py`` (the check fails on a ring, a dead end, a
+       removed pin touched and kept pins apart; CI step ``trim-check``);
+       run 36.
+   * - J3
+     - Row H2's count of free access points was never taken, though the
+       markers gather around spare cluster 129.
+     - serious
+     - ``scripts/access_points.py`` counts, for each pin the patch
+       connects, the via positions on the 5 nm grid whose met1 pad with
+       its spacing meets no met1 of a net that the way holds. A way other
+       than free is skipped when a pin has none; the free way always runs.
+       Under the held way the outputs of ``spare_129_nand2_1_0`` and
+       ``_1_1`` keep 7 of 15,390 positions: six met1 tracks run over the
+       cells. No pin has none, so no way was skipped. No binding was
+       replaced.
+     - Run 36's record of each way's counts.
+   * - J4
+     - The free way's antenna rounds moved other nets and made new
+       violations (2, then 5, then 4); the router's cure acts neither on
+       nor over wire read from a file or made by a script.
+     - serious
+     - Each antenna round is a trial: the faulted nets lose the wire that
+       the session read or wrote by script (a trimmed net goes back to its
+       trim), the router routes them again, and the round is kept only if
+       the violations fall with no marker or wiring fault added; otherwise
+       it is taken back with its wiring and the rounds end, and the way
+       keeps its best round.
+     - Run 36; the trial on run 32 (the free way with length bounds left 11, and its round's 75 were taken back).
+   * - J5
+     - The crowding at x 700 to 760 um, y 520 to 650 um is the base's.
+     - medium
+     - ``scripts/window_tracks.py`` gives that window's tracks by layer from
+       the routed DEF (the router's global map is not written in a form
+       that it reads): met3 carries 174 of its 191 horizontal tracks in
+       revision A (91%) and 175 in revision B, met1 73% and met5 83% with
+       the grid; revision B adds 4 tracks on met2 and 44% more wire across
+       it. A next base would keep placement there at half density (a soft
+       blockage, as in the channels), so that met3 falls under 80%, and
+       put spare cluster 129 outside the window. The base is not changed in
+       this release.
+     - ``runs/018-revision-c-trim.rst``.
+   * - K1
+     - An access count that stopped the stage would leave revision C with
+       no layout on the one binding that meets setup.
+     - serious
+     - The count skips a way, never the stage, and the free way always
+       runs.
+     - Run 36's record.
+   * - K2
+     - The wiring round destroyed a faulted net's whole wiring, and a full
+       global route per session does not go on from kept wire.
+     - serious
+     - A trimmed net with a wiring fault goes back to its trim, so only
+       what the router added goes; other nets lose their wiring as before.
+       The trim sits inside the incremental global route.
+     - Run 36; the trim check.
+   * - K3
+     - An antenna round that stopped the stage when its count did not fall
+       would end the held way before near and free ran.
+     - serious
+     - A round that does not lower the count is taken back and ends that
+       way's rounds only; the fallback ranks ways by wiring faults, then
+       markers, then antenna violations.
+     - Run 36.
+   * - K4
+     - A time limit kept as a failure bound still changes the result.
+     - serious
+     - Covered by J1: no limit; the session deadline is an error.
+     - Run 36 and its repeat.
+   * - K5
+     - The route check built every pending key from ``etrk``, and ``make
+       signoff`` ran each revision's checks in one make call without
+       ``-k``.
+     - serious
+     - ``scripts/check_route.py --level`` takes the level from its caller
+       (``ROUTE_LEVEL``: ``etrk``, ``etrk-eco``, ``etrk-revc``); ``make
+       signoff`` runs each revision's checks with ``-k``, keeps each status
+       and times each part.
+     - ``make revc-check-route`` on run 36; the release run not run.

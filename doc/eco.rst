@@ -469,6 +469,18 @@ Open
   others (eight more shift cycles a pattern). It is left, since moving its
   links to other chains would rewire scan across the die for 0.6% of the
   shift time.
+- Revision C's route is a listed miss after three attempts (run 36, record
+  ``runs/018-revision-c-trim.rst``): held and near left 593 and 588 markers
+  among the edited nets, and free, the layout kept, 5 router shorts and 47
+  antenna violations after the router's 64 iterations, with setup +0.058
+  ns at ss against the +0.087 ns goal. Its equivalence, scan shift,
+  four-state run, idle power (9.1%) and frozen check pass on that layout;
+  its hand-off views are not written, since the layout tool's extraction
+  stops on the shorts. The base is what limits it: met3 carries 92% of its
+  tracks where the edits land.
+- The free way moves some 1,400 nets of revision B, and one rerouted net of
+  the base is enough to change its outcome (0 markers on run 32's revision
+  B, 5 on run 35's); the stage repeats exactly on the same inputs.
 - Revision C's patch names cells and nets of revision B's routed netlist on
   the release 1.2 base; a new base or a new ECO of revision B renames them,
   and the patch has to be written again (the stage stops on a missing

@@ -329,3 +329,75 @@ cells without taps, fill and decap. Area is the die.
      - 0 markers, 4 antenna violations (free way)
      - 5.05
      - ``017-revision-c.rst``
+   * - 34
+     - 85d46d3
+     - 20
+     - revision B's slack, electrical, routing and antenna checks on run 32: electrical failed (net11320, 1.882 ns slew against 1.5 ns and 454.9 fF against 360.7 fF at ss), the rest passed
+     - 224 added
+     - +0.133
+     - 0.00
+     - +0.096
+     - not counted
+     - 0
+     - 5.05
+     - ``018-revision-c-trim.rst``
+   * - 35
+     - 4031890
+     - 20
+     - revision B rebuilt on run 31 with the electrical round: net11320 routed again alone; route check clean, electrical 19 of 19, frozen 7 of 7, equivalent, scan 16 of 16, four-state pass, idle 8.4%
+     - 224 added
+     - +0.127
+     - 0.00
+     - +0.096
+     - not counted
+     - 0
+     - 5.05
+     - ``018-revision-c-trim.rst``
+   * - 36
+     - 91cbaea
+     - 20
+     - revision C's third attempt, edited nets' wiring trimmed: held 593, near 588, free 5 shorts and 47 antenna violations (kept as a listed miss); a repeat of the free way gave the same DEF
+     - 6 spares rewired
+     - +0.058
+     - 0.00
+     - +0.096
+     - not counted
+     - 5 markers, 47 antenna violations
+     - 5.05
+     - ``018-revision-c-trim.rst``
+   * - 37
+     - fca0b40
+     - 20
+     - revision A's whole sign-off with --record on run 31's layout: SIGNOFF OPEN, 28 passed, open only the four 1.1 goals
+     - 4,200 spares beside the design's cells
+     - +0.121
+     - 0.00
+     - +0.095
+     - not counted
+     - 0
+     - 5.05
+     - ``018-revision-c-trim.rst``
+   * - 38
+     - fca0b40
+     - 20
+     - revision B's whole sign-off with --record on run 35's layout: SIGNOFF OPEN, 29 passed, open only the four 1.1 goals
+     - 224 added
+     - +0.128
+     - 0.00
+     - +0.096
+     - not counted
+     - 0
+     - 5.05
+     - ``018-revision-c-trim.rst``
+   * - 39
+     - fca0b40
+     - 20
+     - revision C's whole sign-off with --record on run 36's layout: SIGNOFF FAIL (two pending rows with nothing under them), routing, antenna, LVS open
+     - 6 spares rewired
+     - +0.058
+     - 0.00
+     - +0.096
+     - not counted
+     - 5 router shorts, 47 antenna violations
+     - 5.05
+     - ``018-revision-c-trim.rst``

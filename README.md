@@ -21,10 +21,12 @@ check passed, every limit of the specification among them, and the lock
 check passed. Release 1.0, commit `819e26c`, is the last release with
 SIGNOFF PASS for both revisions.
 
-**Release 1.2 is in progress and not released.** It puts 210 clusters of
-spare cells (4,200 cells, 38,887 um2) into revision A's base layers, rebuilds
-revision B on them and holds revision C, a metal-only ECO on revision B; see
-[Release 1.2](#release-12-in-progress) for what is done and what is open.
+**Release 1.2 is not released.** It puts 210 clusters of spare cells (4,200
+cells, 38,887 um2) into revision A's base layers, rebuilds revision B on
+them and adds revision C, a metal-only ECO on revision B, whose route is a
+listed miss after three attempts. Its three recorded sign-offs (runs 37 to
+39 on commit `fca0b40`) are in [Release 1.2](#release-12); the release run
+from an empty build folder was not taken.
 
 ![layout](doc/layout.png)
 
@@ -41,7 +43,10 @@ on a clean checkout of commit `cbafb61` (run 23, record
 [runs/runs.rst](runs/runs.rst)), whose routed layout is byte for byte that
 of release 1.0 (run 18, [runs/013-release.rst](runs/013-release.rst)) and of
 run 16 ([runs/012-signoff-b8c2829.rst](runs/012-signoff-b8c2829.rst)), so
-the figures equal 1.0's. Revision B's are in the release sections.
+the figures equal 1.0's. Revision B's are in the release sections. This
+table stays release 1.1's until a release run of 1.2 exists; release 1.2's
+recorded figures (runs 37 to 39, with the spare cells) are in
+[Release 1.2](#release-12).
 
 | Target | Limit | Measured (run 23) | Status |
 |---|---|---|---|
@@ -238,21 +243,47 @@ Open items of release 1.1, besides the four goals:
 - Revision B's cell estimate (`make eco-cells`) sits inside the spread
   between synthesis seeds; only the ECO's own count measures the change.
 
-## Release 1.2 (in progress)
+## Release 1.2
 
 Release 1.2 adds designed spare cells to the base layers, so that a change
-found after the base masks costs metal masks only, and proves the path with
+found after the base masks costs metal masks only, and tries that path with
 revision C: format 1's pilot blocks after every 128 data symbols and `ID`
-0x4554_0003, made by rewiring spares on revision B's routed database. It is
-not released, and no `make signoff` run of it exists. The figures below are
-from runs 31 to 33 (record [runs/017-revision-c.rst](runs/017-revision-c.rst)).
+0x4554_0003, made by rewiring spares on revision B's routed database. Its
+records are three whole sign-offs with `--record`, one at a time, on commit
+`fca0b40` (runs 37 to 39, record
+[runs/018-revision-c-trim.rst](runs/018-revision-c-trim.rst)), on the
+layouts of the working build folder: revision A from run 31 (built by
+`d1dbd58`, whose flow files are unchanged since), revision B from run 35 and
+revision C from run 36. The release run, `make signoff` on a clean checkout
+with an empty build folder, was not taken (see Open), so release 1.2 is not
+released.
+
+The three verdicts as printed (runs 37 to 39, commit `fca0b40`):
+
+    SIGNOFF OPEN etrk (not signed off): 28 passed; open: goals; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF OPEN etrk-eco (not signed off): 29 passed; open: goals; not applicable: rebuilt, levels, faults, record
+    SIGNOFF FAIL etrk-revc (not signed off): 25 passed; failed: drc, goals; open: routing, antenna, lvs; not applicable: rebuilt, levels, faults, record
+
+Revisions A and B are open on the four 1.1 goals alone (A: 4.73 ns, 0.585
+ns, 20.2 mW, 155.6 mW; B: 4.74 ns, 0.591 ns, 19.8 mW, 153.8 mW), with every
+limit of the specification met and the lock passing; A's setup is +0.121
+ns, B's +0.128 ns. Revision C fails on two pending rows that nothing failed
+under (its DRC deck run was clean, and its block power, 149.5 mW, meets the
+goal); its other failures are its route's listed rows (47 antenna
+violations, 2 LVS shorts, 5 router shorts, setup +0.058 ns) and the clock
+goals. The two rows were narrowed after the run; revision C was not judged
+again, so its recorded verdict stays FAIL. `runs/signoff.csv` holds the
+three levels' rows of these runs. Cost of the spares against release 1.1's
+run 23: 4,200 spare cells, cell area +2.3%, 943 hold cells against 751,
+block power 155.6 against 154.0 mW, idle power 8.1% against 7.3%.
 
 Done:
 
-- Review rows P1 to P11 and Q1 to Q8 (plan and detailed spare plan), and G1
-  to G6 and H1 to H5 (what had landed and the plan for the rest) in
-  [doc/design_review.rst](doc/design_review.rst); rows whose run belongs to a
-  later part say that it has not been run.
+- Review rows P1 to P11 and Q1 to Q8 (plan and detailed spare plan), G1 to
+  G6 and H1 to H5 (what had landed and the plan for the rest), J1 to J5 and
+  K1 to K5 (revision C's route and the records) in
+  [doc/design_review.rst](doc/design_review.rst), each naming the run that
+  covers it.
 - Spare plan in [doc/floorplan.rst](doc/floorplan.rst) (Spare cells): a
   20-cell cluster (16 gates, a buffer, a tie cell and two `sdfrtp_1`), the
   reach of a spare per unit from the slow Liberty tables against each unit's
@@ -260,57 +291,69 @@ Done:
   in the other units where late changes land, 250 um in the lanes, 300 um
   elsewhere. `flow/spares.tcl` places them after global placement, and the
   regions and band 2 are sized with them.
-- Revision A with spares, rebuilt from the floorplan on commit `d1dbd58`
-  (run 31, the figures of run 30 to the picosecond): 4,200 spare cells in
+- Revision A with spares (run 31, commit `d1dbd58`): 4,200 spare cells in
   210 clusters (38,887 um2) beside the design's cells, setup +0.120 ns at ss
   and hold +0.095 ns at ff in `make check-route` (clean), every region within
-  its utilization limit with the spares counted. Run 30's scan shift (16 of
-  16), four-state run, equivalence and idle power (4.899 of 60.296 mW, 8.1%;
-  release 1.1: 7.3%) hold for the same layout. The picture above is run 31
-  with each spare cell marked. Row B gap 1 carries 209 of 354 tracks and is
-  listed in `signoff/pending`.
-- Revision B on that base (run 32, `make eco` on `d1dbd58`): 224 cells added
-  and 0 moved of 250, one start cell resized in place, setup +0.133 ns at ss
-  (base +0.120 ns), hold +0.096 ns at ff, route check clean, routed netlist
-  EQUIVALENT, scan shift 16 of 16, four-state pass, idle power 8.4% (4.884 of
-  58.231 mW), the frozen check passing with its except list renewed for this
-  base.
+  its utilization limit with the spares counted; scan shift 16 of 16,
+  four-state run, equivalence and idle power (4.899 of 60.296 mW, 8.1%;
+  release 1.1: 7.3%) on the same layout (run 30). The picture above is run
+  31 with each spare cell marked.
+- Revision B on that base, rebuilt with an electrical round (run 35, commit
+  `4031890`): run 32's ECO route had moved `net11320` from 830 um to 2,007
+  um, which broke the sign-off's slew and load limits (run 34); the stage now
+  routes such a net again, alone, and the rebuilt layout passes the
+  electrical item (19 of 19) and the frozen check (7 of 7). 224 cells added
+  and 0 moved of 250, one start cell resized in place; setup +0.127 ns at ss,
+  hold +0.096 ns at ff, route check clean; routed netlist EQUIVALENT; scan
+  shift 16 of 16 in 1,497 cycles; four-state pass; idle power 8.4% (4.884 of
+  58.231 mW); the 11 hand-off views.
 - Revision C's function: specification section, interface, model, cases and
-  testbench in `eco/revc.patch`; with the committed `signoff/etrk-revc.toml`
-  12 of 12 bench runs, coverage 98.7% / 97.9%, mutants 29 of 30 and 16 of 20
-  (90.0% and 75.0% by its own bench alone).
+  testbench in `eco/revc.patch`; 12 of 12 bench runs, coverage 98.7% / 97.9%,
+  mutants 29 of 30 and 16 of 20 (90.0% and 75.0% by its own bench alone).
 - Revision C's patch, written by hand on revision B's routed netlist
   (`eco/revc_edits.txt`): 6 spares, no dead gate, 35 connections, timed at
-  ss before any route (+0.127 ns expected against the +0.087 ns goal; the
-  first binding was rejected at -0.353 ns). The stage (`make revc`) tries
-  three ways of routing with the held nets as special wiring, each with a
-  time bound and a record of its markers by iteration and by rule, layer and
-  nets.
-- `make signoff` builds the three revisions and their checks first, then runs
-  the three sign-offs, keeps each status and fails at the end.
+  ss before any route (+0.113 ns expected on run 35 against the +0.087 ns
+  goal). The stage (`make revc`, [doc/eco.rst](doc/eco.rst)) keeps each
+  edited net's wiring, trimmed of the wire to pins the patch removed
+  (`scripts/trim_wires.py`, whose check `tests/test_trim.py` sees fail on
+  four bad trims), counts each new pin's free access points before each way,
+  routes with no time limit under a session deadline (a repeat of the free
+  way gave the same markers per iteration and the same routed DEF), takes
+  antenna rounds as trials, and takes a way only if its spliced layout meets
+  +0.087 ns at ss, hold and revision B's slew and load counts.
+- `make signoff` builds the three revisions and their checks first, each
+  revision's checks with `-k`, then runs the three sign-offs, keeps each
+  status, times each part and fails at the end.
 
 Open:
 
-- Revision C's route: no way of routing ended clean (run 33 on `d7bedb6`,
-  then on `b7fd5dd` with antenna rounds). With the held nets as special wiring, held left 399 to
-  488 markers and near 537, shorts among the edited nets where the length
-  registers, revision B's adder and spare cluster 129 meet, since an edited
-  net is routed again from nothing; free (every signal net free, clocks
-  held) reached 0 markers and 0 wiring faults but left 2 and then 4 antenna
-  violations on nets it had moved, after 2,379 and 3,411 s. So revision C
-  has no routed database and none of its equivalence, timing, views, idle
-  power, scan, four-state, frozen check or picture. Next: trim only the
-  wire that led to a lost pin, so that edited nets keep their wiring.
-- The three recorded sign-offs on one commit (`runs/signoff.csv` still holds
-  rows of runs 29 and of the base without spares) and the release run have
-  not been taken, so no verdict of release 1.2 exists; the four 1.1 goals'
-  figures for the spare layout are run 29's (clock insertion 4.73 ns, spread
-  0.585 ns, clock power 20.2 mW, block power 155.6 mW).
+- Revision C's route is a listed miss after three attempts (the synthesized
+  cones, the hand patch routed anew in run 33, the trimmed hand patch in
+  run 36). In run 36 held and near left 593 and 588 markers among the
+  edited nets, and free, the best, 5 router shorts and 47 antenna violations
+  after the router's 64 iterations, with setup +0.058 ns at ss against the
+  +0.087 ns goal. The stage kept the free way's layout; its routing,
+  antenna, LVS and setup-goal items stand in `signoff/pending` as
+  `etrk-revc` rows. What limits it is the base: in the sequencer rows at x
+  700 to 760 um, y 520 to 650 um met3 carries 92% of its tracks and met5
+  83% (row J5), and the outputs of spare cluster 129 keep 7 of 15,390 via
+  positions under held wiring. A next base would hold placement there at
+  half density and move cluster 129 out of that window.
+- The release run (`make signoff` on a clean checkout with an empty build
+  folder) was not taken; by the step times of runs 35 to 39 it takes about
+  5 h 55 min (2 h 35 min of building and checks, 3 h 20 min of sign-offs one at a time; two side by side ran out of memory), more than a session leaves after its building work. So the
+  README's targets table stays release 1.1's run 23, and the release 1.2
+  figures are the records' (runs 37 to 39).
+- The four 1.1 clock and power goals stay open on every revision, with the
+  records' figures in their pending rows.
 - Seven spare cells of three east-edge clusters, two tie cells among them,
   were legalized 345 to 491 um from their clusters.
 - Scan chain 3 is nine flops longer than the others after revision B's ECO
   (eight more shift cycles a pattern); left, since balancing would rewire
   scan across the die.
+- The route check's timer reads slew and load violations that it reports
+  and does not judge (the sign-off's electrical item judges them); the
+  metal-only stage compares its own count with revision B's.
 - The release 1.1 items stay open as listed below.
 
 ## Building and testing
