@@ -2,8 +2,8 @@
 kind = "block"
 kit = "sky130hd"
 
-# twice the planned 85,000 placed cells
-cells = 170000
+# the planned 85,000 standard cells
+cells = 85000
 
 [limits]
 ir_drop_pct = 3.0
