@@ -261,9 +261,10 @@ Resets
 Both are active low, assert asynchronously and are released through a
 two-flop synchronizer of their own clock, so they need no timing against the
 clocks at the chip level. ``hresetn`` must stay low for at least three
-``clk_sample`` periods so that the tracker side sees it. What a reset of one
-domain alone does to the other is defined in the interface document, section
-Reset of one domain. The block bounds each reset pin to its flops at 9.5 ns.
+``clk_sample`` periods so that the tracker side sees it, and ``rst_sample_n``
+for at least three ``hclk`` periods so that the AHB side sees it. What a reset
+of one domain alone does to the other is defined in the interface document,
+section Reset of one domain. The block bounds each reset pin to its flops at 9.5 ns.
 
 Test
 ----

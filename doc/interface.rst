@@ -118,7 +118,8 @@ set, the four-entry descriptor queue has room, and fewer than eight accepted
 descriptors are still without a delivered measurement.
 
 A descriptor must be accepted at least 128 samples before its nominal window
-start (see the specification, window timing) to be sure of its window. One that
+start (see the specification, window timing) to be sure of its window, except
+behind a descriptor that waits for its slot (Requests that meet). One that
 is accepted after its nominal window start is always dropped as late. Between
 the two the outcome depends on the prediction's progress and is not specified.
 
@@ -192,8 +193,8 @@ in descriptor order.
      - Reserved format (2 or 3, and 1 in revision A), or a preamble
        longer than the burst.
 
-Where several drop reasons apply, the one decided first is reported: format
-and context when the descriptor is accepted, late when it is predicted, then
+Where several drop reasons apply, the one decided first is reported: format,
+then context, when the descriptor is accepted, late when it is predicted, then
 cut, then bank (specification, window timing). A dropped burst reports 0 in ``delay``,
 ``doppler``, ``rate`` and ``quality``. A burst below threshold reports its
 predicted delay, Doppler and rate, and the quality of its peak.
@@ -253,7 +254,10 @@ Host registers
    * - 0x004
      - ``HOST_STATUS``
      - [0] tracker in reset (live); [1] tracker reset seen, sticky, write 1
-       to clear; [2] request queue empty.
+       to clear, cleared by ``hresetn``, set when a tracker reset begins while
+       the AHB domain is out of reset; [2] request queue empty.
+
+Other offsets of the range read 0 and ignore writes.
 
 Tracker registers
 ~~~~~~~~~~~~~~~~~
@@ -278,7 +282,8 @@ Unlisted offsets read 0 and ignore writes. Counters are 16 bits, saturate at
      - ``STATUS``
      - 
      - Read-only. [0] window open; [1] extension running; [2] prediction
-       pending; [3] idle; [6:4] descriptors queued; [11:8] bursts
+       running (a descriptor that waits for its slot's earlier burst counts in
+       [6:4] only); [3] idle; [6:4] descriptors queued; [11:8] bursts
        outstanding.
    * - 0x108
      - ``PEAK_THRESHOLD``
@@ -306,60 +311,66 @@ Unlisted offsets read 0 and ignore writes. Counters are 16 bits, saturate at
      - 
      - Write: [3:0] mark bank n ready (free to ready), [11:8] mark bank n
        free (ready to free; no effect on a claimed bank). Read: [7:0] two
-       bits a bank, bank n in [2n+1:2n]: 0 free, 1 ready, 2 claimed.
+       bits a bank, bank n in [2n+1:2n]: 0 free, 1 ready, 2 claimed. Both
+       bits of one bank in one write act on its state before the write: a
+       free bank becomes ready and a ready bank free.
    * - 0x120
      - ``MEASURED_COUNT``
      - 0
-     - Measurements with status ``MEASURED``.
+     - Read-only. Measurements with status ``MEASURED``.
    * - 0x124
      - ``BELOW_THRESHOLD_COUNT``
      - 0
-     - Status ``BELOW_THRESHOLD``.
+     - Read-only. Status ``BELOW_THRESHOLD``.
    * - 0x128
      - ``DROP_LATE_COUNT``
      - 0
-     - Status ``DROP_LATE``.
+     - Read-only. Status ``DROP_LATE``.
    * - 0x12C
      - ``DROP_CUT_COUNT``
      - 0
-     - Status ``DROP_CUT``.
+     - Read-only. Status ``DROP_CUT``.
    * - 0x130
      - ``DROP_BANK_COUNT``
      - 0
-     - Status ``DROP_BANK``.
+     - Read-only. Status ``DROP_BANK``.
    * - 0x134
      - ``DROP_CONTEXT_COUNT``
      - 0
-     - Status ``DROP_CONTEXT``.
+     - Read-only. Status ``DROP_CONTEXT``.
    * - 0x138
      - ``DROP_FORMAT_COUNT``
      - 0
-     - Status ``DROP_FORMAT``.
+     - Read-only. Status ``DROP_FORMAT``.
    * - 0x13C
      - ``BANK_REJECT_COUNT``
      - 0
-     - Host writes dropped because their replica bank was not free.
+     - Read-only. Host writes dropped because their replica bank was not
+       free.
    * - 0x140
      - ``OVERRUN_COUNT``
      - 0
-     - Samples discarded for coming too soon.
+     - Read-only. Samples discarded for coming too soon.
    * - 0x144
      - ``LATENCY_LAST``
      - 0
-     - [15:0] latency of the last refined burst, in ``clk_sample`` cycles.
+     - Read-only. [15:0] latency of the last refined burst, in
+       ``clk_sample`` cycles.
    * - 0x148
      - ``LATENCY_MAX``
      - 0
-     - [15:0] largest latency since the last clear.
+     - Read-only. [15:0] largest latency since the last clear.
    * - 0x14C
      - ``TIME``
      - 0
-     - [23:0] time base.
+     - Read-only. [23:0] time base.
 
 Latency is counted from the clock edge at which the last sample of a burst's
 search window is accepted at the port, to the clock edge at which its refined
 state is loaded into the extension correlator. Bursts below threshold and
-dropped bursts do not update the latency registers.
+dropped bursts do not update the latency registers. The specification's limit
+of 80 cycles excludes contention, the wait for an extension correlator that is
+still busy with the previous burst (specification, latency budget).
 
 Replica banks
 ~~~~~~~~~~~~~
@@ -451,7 +462,8 @@ Requests that meet
        (or has finished without an update). It is dropped late when that
        comes after its nominal window start, and is sure of its window only
        when the first burst's measurement is delivered at least 128 samples
-       before that start.
+       before that start. Descriptors behind the second are predicted after
+       it, in order, so they can be dropped late too.
    * - Descriptor queue full
      - ``desc_ready`` is low; no descriptor is lost.
    * - Measurement queue full
@@ -489,11 +501,12 @@ Reset of one domain
 
 An access in the first ``hclk`` cycle after either reset ends completes
 normally, after at most the wait above. ``hresetn`` must stay low for at least
-three ``clk_sample`` periods so that the tracker side sees it. For the first
-two ``hclk`` cycles after ``hresetn`` rises, ``HOST_STATUS`` [0] reads 1 and
-tracker-space accesses wait. A transfer that completes within two
-``hclk`` cycles after ``rst_sample_n`` falls may be accepted and then lost with
-the request queue.
+three ``clk_sample`` periods so that the tracker side sees it, and
+``rst_sample_n`` for at least three ``hclk`` periods so that the AHB side sees
+it. For the first two ``hclk`` cycles after ``hresetn`` rises,
+``HOST_STATUS`` [0] reads 1 and tracker-space accesses wait. A transfer that
+completes within three ``hclk`` cycles after ``rst_sample_n`` falls may be
+accepted and then lost with the request queue.
 
 Test ports
 ----------
