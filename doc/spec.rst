@@ -135,20 +135,22 @@ One NCO and one sample buffer serve one burst at a time.
   bound.
 - A B whose nominal start W_B is at or before W_A + Lp_A - 1 cannot have an
   uncut lag, and is dropped with ``DROP_CUT`` at W_B without claiming its
-  bank. Otherwise ``DROP_CUT`` is decided when sample W_B + 4N - 1 passes
-  without an opening, and the bank claimed at W_B is freed.
+  bank. A is taken as it stands at W_B. Otherwise ``DROP_CUT`` is decided
+  when sample W_B + 4N - 1 passes without an opening, and the bank claimed
+  at W_B is freed.
 
 - The host's ``CONTROL.ENABLE`` gates descriptor intake only. Bursts already
   accepted complete.
 
-Drop reasons are decided in time order: format and context when the descriptor
-is accepted, late when it is predicted, then cut, then bank. The first that
-applies is reported. A descriptor is late when its prediction finishes after
+Drop reasons are decided in time order: format, then context, when the
+descriptor is accepted, late when it is predicted, then cut, then bank. The
+first that applies is reported. A descriptor is late when its prediction finishes after
 the time base has reached W_B, which is always the case for one accepted
 after W_B.
 
-Descriptors must keep their windows in time order. Bursts predicted early by up
-to half the lags behind a previous burst lose only their front lags.
+Each descriptor's nominal window start must be later than the previous
+descriptor's. Bursts predicted early by up to half the lags behind a previous
+burst lose only their front lags.
 
 Ingest and derotation
 ---------------------
@@ -710,10 +712,54 @@ cycles, since the peak search and the hand-off finish sooner than budgeted.
    * - Total, against a limit of 80
      - 48
 
+The limit of 80 cycles excludes contention, the wait of a burst B whose
+refined state is ready while the extension correlator still works on the
+previous measured burst A. When A's samples are written before
+the correlator reaches them, it reads one a cycle and ends S_A + 86 cycles
+after A's refined state was loaded (S_A + 42 for a single segment), the last
+segment, the discriminators and the residual derotation included. B's state is
+loaded 4 cycles after that end, unless the state update of the burst before A
+is still running then, so at the full sample rate
+
+``latency_B = latency_A + S_A + 90 - 4 (E_B - E_A)``.
+
+B opens after A_last (see window timing), at E_A + 2 or later when len_A is
+Lp_A and at E_A + 16 or later otherwise, and its search ends at least
+Lp_B - 1 samples after it opens. The wait is therefore largest for a B with a
+32-symbol preamble and one uncut lag that opens as early as A allows, behind
+an A with a 128-symbol preamble and its peak near lag 0. At 20 lanes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Burst A
+     - S_A
+     - E_B - E_A
+     - latency_B - latency_A
+   * - 128 symbols
+     - 128
+     - 33
+     - 86
+   * - 192 symbols
+     - 192
+     - 47
+     - 94
+   * - 192 symbols of format 1, revision C
+     - 208
+     - 47
+     - 110
+
+A longer span holds B's opening until s0_A + S_A + 1, and each further sample
+delays B's search by 4 cycles against 1 cycle of the extension, so it leaves
+less. A burst that waited itself had a window close behind its own
+predecessor's span, and its successor is then held for less than the table
+gives. With the budget above, a burst's latency under contention is at most
+48 + 110 = 158 cycles, and 48 + 94 = 142 outside format 1 of revision C.
+
 Power
 -----
 
-Idle means no window open, no extension running and no prediction pending,
+Idle means no window open, no extension running and no prediction running,
 while samples still arrive. Root-level clock gates stop the ingest datapath,
 each group of N/4 lanes, the lag-sum unit, the peak search, the extension
 correlator and the predictor; the time base runs on. The sequencer opens
