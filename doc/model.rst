@@ -46,8 +46,9 @@ filter setting falls within eight samples of an interval that could change
 its outcome, when a descriptor is accepted between 128 samples before its
 window and its window start, when a descriptor waits for a burst of its slot
 that is delivered less than 136 samples before its window but may finish
-before it, when a burst is delivered near a tracker reset, and when a burst is
-still in flight at the end of the samples.
+before it, when a claimed burst is cut less than eight samples before a window
+that started behind it could open or be cut, when a burst is delivered near a
+tracker reset, and when a burst is still in flight at the end of the samples.
 
 A descriptor that waits for an earlier burst of its slot is predicted once
 that burst is done. When the earliest end of that burst (its search window's

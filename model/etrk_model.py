@@ -724,9 +724,14 @@ class TrackerModel:
             self.bank_events.append((bank, self._index(t_min), self._index(t_max), f"free by burst {burst.number}"))
 
     def _drop_after_start(self, burst, status, t):
+        # a window that started behind the dropped burst waits on the burst before it from the next sample on
         for other in self.active:
-            if other.previous is burst:
-                raise NotClearCut(f"burst {burst.number} dropped after burst {other.number} started behind it")
+            if other.previous is not burst:
+                continue
+            bounds = [self._a_last(burst.previous, later) for later in range(t + 1, t + MARGIN + 17)]
+            if None in bounds or min(bounds) < t + MARGIN or other.W + self.lags - 1 < t + MARGIN:
+                raise NotClearCut(f"burst {burst.number} dropped near a decision of burst {other.number} behind it")
+            other.previous = burst.previous
         self._free_bank(burst, t, t + MARGIN)
         if self.last_window is burst:
             self.last_window = burst.previous
