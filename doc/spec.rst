@@ -231,7 +231,11 @@ l with magnitude ``m_l = mag(C_l)``:
 
 The words of cut lags of a burst that does not start its context are left
 alone. A first-of-group burst that is dropped clears its context's valid bit
-(``DROP_CONTEXT`` aside). The combined magnitudes M_l go on to the peak search.
+(``DROP_CONTEXT`` aside) in descriptor order: the clear takes effect after
+every earlier descriptor of that context has opened or been dropped. An
+earlier burst that opens after the drop therefore still joins its own group's
+sums, and the next burst of the dropped burst's group starts the context
+afresh. The combined magnitudes M_l go on to the peak search.
 
 Peak search
 -----------

@@ -387,6 +387,7 @@ class TrackerModel:
         self.latency_max_valid = False
         self.bank_state = [BANK_FREE] * 4
         self.context_valid = [0] * self.contexts
+        self.held_clears = []
         self.phase = 0
         self.frequency = 0
         self.rate = 0
@@ -596,7 +597,21 @@ class TrackerModel:
             burst.final_index = burst.decision_max
             burst.stage = "done"
             if burst.desc.first and burst.desc.context < self.contexts:
-                self.context_valid[burst.desc.context] = 0
+                self.held_clears.append(burst)
+        self._release_clears()
+
+    def _release_clears(self):
+        # the clear waits until every earlier burst of its context has opened or been dropped
+        for held in list(self.held_clears):
+            context = held.desc.context
+            waiting = any(
+                other.epoch == held.epoch and not other.lost and other.desc.context == context
+                and other.open < 0 and other.status < 0
+                for other in self.all_bursts[:held.number]
+            )
+            if not waiting:
+                self.held_clears.remove(held)
+                self.context_valid[context] = 0
 
     def _accept(self, op):
         desc = Descriptor.decode(op.word)
@@ -754,6 +769,7 @@ class TrackerModel:
             if burst.starts_context:
                 for lag in range(min(self.lags, t - burst.W)):
                     self.lag_sum[(context, lag)] = 0
+            self._release_clears()
             return
         if t >= burst.W + self.lags - 1:
             self._drop_after_start(burst, DROP_CUT, t)
