@@ -84,6 +84,9 @@
       "+test=reset_host",
       "+test=lag_sweep",
       "+test=same_slot",
+      "+test=cut_claim",
+      "+test=open_chain",
+      "+test=context_drop",
       "+test=workload +jitter=1",
       "+test=drops +jitter=1"
     ]

@@ -155,6 +155,19 @@ the last; one run also sends it after the last.
      - two bursts of one slot with a 64-sample guard, the second dropped
        late behind the first's update, and a second burst accepted while
        the first runs and predicted from its update
+   * - ``cut_claim``
+     - a burst that claims its bank and is cut between two bursts that open,
+       with every slot invalid: once with the third window opening on the
+       first sample after the first burst's span, once with it opening two
+       samples after the first burst's search window ends
+   * - ``open_chain``
+     - bursts whose bank is not ready, one and then two, deciding at the
+       same sample as a ready burst that opens with its peak on its first
+       uncut lag
+   * - ``context_drop``
+     - a first-of-group burst dropped on its format while an earlier burst of
+       its context, first or second of its group, waits to open, with every
+       burst below threshold
 
 ``summary.txt`` gives for each run the intent of each step and, per burst,
 the window, opening, cut lags, peak, interpolation, phase, extension
@@ -165,7 +178,10 @@ the run avoids it.
 ``tests/test_model.py`` checks the model itself: twelve bursts with known
 fractional delays are measured within a quarter sample and 1e-4 cycles per
 sample, the drop run gives its intended statuses, a descriptor inside the
-unspecified margin is rejected, and a wrong expected delay is caught. For
+unspecified margin is rejected, and a wrong expected delay is caught. A cut
+burst that claimed its bank leaves the next bursts' measurements as they are
+without it, and a dropped first-of-group burst clears its context behind the
+earlier bursts of that context. For
 revision B, twelve 1,024-symbol bursts with three pilot blocks each meet the
 same bounds, and fail them when their echoes are sent without the pilot
 blocks; the drop run gives revision A's statuses, and the edge run gives the

@@ -168,6 +168,27 @@ Runs
        behind the first burst's search. Then a descriptor accepted while the
        burst of its slot runs is predicted from that burst's update.
      - S6
+   * - ``+test=cut_claim``
+     - A burst that claims its bank inside the previous burst's span and is
+       cut, between two bursts that open, with the window behind it opening
+       on the first sample after that span. Then the same with the cut burst
+       between a burst whose preamble is the whole burst and one that opens
+       two samples after its search window ends. Both outer bursts are
+       measured as without the cut burst.
+     -
+   * - ``+test=open_chain``
+     - Bursts whose bank is not ready and a ready burst all deciding at the
+       first sample after the previous burst's span, first one and then two
+       ahead of the ready one: each drop is decided there, and the ready
+       burst opens there with its peak on its first uncut lag.
+     -
+   * - ``+test=context_drop``
+     - A first-of-group burst dropped at acceptance while an earlier burst of
+       its context waits to open, with every burst below threshold so that
+       the quality shows the combined peak. The earlier burst keeps its own
+       group's sums, whether it starts the group or continues it, and the
+       dropped burst's next group member starts the context afresh.
+     -
 
 The start of every run also covers R5 (writes during the tracker reset end
 with ERROR, an access in the first cycle after it completes OKAY).

@@ -961,6 +961,152 @@ def build_same_slot():
     return run
 
 
+def build_cut_claim():
+    run = Run("cut_claim", 4000, seed=1111)
+    run.configure(0, 20000)
+    planner = BankPlanner(run, start=60)
+    notes = run.notes
+    lags = 4 * run.n_lanes
+    doppler = 1.2e-4
+
+    # every slot state invalid, so every window starts 2N before its burst and F0 is 0
+    def burst(time, slot, length, preamble, bank, context, tau=None):
+        if tau is not None:
+            run.truth[slot] = Slot(tau, doppler, epoch=time)
+        run.write_slot(2, slot)
+        symbols = run.symbols(length)
+        window = time - 2 * run.n_lanes
+        if planner.load(bank, symbols, window - 24) is None:
+            raise RuntimeError(f"replica at {time} cannot be loaded in time")
+        record = run.burst(time, slot, length, preamble, bank, context=context, symbols=symbols, offer=window - 200)
+        _, _, free = run.window_estimate(record, 0.0)
+        planner.free_at[bank] = max(planner.free_at[bank], free)
+        return window
+
+    time = 1400
+    a_window = burst(time, 80, 320, 32, 0, 0, tau=0.3)
+    b_window = burst(time + 260, 81, 128, 32, 1, 1)
+    c_window = burst(time + 330, 82, 128, 96, 2, 2, tau=32.8)
+    a_last = a_window + 2 * run.n_lanes + 320
+    notes.append(f"{time}: slot 80, 320 symbols, echo at lag 40, measured with its span ending at {a_last}. Slot 81's "
+                 f"window at {b_window} lies inside that span: it claims bank 1 and is cut at {b_window + lags - 1}. "
+                 f"Slot 82's window at {c_window} opens at {a_last + 1} with lags 0 to {a_last - c_window} cut and "
+                 "its echo at lag 72.8, so that its preamble search ends while slot 80's extension runs.")
+
+    # the cut burst is held off to the first one's E + 1 by its latest lag
+    time += 1200
+    a_window = burst(time, 83, 128, 128, 0, 0, tau=0.3)
+    a_end = a_window + lags + 128 - 2
+    b_window = burst(a_window + 128 + 2 * run.n_lanes, 84, 128, 32, 1, 1)
+    c_window = burst(a_end + 2 + 2 * run.n_lanes, 85, 128, 32, 2, 2, tau=10.4)
+    notes.append(f"{time}: slot 83, 128 symbols with a 128-symbol preamble, search window ending at {a_end}. Slot 84 "
+                 f"claims bank 1 at {b_window} and is cut at {b_window + lags - 1}; slot 85's window opens at "
+                 f"{c_window}, two samples after slot 83's search window ends and before its peak result is taken.")
+    end = time + 1000
+    run.length = end
+    run.signal = run.signal[:end]
+    run.read(end - 60, model.REG_MEASURED_COUNT)
+    run.read(end - 60, model.REG_DROP_CUT_COUNT)
+    run.read(end - 60, model.REG_REPLICA_CONTROL)
+    for offset in (0, 4, 8, 12):
+        run.read(end - 40, 0x8000 + 16 * 82 + offset)
+    return run
+
+
+def build_open_chain():
+    run = Run("open_chain", 4200, seed=1212)
+    run.configure(0, 30000)
+    planner = BankPlanner(run, start=60, banks=(0, 2))
+    notes = run.notes
+    doppler = 30000
+
+    # slots valid with Doppler 30000 and no rate
+    def burst(time, slot, length, bank, tau, tau_state=0.0, ready=True):
+        run.truth[slot] = Slot(tau, doppler / (1 << 28), epoch=time)
+        run.write_slot(2, slot, tau=int(round(tau_state * 256)), doppler=doppler, last=time - 1000, valid=1)
+        window = time + int(round(tau_state)) - 2 * run.n_lanes
+        symbols = run.symbols(length)
+        if ready and planner.load(bank, symbols, window - 24) is None:
+            raise RuntimeError(f"replica at {time} cannot be loaded in time")
+        record = run.burst(time, slot, length, 32, bank, symbols=symbols, offer=window - 200, echo=ready)
+        if ready:
+            _, _, free = run.window_estimate(record, tau_state)
+            planner.free_at[bank] = max(planner.free_at[bank], free)
+        return window
+
+    time = 1400
+    a_window = burst(time, 90, 320, 0, 0.25, tau_state=0.25)
+    a_last = a_window + 2 * run.n_lanes + 320
+    burst(a_last - 40 + 2 * run.n_lanes, 91, 128, 1, 0.0, ready=False)
+    b_window = a_last - 20
+    burst(b_window + 2 * run.n_lanes, 92, 128, 2, float(a_last + 1 - b_window - 2 * run.n_lanes))
+    notes.append(f"{time}: slot 90, 320 symbols, measured with its span ending at {a_last}. Slot 91 (bank 1 not "
+                 f"ready, window at {a_last - 40}) and slot 92 (window at {b_window}, echo at lag "
+                 f"{a_last + 1 - b_window}) both decide at {a_last + 1}: 91 is dropped with DROP_BANK and 92 opens "
+                 "with its peak on its first uncut lag.")
+
+    time += 1400
+    a_window = burst(time, 93, 320, 0, 0.25, tau_state=0.25)
+    a_last = a_window + 2 * run.n_lanes + 320
+    burst(a_last - 40 + 2 * run.n_lanes, 94, 128, 1, 0.0, ready=False)
+    burst(a_last - 35 + 2 * run.n_lanes, 95, 128, 3, 0.0, ready=False)
+    b_window = a_last - 30
+    burst(b_window + 2 * run.n_lanes, 96, 128, 2, float(a_last + 1 - b_window - 2 * run.n_lanes))
+    notes.append(f"{time}: the same behind slot 93 with three entries deciding at {a_last + 1}: slots 94 and 95 "
+                 f"(banks 1 and 3 not ready) dropped with DROP_BANK, slot 96 opening with its echo at lag "
+                 f"{a_last + 1 - b_window}.")
+    end = time + 1000
+    run.length = end
+    run.signal = run.signal[:end]
+    run.read(end - 60, model.REG_MEASURED_COUNT)
+    run.read(end - 60, model.REG_DROP_BANK_COUNT)
+    for offset in (0, 4, 8, 12):
+        run.read(end - 40, 0x8000 + 16 * 92 + offset)
+    return run
+
+
+def build_context_drop():
+    run = Run("context_drop", 5800, seed=1313)
+    rng = np.random.RandomState(53)
+    run.configure(0, 1000000)
+    planner = BankPlanner(run, start=60)
+    schedule = Scheduler(run, rng, planner)
+    notes = run.notes
+    weak = 80.0
+    for slot in (100, 101, 102, 103):
+        new_slot(run, rng, slot, 1400)
+
+    def early_offer(time, slot):
+        return window_of(run, dict(time=time, tau=run.truth[slot].at(time)[0])) - 700
+    notes.append("PEAK_THRESHOLD 1,000,000: every burst ends BELOW_THRESHOLD and its quality shows its combined peak.")
+
+    # a first burst dropped on format while an earlier burst of its context waits to open
+    time = 1400
+    first = schedule.strong(time, 100, 256, 128, context=4, offer=early_offer(time, 100))
+    schedule.strong(time + 500, 101, 256, 64, ready=False, context=4, last=0, fmt=2, echo=False,
+                    offer=first["op"].index + 1)
+    schedule.strong(time + 900, 101, 256, 128, context=4, first=0, amplitude=weak)
+    notes.append(f"{time}: slot 100 alone in context 4, strong, its descriptor offered 700 samples before its window. "
+                 "Slot 101's first burst, format 2, follows it at once and is dropped at acceptance; the group's next "
+                 f"burst at {time + 900} is weak and starts context 4 afresh.")
+
+    time += 1800
+    schedule.strong(time, 102, 256, 128, context=5, last=0, amplitude=AMPLITUDE / 2)
+    second = schedule.strong(time + 800, 102, 256, 128, context=5, first=0, offer=early_offer(time + 800, 102))
+    schedule.strong(time + 1300, 103, 256, 64, ready=False, context=5, last=0, fmt=2, echo=False,
+                    offer=second["op"].index + 1)
+    schedule.strong(time + 1700, 103, 256, 128, context=5, first=0, amplitude=weak)
+    notes.append(f"{time}: slot 102's group of two in context 5, the second offered 700 samples before its window, "
+                 "with slot 103's format 2 first burst right behind it: the second burst of 102 adds to the first, "
+                 "and slot 103's next burst starts context 5 afresh.")
+    end = time + 2400
+    run.length = end
+    run.signal = run.signal[:end]
+    run.read(end - 60, model.REG_BELOW_THRESHOLD_COUNT)
+    run.read(end - 60, model.REG_DROP_FORMAT_COUNT)
+    return run
+
+
 def build_lag_sweep():
     run = Run("lag_sweep", 30000, seed=606, noise=NOISE / 8)
     rng = np.random.RandomState(23)
@@ -1167,6 +1313,9 @@ RUNS = {
     "drops": build_drops,
     "host_race": build_host_race,
     "backpressure": build_backpressure,
+    "cut_claim": build_cut_claim,
+    "open_chain": build_open_chain,
+    "context_drop": build_context_drop,
     "reset_tracker": build_reset_tracker,
     "reset_host": build_reset_host,
     "lag_sweep": build_lag_sweep,

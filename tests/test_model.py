@@ -8,6 +8,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import gen_cases  # noqa: E402
 from gen_cases import Run, Scheduler, BankPlanner, new_slot  # noqa: E402
 import etrk_model as model  # noqa: E402
+from etrk_model import mag  # noqa: E402
 
 DELAY_TOLERANCE = 0.25
 DOPPLER_TOLERANCE = 1e-4
@@ -172,9 +173,53 @@ def test_pilot_edges():
           "pilot's 16 samples is cut, no pilot after the last 256 symbols, reserved formats dropped")
 
 
+def test_cut_claim():
+    run = gen_cases.build_cut_claim()
+    results = run.simulate()
+    statuses = [model.STATUS_NAMES[burst.status] for burst in results]
+    assert statuses == ["MEASURED", "DROP_CUT", "MEASURED"] * 2, statuses
+    first, cut, third = results[:3]
+    assert cut.W == first.W + 260 and third.open == first.s0 + first.S + 1 == first.W + 361
+    assert third.peak_lag == 73, third.peak_lag
+    second_first, second_cut, second_third = results[3:]
+    assert second_third.open == second_first.E + 2, (second_third.open, second_first.E)
+
+    # the same bursts without the cut ones
+    alone = gen_cases.build_cut_claim()
+    alone.descriptors = [op for op in alone.descriptors if model.Descriptor.decode(op.word).slot not in (81, 84)]
+    alone.expect_rejects = 32
+    expected = {burst.desc.slot: burst.measurement for burst in alone.simulate()}
+    for burst in results:
+        if burst.status == model.MEASURED:
+            assert burst.measurement == expected[burst.desc.slot], burst.desc.slot
+    print("cut claim: a burst that claims its bank and is cut leaves the next window opening on the first sample "
+          "after the span, or two samples after the search window, and every measurement as without it")
+
+
+def test_context_clear_order():
+    run = gen_cases.build_context_drop()
+    results = run.simulate()
+    statuses = [model.STATUS_NAMES[burst.status] for burst in results]
+    assert statuses == ["BELOW_THRESHOLD", "DROP_FORMAT", "BELOW_THRESHOLD"] + ["BELOW_THRESHOLD", "BELOW_THRESHOLD",
+                                                                              "DROP_FORMAT", "BELOW_THRESHOLD"], statuses
+    alone, dropped, fresh, group_first, group_second, dropped_again, fresh_again = results
+    assert dropped.accept_index < alone.epoch_base + alone.open
+    assert dropped_again.accept_index < group_second.epoch_base + group_second.open
+    assert alone.starts_context and not group_second.starts_context
+    assert fresh.starts_context and fresh_again.starts_context
+    for burst in (fresh, fresh_again):
+        own = max(mag(*burst.correlations[lag]) for lag in range(run.tracker.lags))
+        assert burst.peak == own and burst.quality == own >> 10, (burst.number, burst.peak, own)
+    lag = group_second.peak_lag
+    assert group_second.combined[lag] == group_first.combined[lag] + mag(*group_second.correlations[lag])
+    print(f"context clear: qualities {fresh.quality} and {fresh_again.quality} after a dropped first burst, the "
+          f"burst ahead of the drop keeps its group's sums (quality {group_second.quality})")
+
+
 if __name__ == "__main__":
     tests = [test_accuracy, test_drop_reasons, test_slot_wait, test_not_clear_cut_rejected, test_wrong_expectation_fails,
-             test_pilot_accuracy, test_pilots_missing_fail, test_revision_b_drops, test_pilot_edges]
+             test_pilot_accuracy, test_pilots_missing_fail, test_revision_b_drops, test_pilot_edges,
+             test_cut_claim, test_context_clear_order]
     if "--wrong" in sys.argv:
         accuracy_run(delay_offset=0.5)
     for test in tests:
