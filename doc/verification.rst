@@ -173,8 +173,9 @@ Runs
        cut, between two bursts that open, with the window behind it opening
        on the first sample after that span. Then the same with the cut burst
        between a burst whose preamble is the whole burst and one that opens
-       two samples after its search window ends. Both outer bursts are
-       measured as without the cut burst.
+       two samples after its search window ends, and then with three cut
+       bursts in a row, so that four claims lie between the two openings.
+       The outer bursts are measured as without the cut bursts.
      -
    * - ``+test=open_chain``
      - Bursts whose bank is not ready and a ready burst all deciding at the

@@ -962,7 +962,7 @@ def build_same_slot():
 
 
 def build_cut_claim():
-    run = Run("cut_claim", 4000, seed=1111)
+    run = Run("cut_claim", 5600, seed=1111)
     run.configure(0, 20000)
     planner = BankPlanner(run, start=60)
     notes = run.notes
@@ -1002,7 +1002,21 @@ def build_cut_claim():
     notes.append(f"{time}: slot 83, 128 symbols with a 128-symbol preamble, search window ending at {a_end}. Slot 84 "
                  f"claims bank 1 at {b_window} and is cut at {b_window + lags - 1}; slot 85's window opens at "
                  f"{c_window}, two samples after slot 83's search window ends and before its peak result is taken.")
-    end = time + 1000
+
+    # three cut bursts between two that open, so that four claims lie between their openings
+    time += 1200
+    a_window = burst(time, 86, 1024, 32, 0, 0, tau=0.3)
+    a_last = a_window + 2 * run.n_lanes + 1024
+    cut_windows = []
+    for slot, offset, bank in ((87, 260, 1), (88, 420, 3), (89, 580, 1)):
+        window = burst(a_window + offset + 2 * run.n_lanes, slot, 128, 32, bank, 1)
+        planner.free_at[bank] = window + lags + model.MARGIN
+        cut_windows.append(window)
+    c_window = burst(a_last - 30 + 2 * run.n_lanes, 90, 128, 96, 2, 2, tau=32.8)
+    notes.append(f"{time}: slot 86, 1,024 symbols, span ending at {a_last}. Slots 87 to 89 claim their banks at "
+                 f"{', '.join(str(window) for window in cut_windows)} inside that span and are cut; slot 90's window "
+                 f"at {c_window} opens at {a_last + 1} with lags 0 to 30 cut, four claims after slot 86's.")
+    end = time + 1700
     run.length = end
     run.signal = run.signal[:end]
     run.read(end - 60, model.REG_MEASURED_COUNT)

@@ -177,23 +177,27 @@ def test_cut_claim():
     run = gen_cases.build_cut_claim()
     results = run.simulate()
     statuses = [model.STATUS_NAMES[burst.status] for burst in results]
-    assert statuses == ["MEASURED", "DROP_CUT", "MEASURED"] * 2, statuses
+    assert statuses == ["MEASURED", "DROP_CUT", "MEASURED"] * 2 + ["MEASURED"] + ["DROP_CUT"] * 3 + ["MEASURED"], statuses
     first, cut, third = results[:3]
     assert cut.W == first.W + 260 and third.open == first.s0 + first.S + 1 == first.W + 361
     assert third.peak_lag == 73, third.peak_lag
-    second_first, second_cut, second_third = results[3:]
+    second_first, second_cut, second_third = results[3:6]
     assert second_third.open == second_first.E + 2, (second_third.open, second_first.E)
+    long_first, last = results[6], results[10]
+    assert last.open == long_first.s0 + long_first.S + 1 and last.peak_lag == 73
 
     # the same bursts without the cut ones
     alone = gen_cases.build_cut_claim()
-    alone.descriptors = [op for op in alone.descriptors if model.Descriptor.decode(op.word).slot not in (81, 84)]
-    alone.expect_rejects = 32
+    cut_slots = (81, 84, 87, 88, 89)
+    alone.descriptors = [op for op in alone.descriptors if model.Descriptor.decode(op.word).slot not in cut_slots]
+    # banks 1 and 3 stay ready without the cut bursts, so their later loads are rejected
+    alone.expect_rejects = 96
     expected = {burst.desc.slot: burst.measurement for burst in alone.simulate()}
     for burst in results:
         if burst.status == model.MEASURED:
             assert burst.measurement == expected[burst.desc.slot], burst.desc.slot
-    print("cut claim: a burst that claims its bank and is cut leaves the next window opening on the first sample "
-          "after the span, or two samples after the search window, and every measurement as without it")
+    print("cut claim: bursts that claim their banks and are cut leave the next window opening on the first sample "
+          "after the span, or two samples after the search window, and every measurement as without them")
 
 
 def test_context_clear_order():
