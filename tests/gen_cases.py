@@ -1028,7 +1028,8 @@ def build_cut_claim():
 
 
 def build_open_chain():
-    run = Run("open_chain", 4200, seed=1212)
+    # low noise keeps the rate updates of the 128-symbol bursts off their limit
+    run = Run("open_chain", 4200, seed=1212, noise=NOISE / 4)
     run.configure(0, 30000)
     planner = BankPlanner(run, start=60, banks=(0, 2))
     notes = run.notes
