@@ -98,7 +98,7 @@ marked ready. Its echo is the symbol sequence at 1,024 per replica unit
 (about a quarter of full scale, weaker in the combining run), delayed by the
 slot's true delay with linear interpolation and rotated by the slot's
 Doppler and Doppler rate at the burst's carrier, in Gaussian noise of
-standard deviation 400. A burst of format 1 sends the same fixed 16-symbol
+standard deviation 400 (50 in ``lag_sweep``, 100 in ``open_chain``). A burst of format 1 sends the same fixed 16-symbol
 pilot block, of symbols at plus or minus 7, after every 256 data symbols but
 the last; one run also sends it after the last.
 
