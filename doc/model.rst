@@ -46,8 +46,9 @@ filter setting falls within eight samples of an interval that could change
 its outcome, when a descriptor is accepted between 128 samples before its
 window and its window start, when a descriptor waits for a burst of its slot
 that is delivered less than 136 samples before its window but may finish
-before it, when a burst is delivered near a tracker reset, and when a burst is
-still in flight at the end of the samples.
+before it, when a claimed burst is cut less than eight samples before a window
+that started behind it could open or be cut, when a burst is delivered near a
+tracker reset, and when a burst is still in flight at the end of the samples.
 
 A descriptor that waits for an earlier burst of its slot is predicted once
 that burst is done. When the earliest end of that burst (its search window's
@@ -97,7 +98,7 @@ marked ready. Its echo is the symbol sequence at 1,024 per replica unit
 (about a quarter of full scale, weaker in the combining run), delayed by the
 slot's true delay with linear interpolation and rotated by the slot's
 Doppler and Doppler rate at the burst's carrier, in Gaussian noise of
-standard deviation 400. A burst of format 1 sends the same fixed 16-symbol
+standard deviation 400 (50 in ``lag_sweep``, 100 in ``open_chain``). A burst of format 1 sends the same fixed 16-symbol
 pilot block, of symbols at plus or minus 7, after every 256 data symbols but
 the last; one run also sends it after the last.
 
@@ -154,6 +155,20 @@ the last; one run also sends it after the last.
      - two bursts of one slot with a 64-sample guard, the second dropped
        late behind the first's update, and a second burst accepted while
        the first runs and predicted from its update
+   * - ``cut_claim``
+     - a burst that claims its bank and is cut between two bursts that open,
+       with every slot invalid: once with the third window opening on the
+       first sample after the first burst's span, once with it opening two
+       samples after the first burst's search window ends, and once behind
+       three cut bursts
+   * - ``open_chain``
+     - bursts whose bank is not ready, one and then two, deciding at the
+       same sample as a ready burst that opens with its peak on its first
+       uncut lag
+   * - ``context_drop``
+     - a first-of-group burst dropped on its format while an earlier burst of
+       its context, first or second of its group, waits to open, with every
+       burst below threshold
 
 ``summary.txt`` gives for each run the intent of each step and, per burst,
 the window, opening, cut lags, peak, interpolation, phase, extension
@@ -164,7 +179,10 @@ the run avoids it.
 ``tests/test_model.py`` checks the model itself: twelve bursts with known
 fractional delays are measured within a quarter sample and 1e-4 cycles per
 sample, the drop run gives its intended statuses, a descriptor inside the
-unspecified margin is rejected, and a wrong expected delay is caught. For
+unspecified margin is rejected, and a wrong expected delay is caught. A cut
+burst that claimed its bank leaves the next bursts' measurements as they are
+without it, and a dropped first-of-group burst clears its context behind the
+earlier bursts of that context. For
 revision B, twelve 1,024-symbol bursts with three pilot blocks each meet the
 same bounds, and fail them when their echoes are sent without the pilot
 blocks; the drop run gives revision A's statuses, and the edge run gives the
