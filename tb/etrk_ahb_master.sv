@@ -3,6 +3,7 @@ module etrk_ahb_master
 (
   input  logic          hclk,
   input  logic          hresetn,
+  input  int            start_edge,
 
   input  logic          request_valid,
   input  logic          request_urgent,
@@ -175,8 +176,8 @@ module etrk_ahb_master
           hwdata <= address_request.write_data;
           address_active = 1'b0;
         end
-        // a master on the same reset starts one cycle after its own synchronizer releases
-        if (queue.size() != 0 && reset_high_edges >= 2) begin
+        // start_edge 2 is a master on the same reset, which starts one cycle after its own synchronizer releases
+        if (queue.size() != 0 && reset_high_edges >= start_edge) begin
           address_request = queue.pop_front();
           address_active = 1'b1;
           drive_address(address_request);
@@ -187,6 +188,15 @@ module etrk_ahb_master
     end
 
     busy <= (queue.size() != 0) || address_active || data_active;
+  end
+
+  // start_edge 0 drives the first address phase as hresetn rises, so the slave samples it at the next edge
+  always @(posedge hresetn) begin
+    if (start_edge == 0 && !address_active && queue.size() != 0) begin
+      address_request = queue.pop_front();
+      address_active = 1'b1;
+      drive_address(address_request);
+    end
   end
 
 endmodule

@@ -218,10 +218,16 @@ module etrk_tb;
   int            master_failures;
   int            master_transfers;
   int            master_abandoned;
+  int            master_start_edge;
+
+  initial begin
+    master_start_edge = 2;
+  end
 
   etrk_ahb_master u_master (
     .hclk               (hclk),
     .hresetn            (hresetn),
+    .start_edge         (master_start_edge),
     .request_valid      (request_valid),
     .request_urgent     (request_urgent),
     .request            (request),
@@ -589,6 +595,12 @@ module etrk_tb;
       if (opcode_of(script[line]) === OP_END) begin
         break;
       end
+      if (opcode_of(script[line]) === OP_RESET_HOST_EARLY) begin
+        host_reset_early_access(script[line]);
+      end
+      if (opcode_of(script[line]) === OP_RESET_HOST_IN_READ) begin
+        host_reset_in_read(script[line]);
+      end
       if (opcode_of(script[line]) === OP_RESET_HOST) begin
         do begin
           @(posedge hclk);
@@ -603,6 +615,141 @@ module etrk_tb;
     end
     host_resets_done = 1'b1;
   end
+
+  task automatic urgent_access(host_request_t item, output logic [31:0] data);
+    logic error;
+    urgent_requests.push_back(item);
+    await_response(item, 4000, data, error);
+  endtask
+
+  // Script command: a host reset of [15:0] hclk cycles, low and high on falling
+  // hclk edges, with the first address phase after it sampled at edge [23:16]
+  // after the rise. That access writes [63:32] to PEAK_THRESHOLD, after a
+  // HOST_STATUS read when [24] is set. The threshold is read back and restored.
+  task automatic host_reset_early_access(logic [127:0] command);
+    int            cycles;
+    int            edge_number;
+    logic          status_first;
+    logic [31:0]   value;
+    logic [31:0]   saved;
+    logic [31:0]   data;
+    logic          error;
+    host_request_t status_read;
+    host_request_t write;
+    host_request_t placed[$];
+
+    cycles = int'(command[15:0]);
+    edge_number = int'(command[23:16]);
+    status_first = command[24];
+    value = command[63:32];
+    while (sample_index < at_of(command)) begin
+      @(posedge hclk);
+    end
+    host_guard = 1'b1;
+    wait_host_quiet(400);
+    urgent_access(make_request(1'b0, PEAK_THRESHOLD, SIZE_WORD, 32'h0, EXPECT_OKAY, 32'h0), saved);
+    wait_host_quiet(100);
+
+    // HOST_STATUS [0] is specified only for the first two cycles, [2] throughout
+    status_read = make_request(1'b0, HOST_STATUS, SIZE_WORD, 32'h0000_0005, EXPECT_OKAY,
+                               edge_number <= 2 ? 32'h0000_0005 : 32'h0000_0004);
+    write = make_request(1'b1, PEAK_THRESHOLD, SIZE_WORD, value, EXPECT_OKAY, 32'h0);
+    if (status_first) begin
+      placed.push_back(status_read);
+    end
+    placed.push_back(write);
+    if (cycles < placed.size() + 1) begin
+      fail($sformatf("host reset of %0d cycles too short to queue %0d accesses", cycles, placed.size()));
+      cycles = placed.size() + 1;
+    end
+
+    // The accesses reach the master while hresetn is low, one a cycle. The
+    // master puts each urgent request at the head of its queue, so they are
+    // handed over last first.
+    @(negedge hclk);
+    hresetn = 1'b0;
+    master_start_edge = edge_number - 1;
+    for (int index = placed.size() - 1; index >= 0; index--) begin
+      urgent_requests.push_back(placed[index]);
+      if (edge_number + index == 3) begin
+        expected_host_first++;
+      end
+    end
+    repeat (cycles) @(negedge hclk);
+    hresetn = 1'b1;
+    $display("%0.1f ns: host reset of %0d cycles ended, first address phase at edge %0d, %0s", $realtime, cycles,
+             edge_number, status_first ? "HOST_STATUS read then write" : "write");
+
+    // the master checks the status read's data
+    await_response(write, 400, data, error);
+    master_start_edge = 2;
+    wait_host_quiet(100);
+    urgent_access(make_request(1'b0, PEAK_THRESHOLD, SIZE_WORD, value, EXPECT_OKAY, 32'hFFFF_FFFF), data);
+    if (data !== value) begin
+      fail($sformatf("write of 0x%08h at edge %0d after the host reset was lost, PEAK_THRESHOLD reads 0x%08h",
+                     value, edge_number, data));
+    end
+    urgent_access(make_request(1'b1, PEAK_THRESHOLD, SIZE_WORD, saved, EXPECT_OKAY, 32'h0), data);
+    urgent_access(make_request(1'b0, PEAK_THRESHOLD, SIZE_WORD, saved, EXPECT_OKAY, 32'hFFFF_FFFF), data);
+    host_guard = 1'b0;
+  endtask
+
+  // Script command: a slot state read [31:16] sent as the next descriptor is
+  // accepted, so that it waits behind the prediction, and met after [39:32]
+  // wait cycles by a host reset of [15:0] ps. PEAK_THRESHOLD is read in the
+  // third cycle after the rise and once more, and both reads must return it.
+  task automatic host_reset_in_read(logic [127:0] command);
+    realtime       low;
+    logic [15:0]   address;
+    int            waits;
+    int            cycles;
+    logic [31:0]   value;
+    logic [31:0]   data;
+    logic          error;
+    host_request_t read;
+    host_request_t first;
+
+    low = real'(command[15:0]) * 1ps;
+    address = command[31:16];
+    waits = int'(command[39:32]);
+    while (sample_index < at_of(command)) begin
+      @(posedge hclk);
+    end
+    host_guard = 1'b1;
+    wait_host_quiet(400);
+    urgent_access(make_request(1'b0, PEAK_THRESHOLD, SIZE_WORD, 32'h0, EXPECT_OKAY, 32'h0), value);
+    wait_host_quiet(100);
+    do begin
+      @(posedge clk_sample);
+    end while (!(desc_valid === 1'b1 && desc_ready === 1'b1));
+
+    read = make_request(1'b0, address, SIZE_WORD, 32'h0, EXPECT_EITHER, 32'h0);
+    urgent_requests.push_back(read);
+    cycles = 0;
+    do begin
+      @(posedge hclk);
+      cycles++;
+    end while (!(htrans === 2'b10 && hwrite === 1'b0 && haddr === address && hreadyout === 1'b1) && cycles < 100);
+    repeat (waits) @(posedge hclk);
+    if (hreadyout !== 1'b0) begin
+      fail($sformatf("the read of 0x%04h ended within %0d cycles, so the host reset did not meet it", address, waits));
+    end
+    #(1ns);
+    hresetn = 1'b0;
+    first = make_request(1'b0, PEAK_THRESHOLD, SIZE_WORD, value, EXPECT_OKAY, 32'hFFFF_FFFF);
+    urgent_requests.push_back(first);
+    expected_host_first++;
+    #(low);
+    hresetn = 1'b1;
+    $display("%0.1f ns: host reset of %0.1f ns met the read of 0x%04h after %0d wait cycles", $realtime, low / 1ns,
+             address, waits);
+    await_response(first, 400, data, error);
+    if (data !== value) begin
+      fail($sformatf("first read of PEAK_THRESHOLD after the host reset returned 0x%08h, not 0x%08h", data, value));
+    end
+    urgent_access(make_request(1'b0, PEAK_THRESHOLD, SIZE_WORD, value, EXPECT_OKAY, 32'hFFFF_FFFF), data);
+    host_guard = 1'b0;
+  endtask
 
   // idle intervals: nothing outstanding, no descriptor offered, the host bus
   // quiet, and both resets high, for long enough that every unit has finished
@@ -981,6 +1128,9 @@ module etrk_tb;
       end
       if (opcode_of(script[line]) === OP_RESET_HOST) begin
         limit_ns += HCLK_PERIOD_NS * real'(script[line][31:0]);
+      end
+      if (opcode_of(script[line]) inside {OP_RESET_HOST_EARLY, OP_RESET_HOST_IN_READ}) begin
+        limit_ns += HCLK_PERIOD_NS * 1000.0;
       end
     end
     #(limit_ns * 1ns);

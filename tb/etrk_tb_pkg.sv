@@ -15,6 +15,8 @@ package etrk_tb_pkg;
   localparam logic [7:0] OP_RESET_TRACKER = 8'h05;
   localparam logic [7:0] OP_RESET_HOST = 8'h06;
   localparam logic [7:0] OP_HOST_READ_ERROR = 8'h07;
+  localparam logic [7:0] OP_RESET_HOST_EARLY = 8'h08;
+  localparam logic [7:0] OP_RESET_HOST_IN_READ = 8'h09;
   localparam logic [7:0] OP_END = 8'hFF;
 
   // expected response of a host transfer
