@@ -18,6 +18,8 @@ OP_MEAS_STALL = 0x04
 OP_RESET_TRACKER = 0x05
 OP_RESET_HOST = 0x06
 OP_HOST_READ_ERROR = 0x07
+OP_RESET_HOST_EARLY = 0x08
+OP_RESET_HOST_IN_READ = 0x09
 OP_END = 0xFF
 
 REFERENCE_CARRIER = 0x4000
@@ -89,6 +91,8 @@ class Run:
         self.host_busy = 0
         self.states = {}
         self.expect_rejects = 0
+        # testbench commands that the model does not see: (index, opcode, payload)
+        self.directed = []
 
     # host traffic
 
@@ -283,6 +287,8 @@ class Run:
         for seq, op in enumerate(self.resets):
             code = OP_RESET_TRACKER if op.domain == "tracker" else OP_RESET_HOST
             lines.append((op.index, 3, seq, code, op.cycles))
+        for seq, (index, code, payload) in enumerate(self.directed):
+            lines.append((index, 4, seq, code, payload))
         lines.sort(key=lambda line: (line[0], line[1], line[2]))
         lines.append((self.length, 9, 0, OP_END, 0))
         os.makedirs(directory, exist_ok=True)
@@ -926,6 +932,127 @@ def build_reset_host():
     return run
 
 
+
+def keep_host_clear(run, index, span):
+    for op in run.host_ops:
+        if index - span <= op.index <= index + span:
+            raise RuntimeError(f"{run.name}: host access at {op.index} meets the testbench's host reset at {index}")
+
+
+def build_host_reset_edges():
+    run = Run("host_reset_edges", 3200, seed=717)
+    rng = np.random.RandomState(31)
+    threshold = 20000
+    run.configure(0, threshold)
+    for slot in (120, 121):
+        new_slot(run, rng, slot, 1400)
+    planner = BankPlanner(run, start=60)
+    schedule = Scheduler(run, rng, planner)
+    notes = run.notes
+    first = schedule.strong(1400, 120, 1024, 64)
+    schedule.strong(2600, 121, 256, 64)
+
+    # inside the first burst's extension, after its peak decision, so that the passing threshold values reach no burst
+    start = first["window"] + 4 * N_LANES + 64 + 60
+    variants = [(1, 0), (1, 1), (2, 0), (2, 1), (3, 0), (3, 1)]
+    for number, (edge, status_first) in enumerate(variants, 1):
+        index = start + 60 * (number - 1)
+        value = 0xA5000000 | number
+        cycles = 3 + number % 2
+        run.directed.append((index, OP_RESET_HOST_EARLY, cycles | (edge << 16) | (status_first << 24) | (value << 32)))
+        access = "a HOST_STATUS read, then the write" if status_first else "the write"
+        notes.append(f"{index}: host reset of {cycles} hclk cycles with the host idle; {access} of 0x{value:08X} to "
+                     f"PEAK_THRESHOLD has its address phase at hclk edge {edge} after hresetn rises. HOST_STATUS "
+                     f"[0] must read 1 at edges 1 and 2, and the write must wait and be applied. The testbench reads "
+                     f"the threshold back and restores {threshold}.")
+    end = 3200
+    run.length = end
+    run.signal = run.signal[:end]
+    run.read(end - 40, model.REG_PEAK_THRESHOLD)
+    run.read(end - 40, model.REG_MEASURED_COUNT)
+    for index, _, _ in run.directed:
+        keep_host_clear(run, index, 80)
+    return run
+
+
+def build_host_reset_read():
+    run = Run("host_reset_read", 3400, seed=727)
+    rng = np.random.RandomState(41)
+    run.configure(0, 20000)
+    for slot in (124, 125, 126, 127):
+        new_slot(run, rng, slot, 1400)
+    planner = BankPlanner(run, start=60)
+    schedule = Scheduler(run, rng, planner)
+    notes = run.notes
+    address = 0x8000 + 16 * 127
+    for number, (time, waits) in enumerate(zip((1400, 2000, 2600), (3, 6, 10))):
+        record = schedule.strong(time, 124 + number, 256, 64)
+        offer = record["op"].index
+        run.directed.append((offer - 30, OP_RESET_HOST_IN_READ, 33000 | (address << 16) | (waits << 32)))
+        notes.append(f"{offer}: as slot {124 + number}'s descriptor is accepted, the host reads slot 127's word A, "
+                     f"which waits while the prediction holds the slot state port. A host reset of 33 ns meets it "
+                     f"after {waits} wait cycles, and PEAK_THRESHOLD is read in the third hclk cycle after the rise "
+                     "and once more: both reads return 20000.")
+    end = 3400
+    run.length = end
+    run.signal = run.signal[:end]
+    run.read(end - 40, model.REG_MEASURED_COUNT)
+    for index, _, _ in run.directed:
+        keep_host_clear(run, index, 80)
+    return run
+
+
+class OverwriteRun(Run):
+    # Host writes to a slot while its burst is in flight, long before the
+    # burst's update, which must overwrite them. The model keeps every slot
+    # access clear of a burst of that slot, so these are added to the script
+    # after it has run, and its outcome stands for the order in which the update
+    # write comes last.
+    def __init__(self, *args, **kwargs):
+        super().__init__(*args, **kwargs)
+        self.overwritten = []
+
+    def simulate(self):
+        results = super().simulate()
+        for op in self.overwritten:
+            slot = (op.addr - 0x8000) >> 4
+            burst = next(b for b in results if b.desc.slot == slot and b.accept_index < op.index <= b.final_index)
+            if not burst.updated or op.index + 4 * model.MARGIN > burst.update_min:
+                raise RuntimeError(f"{self.name}: write at {op.index} is not clearly ahead of slot {slot}'s update")
+            op.response = "OKAY"
+            self.host_ops.append(op)
+        return results
+
+
+def build_slot_overwrite():
+    run = OverwriteRun("slot_overwrite", 2700, seed=737)
+    rng = np.random.RandomState(43)
+    run.configure(0, 20000)
+    slot = 50
+    new_slot(run, rng, slot, 1400)
+    planner = BankPlanner(run, start=60)
+    schedule = Scheduler(run, rng, planner)
+    record = schedule.strong(1400, slot, 512, 32)
+    state = run.states[slot]
+    doppler = model.sat(state["doppler"] + 3000000, 24)
+    rate = model.sat(state["rate"] + 4000, 16)
+    data = ((doppler >> 8) & 0xFFFF) | ((rate & 0xFFFF) << 16)
+    index = record["window"] + 300
+    base = 0x8000 + 16 * slot
+    run.overwritten.append(model.HostOp(index=index, kind="write", addr=base + 4, size=2, data=data))
+    run.notes.append(f"{index}: 300 samples after slot {slot}'s window start, the host writes word A's upper half "
+                     f"(0x{base + 4:04X}: Doppler [23:8] and rate) with 0x{data:08X}, a Doppler {doppler - state['doppler']:+d} "
+                     f"and a rate {rate - state['rate']:+d} away from the state that the prediction read. The "
+                     "measurement comes from the prediction, and the update, which comes later, overwrites the write.")
+    end = 2700
+    run.length = end
+    run.signal = run.signal[:end]
+    for offset in (0, 4, 8, 12):
+        run.read(end - 60, base + offset)
+    run.read(end - 40, model.REG_MEASURED_COUNT)
+    return run
+
+
 def build_same_slot():
     run = Run("same_slot", 4000, seed=808)
     rng = np.random.RandomState(37)
@@ -1166,6 +1293,9 @@ RUNS = {
     "combining": build_combining,
     "drops": build_drops,
     "host_race": build_host_race,
+    "host_reset_edges": build_host_reset_edges,
+    "host_reset_read": build_host_reset_read,
+    "slot_overwrite": build_slot_overwrite,
     "backpressure": build_backpressure,
     "reset_tracker": build_reset_tracker,
     "reset_host": build_reset_host,
