@@ -85,7 +85,10 @@
       "+test=lag_sweep",
       "+test=same_slot",
       "+test=workload +jitter=1",
-      "+test=drops +jitter=1"
+      "+test=drops +jitter=1",
+      "+test=host_reset_edges",
+      "+test=host_reset_read",
+      "+test=slot_overwrite"
     ]
   },
   "spec": "doc/spec.rst",
