@@ -88,7 +88,10 @@
       "+test=open_chain",
       "+test=context_drop",
       "+test=workload +jitter=1",
-      "+test=drops +jitter=1"
+      "+test=drops +jitter=1",
+      "+test=host_reset_edges",
+      "+test=host_reset_read",
+      "+test=slot_overwrite"
     ]
   },
   "spec": "doc/spec.rst",
