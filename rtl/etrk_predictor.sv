@@ -139,6 +139,7 @@ module etrk_predictor #(
 
   // predictions kept for their updates, written in turn and found by slot
   logic [2:0]  kept_pointer;
+  logic [7:0]  kept_load;
   logic [7:0]  kept_valid;
   logic [7:0]  kept_slot [8];
   logic [23:0] kept_delay [8];
@@ -332,6 +333,15 @@ module etrk_predictor #(
     end
   end
 
+  // entry loaded as the prediction finishes
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      kept_load <= '0;
+    end else begin
+      kept_load <= ((state == STATE_NCO_RATE_WAIT) & multiply_done) ? 8'd1 << kept_pointer : 8'd0;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       kept_pointer <= '0;
@@ -342,14 +352,16 @@ module etrk_predictor #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (state == STATE_PREDICT_DONE) begin
-      kept_slot[kept_pointer] <= job_slot;
-      kept_delay[kept_pointer] <= predicted_delay;
-      kept_doppler[kept_pointer] <= predicted_doppler;
-      kept_rate[kept_pointer] <= rate;
-      kept_elapsed[kept_pointer] <= elapsed;
-      kept_slot_valid[kept_pointer] <= slot_valid;
+  for (genvar index = 0; index < 8; index++) begin : g_kept
+    always_ff @(posedge clk) begin
+      if (kept_load[index]) begin
+        kept_slot[index] <= job_slot;
+        kept_delay[index] <= predicted_delay;
+        kept_doppler[index] <= predicted_doppler;
+        kept_rate[index] <= rate;
+        kept_elapsed[index] <= elapsed;
+        kept_slot_valid[index] <= slot_valid;
+      end
     end
   end
 
