@@ -286,18 +286,31 @@ module etrk_sequencer #(
   logic        open_now;
   logic        open_no_bank;
   logic        open_cut;
+  logic [23:0] ahead_offset;
+  logic [23:0] ahead_margin;
+  logic        ahead_reached;
+  logic        ahead_clear;
+  logic        ahead_inside;
+  logic        ahead_decide;
+  logic        ahead_bank;
+  logic        ahead_cut;
+  logic        owner_switching;
   logic        opening;
   logic [6:0]  opening_cut;
   logic        cutting;
   logic        cutting_claimed;
   logic        banking;
+  logic        drop_bank_now;
+  logic        drop_cut_now;
+  logic [2:0]  dropping_entry;
   logic [6:0]  open_preamble_last;
   logic [10:0] open_length;
   logic [3:0]  open_context;
   logic [15:0] context_valid;
+  logic [15:0] context_clear;
 
   assign open_entry = open_pointer[2:0];
-  assign open_pending = (open_pointer != start_pointer) & ~opening & ~cutting & ~banking;
+  assign open_pending = (open_pointer != start_pointer) & ~opening;
   assign open_window = window_time[open_entry[1:0]];
   assign open_offset = sample_time - open_window;
   assign owner_margin = owner_last - sample_time;
@@ -309,18 +322,40 @@ module etrk_sequencer #(
   assign open_no_bank = ~window_claimed[open_entry[1:0]];
   assign open_cut = open_pending & ~entry_dropped[open_entry] & sample_seen & open_reached & ~open_now
                   & (open_offset >= LAST_LAG);
+
+  // drops on the next sample
+  // a burst dropped on a sample is taken out before that sample arrives, so
+  // that a burst behind it can still open on the same sample; an opening
+  // must come in the cycle after its sample is seen. the owner's end does not
+  // move before then, except where the refined end takes over this cycle
+  assign ahead_offset = time_next - open_window;
+  assign ahead_margin = owner_last - time_next;
+  assign ahead_reached = ~ahead_offset[23];
+  assign ahead_clear = ~owner_valid | ahead_margin[23];
+  assign ahead_inside = ahead_offset < 24'(LAGS);
+  assign ahead_decide = open_pending & ~entry_dropped[open_entry] & ~open_now & ~open_cut & ~owner_switching
+                      & ahead_reached;
+  assign ahead_bank = ahead_decide & ahead_clear & ahead_inside & open_no_bank;
+  assign ahead_cut = ahead_decide & ~(ahead_clear & ahead_inside) & (ahead_offset >= LAST_LAG);
+
+  // the pointer passes a drop at once, so that the next entry is looked at in
+  // the next cycle; the drop itself is written a cycle later
+  assign drop_bank_now = (open_now & open_no_bank) | ahead_bank;
+  assign drop_cut_now = open_cut | ahead_cut;
   assign open_preamble_last = {entry_preamble[open_entry], 5'h1f};
   assign open_length = {entry_length[open_entry] + 5'd1, 6'd0};
   assign open_context = entry_context[open_entry];
   assign switch_lead = time_next - owner_switch;
+  assign owner_switching = owner_valid & owner_refined_valid & ~owner_switched & ~switch_lead[23];
 
   // nco and lag-sum context at the opening
   // the settings of the entry next to open are taken into registers, so that
   // the ingest and the lag-sum unit get them straight from flops in the
   // opening cycle; the entry does not change before that cycle ends, and the
-  // context bit is read before the opening sets it. they are clocked the
-  // cycle after any write that can move them, and once after reset, so they
-  // hold the same values as if taken every clock
+  // context bit is read before the opening sets it, with a clear still being
+  // written taken as done. they are clocked the cycle after any write that
+  // can move them, and once after reset, so they hold the same values as if
+  // taken every clock
   logic [41:0] opening_freq;
   logic [23:0] opening_rate;
   logic [1:0]  opening_epoch;
@@ -334,7 +369,7 @@ module etrk_sequencer #(
       settings_change <= 1'b1;
     end else begin
       settings_change <= incoming_valid | predict_finish | claiming | start_cut | start_missed
-                       | open_skip | opening | cutting | banking;
+                       | open_skip | opening | drop_bank_now | drop_cut_now;
     end
   end
 
@@ -357,7 +392,7 @@ module etrk_sequencer #(
       opening_rate <= window_rate[open_entry[1:0]];
       opening_epoch <= window_epoch[open_entry[1:0]];
       opening_context <= open_context;
-      opening_start <= entry_first[open_entry] | ~context_valid[open_context];
+      opening_start <= entry_first[open_entry] | ~context_valid[open_context] | context_clear[open_context];
     end
   end
 
@@ -578,9 +613,9 @@ module etrk_sequencer #(
       end
 
       if (drop_open) begin
-        entry_dropped[open_entry] <= 1'b1;
-        entry_status[open_entry] <= drop_open_status;
-        entry_active[open_entry] <= 1'b0;
+        entry_dropped[dropping_entry] <= 1'b1;
+        entry_status[dropping_entry] <= drop_open_status;
+        entry_active[dropping_entry] <= 1'b0;
       end
 
       if (update_finish) begin
@@ -590,8 +625,6 @@ module etrk_sequencer #(
   end
 
   // lag-sum context valid bits
-  logic [15:0] context_clear;
-
   always_comb begin
     context_clear = '0;
     if (incoming_valid & incoming_format_bad & incoming[44]) begin
@@ -603,8 +636,8 @@ module etrk_sequencer #(
     if ((drop_start_cut | start_missed) & entry_first[start_entry]) begin
       context_clear[entry_context[start_entry]] = 1'b1;
     end
-    if (drop_open & entry_first[open_entry]) begin
-      context_clear[open_context] = 1'b1;
+    if (drop_open & entry_first[dropping_entry]) begin
+      context_clear[entry_context[dropping_entry]] = 1'b1;
     end
   end
 
@@ -676,7 +709,7 @@ module etrk_sequencer #(
       if (start_skip | start_cut | start_missed | claiming) begin
         start_pointer <= start_pointer + 4'd1;
       end
-      if (open_skip | opening | cutting | banking) begin
+      if (open_skip | opening | drop_bank_now | drop_cut_now) begin
         open_pointer <= open_pointer + 4'd1;
       end
       if (measurement_push) begin
@@ -873,19 +906,20 @@ module etrk_sequencer #(
     end
   end
 
-  // opening and cut
+  // opening and drops
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       opening <= 1'b0;
+      banking <= 1'b0;
       cutting <= 1'b0;
       cutting_claimed <= 1'b0;
-      banking <= 1'b0;
+      dropping_entry <= '0;
     end else begin
-      // a burst without its bank is dropped where it would have opened
       opening <= open_now & ~open_no_bank;
-      banking <= open_now & open_no_bank;
-      cutting <= open_cut;
-      cutting_claimed <= open_cut & ~open_no_bank;
+      banking <= drop_bank_now;
+      cutting <= drop_cut_now;
+      cutting_claimed <= drop_cut_now & ~open_no_bank;
+      dropping_entry <= open_entry;
     end
   end
 
@@ -937,7 +971,7 @@ module etrk_sequencer #(
       record_cut[0] <= '0;
       record_cut[1] <= '0;
     end else begin
-      if (owner_valid & owner_refined_valid & ~owner_switched & ~switch_lead[23]) begin
+      if (owner_switching) begin
         owner_last <= owner_refined;
         owner_switched <= 1'b1;
       end
@@ -1214,7 +1248,7 @@ module etrk_sequencer #(
   always_comb begin
     release_set = '0;
     if (cutting_claimed) begin
-      release_set[entry_bank[open_entry]] = 1'b1;
+      release_set[entry_bank[dropping_entry]] = 1'b1;
     end
     if (peak_taken & peak_is_below) begin
       release_set[entry_bank[peak_index]] = 1'b1;
