@@ -568,7 +568,7 @@ module etrk_sequencer #(
   logic clk_table;
 
   assign table_enable = incoming_valid | predict_request | (start_pointer != predict_pointer)
-                      | opening | cutting | banking | update_request;
+                      | open_skip | opening | cutting | banking | update_request;
 
   etrk_clock_gate u_gate_table (
     .clk         (clk),
@@ -625,16 +625,13 @@ module etrk_sequencer #(
   end
 
   // lag-sum context valid bits
+  // a dropped first burst clears its context when the opening stage passes
+  // it, so that the clear keeps its place in descriptor order: an earlier
+  // burst of the context that opens later still finds its own group's sums
   always_comb begin
     context_clear = '0;
-    if (incoming_valid & incoming_format_bad & incoming[44]) begin
-      context_clear[incoming[43:40]] = 1'b1;
-    end
-    if (drop_late & entry_first[predict_entry]) begin
-      context_clear[entry_context[predict_entry]] = 1'b1;
-    end
-    if ((drop_start_cut | start_missed) & entry_first[start_entry]) begin
-      context_clear[entry_context[start_entry]] = 1'b1;
+    if (open_skip & entry_first[open_entry]) begin
+      context_clear[open_context] = 1'b1;
     end
     if (drop_open & entry_first[dropping_entry]) begin
       context_clear[entry_context[dropping_entry]] = 1'b1;
