@@ -49,6 +49,11 @@ set_input_delay {*}$host_clock -min 0.0 $host_inputs
 set_output_delay {*}$host_clock -max 6.2 $host_outputs
 set_output_delay {*}$host_clock -min 0.0 $host_outputs
 
+# the bus asserts hresetn at any time and releases it just after an hclk edge,
+# so the release is timed at the host flops as a bus input
+set_input_delay {*}$host_clock -max 5.6 [get_ports hresetn]
+set_input_delay {*}$host_clock -min 0.0 [get_ports hresetn]
+
 # test ports at a quarter of their clock's period
 set sample_test [expr {0.25 * $sample_period}]
 set host_test [expr {0.25 * $host_period}]
@@ -65,10 +70,10 @@ set_output_delay {*}$sample_clock -min 0.0 $sample_scan_out
 set_output_delay {*}$host_clock -max $host_test [get_ports {scan_out[0]}]
 set_output_delay {*}$host_clock -min 0.0 [get_ports {scan_out[0]}]
 
-# the resets are asynchronous; their synchronizers take the release
-set_max_delay 9.5 -ignore_clock_latency -from [get_ports {rst_sample_n hresetn}]
+# the tracker reset is asynchronous; its synchronizer takes the release
+set_max_delay 9.5 -ignore_clock_latency -from [get_ports rst_sample_n]
 
-# reset release is resynchronized, so the pins need no hold check
-set_false_path -hold -from [get_ports {rst_sample_n hresetn}]
+# its release is resynchronized, so the pin needs no hold check
+set_false_path -hold -from [get_ports rst_sample_n]
 
 source constraints/etrk_crossings.sdc

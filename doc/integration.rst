@@ -122,13 +122,13 @@ are met3 shapes 0.80 um deep and 0.30 um wide; north pins are met2 shapes
      - 419.2 to 612.3
      - ``clk_sample``
      - 4.4 out, 4.4 in
-   * - ``hclk``, ``hresetn``
+   * - ``hclk``
      - north
-     - 2,602.9, 2,547.7
+     - 2,602.9
      -
      -
-   * - ``haddr``, ``htrans``, ``hwrite``, ``hsize``, ``hburst``, ``hprot``,
-       ``hmastlock``, ``hsel``, ``hready``, ``hwdata``
+   * - ``hresetn``, ``haddr``, ``htrans``, ``hwrite``, ``hsize``, ``hburst``,
+       ``hprot``, ``hmastlock``, ``hsel``, ``hready``, ``hwdata``
      - north
      - 2,503.6 to 2,627.8
      - ``hclk``
@@ -258,12 +258,16 @@ Resets
 ------
 
 ``rst_sample_n`` resets the tracker domain and ``hresetn`` the AHB domain.
-Both are active low, assert asynchronously and are released through a
-two-flop synchronizer of their own clock, so they need no timing against the
-clocks at the chip level. ``hresetn`` must stay low for at least three
+Both are active low and assert asynchronously. ``rst_sample_n`` is released
+through a two-flop synchronizer of ``clk_sample``, so it needs no timing
+against the clocks at the chip level, and the block bounds the pin to its
+flops at 9.5 ns. ``hresetn`` must be released just after a rising edge of
+``hclk``, as AHB-Lite requires, because the ``hclk`` flops take it straight from
+the pin. Its release is timed at those flops with the 5.6 ns input budget of
+the other AHB inputs. ``hresetn`` must stay low for at least three
 ``clk_sample`` periods so that the tracker side sees it. What a reset of one
 domain alone does to the other is defined in the interface document, section
-Reset of one domain. The block bounds each reset pin to its flops at 9.5 ns.
+Reset of one domain.
 
 Test
 ----

@@ -31,10 +31,13 @@ Clocks and resets
      - AHB clock, 80 MHz, asynchronous to ``clk_sample``.
    * - ``hresetn``
      - in
-     - AHB reset, active low, asynchronous assertion.
+     - AHB reset, active low, asynchronous assertion, released just after a
+       rising edge of ``hclk`` as AHB-Lite requires.
 
-Each reset is released inside the block through a two-flop synchronizer of its
-own clock, so logic leaves reset two clock edges after the pin rises.
+``rst_sample_n`` is released inside the block through a two-flop synchronizer
+of ``clk_sample``, so the tracker leaves reset two clock edges after the pin
+rises. The ``hclk`` logic leaves reset with ``hresetn`` and takes an address
+phase at the first ``hclk`` edge after the release.
 
 Sample stream
 -------------

@@ -641,9 +641,12 @@ Clocks, resets and modes
 In the ``shift`` mode both clocks run at 40 ns with ``scan_en`` and
 ``test_mode`` at 1. In ``func`` both are 0.
 
-Each reset is asserted asynchronously in its own domain and released through a
-two-flop synchronizer; ``test_mode`` selects the raw pin instead. Into the other
-domain each reset passes as a level through a two-flop synchronizer, asserted
+Each reset is asserted asynchronously in its own domain. ``rst_sample_n`` is
+released through a two-flop synchronizer, and ``test_mode`` selects the raw pin
+instead. ``hresetn`` reaches the ``hclk`` flops straight from the pin, because
+AHB-Lite releases it just after an ``hclk`` edge and a master may start a
+transfer at the next edge, while a synchronizer would still hold the slave in
+reset. Into the other domain each reset passes as a level through a two-flop synchronizer, asserted
 and released synchronously, and acts there as a synchronous clear of the
 crossing logic, so the domain that keeps running never sees an asynchronous
 edge. The Gray pointers of the request queue cross through three flops, so the

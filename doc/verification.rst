@@ -67,8 +67,9 @@ Checks in every run
   with ERROR after at most eight wait cycles.
 - An access in the first ``hclk`` cycle after each reset ends completes
   OKAY. After a tracker reset its address phase is the first whole cycle
-  after the pin rises; after a host reset it is the first cycle after the
-  block's own synchronizer releases. The testbench places one such read (of
+  after the pin rises; after a host reset it is the third ``hclk`` edge after
+  the pin rises, as for a master released through its own two-flop
+  synchronizer. The testbench places one such read (of
   an unlisted tracker register, which reads 0) after every reset it applies,
   and fails when any of them is missing.
 - At the start, with the tracker still in reset: ``ID`` is 0x4554_0001,

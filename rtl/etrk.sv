@@ -43,20 +43,12 @@ module etrk #(
 
   // resets
   logic sample_reset_n;
-  logic host_reset_n;
 
   etrk_reset_sync u_sample_reset (
     .clk         (clk_sample),
     .reset_in_n  (rst_sample_n),
     .test_mode   (test_mode),
     .reset_out_n (sample_reset_n)
-  );
-
-  etrk_reset_sync u_host_reset (
-    .clk         (hclk),
-    .reset_in_n  (hresetn),
-    .test_mode   (test_mode),
-    .reset_out_n (host_reset_n)
   );
 
   // root clock gates
@@ -133,9 +125,11 @@ module etrk #(
   logic        response_valid;
   logic [31:0] response_data;
 
+  // the bus releases hresetn on an hclk edge and a master may start a transfer
+  // at the next one, so the hclk side takes the pin without a synchronizer
   etrk_host u_host (
     .hclk                (hclk),
-    .hreset_n            (host_reset_n),
+    .hreset_n            (hresetn),
     .test_mode           (test_mode),
     .clk_sample          (clk_sample),
     .sample_reset_n      (sample_reset_n),

@@ -105,15 +105,15 @@ reason = "queue words are read only once the synchronized write pointer shows th
 # each reset into the other domain
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_sample_reset.stage", "u_host_reset.stage"]
+from = ["u_sample_reset.stage", "hresetn"]
 reason = "reset bridges: each domain's reset passes into the other as a level through two flops"
 
-# the reset pins, in functional mode
+# the tracker reset pin, in functional mode; hresetn is released on an hclk edge and timed as a bus input
 [[crossing]]
 scheme = "reset"
-from = ["rst_sample_n", "hresetn"]
+from = ["rst_sample_n"]
 modes = ["func"]
-reason = "asynchronous reset pins, released through their own two-flop synchronizers"
+reason = "asynchronous reset pin, released through its own two-flop synchronizer"
 
 # in shift mode test_mode takes each reset straight from its pin
 [[crossing]]

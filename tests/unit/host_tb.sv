@@ -38,16 +38,11 @@ module host_tb;
     end
   end
 
-  // resets as at the top level
+  // resets as at the top level, hresetn straight from its pin
   logic host_reset_n;
   logic sample_reset_n;
 
-  etrk_reset_sync u_host_reset (
-    .clk         (hclk),
-    .reset_in_n  (hresetn_pin),
-    .test_mode   (1'b0),
-    .reset_out_n (host_reset_n)
-  );
+  assign host_reset_n = hresetn_pin;
 
   etrk_reset_sync u_sample_reset (
     .clk         (clk_sample),
