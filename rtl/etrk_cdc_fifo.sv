@@ -48,6 +48,7 @@ module etrk_cdc_fifo (
   logic                  clear_done_sample;
   logic [1:0]            settle;
   logic                  response_expected;
+  logic                  response_abandoned;
   logic                  response_toggle;
   logic [31:0]           response_hold;
 
@@ -246,21 +247,34 @@ module etrk_cdc_fifo (
   end
 
   // read return
+  logic read_taken;
+  logic read_outstanding;
   logic response_take;
 
-  assign response_take = response_valid & (response_expected | (request_taken & ~request_write));
+  assign read_taken = request_taken & ~request_write;
+  assign read_outstanding = read_taken | (response_expected & ~response_valid);
+  assign response_take = response_valid & response_expected & ~response_abandoned;
 
+  // a read that the host reset abandoned is still finished by the registers,
+  // so its answer is marked and dropped; the next read can be taken in the
+  // very cycle that answer arrives
   always_ff @(posedge clk_sample or negedge sample_reset_n) begin
     if (!sample_reset_n) begin
       response_expected <= 1'b0;
-      response_toggle <= 1'b0;
-    end else if (read_clear) begin
-      response_expected <= 1'b0;
+      response_abandoned <= 1'b0;
       response_toggle <= 1'b0;
     end else begin
-      response_expected <= (response_expected | (request_taken & ~request_write)) & ~response_valid;
-      if (response_take) begin
-        response_toggle <= ~response_toggle;
+      response_expected <= read_outstanding;
+      if (read_clear) begin
+        response_abandoned <= read_outstanding;
+        response_toggle <= 1'b0;
+      end else begin
+        if (response_valid) begin
+          response_abandoned <= 1'b0;
+        end
+        if (response_take) begin
+          response_toggle <= ~response_toggle;
+        end
       end
     end
   end
