@@ -114,6 +114,9 @@ module host_tb;
   int          work_delay_max = 6;
   int          read_delay_min = 0;
   bit          stall = 1'b0;
+  bit          answer_late = 1'b0;
+  bit          answer_pending = 1'b0;
+  logic [31:0] answer_word;
   bit          busy;
   int          countdown;
   logic        held_write;
@@ -154,6 +157,12 @@ module host_tb;
     end else begin
       request_taken <= 1'b0;
       response_valid <= 1'b0;
+      // a late answer comes with the next take, as the register block's can
+      if (answer_pending) begin
+        answer_pending <= 1'b0;
+        response_valid <= 1'b1;
+        response_data <= answer_word;
+      end
       if (!busy) begin
         if (request_valid && !request_taken && !stall) begin
           if (take_wait == 0) begin
@@ -182,6 +191,9 @@ module host_tb;
           applied_address.push_back(int'(held_address));
           applied_data.push_back(held_data);
           applied_enable.push_back(held_enable);
+        end else if (answer_late) begin
+          answer_pending <= 1'b1;
+          answer_word <= memory_word(int'(held_address[15:2]));
         end else begin
           response_valid <= 1'b1;
           response_data <= memory_word(int'(held_address[15:2]));
@@ -641,6 +653,28 @@ module host_tb;
     check_results(0, 1'b1);
     quiet();
     check_order(1'b1);
+
+    // the answer of a read abandoned by a host reset meets the next read
+    answer_late = 1'b1;
+    take_delay_max = 0;
+    read_delay_min = 100;
+    tag = queue_transfer(1'b0, 16'h8100, 3'd2, 32'h0);
+    @(posedge clk_sample iff (busy && !held_write));
+    #2ns;
+    hresetn_pin = 1'b0;
+    read_delay_min = 0;
+    #40ns;
+    hresetn_pin = 1'b1;
+    single(1'b0, 16'h8044, 3'd2, 32'h0, result);
+    if (result.resp || result.rdata != model_word(int'(16'h8044 >> 2))) begin
+      fail($sformatf("first read after a host reset gave %h, expected %h", result.rdata, model_word(int'(16'h8044 >> 2))));
+    end
+    single(1'b0, 16'h8044, 3'd2, 32'h0, result);
+    if (result.resp || result.rdata != model_word(int'(16'h8044 >> 2))) fail("second read after a host reset");
+    answer_late = 1'b0;
+    take_delay_max = 3;
+    quiet();
+    results.delete();
 
     // tracker reset alone with a read in flight
     work_delay_max = 40;
