@@ -3,6 +3,7 @@ module etrk_ahb_master
 (
   input  logic          hclk,
   input  logic          hresetn,
+  input  logic          clear,
   input  int            start_edge,
 
   input  logic          request_valid,
@@ -128,7 +129,18 @@ module etrk_ahb_master
       end
     end
 
-    if (hresetn !== 1'b1) begin
+    if (clear) begin
+      queue.delete();
+      address_active = 1'b0;
+      data_active = 1'b0;
+      wait_cycles = 0;
+      reset_high_edges = 0;
+      failures = 0;
+      transfers = 0;
+      abandoned = 0;
+      hsel <= 1'b0;
+      htrans <= TRANS_IDLE;
+    end else if (hresetn !== 1'b1) begin
       reset_high_edges = 0;
       if (data_active) begin
         report(data_request, 1'b0, 32'h0, 1'b1);

@@ -2,6 +2,7 @@ module etrk_ahb_monitor (
   input  logic        hclk,
   input  logic        hresetn,
   input  logic        rst_sample_n,
+  input  logic        clear,
   input  logic        hsel,
   input  logic [15:0] haddr,
   input  logic [1:0]  htrans,
@@ -73,6 +74,18 @@ module etrk_ahb_monitor (
   endtask
 
   always @(posedge hclk) begin
+    if (clear) begin
+      failures = 0;
+      reset_wait_checks = 0;
+      tracker_first_accesses = 0;
+      host_first_accesses = 0;
+      host_high_edges = 0;
+      host_low_edges = 0;
+      tracker_high_edges = 0;
+      tracker_low_edges = 0;
+      error_pending = 1'b0;
+      data_active = 1'b0;
+    end
 
     // reset history
     if (rst_sample_n === 1'b1) begin

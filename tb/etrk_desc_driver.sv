@@ -15,19 +15,30 @@ module etrk_desc_driver
   timeprecision 1ps;
 
   logic [127:0] script [0:SCRIPT_CAPACITY-1];
-  string        test;
 
   initial begin
     desc_data = '0;
     desc_valid = 1'b0;
     accepted = 0;
     done = 1'b0;
-    if ($value$plusargs("test=%s", test)) begin
-      $readmemh(path_of(test, "script.hex"), script);
-    end
-    wait (start);
+  end
 
-    // descriptors in file order, each held until taken
+  // one pass over the script per case, stopped when the case ends
+  initial forever begin
+    wait (start === 1'b1);
+    fork
+      drive();
+    join_none
+    wait (start !== 1'b1);
+    disable fork;
+    desc_valid = 1'b0;
+    accepted = 0;
+    done = 1'b0;
+  end
+
+  // descriptors in file order, each held until taken
+  task automatic drive();
+    $readmemh(path_of(case_name, "script.hex"), script);
     for (int line = 0; line < SCRIPT_CAPACITY; line++) begin
       if (opcode_of(script[line]) === OP_END) begin
         break;
@@ -51,6 +62,6 @@ module etrk_desc_driver
       end
     end
     done = 1'b1;
-  end
+  endtask
 
 endmodule

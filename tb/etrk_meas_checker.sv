@@ -3,6 +3,7 @@ module etrk_meas_checker
 (
   input  logic             clk_sample,
   input  logic             rst_sample_n,
+  input  logic             clear,
   input  logic             start,
   input  int               sample_index,
   input  logic [95:0]      meas_data,
@@ -26,7 +27,6 @@ module etrk_meas_checker
   logic [2:0]   received_status [0:EXPECTED_CAPACITY-1];
   logic         held_valid;
   logic [95:0]  held_data;
-  string        test;
 
   initial begin
     meas_ready = 1'b1;
@@ -38,19 +38,31 @@ module etrk_meas_checker
     status_tally = '0;
     held_valid = 1'b0;
     held_data = '0;
-    if ($value$plusargs("test=%s", test)) begin
-      $readmemh(path_of(test, "script.hex"), script);
-      $readmemh(path_of(test, "expected.hex"), expected);
-      expected_count = int'(expected[0]);
-      if (expected_count > EXPECTED_CAPACITY) begin
-        failures++;
-        if (failures <= PRINT_LIMIT) begin
-          $display("ERROR: %0d expected measurements, more than the %0d the testbench holds", expected_count, EXPECTED_CAPACITY);
-        end
-        expected_count = EXPECTED_CAPACITY;
+  end
+
+  // one pass over the script per case, stopped when the case ends
+  initial forever begin
+    wait (start === 1'b1);
+    fork
+      stall();
+    join_none
+    wait (start !== 1'b1);
+    disable fork;
+    meas_ready = 1'b1;
+    stalls_done = 1'b0;
+  end
+
+  task automatic stall();
+    $readmemh(path_of(case_name, "script.hex"), script);
+    $readmemh(path_of(case_name, "expected.hex"), expected);
+    expected_count = int'(expected[0]);
+    if (expected_count > EXPECTED_CAPACITY) begin
+      failures++;
+      if (failures <= PRINT_LIMIT) begin
+        $display("ERROR: %0d expected measurements, more than the %0d the testbench holds", expected_count, EXPECTED_CAPACITY);
       end
+      expected_count = EXPECTED_CAPACITY;
     end
-    wait (start);
 
     // measurement stalls in file order
     for (int line = 0; line < SCRIPT_CAPACITY; line++) begin
@@ -71,7 +83,7 @@ module etrk_meas_checker
       end
     end
     stalls_done = 1'b1;
-  end
+  endtask
 
   function automatic string field_difference(string name, logic [95:0] got, logic [95:0] want, int low, int width);
     logic [31:0] got_field;
@@ -88,7 +100,13 @@ module etrk_meas_checker
   always @(posedge clk_sample) begin
     logic [95:0] want;
 
-    if (meas_valid === 1'b1 && meas_ready === 1'b1) begin
+    if (clear) begin
+      received <= 0;
+      failures = 0;
+      status_tally <= '0;
+      held_valid = 1'b0;
+      held_data = '0;
+    end else if (meas_valid === 1'b1 && meas_ready === 1'b1) begin
       if (rst_sample_n !== 1'b1) begin
         failures++;
         if (failures <= PRINT_LIMIT) begin

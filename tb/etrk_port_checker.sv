@@ -1,6 +1,7 @@
 module etrk_port_checker (
   input  logic        clk_sample,
   input  logic        rst_sample_n,
+  input  logic        clear,
   input  logic        s_axis_tready,
   input  logic        desc_ready,
   input  logic        meas_valid,
@@ -32,7 +33,12 @@ module etrk_port_checker (
   end
 
   always @(posedge clk_sample) begin
-    if (rst_sample_n === 1'b1) begin
+    if (clear) begin
+      failures = 0;
+      reset_edges = 0;
+      high_edges = 0;
+      low_edges = 0;
+    end else if (rst_sample_n === 1'b1) begin
       high_edges = high_edges < 100 ? high_edges + 1 : 100;
       low_edges = 0;
     end else begin

@@ -3,6 +3,7 @@ module etrk_stream_driver
 (
   input  logic        clk_sample,
   input  logic        rst_sample_n,
+  input  logic        clear,
   input  logic        start,
   input  int          sample_count,
   output logic [31:0] s_axis_tdata,
@@ -22,7 +23,6 @@ module etrk_stream_driver
   logic        running;
   int          countdown;
   int          jitter;
-  string       test;
 
   initial begin
     s_axis_tdata = '0;
@@ -37,9 +37,10 @@ module etrk_stream_driver
     if (!$value$plusargs("jitter=%d", jitter)) begin
       jitter = 0;
     end
-    if ($value$plusargs("test=%s", test)) begin
-      $readmemh(path_of(test, "samples.hex"), samples);
-    end
+  end
+
+  always @(posedge start) begin
+    $readmemh(path_of(case_name, "samples.hex"), samples);
   end
 
   // with +jitter, some samples come one to three clocks late, as the stream may
@@ -54,39 +55,50 @@ module etrk_stream_driver
   always @(posedge clk_sample) begin
     int next_index;
 
-    next_index = sample_index;
-    if (rst_sample_n !== 1'b1) begin
-      since_reset <= 0;
-    end
-    if (s_axis_tvalid) begin
-      if (s_axis_tready === 1'b1 && rst_sample_n === 1'b1) begin
-        next_index = sample_index + 1;
-        since_reset <= since_reset + 1;
-        if (sample_index == 0) begin
-          first_accept_ps <= longint'($realtime * 1000.0);
-        end
-        last_accept_ps <= longint'($realtime * 1000.0);
-      end else begin
-        running = 1'b0;
-      end
-    end
-    sample_index <= next_index;
-
-    if (!running && start && rst_sample_n === 1'b1 && s_axis_tready === 1'b1) begin
-      running = 1'b1;
-      countdown = 0;
-    end
-    if (running && countdown == 0 && next_index < sample_count) begin
-      s_axis_tdata <= samples[next_index];
-      s_axis_tvalid <= 1'b1;
-      countdown = 3 + gap_of(next_index);
-    end else begin
+    if (clear) begin
       s_axis_tvalid <= 1'b0;
-      if (countdown > 0) begin
-        countdown--;
+      sample_index <= 0;
+      since_reset <= 0;
+      done <= 1'b0;
+      first_accept_ps <= 0;
+      last_accept_ps <= 0;
+      running = 1'b0;
+      countdown = 0;
+    end else begin
+      next_index = sample_index;
+      if (rst_sample_n !== 1'b1) begin
+        since_reset <= 0;
       end
+      if (s_axis_tvalid) begin
+        if (s_axis_tready === 1'b1 && rst_sample_n === 1'b1) begin
+          next_index = sample_index + 1;
+          since_reset <= since_reset + 1;
+          if (sample_index == 0) begin
+            first_accept_ps <= longint'($realtime * 1000.0);
+          end
+          last_accept_ps <= longint'($realtime * 1000.0);
+        end else begin
+          running = 1'b0;
+        end
+      end
+      sample_index <= next_index;
+
+      if (!running && start && rst_sample_n === 1'b1 && s_axis_tready === 1'b1) begin
+        running = 1'b1;
+        countdown = 0;
+      end
+      if (running && countdown == 0 && next_index < sample_count) begin
+        s_axis_tdata <= samples[next_index];
+        s_axis_tvalid <= 1'b1;
+        countdown = 3 + gap_of(next_index);
+      end else begin
+        s_axis_tvalid <= 1'b0;
+        if (countdown > 0) begin
+          countdown--;
+        end
+      end
+      done <= next_index >= sample_count;
     end
-    done <= next_index >= sample_count;
   end
 
 endmodule

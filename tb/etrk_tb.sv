@@ -66,9 +66,10 @@ module etrk_tb;
 
   string        test;
   logic [127:0] script [0:SCRIPT_CAPACITY-1];
+  logic         clear;
   logic         loaded;
   logic         started;
-  logic         finished;
+  logic         case_over;
   int           sample_count;
   int           host_commands;
   int           failures;
@@ -140,6 +141,7 @@ module etrk_tb;
   etrk_stream_driver u_stream (
     .clk_sample      (clk_sample),
     .rst_sample_n    (rst_sample_n),
+    .clear           (clear),
     .start           (loaded),
     .sample_count    (sample_count),
     .s_axis_tdata    (s_axis_tdata),
@@ -178,6 +180,7 @@ module etrk_tb;
   etrk_meas_checker u_measurements (
     .clk_sample     (clk_sample),
     .rst_sample_n   (rst_sample_n),
+    .clear          (clear),
     .start          (loaded),
     .sample_index   (sample_index),
     .meas_data      (meas_data),
@@ -198,6 +201,7 @@ module etrk_tb;
   etrk_port_checker u_ports (
     .clk_sample    (clk_sample),
     .rst_sample_n  (rst_sample_n),
+    .clear         (clear),
     .s_axis_tready (s_axis_tready),
     .desc_ready    (desc_ready),
     .meas_valid    (meas_valid),
@@ -220,13 +224,10 @@ module etrk_tb;
   int            master_abandoned;
   int            master_start_edge;
 
-  initial begin
-    master_start_edge = 2;
-  end
-
   etrk_ahb_master u_master (
     .hclk               (hclk),
     .hresetn            (hresetn),
+    .clear              (clear),
     .start_edge         (master_start_edge),
     .request_valid      (request_valid),
     .request_urgent     (request_urgent),
@@ -263,6 +264,7 @@ module etrk_tb;
     .hclk                   (hclk),
     .hresetn                (hresetn),
     .rst_sample_n           (rst_sample_n),
+    .clear                  (clear),
     .hsel                   (hsel),
     .haddr                  (haddr),
     .htrans                 (htrans),
@@ -283,16 +285,10 @@ module etrk_tb;
   logic          host_guard;
   int            next_tag;
 
-  initial begin
-    request_valid = 1'b0;
-    request_urgent = 1'b0;
-    request = '0;
-    host_guard = 1'b0;
-    next_tag = 1;
-  end
-
   always @(posedge hclk) begin
-    if (urgent_requests.size() != 0) begin
+    if (clear) begin
+      request_valid <= 1'b0;
+    end else if (urgent_requests.size() != 0) begin
       request <= urgent_requests.pop_front();
       request_urgent <= 1'b1;
       request_valid <= 1'b1;
@@ -405,11 +401,6 @@ module etrk_tb;
   int expected_tracker_first;
   int expected_host_first;
 
-  initial begin
-    expected_tracker_first = 0;
-    expected_host_first = 0;
-  end
-
   task automatic release_tracker_with_access();
     wait_host_quiet(400);
     urgent_requests.push_back(make_request(1'b0, UNLISTED, SIZE_WORD, 32'h0, EXPECT_OKAY, 32'hFFFF_FFFF));
@@ -431,8 +422,8 @@ module etrk_tb;
     int          handle;
     string       names[3];
     names = '{"samples.hex", "script.hex", "expected.hex"};
-    if (!$value$plusargs("test=%s", test)) begin
-      fail("no +test=NAME given");
+    if (test == "") begin
+      fail("empty case name in +test");
       return;
     end
     foreach (names[index]) begin
@@ -442,6 +433,9 @@ module etrk_tb;
         return;
       end
       $fclose(handle);
+    end
+    foreach (script[line]) begin
+      script[line] = 'x;
     end
     $readmemh(path_of(test, "script.hex"), script);
     sample_count = -1;
@@ -468,26 +462,10 @@ module etrk_tb;
     end
   endtask
 
-  // both resets, the host first, with decode and reset checks in between
-  initial begin
+  // the host reset ends first, with decode and reset checks before the tracker's
+  task automatic start_case();
     logic [31:0] ignored;
 
-    loaded = 1'b0;
-    started = 1'b0;
-    finished = 1'b0;
-    failures = 0;
-    sample_count = 0;
-
-    // a falling edge, so that asynchronous resets act at once
-    rst_sample_n = 1'b1;
-    hresetn = 1'b1;
-    #(1ns);
-    rst_sample_n = 1'b0;
-    hresetn = 1'b0;
-    load();
-    if (!loaded) begin
-      finish_run();
-    end
     repeat (8) @(posedge hclk);
     release_host_with_access(ID, ID_VALUE);
     wait_host_quiet(100);
@@ -523,12 +501,12 @@ module etrk_tb;
     check_read(HOST_STATUS, SIZE_WORD, 32'h0000_0004, 32'h0000_0007);
     check_read(UNLISTED, SIZE_WORD, 32'h0, 32'hFFFF_FFFF);
     started = 1'b1;
-  end
+  endtask
 
   // script host commands in file order
   logic host_script_done;
 
-  initial begin
+  task automatic run_host_script();
     host_script_done = 1'b0;
     wait (started);
     for (int line = 0; line < SCRIPT_CAPACITY; line++) begin
@@ -551,12 +529,12 @@ module etrk_tb;
       end
     end
     host_script_done = 1'b1;
-  end
+  endtask
 
   // script tracker resets, each ended with an access in the first cycle after it
   logic tracker_resets_done;
 
-  initial begin
+  task automatic run_tracker_resets();
     int cycles;
     tracker_resets_done = 1'b0;
     wait (started);
@@ -583,12 +561,12 @@ module etrk_tb;
       end
     end
     tracker_resets_done = 1'b1;
-  end
+  endtask
 
   // script host resets
   logic host_resets_done;
 
-  initial begin
+  task automatic run_host_resets();
     host_resets_done = 1'b0;
     wait (started);
     for (int line = 0; line < SCRIPT_CAPACITY; line++) begin
@@ -614,7 +592,7 @@ module etrk_tb;
       end
     end
     host_resets_done = 1'b1;
-  end
+  endtask
 
   task automatic urgent_access(host_request_t item, output logic [31:0] data);
     logic error;
@@ -765,15 +743,14 @@ module etrk_tb;
   // the gate checker is bound into the design, so only the bench that compiles it asks for this check
   initial begin
     gate_check = $test$plusargs("gate_check");
-    outstanding = 0;
-    quiet_cycles = 0;
-    idle_cycles = 0;
-    idle_armed = 1'b0;
   end
 
   always @(posedge clk_sample) begin
     check_desc_ready();
-    if (rst_sample_n !== 1'b1) begin
+    if (clear) begin
+      outstanding = 0;
+      idle_cycles = 0;
+    end else if (rst_sample_n !== 1'b1) begin
       outstanding = 0;
     end else begin
       outstanding += int'(desc_valid === 1'b1 && desc_ready === 1'b1) - int'(meas_valid === 1'b1 && meas_ready === 1'b1);
@@ -801,17 +778,9 @@ module etrk_tb;
   int   ready_checks;
   int   ready_misses;
 
-  initial begin
-    control_write_pending = 1'b0;
-    enable_written = 1'b0;
-    enable_age = 0;
-    ready_checks = 0;
-    ready_misses = 0;
-  end
-
   // a tracker reset clears the configuration, a host reset keeps it
   always @(posedge hclk or negedge rst_sample_n) begin
-    if (rst_sample_n !== 1'b1) begin
+    if (clear || rst_sample_n !== 1'b1) begin
       control_write_pending <= 1'b0;
       enable_written <= 1'b0;
     end else if (hresetn !== 1'b1) begin
@@ -917,11 +886,6 @@ module etrk_tb;
   // workload figures
   logic        latency_read;
   logic [31:0] latency_max;
-
-  initial begin
-    latency_read = 1'b0;
-    latency_max = '0;
-  end
 
   task automatic check_latency();
     logic [31:0] last;
@@ -1080,8 +1044,8 @@ module etrk_tb;
     check_read(HOST_STATUS, SIZE_WORD, 32'h0000_0004, 32'h0000_0005);
   endtask
 
-  // run end
-  initial begin
+  // case end
+  task automatic run_end();
     int cycles;
     wait (started);
     while (!(stream_done && descriptors_done && stalls_done && host_script_done && tracker_resets_done && host_resets_done)) begin
@@ -1111,13 +1075,12 @@ module etrk_tb;
     end
     wait_host_quiet(400);
     repeat (QUIET_CYCLES) @(posedge clk_sample);
-    finish_run();
-  end
+    case_over = 1'b1;
+  endtask
 
-  // watchdog
-  initial begin
+  // watchdog of each case
+  task automatic watchdog();
     real limit_ns;
-    wait (loaded);
     limit_ns = 4.0 * period_ns * real'(sample_count + DRAIN_CYCLES + QUIET_CYCLES) + 30.0 * HCLK_PERIOD_NS * real'(host_commands + 200);
     for (int line = 0; line < SCRIPT_CAPACITY; line++) begin
       if (opcode_of(script[line]) === OP_END) begin
@@ -1136,15 +1099,122 @@ module etrk_tb;
     #(limit_ns * 1ns);
     fail($sformatf("watchdog after %0.0f ns: %0d of %0d samples, descriptors done %b, stalls done %b, host done %b, %0d of %0d measurements",
                    limit_ns, sample_index, sample_count, descriptors_done, stalls_done, host_script_done, received, expected_count));
-    finish_run();
+    case_over = 1'b1;
+  endtask
+
+  // cases named in +test, separated by commas, each after a full restart
+  initial begin
+    string list;
+    string cases[$];
+    string failed[$];
+    int    from;
+    int    total;
+
+    loaded = 1'b0;
+    started = 1'b0;
+    clear = 1'b0;
+    list = "";
+    void'($value$plusargs("test=%s", list));
+    from = 0;
+    for (int index = 0; index <= list.len(); index++) begin
+      if (index == list.len() || list[index] == ",") begin
+        cases.push_back(index > from ? list.substr(from, index - 1) : "");
+        from = index + 1;
+      end
+    end
+
+    // a falling edge, so that asynchronous resets act at once
+    rst_sample_n = 1'b1;
+    hresetn = 1'b1;
+    #(1ns);
+    if (list == "") begin
+      clear_state();
+      fail("no +test=NAME given");
+      finish_case(total);
+      $display("BENCH FAIL");
+      $finish(0);
+    end
+    foreach (cases[index]) begin
+      run_case(cases[index]);
+      finish_case(total);
+      if (cases.size() > 1) begin
+        $display("case %0s: %0s", cases[index], total == 0 ? "PASS" : "FAIL");
+      end
+      if (total != 0) begin
+        failed.push_back(cases[index]);
+      end
+      loaded = 1'b0;
+      started = 1'b0;
+    end
+    if (cases.size() > 1) begin
+      $display("%0d of %0d cases pass%0s", cases.size() - failed.size(), cases.size(), failed.size() == 0 ? "" : ", failed:");
+      foreach (failed[index]) begin
+        $display("  %0s", failed[index]);
+      end
+    end
+    if (failed.size() == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish(0);
   end
 
-  task automatic finish_run();
-    int total;
-    if (finished) begin
+  // testbench state back to its power-on values
+  task automatic clear_state();
+    failures = 0;
+    sample_count = 0;
+    host_commands = 0;
+    count_clear_used = 1'b0;
+    case_over = 1'b0;
+    master_start_edge = 2;
+    ordinary_requests.delete();
+    urgent_requests.delete();
+    request_urgent = 1'b0;
+    request = '0;
+    host_guard = 1'b0;
+    next_tag = 1;
+    expected_tracker_first = 0;
+    expected_host_first = 0;
+    latency_read = 1'b0;
+    latency_max = '0;
+    idle_gate_edges = 0;
+    ready_checks = 0;
+    ready_misses = 0;
+
+    // clocked state, in the checkers too, clears on two edges of each clock
+    clear = 1'b1;
+    repeat (2) @(posedge hclk);
+    @(posedge clk_sample);
+    clear = 1'b0;
+  endtask
+
+  // The resets are asserted and the case's files loaded while the checkers
+  // clear. The design's memories keep their contents through a reset, so a
+  // case must not rely on what an earlier one left there.
+  task automatic run_case(string name);
+    test = name;
+    case_name = name;
+    rst_sample_n = 1'b0;
+    hresetn = 1'b0;
+    clear_state();
+    load();
+    if (!loaded) begin
       return;
     end
-    finished = 1'b1;
+    fork
+      start_case();
+      run_host_script();
+      run_tracker_resets();
+      run_host_resets();
+      run_end();
+      watchdog();
+    join_none
+    wait (case_over);
+    disable fork;
+  endtask
+
+  task automatic finish_case(output int total);
     if (loaded) begin
       check_idle_gates();
       if (expected_tracker_first != tracker_first_accesses) begin
@@ -1170,12 +1240,6 @@ module etrk_tb;
         $display("FIGURE latency_cycles %0d", latency_max[15:0]);
       end
     end
-    if (total == 0) begin
-      $display("BENCH PASS");
-    end else begin
-      $display("BENCH FAIL");
-    end
-    $finish(0);
   endtask
 
 endmodule

@@ -39,6 +39,9 @@ package etrk_tb_pkg;
     logic [31:0] mask;
   } host_request_t;
 
+  // case being run
+  string case_name = "";
+
   // idle intervals, set by the testbench and watched at every clock gate
   bit tracker_idle = 1'b0;
   int gate_count = 0;
