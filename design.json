@@ -84,14 +84,9 @@
       "+test=reset_host",
       "+test=lag_sweep",
       "+test=same_slot",
-      "+test=cut_claim",
-      "+test=open_chain",
-      "+test=context_drop",
       "+test=workload +jitter=1",
       "+test=drops +jitter=1",
-      "+test=host_reset_edges",
-      "+test=host_reset_read",
-      "+test=slot_overwrite"
+      "+test=cut_claim,open_chain,context_drop,host_reset_edges,host_reset_read,slot_overwrite"
     ]
   },
   "spec": "doc/spec.rst",
