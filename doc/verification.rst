@@ -191,6 +191,17 @@ Runs
        dropped burst's next group member starts the context afresh.
      -
 
+A run can name several cases separated by commas. They then run one after
+another in one simulation, and before each case both resets are asserted,
+every driver, checker, request queue and counter of the testbench is cleared
+and the case's own files are loaded. Each case keeps its own watchdog and
+end-of-case checks, as when it runs alone, and is followed by a line
+``case NAME: PASS`` (or ``FAIL``). The run passes only when every case
+passes. The design's memories keep their contents through a reset, so a case
+must not depend on what an earlier case left in them. The sign-off runs
+``cut_claim``, ``open_chain``, ``context_drop``, ``host_reset_edges``,
+``host_reset_read`` and ``slot_overwrite`` as one such run.
+
 The start of every run also covers R5 (writes during the tracker reset end
 with ERROR, an access in the first cycle after it completes OKAY).
 
