@@ -1,7 +1,7 @@
 diff -ruN base/design.json edit/design.json
 --- base/design.json
 +++ edit/design.json
-@@ -75,17 +75,18 @@
+@@ -75,18 +75,18 @@
      "seconds": 40,
      "timescale": "1ns/1ps",
      "plusargs": [
@@ -19,8 +19,9 @@ diff -ruN base/design.json edit/design.json
        "+test=lag_sweep",
        "+test=same_slot",
 -      "+test=workload +jitter=1",
--      "+test=drops +jitter=1"
-+      "+test=revb_edges",
+-      "+test=drops +jitter=1",
+-      "+test=cut_claim,open_chain,context_drop,host_reset_edges,host_reset_read,slot_overwrite"
++      "+test=revb_edges,cut_claim,open_chain,context_drop,host_reset_edges,host_reset_read,slot_overwrite",
 +      "+test=revb_workload +jitter=1",
 +      "+test=revb_drops +jitter=1"
      ]
@@ -29,7 +30,7 @@ diff -ruN base/design.json edit/design.json
 diff -ruN base/rtl/etrk.sv edit/rtl/etrk.sv
 --- base/rtl/etrk.sv
 +++ edit/rtl/etrk.sv
-@@ -393,6 +393,7 @@
+@@ -387,6 +387,7 @@
    logic [1:0]  extend_bank;
    logic [15:0] extend_phase;
    logic        extend_early_blank;
@@ -37,7 +38,7 @@ diff -ruN base/rtl/etrk.sv edit/rtl/etrk.sv
    logic        extend_done;
    logic [8:0]  extend_fraction;
    logic [21:0] extend_residual;
-@@ -408,6 +409,7 @@
+@@ -402,6 +403,7 @@
      .bank             (extend_bank),
      .phase            (extend_phase),
      .early_blank      (extend_early_blank),
@@ -45,7 +46,7 @@ diff -ruN base/rtl/etrk.sv edit/rtl/etrk.sv
      .buffer_time_next (buffer_time_next),
      .buffer_read      (buffer_read),
      .buffer_address   (buffer_read_address),
-@@ -578,6 +580,7 @@
+@@ -572,6 +574,7 @@
      .extend_bank           (extend_bank),
      .extend_phase          (extend_phase),
      .extend_early_blank    (extend_early_blank),
@@ -164,7 +165,7 @@ diff -ruN base/rtl/etrk_sequencer.sv edit/rtl/etrk_sequencer.sv
    assign incoming_context_bad = 32'(incoming[43:40]) >= CONTEXTS;
  
    always_ff @(posedge clk or negedge rst_n) begin
-@@ -278,6 +280,7 @@
+@@ -280,6 +282,7 @@
    logic        owner_refined_valid;
    logic        owner_switched;
    logic [3:0]  owner_length;
@@ -172,7 +173,7 @@ diff -ruN base/rtl/etrk_sequencer.sv edit/rtl/etrk_sequencer.sv
    logic [23:0] switch_lead;
    logic        open_reached;
    logic        open_clear;
-@@ -441,6 +444,7 @@
+@@ -487,6 +490,7 @@
  
    // the early sample of a peak on the first uncut lag precedes the opening
    assign extend_early_blank = extension_first_lag;
@@ -180,7 +181,7 @@ diff -ruN base/rtl/etrk_sequencer.sv edit/rtl/etrk_sequencer.sv
  
    // update stage
    logic [2:0]  update_index;
-@@ -499,7 +503,7 @@
+@@ -545,7 +549,7 @@
    // descriptor fields, each entry clocked only when a descriptor is written into it
    for (genvar index = 0; index < 8; index++) begin : g_entry
      logic        clk_entry;
@@ -189,7 +190,7 @@ diff -ruN base/rtl/etrk_sequencer.sv edit/rtl/etrk_sequencer.sv
  
      etrk_clock_gate u_gate (
        .clk         (clk),
-@@ -512,10 +516,11 @@
+@@ -558,10 +562,11 @@
        if (!rst_n) begin
          stored <= '0;
        end else begin
@@ -202,7 +203,7 @@ diff -ruN base/rtl/etrk_sequencer.sv edit/rtl/etrk_sequencer.sv
      assign entry_carrier[index] = stored[61:46];
      assign entry_last[index] = stored[45];
      assign entry_first[index] = stored[44];
-@@ -930,6 +935,7 @@
+@@ -994,6 +999,7 @@
        owner_refined_valid <= 1'b0;
        owner_switched <= 1'b0;
        owner_length <= '0;
@@ -210,7 +211,7 @@ diff -ruN base/rtl/etrk_sequencer.sv edit/rtl/etrk_sequencer.sv
        record_index[0] <= '0;
        record_index[1] <= '0;
        record_window[0] <= '0;
-@@ -943,7 +949,7 @@
+@@ -1008,7 +1014,7 @@
        end
  
        if (peak_taken & peak_of_owner) begin
@@ -219,14 +220,14 @@ diff -ruN base/rtl/etrk_sequencer.sv edit/rtl/etrk_sequencer.sv
          owner_refined_valid <= 1'b1;
        end
  
-@@ -956,6 +962,7 @@
+@@ -1021,6 +1027,7 @@
          owner_refined_valid <= 1'b0;
          owner_switched <= 1'b0;
          owner_length <= entry_length[open_entry];
 +        owner_pilots <= entry_pilots[open_entry];
-         record_index[window_epoch[open_entry[1:0]][0]] <= open_entry;
-         record_window[window_epoch[open_entry[1:0]][0]] <= open_window;
-         record_cut[window_epoch[open_entry[1:0]][0]] <= open_offset[6:0];
+         record_index[record_next] <= open_entry;
+         record_window[record_next] <= open_window;
+         record_cut[record_next] <= open_offset[6:0];
 diff -ruN base/tb/etrk_tb.sv edit/tb/etrk_tb.sv
 --- base/tb/etrk_tb.sv
 +++ edit/tb/etrk_tb.sv
@@ -239,7 +240,7 @@ diff -ruN base/tb/etrk_tb.sv edit/tb/etrk_tb.sv
  
    real  period_ns;
    logic clk_sample;
-@@ -952,10 +952,10 @@
+@@ -1063,10 +1063,10 @@
  
      check_counters();
      check_memory_lanes();
@@ -252,7 +253,7 @@ diff -ruN base/tb/etrk_tb.sv edit/tb/etrk_tb.sv
        check_short_tracker_reset();
        check_pulse_tracker_reset();
      end
-@@ -1013,7 +1013,7 @@
+@@ -1233,7 +1233,7 @@
               test, sample_index, descriptors_accepted, received, expected_count, master_transfers, master_abandoned, reset_wait_checks,
               tracker_first_accesses, host_first_accesses, idle_cycles, gate_count, total);
      // the figures come from the real-time stream, not from one with late samples
