@@ -846,8 +846,12 @@ module etrk_sequencer #(
         feed_end_valid <= feed_end_saved_valid;
       end
 
-      if (opening | cutting_claimed) begin
+      // a cut is written a cycle after its decision, when the pointer has passed it
+      if (opening) begin
         epoch_claimed[window_epoch[open_entry[1:0]]] <= 1'b0;
+      end
+      if (cutting_claimed) begin
+        epoch_claimed[window_epoch[dropping_entry[1:0]]] <= 1'b0;
       end
 
       if (started) begin
