@@ -1143,9 +1143,26 @@ def build_cut_claim():
     notes.append(f"{time}: slot 86, 1,024 symbols, span ending at {a_last}. Slots 87 to 89 claim their banks at "
                  f"{', '.join(str(window) for window in cut_windows)} inside that span and are cut; slot 90's window "
                  f"at {c_window} opens at {a_last + 1} with lags 0 to 30 cut, four claims after slot 86's.")
-    end = time + 1700
+
+    # The first arrangement five times over without a reset. Every cut burst
+    # must give back its lane epoch, or the claims that overlap a cut soon
+    # find none free.
+    time += 1700
+    end = time + 3700
+
+    # more noise drawn here keeps the earlier parts' samples and symbols
+    run.signal = np.vstack([run.signal, run.rng.normal(0.0, NOISE, size=(end - run.length, 2))])
     run.length = end
-    run.signal = run.signal[:end]
+    cut_windows = []
+    for unit in range(5):
+        slot = 91 + 3 * unit
+        burst(time, slot, 320, 32, 0, 0, tau=0.3)
+        cut_windows.append(burst(time + 260, slot + 1, 128, 32, 1 + 2 * (unit % 2), 1))
+        burst(time + 330, slot + 2, 128, 96, 2, 2, tau=32.8)
+        time += 700
+    notes.append(f"{time - 3500}: the first arrangement five times, 700 samples apart, slots 91 to 105. The cut "
+                 f"bursts claim banks 1 and 3 in turn at {', '.join(str(window) for window in cut_windows)}, and each "
+                 "still holds its claim when the burst behind it claims bank 2.")
     run.read(end - 60, model.REG_MEASURED_COUNT)
     run.read(end - 60, model.REG_DROP_CUT_COUNT)
     run.read(end - 60, model.REG_REPLICA_CONTROL)

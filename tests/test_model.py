@@ -177,7 +177,8 @@ def test_cut_claim():
     run = gen_cases.build_cut_claim()
     results = run.simulate()
     statuses = [model.STATUS_NAMES[burst.status] for burst in results]
-    assert statuses == ["MEASURED", "DROP_CUT", "MEASURED"] * 2 + ["MEASURED"] + ["DROP_CUT"] * 3 + ["MEASURED"], statuses
+    assert statuses == (["MEASURED", "DROP_CUT", "MEASURED"] * 2 + ["MEASURED"] + ["DROP_CUT"] * 3 + ["MEASURED"]
+                        + ["MEASURED", "DROP_CUT", "MEASURED"] * 5), statuses
     first, cut, third = results[:3]
     assert cut.W == first.W + 260 and third.open == first.s0 + first.S + 1 == first.W + 361
     assert third.peak_lag == 73, third.peak_lag
@@ -185,13 +186,16 @@ def test_cut_claim():
     assert second_third.open == second_first.E + 2, (second_third.open, second_first.E)
     long_first, last = results[6], results[10]
     assert last.open == long_first.s0 + long_first.S + 1 and last.peak_lag == 73
+    for unit in range(5):
+        first, cut, third = results[11 + 3 * unit:14 + 3 * unit]
+        assert cut.W == first.W + 260 and third.open == first.s0 + first.S + 1 and third.peak_lag == 73
 
     # the same bursts without the cut ones
     alone = gen_cases.build_cut_claim()
-    cut_slots = (81, 84, 87, 88, 89)
+    cut_slots = (81, 84, 87, 88, 89, 92, 95, 98, 101, 104)
     alone.descriptors = [op for op in alone.descriptors if model.Descriptor.decode(op.word).slot not in cut_slots]
     # banks 1 and 3 stay ready without the cut bursts, so their later loads are rejected
-    alone.expect_rejects = 96
+    alone.expect_rejects = 256
     expected = {burst.desc.slot: burst.measurement for burst in alone.simulate()}
     for burst in results:
         if burst.status == model.MEASURED:
