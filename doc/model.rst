@@ -159,8 +159,8 @@ the last; one run also sends it after the last.
      - a burst that claims its bank and is cut between two bursts that open,
        with every slot invalid: once with the third window opening on the
        first sample after the first burst's span, once with it opening two
-       samples after the first burst's search window ends, and once behind
-       three cut bursts
+       samples after the first burst's search window ends, once behind
+       three cut bursts, and then five times as the first without a reset
    * - ``open_chain``
      - bursts whose bank is not ready, one and then two, deciding at the
        same sample as a ready burst that opens with its peak on its first

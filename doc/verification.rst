@@ -176,6 +176,9 @@ Runs
        between a burst whose preamble is the whole burst and one that opens
        two samples after its search window ends, and then with three cut
        bursts in a row, so that four claims lie between the two openings.
+       Last, the first arrangement five times over without a reset, each cut
+       burst still holding its claim when the next burst claims, so that a
+       lane epoch left held by a cut burst soon leaves a claim with none.
        The outer bursts are measured as without the cut bursts.
      -
    * - ``+test=open_chain``
