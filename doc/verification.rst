@@ -194,6 +194,25 @@ Runs
        group's sums, whether it starts the group or continues it, and the
        dropped burst's next group member starts the context afresh.
      -
+   * - ``+test=host_reset_edges``
+     - Host resets of 37.5 and 50 ns while a long burst is extended, each
+       ended by a write of ``PEAK_THRESHOLD`` whose address phase meets the
+       first, second or third ``hclk`` edge after the pin rises, alone or
+       behind a read of ``HOST_STATUS``. The read shows [0] set in the first
+       two cycles, and the write waits and is read back.
+     - R5
+   * - ``+test=host_reset_read``
+     - A host reset of 33 ns meets a read of slot state held behind a
+       prediction after 3, 6 or 10 wait cycles. The reads of
+       ``PEAK_THRESHOLD`` in the third cycle after the pin rises and after
+       it return their own data, not the abandoned word.
+     - R4, S1
+   * - ``+test=slot_overwrite``
+     - The host writes the upper half of word A of a slot while a 512-symbol
+       burst of that slot is in its window. The measurement follows the
+       state that the prediction read, and the update is the slot's last
+       write.
+     - S6
 
 A run can name several cases separated by commas. They then run one after
 another in one simulation, and before each case both resets are asserted,
