@@ -426,7 +426,6 @@ module etrk #(
   logic [7:0]  predict_slot;
   logic [23:0] predict_start;
   logic [15:0] predict_carrier;
-  logic [2:0]  predict_entry;
   logic        predict_done;
   logic [23:0] predict_window;
   logic [47:0] predict_frequency;
@@ -435,7 +434,6 @@ module etrk #(
   logic [7:0]  update_slot;
   logic [23:0] update_start;
   logic [15:0] update_carrier;
-  logic [2:0]  update_entry;
   logic        update_below;
   logic        update_last;
   logic [6:0]  update_lag;
@@ -462,7 +460,6 @@ module etrk #(
   ) u_predictor (
     .clk               (clk_predictor),
     .rst_n             (sample_reset_n),
-    .test_mode         (test_mode),
     .delay_gain        (delay_gain),
     .doppler_gain      (doppler_gain),
     .rate_gain         (rate_gain),
@@ -471,7 +468,6 @@ module etrk #(
     .predict_slot      (predict_slot),
     .predict_start     (predict_start),
     .predict_carrier   (predict_carrier),
-    .predict_entry     (predict_entry),
     .predict_done      (predict_done),
     .predict_window    (predict_window),
     .predict_frequency (predict_frequency),
@@ -480,7 +476,6 @@ module etrk #(
     .update_slot       (update_slot),
     .update_start      (update_start),
     .update_carrier    (update_carrier),
-    .update_entry      (update_entry),
     .update_below      (update_below),
     .update_last       (update_last),
     .update_lag        (update_lag),
@@ -534,7 +529,6 @@ module etrk #(
     .predict_slot          (predict_slot),
     .predict_start         (predict_start),
     .predict_carrier       (predict_carrier),
-    .predict_entry         (predict_entry),
     .predict_done          (predict_done),
     .predict_window        (predict_window),
     .predict_frequency     (predict_frequency),
@@ -586,7 +580,6 @@ module etrk #(
     .update_slot           (update_slot),
     .update_start          (update_start),
     .update_carrier        (update_carrier),
-    .update_entry          (update_entry),
     .update_below          (update_below),
     .update_last           (update_last),
     .update_lag            (update_lag),

@@ -3,7 +3,6 @@ module etrk_predictor #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        test_mode,
 
   input  logic [15:0] delay_gain,
   input  logic [15:0] doppler_gain,
@@ -14,7 +13,6 @@ module etrk_predictor #(
   input  logic [7:0]  predict_slot,
   input  logic [23:0] predict_start,
   input  logic [15:0] predict_carrier,
-  input  logic [2:0]  predict_entry,
   output logic        predict_done,
   output logic [23:0] predict_window,
   output logic [47:0] predict_frequency,
@@ -24,7 +22,6 @@ module etrk_predictor #(
   input  logic [7:0]  update_slot,
   input  logic [23:0] update_start,
   input  logic [15:0] update_carrier,
-  input  logic [2:0]  update_entry,
   input  logic        update_below,
   input  logic        update_last,
   input  logic [6:0]  update_lag,
@@ -140,9 +137,23 @@ module etrk_predictor #(
   logic [24:0]        delay_error;
   logic [24:0]        doppler_error;
 
-  // predictions kept for their updates, one per burst table entry
-  logic [87:0] kept [8];
-  logic [87:0] recalled;
+  // predictions kept for their updates, written in turn and found by slot
+  logic [2:0]  kept_pointer;
+  logic [7:0]  kept_load;
+  logic [7:0]  kept_valid;
+  logic [7:0]  kept_slot [8];
+  logic [23:0] kept_delay [8];
+  logic [23:0] kept_doppler [8];
+  logic [15:0] kept_rate [8];
+  logic [22:0] kept_elapsed [8];
+  logic [7:0]  kept_slot_valid;
+  logic [7:0]  kept_match;
+  logic [7:0]  kept_same_slot;
+  logic [23:0] recalled_delay;
+  logic [23:0] recalled_doppler;
+  logic [15:0] recalled_rate;
+  logic [22:0] recalled_elapsed;
+  logic        recalled_slot_valid;
 
   // slot state memories, low and high halves of each word
   logic        memory_write;
@@ -297,24 +308,62 @@ module etrk_predictor #(
     .quotient (quotient)
   );
 
-  // The sequencer reuses a table entry only after its measurement is pushed,
-  // which follows its update, so the entry's prediction is still held there.
-  for (genvar index = 0; index < 8; index++) begin : g_kept
-    logic clk_kept;
-
-    etrk_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (predict_done & (predict_entry == 3'(index))),
-      .test_enable (test_mode),
-      .clk_gated   (clk_kept)
-    );
-
-    always_ff @(posedge clk_kept) begin
-      kept[index] <= {slot_valid, elapsed, rate, predicted_doppler, predicted_delay};
+  // Eight entries, as many as the sequencer's burst table: a burst holds its table
+  // entry until its update is done, so fewer than eight predictions follow its own
+  // before then. A later prediction of the same slot retires the older entry.
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      kept_same_slot[i] = kept_slot[i] == job_slot;
+      kept_match[i] = kept_valid[i] & kept_same_slot[i];
     end
   end
 
-  assign recalled = kept[update_entry];
+  always_comb begin
+    recalled_delay = '0;
+    recalled_doppler = '0;
+    recalled_rate = '0;
+    recalled_elapsed = '0;
+    recalled_slot_valid = 1'b0;
+    for (int i = 0; i < 8; i++) begin
+      recalled_delay |= {24{kept_match[i]}} & kept_delay[i];
+      recalled_doppler |= {24{kept_match[i]}} & kept_doppler[i];
+      recalled_rate |= {16{kept_match[i]}} & kept_rate[i];
+      recalled_elapsed |= {23{kept_match[i]}} & kept_elapsed[i];
+      recalled_slot_valid |= kept_match[i] & kept_slot_valid[i];
+    end
+  end
+
+  // entry loaded as the prediction finishes
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      kept_load <= '0;
+    end else begin
+      kept_load <= ((state == STATE_NCO_RATE_WAIT) & multiply_done) ? 8'd1 << kept_pointer : 8'd0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      kept_pointer <= '0;
+      kept_valid <= '0;
+    end else if (state == STATE_PREDICT_DONE) begin
+      kept_pointer <= kept_pointer + 3'd1;
+      kept_valid <= (kept_valid & ~kept_same_slot) | (8'd1 << kept_pointer);
+    end
+  end
+
+  for (genvar index = 0; index < 8; index++) begin : g_kept
+    always_ff @(posedge clk) begin
+      if (kept_load[index]) begin
+        kept_slot[index] <= job_slot;
+        kept_delay[index] <= predicted_delay;
+        kept_doppler[index] <= predicted_doppler;
+        kept_rate[index] <= rate;
+        kept_elapsed[index] <= elapsed;
+        kept_slot_valid[index] <= slot_valid;
+      end
+    end
+  end
 
   // sequence
   logic [23:0] elapsed_full;
@@ -387,11 +436,11 @@ module etrk_predictor #(
         // the burst's own prediction, since the host can write the slot in between.
         STATE_LOAD_A: begin
           if (job_update) begin
-            predicted_delay <= recalled[23:0];
-            predicted_doppler <= recalled[47:24];
-            rate <= recalled[63:48];
-            elapsed <= recalled[86:64];
-            slot_valid <= recalled[87];
+            predicted_delay <= recalled_delay;
+            predicted_doppler <= recalled_doppler;
+            rate <= recalled_rate;
+            elapsed <= recalled_elapsed;
+            slot_valid <= recalled_slot_valid;
           end else begin
             delay <= low_read_data[23:0];
             doppler <= {high_read_data[15:0], low_read_data[31:24]};

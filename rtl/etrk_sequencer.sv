@@ -15,7 +15,6 @@ module etrk_sequencer #(
   output logic [7:0]  predict_slot,
   output logic [23:0] predict_start,
   output logic [15:0] predict_carrier,
-  output logic [2:0]  predict_entry,
   input  logic        predict_done,
   input  logic [23:0] predict_window,
   input  logic [47:0] predict_frequency,
@@ -74,7 +73,6 @@ module etrk_sequencer #(
   output logic [7:0]  update_slot,
   output logic [23:0] update_start,
   output logic [15:0] update_carrier,
-  output logic [2:0]  update_entry,
   output logic        update_below,
   output logic        update_last,
   output logic [6:0]  update_lag,
@@ -193,6 +191,7 @@ module etrk_sequencer #(
   end
 
   // prediction stage
+  logic [2:0]  predict_entry;
   logic        predict_pending;
   logic        predict_skip;
   logic [3:0]  predicted_ahead;
@@ -505,7 +504,6 @@ module etrk_sequencer #(
   assign update_slot = entry_slot[update_index];
   assign update_start = entry_start[update_index];
   assign update_carrier = entry_carrier[update_index];
-  assign update_entry = update_index;
   assign update_last = entry_last[update_index];
 
   // measurement push, strictly in burst order
