@@ -563,12 +563,6 @@ into D_m and the rate update. Correcting it is not part of revision C.
 Measurement and state update
 ----------------------------
 
-The measurement and the update of a burst use the values of its own
-prediction: d, tau_p, D_p, R_p, dt and the slot's valid bit. The predictor
-keeps them in eight entries, one for each burst that the sequencer can hold,
-so a host write to the slot after the prediction changes neither. The update
-reads the slot again for the update count alone.
-
 For a measured burst:
 
 - ``rho_ref = tdiv(rho 16384, c)`` (0 when c is 0), the residual at the

@@ -137,24 +137,6 @@ module etrk_predictor #(
   logic [24:0]        delay_error;
   logic [24:0]        doppler_error;
 
-  // predictions kept for their updates, written in turn and found by slot
-  logic [2:0]  kept_pointer;
-  logic [7:0]  kept_load;
-  logic [7:0]  kept_valid;
-  logic [7:0]  kept_slot [8];
-  logic [23:0] kept_delay [8];
-  logic [23:0] kept_doppler [8];
-  logic [15:0] kept_rate [8];
-  logic [22:0] kept_elapsed [8];
-  logic [7:0]  kept_slot_valid;
-  logic [7:0]  kept_match;
-  logic [7:0]  kept_same_slot;
-  logic [23:0] recalled_delay;
-  logic [23:0] recalled_doppler;
-  logic [15:0] recalled_rate;
-  logic [22:0] recalled_elapsed;
-  logic        recalled_slot_valid;
-
   // slot state memories, low and high halves of each word
   logic        memory_write;
   logic [3:0]  memory_byte_enable;
@@ -308,63 +290,6 @@ module etrk_predictor #(
     .quotient (quotient)
   );
 
-  // Eight entries, as many as the sequencer's burst table: a burst holds its table
-  // entry until its update is done, so fewer than eight predictions follow its own
-  // before then. A later prediction of the same slot retires the older entry.
-  always_comb begin
-    for (int i = 0; i < 8; i++) begin
-      kept_same_slot[i] = kept_slot[i] == job_slot;
-      kept_match[i] = kept_valid[i] & kept_same_slot[i];
-    end
-  end
-
-  always_comb begin
-    recalled_delay = '0;
-    recalled_doppler = '0;
-    recalled_rate = '0;
-    recalled_elapsed = '0;
-    recalled_slot_valid = 1'b0;
-    for (int i = 0; i < 8; i++) begin
-      recalled_delay |= {24{kept_match[i]}} & kept_delay[i];
-      recalled_doppler |= {24{kept_match[i]}} & kept_doppler[i];
-      recalled_rate |= {16{kept_match[i]}} & kept_rate[i];
-      recalled_elapsed |= {23{kept_match[i]}} & kept_elapsed[i];
-      recalled_slot_valid |= kept_match[i] & kept_slot_valid[i];
-    end
-  end
-
-  // entry loaded as the prediction finishes
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      kept_load <= '0;
-    end else begin
-      kept_load <= ((state == STATE_NCO_RATE_WAIT) & multiply_done) ? 8'd1 << kept_pointer : 8'd0;
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      kept_pointer <= '0;
-      kept_valid <= '0;
-    end else if (state == STATE_PREDICT_DONE) begin
-      kept_pointer <= kept_pointer + 3'd1;
-      kept_valid <= (kept_valid & ~kept_same_slot) | (8'd1 << kept_pointer);
-    end
-  end
-
-  for (genvar index = 0; index < 8; index++) begin : g_kept
-    always_ff @(posedge clk) begin
-      if (kept_load[index]) begin
-        kept_slot[index] <= job_slot;
-        kept_delay[index] <= predicted_delay;
-        kept_doppler[index] <= predicted_doppler;
-        kept_rate[index] <= rate;
-        kept_elapsed[index] <= elapsed;
-        kept_slot_valid[index] <= slot_valid;
-      end
-    end
-  end
-
   // sequence
   logic [23:0] elapsed_full;
   logic [24:0] rounded_delay;
@@ -411,7 +336,7 @@ module etrk_predictor #(
             job_slot <= update_slot;
             job_start <= update_start;
             job_carrier <= update_carrier;
-            state <= STATE_READ_B;
+            state <= STATE_READ_A;
           end else if (predict_request) begin
             job_update <= 1'b0;
             job_slot <= predict_slot;
@@ -432,37 +357,23 @@ module etrk_predictor #(
           state <= STATE_LOAD_A;
         end
 
-        // An update reads only word b, for the count. Everything else comes from
-        // the burst's own prediction, since the host can write the slot in between.
         STATE_LOAD_A: begin
-          if (job_update) begin
-            predicted_delay <= recalled_delay;
-            predicted_doppler <= recalled_doppler;
-            rate <= recalled_rate;
-            elapsed <= recalled_elapsed;
-            slot_valid <= recalled_slot_valid;
-          end else begin
-            delay <= low_read_data[23:0];
-            doppler <= {high_read_data[15:0], low_read_data[31:24]};
-            rate <= high_read_data[31:16];
-          end
+          delay <= low_read_data[23:0];
+          doppler <= {high_read_data[15:0], low_read_data[31:24]};
+          rate <= high_read_data[31:16];
           state <= STATE_LOAD_B;
         end
 
         STATE_LOAD_B: begin
+          slot_valid <= low_read_data[24];
           update_count <= low_read_data[31:25];
-          if (job_update) begin
-            state <= STATE_OFFSET;
-          end else begin
-            slot_valid <= low_read_data[24];
-            elapsed <= (low_read_data[24] & !elapsed_full[23]) ? elapsed_full[22:0] : 23'd0;
-            if (!low_read_data[24]) begin
-              delay <= '0;
-              doppler <= '0;
-              rate <= '0;
-            end
-            state <= STATE_RATE_START;
+          elapsed <= (low_read_data[24] & !elapsed_full[23]) ? elapsed_full[22:0] : 23'd0;
+          if (!low_read_data[24]) begin
+            delay <= '0;
+            doppler <= '0;
+            rate <= '0;
           end
+          state <= STATE_RATE_START;
         end
 
         // doppler at the burst and over the gap
