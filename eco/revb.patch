@@ -9,9 +9,9 @@ diff -ruN base/design.json edit/design.json
 +      "+test=revb_workload",
        "+test=combining",
 -      "+test=drops",
--      "+test=host_race",
+-      "+test=host_race,slot_overwrite",
 +      "+test=revb_drops",
-+      "+test=revb_host_race",
++      "+test=revb_host_race,slot_overwrite",
        "+test=backpressure",
 -      "+test=reset_tracker",
 +      "+test=revb_reset_tracker",
@@ -20,8 +20,8 @@ diff -ruN base/design.json edit/design.json
        "+test=same_slot",
 -      "+test=workload +jitter=1",
 -      "+test=drops +jitter=1",
--      "+test=cut_claim,open_chain,context_drop,host_reset_edges,host_reset_read,slot_overwrite"
-+      "+test=revb_edges,cut_claim,open_chain,context_drop,host_reset_edges,host_reset_read,slot_overwrite",
+-      "+test=cut_claim,open_chain,context_drop,host_reset_edges,host_reset_read"
++      "+test=revb_edges,cut_claim,open_chain,context_drop,host_reset_edges,host_reset_read",
 +      "+test=revb_workload +jitter=1",
 +      "+test=revb_drops +jitter=1"
      ]
