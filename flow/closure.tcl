@@ -85,7 +85,7 @@ proc hold_cells_on_late_paths {} {
 # cells go only where the fast corner misses. The nets of every changed cell
 # are routed again, and the rings that an incremental route can leave in
 # li1 are opened before the wiring is checked.
-set rounds 2
+set rounds 4
 for {set round 1} {$round <= $rounds} {incr round} {
   write_def $results/6_1_routed.def
   read_extracted 6_1_routed
