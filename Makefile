@@ -415,7 +415,7 @@ REVC_RTL = $(patsubst rtl/%,$(REVC_SOURCE)/rtl/%,$(RTL))
 REVC_CASES = +cases=$(REVC_SOURCE)/tests/cases
 REVC_EDITS = eco/revc_edits.txt
 
-.PHONY: held-copy-check revc revc-picture revc-equiv revc-check-route revc-checks revc-idle-power revc-views
+.PHONY: held-copy-check revc revc-picture revc-equiv revc-edits-equiv revc-check-route revc-checks revc-idle-power revc-views
 
 $(REVC)/synth.hash: FORCE
 	$(MAKE) revc-rtl
@@ -455,6 +455,11 @@ revc-picture: $(REVC)/6_final.odb scripts/metal_picture.py
 
 revc-equiv: $(REVC)/6_final.odb
 	$(MAKE) equiv-final BUILD=$(REVC) RTL="$(REVC_RTL)" EQUIV_FINAL_NETLIST=$(REVC)/6_final.v
+
+# the metal edits on revision B's netlist, before any route
+revc-edits-equiv: $(REVC)/synth.hash $(REVC)/metal_edits.txt scripts/apply_metal_edits.py
+	python3 scripts/apply_metal_edits.py --netlist $(ECO)/6_final.v --edits $(REVC)/metal_edits.txt --out $(REVC)/edited.v
+	$(MAKE) equiv-final BUILD=$(REVC) RTL="$(REVC_RTL)" EQUIV_FINAL_NETLIST=$(REVC)/edited.v EQUIV_DIR=$(REVC)/equiv_edits
 
 revc-check-route: $(REVC)/6_final.odb
 	rm -rf $(REVC)/route_checks

@@ -12,7 +12,7 @@ STEPS = [
     ("unit", "make unit"),
     ("cases-current", "python3 tests/gen_cases.py --out build/ci/cases > /dev/null && diff -r -q -x trim -x revc_names tests/cases build/ci/cases"),
     ("trim-check", "python3 tests/test_trim.py"),
-    ("revision-c-names", "python3 tests/test_revc_names.py"),
+    ("revision-c-patch-tools", "python3 tests/test_revc_patch.py"),
     ("sign-off-function", "signoff run signoff/etrk.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci-function"),
     ("revision-b-function", "make eco-rtl && signoff run signoff/etrk-eco.toml --only lock,design,bench --out build/signoff-ci-revb"),
     ("revision-c-model", "make revc-rtl && cd build/revc/src && python3 tests/test_model.py"),
