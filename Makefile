@@ -415,12 +415,16 @@ REVC_RTL = $(patsubst rtl/%,$(REVC_SOURCE)/rtl/%,$(RTL))
 REVC_CASES = +cases=$(REVC_SOURCE)/tests/cases
 REVC_EDITS = eco/revc_edits.txt
 
-.PHONY: held-copy-check revc revc-picture revc-equiv revc-edits-equiv revc-check-route revc-checks revc-idle-power revc-views
+.PHONY: held-copy-check revc revc-names revc-picture revc-equiv revc-edits-equiv revc-check-route revc-checks revc-idle-power revc-views
 
 $(REVC)/synth.hash: FORCE
 	$(MAKE) revc-rtl
 	$(MAKE) synth BUILD=$(REVC) RTL="$(REVC_RTL)"
 	$(call input_hash,$(REVC)/synth/etrk.v,)
+
+# the names of the patch's template, found on revision B's netlist
+revc-names:
+	python3 scripts/revc_names.py --netlist $(ECO)/6_final.v --def $(ECO)/6_final.def --template eco/revc_edits.in --out $(REVC_EDITS)
 
 $(REVC)/metal_edits.txt: $(REVC_EDITS) $(ECO)/6_final.odb scripts/eco_spares.py $(KIT_VIEWS)
 	@mkdir -p $(REVC)

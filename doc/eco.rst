@@ -359,13 +359,20 @@ The stage (``make revc``) runs in these steps:
 1. The patched copy is synthesized, and its netlist is ``files.synth`` of
    ``signoff/etrk-revc.toml``, so that equivalence is proved against
    revision C's RTL.
-2. The functional patch is written by hand on revision B's routed netlist,
-   as gates and connections (``eco/revc_edits.txt``, whose comments derive
-   each edit). ``scripts/eco_spares.py`` binds each new gate to a free spare
-   of its kind in the cluster nearest the cell it names, and writes the
-   metal edits: disconnects and connects only. A gate that the patch leaves
-   dead would keep its place with its inputs moved to the nearest tie cell's
-   low output. The patch of revision B's release base:
+2. The functional patch is written by hand as gates and connections on
+   revision B's routed netlist. The template ``eco/revc_edits.in``, whose
+   comments derive each edit, names each cell of revision B by its role, and
+   ``make revc-names`` writes ``eco/revc_edits.txt`` with the names that
+   ``scripts/revc_names.py`` finds: each role is a gate that reads given
+   registers, traced through buffers, and a role with no gate or more than
+   one stops it (the cell places come from revision B's DEF).
+   ``scripts/eco_spares.py`` binds each new gate to a free
+   spare of its kind in the cluster nearest the cell it names, and writes
+   the metal edits: disconnects and connects only. A gate that the patch
+   leaves dead would keep its place with its inputs moved to the nearest tie
+   cell's low output. ``make revc-edits-equiv`` applies the metal edits to
+   revision B's netlist and proves the result equal to revision C's RTL
+   before any route. The patch:
 
    .. list-table::
       :header-rows: 1
@@ -374,27 +381,27 @@ The stage (``make revc``) runs in these steps:
         - Edit
         - Spares
       * - Extension correlator
-        - The compare's NAND ``eco_61`` takes ``symbol[6]`` on the input that
-          had ``symbol[7]``; its other input has ``symbol[6]`` already.
+        - The compare's NAND takes ``symbol[6]`` on the input that had
+          ``symbol[7]``; another of its inputs has ``symbol[6]`` already.
         - none
       * - Sequencer
-        - Bits 4 and 5 take the next lower length bit (``eco_279``,
-          ``eco_285``). The span's low bit at bit 6 is an XOR of
-          ``owner_length[0]`` and ``~b`` (``b = pilots & owner_length[3]``),
-          and the increment's carry into bit 7 is ``owner_length[0] | b``,
-          built by the NANDs ``_100773_`` and ``_100781_`` and the inverter
-          ``eco_290`` beside the adder and entering the full adder
-          ``eco_273`` on its carry input. Those NANDs and ``_101201_`` (a
-          second ``~b``) held three length registers; that part moves to
-          three spare NANDs, which take ``~opening`` from a spare inverter
-          on the four-pin net of the register ``opening`` rather than from
-          the 42-pin net ``_010850_``.
-        - five (three ``nand2_1``, one ``inv_1``, one ``xor2_1``)
+        - Bits 4 and 5 take the next lower length bit. The span's low bit at
+          bit 6 is an XOR of ``owner_length[0]`` and ``~b`` (``b = pilots &
+          owner_length[3]``), and the increment's carry into bit 7,
+          ``owner_length[0] | b``, enters bit 7's full adder on its carry
+          input. The carry starts the adder's longest path, so ``~b`` and
+          the carry are made by two NANDs of revision B beside the adder,
+          and a third gives ``~b`` for the XOR. These are the three NANDs
+          nearest the adder that hold a register (``nand(enable,
+          register)`` into the register's o21ai), and that part of each
+          moves to a spare NAND.
+        - four (three ``nand2_1``, one ``xor2_1``)
       * - AHB-Lite slave
-        - Bit 0 of the read data becomes ``~eco_240 | (group & ~(haddr[2] &
-          stage1))``: ``eco_247`` takes the synchronizer's stage in place of
-          the address group, one spare NAND joins the group, and both OR
-          inputs of ``eco_249`` take it.
+        - Bit 0 of the read data becomes ``~rest | (group & ~(haddr[2] &
+          stage1))``: the NAND that selects address 0x004 takes the
+          synchronizer's stage in place of the address group, one spare NAND
+          joins the group, and both OR inputs of the gate before
+          ``hrdata[0]`` take it.
         - one ``nand2_1``
 
 3. In a session read from revision B's database the edits are applied and
@@ -481,7 +488,9 @@ Open
 - The free way moves some 1,400 nets of revision B, and one rerouted net of
   the base is enough to change its outcome (0 markers on run 32's revision
   B, 5 on run 35's); the stage repeats exactly on the same inputs.
-- Revision C's patch names cells and nets of revision B's routed netlist on
-  the release 1.2 base; a new base or a new ECO of revision B renames them,
-  and the patch has to be written again (the stage stops on a missing
-  name). Its equivalence check is the proof that the patch is right.
+- ``eco/revc_edits.txt`` holds the names of one revision B. A new base or a
+  new ECO of revision B renames its cells, and ``make revc-names`` must be
+  run again (the stage stops on a missing name). A revision B whose ECO
+  builds these bits from other gates stops the search at the role that
+  differs, and the template must then be derived again. The equivalence
+  check is the proof that the patch is right.

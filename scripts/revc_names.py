@@ -4,12 +4,17 @@ rewires, by their structure around named registers rather than by name.
 
 Every net is traced back through buffers to its root, so a gate is known by
 the registers it reads. Each role is printed as "role name" and a role that
-has no cell, or more than one, is an error naming the role.
+has no cell, or more than one, is an error naming the role. Given a template
+of the patch, with a role in braces in place of each name, the patch is
+written out.
 """
 import argparse
 import re
 import sys
 from collections import defaultdict
+
+sys.path.insert(0, __file__.rsplit("/", 1)[0])
+from eco_spares import read_places  # noqa: E402
 
 OUTPUTS = {"X", "Y", "Q", "Q_N", "SUM", "COUT", "HI", "LO", "GCLK"}
 BUFFER = re.compile(r"sky130_fd_sc_hd__(buf|clkbuf|dlygate\w*|dlymetal\w*)_\d+$")
@@ -133,14 +138,53 @@ def sequencer(netlist, report):
     report("adder_bit6_pin", pin)
     report("length0_inverter", inverter)
     report("length0_inverter_out", netlist.output(inverter))
+    report("length0_inverter_in", netlist.inputs(inverter)["A"])
 
     # bit 7 adds owner_length[0] and owner_length[1] to peak_s0[7]
     adder7 = one("adder_bit7", [name for name, _ in netlist.readers(peak[7]) if netlist.master(name).startswith("fa_")
                                 and {length[0], length[1]} <= set(netlist.roots(name).values())])
     report("adder_bit7", adder7)
-    report("adder_bit7_length0_pin", pin_of(netlist, adder7, length[0]))
-    report("adder_bit7_length1_pin", pin_of(netlist, adder7, length[1]))
-    report("adder_bit7_peak_pin", pin_of(netlist, adder7, peak[7]))
+    length0_pin = pin_of(netlist, adder7, length[0])
+    if length0_pin == "CIN":
+        sys.exit(f"revc_names: adder_bit7: {adder7} has owner_length[0] on its carry input")
+    report("adder_bit7_length0_pin", length0_pin)
+    report("adder_bit7_carry_in_net", netlist.inputs(adder7)["CIN"])
+
+
+def holds(netlist, places, adder, report):
+    """Three NANDs beside the adder whose function can move to spares: each
+    holds a register, nand(enable, register) into the B1 input of the o21ai
+    that loads it, with the enable on A1 or A2, a path of ample slack."""
+    found = []
+    for name, (master, pins) in netlist.insts.items():
+        if not master.startswith("sky130_fd_sc_hd__nand2_") or name.startswith("spare_") or name not in places:
+            continue
+        out = netlist.output(name)
+        if len(netlist.loads[out]) != 1:
+            continue
+        load, pin = netlist.loads[out][0]
+        if pin != "B1" or not netlist.master(load).startswith("o21ai"):
+            continue
+        inputs = netlist.inputs(name)
+        enables = [each for each in ("A", "B") if inputs[each] in (netlist.inputs(load)["A1"], netlist.inputs(load)["A2"])]
+        if len(enables) != 1:
+            continue
+        loaded = [reader for reader, _ in netlist.loads[netlist.output(load)]]
+        if not any("$_" in reader for reader in loaded):
+            continue
+        data = "B" if enables[0] == "A" else "A"
+        distance = abs(places[name][0] - places[adder][0]) + abs(places[name][1] - places[adder][1])
+        found.append((distance, name, load, inputs[enables[0]], inputs[data]))
+    found.sort()
+    if len(found) < 3:
+        sys.exit(f"revc_names: hold gates: {len(found)} beside {adder}")
+    for role, (distance, name, load, enable, data) in zip(("hold_a", "hold_b", "hold_c"), found):
+        report(role, name)
+        report(f"{role}_out", netlist.output(name))
+        report(f"{role}_load", load)
+        report(f"{role}_enable", enable)
+        report(f"{role}_data", data)
+        report(f"{role}_distance", f"{distance:.0f}")
 
 
 def host(netlist, report):
@@ -160,8 +204,9 @@ def host(netlist, report):
         sys.exit(f"revc_names: status_select: {nand} is {netlist.master(nand)}, not nand2")
     report("status_select", nand)
     report("status_select_out", select)
-    # a select that other read data bits share cannot take another input
-    report("status_select_shared", "yes" if set(netlist.loads[select]) != {(gate, select_pin)} else "no")
+    # the select's NAND takes another input, so no other gate may read it
+    if set(netlist.loads[select]) != {(gate, select_pin)}:
+        sys.exit(f"revc_names: status_select: {select} is read by other gates than {gate}")
     group_pin = one("status_select group pin", [pin for pin, net in netlist.roots(nand).items() if net != "haddr[2]"])
     report("status_select_group_pin", group_pin)
     report("group", netlist.inputs(nand)[group_pin])
@@ -171,15 +216,40 @@ def host(netlist, report):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True, help="revision B's routed netlist")
+    parser.add_argument("--def", dest="def_file", required=True, help="revision B's routed DEF, for the cell places")
+    parser.add_argument("--template", help="the patch with a role in braces in place of each name")
+    parser.add_argument("--out", help="the patch with the names filled in")
     args = parser.parse_args()
+    if bool(args.template) != bool(args.out):
+        sys.exit("revc_names: --template and --out go together")
     netlist = Netlist(args.netlist)
 
+    roles = {}
+
     def report(role, name):
+        roles[role] = name
         print(f"{role} {name}")
 
     extension(netlist, report)
     sequencer(netlist, report)
+    holds(netlist, read_places(args.def_file), roles["adder_bit7"], report)
     host(netlist, report)
+
+    if args.template:
+        text = open(args.template).read()
+        unknown = sorted(set(re.findall(r"\{(\w+)\}", text)) - set(roles))
+        if unknown:
+            sys.exit("revc_names: the template names no role " + ", ".join(unknown))
+        # a connection that a pin of revision B already has is left out
+        lines = []
+        for line in re.sub(r"\{(\w+)\}", lambda match: roles[match.group(1)], text).splitlines(True):
+            words = line.split()
+            if len(words) == 4 and words[0] == "connect" and words[1] in netlist.insts:
+                if netlist.insts[words[1]][1].get(words[2]) == words[3]:
+                    continue
+            lines.append(line)
+        with open(args.out, "w") as handle:
+            handle.write("".join(lines))
 
 
 if __name__ == "__main__":

@@ -56,6 +56,47 @@ module etrk (clk,
     .COUT(\u_sequencer.eco_274_net ),
     .SUM(\u_sequencer.eco_275_net ));
 
+ sky130_fd_sc_hd__nand2_1 _000021_ (.A(_000030_),
+    .B(\u_sequencer.owner_length[1] ),
+    .Y(_000022_));
+ sky130_fd_sc_hd__o21ai_0 _000023_ (.A1(_000030_),
+    .A2(_000031_),
+    .B1(_000022_),
+    .Y(_000024_));
+ sky130_fd_sc_hd__sdfrtp_1 \u_sequencer.owner_length[1]$_DFFE_PP0P_  (.CLK(clk),
+    .D(_000024_),
+    .Q(\u_sequencer.owner_length[1] ));
+ sky130_fd_sc_hd__nand2_1 _000041_ (.A(_000030_),
+    .B(\u_sequencer.owner_length[2] ),
+    .Y(_000042_));
+ sky130_fd_sc_hd__o21ai_0 _000043_ (.A1(_000030_),
+    .A2(_000051_),
+    .B1(_000042_),
+    .Y(_000044_));
+ sky130_fd_sc_hd__sdfrtp_1 \u_sequencer.owner_length[2]$_DFFE_PP0P_  (.CLK(clk),
+    .D(_000044_),
+    .Q(\u_sequencer.owner_length[2] ));
+ sky130_fd_sc_hd__nand2_1 _000061_ (.A(_000030_),
+    .B(\u_sequencer.owner_end[4] ),
+    .Y(_000062_));
+ sky130_fd_sc_hd__o21ai_0 _000063_ (.A1(_000030_),
+    .A2(_000071_),
+    .B1(_000062_),
+    .Y(_000064_));
+ sky130_fd_sc_hd__sdfrtp_1 \u_sequencer.owner_end[4]$_DFFE_PP0P_  (.CLK(clk),
+    .D(_000064_),
+    .Q(\u_sequencer.owner_end[4] ));
+ sky130_fd_sc_hd__nand2_1 _000081_ (.A(_000030_),
+    .B(\u_sequencer.owner_end[5] ),
+    .Y(_000082_));
+ sky130_fd_sc_hd__o21ai_0 _000083_ (.A1(_000030_),
+    .A2(_000091_),
+    .B1(_000082_),
+    .Y(_000084_));
+ sky130_fd_sc_hd__sdfrtp_1 \u_sequencer.owner_end[5]$_DFFE_PP0P_  (.CLK(clk),
+    .D(_000084_),
+    .Q(\u_sequencer.owner_end[5] ));
+
  sky130_fd_sc_hd__buf_4 input2 (.A(haddr[2]),
     .X(net27));
  sky130_fd_sc_hd__and2_1 \u_host.eco_245  (.A(\u_host.eco_244_net ),
