@@ -426,8 +426,13 @@ $(REVC)/synth.hash: FORCE
 revc-names:
 	python3 scripts/revc_names.py --netlist $(ECO)/6_final.v --def $(ECO)/6_final.def --template eco/revc_edits.in --out $(REVC_EDITS)
 
-$(REVC)/metal_edits.txt: $(REVC_EDITS) $(ECO)/6_final.odb scripts/eco_spares.py $(KIT_VIEWS)
+# A committed patch with the names of another revision B could still find
+# every name, on other cells, so the names are found again and compared first.
+$(REVC)/metal_edits.txt: $(REVC_EDITS) eco/revc_edits.in scripts/revc_names.py $(ECO)/6_final.odb scripts/eco_spares.py $(KIT_VIEWS)
 	@mkdir -p $(REVC)
+	python3 scripts/revc_names.py --netlist $(ECO)/6_final.v --def $(ECO)/6_final.def --template eco/revc_edits.in \
+	  --out $(REVC)/revc_edits.txt > $(REVC)/revc_names.txt
+	cmp -s $(REVC)/revc_edits.txt $(REVC_EDITS) || { echo "$(REVC_EDITS) does not hold the names of $(ECO)/6_final.v: make revc-names"; exit 1; }
 	python3 scripts/eco_spares.py --edits $(REVC_EDITS) --base $(ECO)/6_final.v --base-def $(ECO)/6_final.def \
 	  $(foreach lib,$(ECO_LIBS),--lib $(lib)) --out $@ --report $(REVC)/spares_used.txt
 

@@ -365,7 +365,10 @@ The stage (``make revc``) runs in these steps:
    ``make revc-names`` writes ``eco/revc_edits.txt`` with the names that
    ``scripts/revc_names.py`` finds: each role is a gate that reads given
    registers, traced through buffers, and a role with no gate or more than
-   one stops it (the cell places come from revision B's DEF).
+   one stops it (the cell places come from revision B's DEF). The stage
+   finds the names again first and stops if ``eco/revc_edits.txt`` differs,
+   since a patch with the names of another revision B can find every name
+   on other cells.
    ``scripts/eco_spares.py`` binds each new gate to a free
    spare of its kind in the cluster nearest the cell it names, and writes
    the metal edits: disconnects and connects only. A gate that the patch
