@@ -368,8 +368,7 @@ The stage (``make revc``) runs in these steps:
    one stops it (the cell places come from revision B's DEF). The stage
    finds the names again first and stops if ``eco/revc_edits.txt`` differs,
    since a patch with the names of another revision B can find every name
-   on other cells.
-   ``scripts/eco_spares.py`` binds each new gate to a free
+   on other cells. ``scripts/eco_spares.py`` binds each new gate to a free
    spare of its kind in the cluster nearest the cell it names, and writes
    the metal edits: disconnects and connects only. A gate that the patch
    leaves dead would keep its place with its inputs moved to the nearest tie
@@ -493,7 +492,10 @@ Open
   B, 5 on run 35's); the stage repeats exactly on the same inputs.
 - ``eco/revc_edits.txt`` holds the names of one revision B. A new base or a
   new ECO of revision B renames its cells, and ``make revc-names`` must be
-  run again (the stage stops on a missing name). A revision B whose ECO
+  run again (the stage stops when the names differ). A revision B whose ECO
   builds these bits from other gates stops the search at the role that
   differs, and the template must then be derived again. The equivalence
   check is the proof that the patch is right.
+- The three hold NANDs are taken by their distance from the adder alone.
+  Their slack, and that of the paths that the spares lengthen, is first
+  seen in step 3, which stops the stage below +0.087 ns.
