@@ -415,15 +415,24 @@ REVC_RTL = $(patsubst rtl/%,$(REVC_SOURCE)/rtl/%,$(RTL))
 REVC_CASES = +cases=$(REVC_SOURCE)/tests/cases
 REVC_EDITS = eco/revc_edits.txt
 
-.PHONY: held-copy-check revc revc-picture revc-equiv revc-check-route revc-checks revc-idle-power revc-views
+.PHONY: held-copy-check revc revc-names revc-picture revc-equiv revc-edits-equiv revc-check-route revc-checks revc-idle-power revc-views
 
 $(REVC)/synth.hash: FORCE
 	$(MAKE) revc-rtl
 	$(MAKE) synth BUILD=$(REVC) RTL="$(REVC_RTL)"
 	$(call input_hash,$(REVC)/synth/etrk.v,)
 
-$(REVC)/metal_edits.txt: $(REVC_EDITS) $(ECO)/6_final.odb scripts/eco_spares.py $(KIT_VIEWS)
+# the names of the patch's template, found on revision B's netlist
+revc-names:
+	python3 scripts/revc_names.py --netlist $(ECO)/6_final.v --def $(ECO)/6_final.def --template eco/revc_edits.in --out $(REVC_EDITS)
+
+# A committed patch with the names of another revision B could still find
+# every name, on other cells, so the names are found again and compared first.
+$(REVC)/metal_edits.txt: $(REVC_EDITS) eco/revc_edits.in scripts/revc_names.py $(ECO)/6_final.odb scripts/eco_spares.py $(KIT_VIEWS)
 	@mkdir -p $(REVC)
+	python3 scripts/revc_names.py --netlist $(ECO)/6_final.v --def $(ECO)/6_final.def --template eco/revc_edits.in \
+	  --out $(REVC)/revc_edits.txt > $(REVC)/revc_names.txt
+	cmp -s $(REVC)/revc_edits.txt $(REVC_EDITS) || { echo "$(REVC_EDITS) does not hold the names of $(ECO)/6_final.v: make revc-names"; exit 1; }
 	python3 scripts/eco_spares.py --edits $(REVC_EDITS) --base $(ECO)/6_final.v --base-def $(ECO)/6_final.def \
 	  $(foreach lib,$(ECO_LIBS),--lib $(lib)) --out $@ --report $(REVC)/spares_used.txt
 
@@ -455,6 +464,11 @@ revc-picture: $(REVC)/6_final.odb scripts/metal_picture.py
 
 revc-equiv: $(REVC)/6_final.odb
 	$(MAKE) equiv-final BUILD=$(REVC) RTL="$(REVC_RTL)" EQUIV_FINAL_NETLIST=$(REVC)/6_final.v
+
+# the metal edits on revision B's netlist, before any route
+revc-edits-equiv: $(REVC)/synth.hash $(REVC)/metal_edits.txt scripts/apply_metal_edits.py
+	python3 scripts/apply_metal_edits.py --netlist $(ECO)/6_final.v --edits $(REVC)/metal_edits.txt --out $(REVC)/edited.v
+	$(MAKE) equiv-final BUILD=$(REVC) RTL="$(REVC_RTL)" EQUIV_FINAL_NETLIST=$(REVC)/edited.v EQUIV_DIR=$(REVC)/equiv_edits
 
 revc-check-route: $(REVC)/6_final.odb
 	rm -rf $(REVC)/route_checks
