@@ -211,14 +211,6 @@ one-cycle loop, a 24-bit add with a clear mux. The sample, the lane phase and
 the replica pass through the same register stages along the bank. A lag whose
 first symbol meets a sample of another burst is cut and gives no result.
 
-Samples and replica symbols carry the two-bit epoch of their burst, which the
-sequencer assigns at the claim. A claim takes an epoch that neither the owner
-of the sample stream nor any window claimed and not yet opened or cut holds.
-At 20 lanes at most three are held, because claims are at least 32 samples
-apart and a window opens or is cut within 4N samples. The epochs of the last
-two openings therefore differ, and the lag-sum unit and the sequencer find the
-burst of a result among those two by its epoch.
-
 A result chain carries each finished lag to the bank's tail, one register a
 lane. A lane puts its result on the chain at the end of the sample period in
 which the lag finished, so results reach the tail in lag order and never meet.
@@ -805,8 +797,8 @@ while ``test_mode`` is set.
      - an entry between allocation and start, a prediction or update
        request, an opening, cut or bank drop
    * -
-     - claim results (feed end, epochs, held epochs, claimed banks)
-     - claim, opening, cut of a claimed burst
+     - claim results (feed end, epochs, claimed banks)
+     - claim, cut of a claimed burst
    * -
      - preamble feed and its delay line to the lanes
      - claim, feed active, symbols in the delay line
