@@ -78,7 +78,7 @@
       "+test=workload",
       "+test=combining",
       "+test=drops",
-      "+test=host_race,slot_overwrite",
+      "+test=host_race,cut_claim,slot_overwrite",
       "+test=backpressure",
       "+test=reset_tracker",
       "+test=reset_host",
@@ -86,7 +86,7 @@
       "+test=same_slot",
       "+test=workload +jitter=1",
       "+test=drops +jitter=1",
-      "+test=cut_claim,open_chain,context_drop,host_reset_edges,host_reset_read"
+      "+test=open_chain,context_drop,host_reset_edges,host_reset_read"
     ]
   },
   "spec": "doc/spec.rst",

@@ -9,9 +9,9 @@ diff -ruN base/design.json edit/design.json
 +      "+test=revb_workload",
        "+test=combining",
 -      "+test=drops",
--      "+test=host_race,slot_overwrite",
+-      "+test=host_race,cut_claim,slot_overwrite",
 +      "+test=revb_drops",
-+      "+test=revb_host_race,slot_overwrite",
++      "+test=revb_host_race,cut_claim,slot_overwrite",
        "+test=backpressure",
 -      "+test=reset_tracker",
 +      "+test=revb_reset_tracker",
@@ -20,8 +20,8 @@ diff -ruN base/design.json edit/design.json
        "+test=same_slot",
 -      "+test=workload +jitter=1",
 -      "+test=drops +jitter=1",
--      "+test=cut_claim,open_chain,context_drop,host_reset_edges,host_reset_read"
-+      "+test=revb_edges,cut_claim,open_chain,context_drop,host_reset_edges,host_reset_read",
+-      "+test=open_chain,context_drop,host_reset_edges,host_reset_read"
++      "+test=revb_edges,open_chain,context_drop,host_reset_edges,host_reset_read",
 +      "+test=revb_workload +jitter=1",
 +      "+test=revb_drops +jitter=1"
      ]
@@ -165,7 +165,7 @@ diff -ruN base/rtl/etrk_sequencer.sv edit/rtl/etrk_sequencer.sv
    assign incoming_context_bad = 32'(incoming[43:40]) >= CONTEXTS;
  
    always_ff @(posedge clk or negedge rst_n) begin
-@@ -280,6 +282,7 @@
+@@ -278,6 +280,7 @@
    logic        owner_refined_valid;
    logic        owner_switched;
    logic [3:0]  owner_length;
@@ -173,7 +173,7 @@ diff -ruN base/rtl/etrk_sequencer.sv edit/rtl/etrk_sequencer.sv
    logic [23:0] switch_lead;
    logic        open_reached;
    logic        open_clear;
-@@ -487,6 +490,7 @@
+@@ -476,6 +479,7 @@
  
    // the early sample of a peak on the first uncut lag precedes the opening
    assign extend_early_blank = extension_first_lag;
@@ -181,7 +181,7 @@ diff -ruN base/rtl/etrk_sequencer.sv edit/rtl/etrk_sequencer.sv
  
    // update stage
    logic [2:0]  update_index;
-@@ -545,7 +549,7 @@
+@@ -534,7 +538,7 @@
    // descriptor fields, each entry clocked only when a descriptor is written into it
    for (genvar index = 0; index < 8; index++) begin : g_entry
      logic        clk_entry;
@@ -190,7 +190,7 @@ diff -ruN base/rtl/etrk_sequencer.sv edit/rtl/etrk_sequencer.sv
  
      etrk_clock_gate u_gate (
        .clk         (clk),
-@@ -558,10 +562,11 @@
+@@ -547,10 +551,11 @@
        if (!rst_n) begin
          stored <= '0;
        end else begin
@@ -203,7 +203,7 @@ diff -ruN base/rtl/etrk_sequencer.sv edit/rtl/etrk_sequencer.sv
      assign entry_carrier[index] = stored[61:46];
      assign entry_last[index] = stored[45];
      assign entry_first[index] = stored[44];
-@@ -994,6 +999,7 @@
+@@ -961,6 +966,7 @@
        owner_refined_valid <= 1'b0;
        owner_switched <= 1'b0;
        owner_length <= '0;
@@ -211,7 +211,7 @@ diff -ruN base/rtl/etrk_sequencer.sv edit/rtl/etrk_sequencer.sv
        record_index[0] <= '0;
        record_index[1] <= '0;
        record_window[0] <= '0;
-@@ -1008,7 +1014,7 @@
+@@ -974,7 +980,7 @@
        end
  
        if (peak_taken & peak_of_owner) begin
@@ -220,14 +220,14 @@ diff -ruN base/rtl/etrk_sequencer.sv edit/rtl/etrk_sequencer.sv
          owner_refined_valid <= 1'b1;
        end
  
-@@ -1021,6 +1027,7 @@
+@@ -987,6 +993,7 @@
          owner_refined_valid <= 1'b0;
          owner_switched <= 1'b0;
          owner_length <= entry_length[open_entry];
 +        owner_pilots <= entry_pilots[open_entry];
-         record_index[record_next] <= open_entry;
-         record_window[record_next] <= open_window;
-         record_cut[record_next] <= open_offset[6:0];
+         record_index[window_epoch[open_entry[1:0]][0]] <= open_entry;
+         record_window[window_epoch[open_entry[1:0]][0]] <= open_window;
+         record_cut[window_epoch[open_entry[1:0]][0]] <= open_offset[6:0];
 diff -ruN base/tb/etrk_tb.sv edit/tb/etrk_tb.sv
 --- base/tb/etrk_tb.sv
 +++ edit/tb/etrk_tb.sv
