@@ -499,3 +499,11 @@ Open
 - The three hold NANDs are taken by their distance from the adder alone.
   Their slack, and that of the paths that the spares lengthen, is first
   seen in step 3, which stops the stage below +0.087 ns.
+- On the base with the port mends (run 51, record
+  ``runs/019-port-mends.rst``) revision B's ECO adds 270 cells and moves
+  none, 20 over its limit of 250; setup is +0.243 ns at ss and hold +0.096 ns
+  at ff. Its whole sign-off was not run. On that revision B the template's
+  role ``compare`` (the gate of the pilot counter's compare) has no
+  candidate, so ``make revc`` stops at the names, and ``eco/revc_edits.txt``
+  holds the names of a trial revision B made from the RTL with all six
+  mends.

@@ -222,8 +222,14 @@ end-of-case checks, as when it runs alone, and is followed by a line
 ``case NAME: PASS`` (or ``FAIL``). The run passes only when every case
 passes. The design's memories keep their contents through a reset, so a case
 must not depend on what an earlier case left in them. The sign-off runs
-``cut_claim``, ``open_chain``, ``context_drop``, ``host_reset_edges``,
-``host_reset_read`` and ``slot_overwrite`` as one such run.
+``open_chain``, ``context_drop``, ``host_reset_edges`` and
+``host_reset_read`` as one such run, and ``host_race``, ``cut_claim`` and
+``slot_overwrite`` as another. ``cut_claim`` and ``slot_overwrite`` fail on
+the design as it stands: the mends of the two faults they show are the
+unapplied patches ``patches/lane_epochs.patch`` and
+``patches/kept_predictions.patch``, and the run is a listed miss in
+``signoff/pending``. The coverage and mutant checks need every run to pass,
+so they stand open with it.
 
 The start of every run also covers R5 (writes during the tracker reset end
 with ERROR, an access in the first cycle after it completes OKAY).

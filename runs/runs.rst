@@ -401,3 +401,159 @@ cells without taps, fill and decap. Area is the die.
      - 5 router shorts, 47 antenna violations
      - 5.05
      - ``018-revision-c-trim.rst``
+   * - 40
+     - 95ba4bc
+     - 20
+     - revision A rebuilt on a new machine (RTL of ec10b4b): the figures of run 31
+     - 87,458 synthesized
+     - +0.120
+     - 0.00
+     - +0.093
+     - cleared
+     - 0
+     - 5.05
+     - ``019-port-mends.rst``
+   * - 41
+     - 95ba4bc
+     - 20
+     - revision B on run 40
+     - 224 added
+     - +0.127
+     - 0.00
+     - +0.093
+     - cleared
+     - 0
+     - 5.05
+     - ``019-port-mends.rst``
+   * - 42
+     - 124c90b
+     - 20
+     - six port mends, prediction table with slot tags, before the cut mend
+     - 91,070 synthesized
+     - +0.123
+     - 0.00
+     - +0.095
+     - cleared
+     - 2 wiring faults
+     - 5.05
+     - ``019-port-mends.rst``
+   * - 43
+     - 2bbb270
+     - 20
+     - run 42 with the cut mend; synthesis kept its medium-effort build, band 1 177.6 um
+     - 95,623 synthesized
+     - not reached
+     - 
+     - 
+     - 938 nets on 668 tracks
+     - not routed
+     - 5.05
+     - ``019-port-mends.rst``
+   * - 44
+     - bea93bd
+     - 20
+     - prediction table by entry behind eight clock gates
+     - 89,335 synthesized
+     - -4.255 at global route
+     - 
+     - 
+     - 16,207 after repair
+     - not routed
+     - 5.05
+     - ``019-port-mends.rst``
+   * - 45
+     - trial, not committed
+     - 20
+     - run 44 with the predictor in a region beside its memories
+     - 
+     - not reached
+     - 
+     - 
+     - 454% at the west end of band 1
+     - not routed
+     - 5.05
+     - ``019-port-mends.rst``
+   * - 46
+     - trial, not committed
+     - 20
+     - prediction table by entry with load multiplexers
+     - 95,363 synthesized
+     - not reached
+     - 
+     - 
+     - 1,302 nets on 975 tracks
+     - not routed
+     - 5.05
+     - ``019-port-mends.rst``
+   * - 47
+     - trial, not committed
+     - 20
+     - run 44 with routability-driven global placement
+     - 89,335 synthesized
+     - not reached
+     - 
+     - 
+     - as run 44
+     - not routed
+     - 5.05
+     - ``019-port-mends.rst``
+   * - 48
+     - trial, not committed
+     - 20
+     - faults 1 to 5, two closure rounds
+     - 87,818 synthesized
+     - -1.140
+     - -12.17
+     - +0.090
+     - 11,677 after repair, cleared
+     - not counted
+     - 5.05
+     - ``019-port-mends.rst``
+   * - 49
+     - 03c4dc3
+     - 20
+     - run 48 with four closure rounds
+     - 87,818 synthesized
+     - -0.369
+     - -1.45
+     - +0.091
+     - as run 48
+     - 451 router violations, 12 wiring faults, 88 antenna violations
+     - 5.05
+     - ``019-port-mends.rst``
+   * - 50
+     - trial, not committed
+     - 20
+     - faults 4 and 5 alone (medium-effort build, band 1 177.6 um)
+     - 92,377 synthesized
+     - not reached
+     - 
+     - 
+     - 12,138 after repair
+     - stopped
+     - 5.05
+     - ``019-port-mends.rst``
+   * - 51
+     - 0365208
+     - 20
+     - faults 2 to 5: the layout of revision A with the port mends
+     - 87,783 synthesized
+     - +0.239
+     - 0.00
+     - +0.097
+     - 7,672 after repair, cleared
+     - 0 wiring faults
+     - 5.05
+     - ``019-port-mends.rst``
+   * - 52
+     - 0365208
+     - 20
+     - revision B on run 51
+     - 270 added
+     - +0.243
+     - 0.00
+     - +0.096
+     - cleared
+     - 0 wiring faults
+     - 5.05
+     - ``019-port-mends.rst``

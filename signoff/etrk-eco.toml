@@ -29,15 +29,15 @@ except = [
   "u_extend.pilot_format*",
   "u_sequencer.owner_pilots*",
   "u_sequencer.g_entry*.stored*62*",
-  "_073289_", "_078592_", "_080433_", "_080434_", "_080435_", "_080436_", "_080437_", "_080438_",
-  "_080455_", "_080456_", "_087295_", "_096314_", "_106949_", "_106950_", "_106951_", "_106952_",
-  "_106953_", "_106954_", "_113490_", "_113491_", "_113492_", "_115502_", "_115505_", "_115524_",
-  "_115578_", "_115579_", "_121094_", "_121095_", "_121096_", "_121097_", "_121098_", "_121099_",
-  "_121100_", "_121101_", "_121102_", "_121103_", "_121104_", "_121105_", "_121106_", "_121107_",
-  "_121108_", "_121109_", "_121110_", "_121111_", "_121112_", "_121113_", "_121114_", "_121115_",
-  "_121116_", "_121117_", "_121118_", "_121119_", "_121120_", "_121121_", "_121122_", "_121123_",
-  "_121124_", "_121125_", "_121126_", "_121127_", "_121128_", "_121129_", "_121130_", "_121131_",
-  "_121132_", "_121154_", "_124444_", "_124445_", "_130384_", "rebuffer12452",
+  "_076221_", "_076222_", "_076223_", "_076224_", "_076225_", "_076226_", "_076227_", "_077061_",
+  "_084356_", "_086202_", "_088001_", "_090778_", "_090779_", "_090780_", "_092974_", "_092981_",
+  "_093170_", "_110267_", "_123294_", "_123299_", "_123300_", "_123315_", "_138946_", "_138947_",
+  "_138948_", "_138990_", "_138991_", "_138992_", "_138993_", "_138994_", "_138995_", "_138996_",
+  "_138997_", "_138998_", "_138999_", "_139000_", "_139001_", "_139002_", "_139003_", "_139004_",
+  "_139005_", "_139006_", "_139007_", "_139027_", "_139047_", "_140191_", "_140193_", "_140194_",
+  "_140195_", "_140196_", "_140197_", "_140198_", "_140199_", "_140200_", "_140201_", "_140204_",
+  "_140206_", "_140207_", "_140208_", "_140209_", "_140210_", "_140332_", "_140471_", "_140472_",
+  "_140559_", "load_slew2023", "rebuffer11164", "rebuffer11165", "ANTENNA_272",
 ]
 reason = "the new flops join the clock leaves of the extension correlator, of the descriptor table entries and of the sequencer; the cells named one by one are the dead gates and the one repair buffer of the changed cones that the ECO removes (eco_cells.txt of the ECO stage lists them); no other start cell may move"
 

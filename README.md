@@ -296,8 +296,7 @@ Done:
   and hold +0.095 ns at ff in `make check-route` (clean), every region within
   its utilization limit with the spares counted; scan shift 16 of 16,
   four-state run, equivalence and idle power (4.899 of 60.296 mW, 8.1%;
-  release 1.1: 7.3%) on the same layout (run 30). The picture above is run
-  31 with each spare cell marked.
+  release 1.1: 7.3%) on the same layout (run 30).
 - Revision B on that base, rebuilt with an electrical round (run 35, commit
   `4031890`): run 32's ECO route had moved `net11320` from 830 um to 2,007
   um, which broke the sign-off's slew and load limits (run 34); the stage now
@@ -410,3 +409,4 @@ checks that Verilator is present, since the sign-off runs the testbench in it.
 | `signoff/` | sign-off configuration, locked limits, pending misses |
 | `doc/` | specification, interface, floorplan, integration, design review, verification, checks |
 | `runs/` | run table and records |
+| `patches/` | mends that pass the testbench and are not in the design, with the reason in `signoff/pending` |
