@@ -1,6 +1,6 @@
 # tools of the flow and how each step calls them; the Makefile names none of them
 SYNTH_THREADS ?= 4
-LAYOUT_THREADS ?= 8
+LAYOUT_THREADS ?= 7
 
 # synthesis at the slow corner, Tcl script in this folder
 SYNTHESIZE = gatesyn tools/synth.tcl
