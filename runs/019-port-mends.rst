@@ -75,6 +75,12 @@ when the cut was written. Revision C's ``revc_edges`` case ran the epochs out
 holds five cut windows between two resets, so revision A's bench sees the
 same fault (it failed on the faulty commit and passed with the mend).
 
+With all six mends (commit ``bea93bd``) the sign-off's design, bench,
+coverage and mutant checks passed (16 of 16 bench items, coverage 3 of 3,
+mutants 2 of 2), and so did revision B's and C's benches. With two of them
+left out, the run holding their cases fails, and the coverage and mutant
+checks, which need every run to pass, stand open with it.
+
 The size limit is now the planned 85,000 cells (the size check allows 1.5
 times that, 127,500). Synthesized counts: 87,458 (A), 87,553 (B) and 91,739
 (C) on ``ec10b4b``; 87,783 for revision A with the four mends (run 51).

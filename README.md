@@ -28,6 +28,21 @@ listed miss after three attempts. Its three recorded sign-offs (runs 37 to
 39 on commit `fca0b40`) are in [Release 1.2](#release-12); the release run
 from an empty build folder was not taken.
 
+**Port mends (commit `MAINSHA`, not released).** Six faults at the ports were
+found on legal input. Four are mended in the RTL (an opening behind an
+unclaimed burst came one sample late, a dropped first-of-group burst cleared
+its context out of descriptor order, an access in the first `hclk` cycles
+after `hresetn` rose was dropped, and a read abandoned in a host reset could
+answer the next read). Two mends pass the testbench but left the layout
+unroutable and stand as unapplied patches in `patches/` with their cases as
+listed misses: a window that claims its bank and is then cut still takes a
+lane epoch, and a host write to a slot in flight changes that burst's
+measurement. Revision A was laid out anew with the four mends (run 51),
+revision B made again by its ECO on it (run 52), and revision C was not
+rebuilt. See [Port mends](#port-mends).
+
+The picture is run 51, each spare cell marked.
+
 ![layout](doc/layout.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers
@@ -354,6 +369,54 @@ Open:
   and does not judge (the sign-off's electrical item judges them); the
   metal-only stage compares its own count with revision B's.
 - The release 1.1 items stay open as listed below.
+
+## Port mends
+
+Each fault has a case that fails on the RTL of `ec10b4b`; the record is
+[runs/019-port-mends.rst](runs/019-port-mends.rst). The testbench runs a
+comma-separated list of cases in one run, since the sign-off allows 12 runs.
+
+| Fault | Case | State |
+|---|---|---|
+| Opening one sample late behind a burst dropped at the same sample | `open_chain` | mended, passes |
+| Context cleared before an earlier burst of the context opens | `context_drop` | mended (specification, Lag-sum: the clear takes effect in descriptor order), passes |
+| Access at the first or second `hclk` edge after `hresetn` rises dropped | `host_reset_edges` | mended (the `hclk` flops take `hresetn` from the pin, timed as a bus input), passes |
+| Read abandoned in a host reset answers the next read | `host_reset_read` | mended, passes |
+| A cut window that claimed its bank makes two opened bursts share a lane epoch | `cut_claim` | `patches/lane_epochs.patch`, not applied; listed miss |
+| Measurement and update computed from a second read of the slot | `slot_overwrite` | `patches/kept_predictions.patch`, not applied; listed miss |
+
+Revision A with the four mends (run 51, `make route` on `0365208` with seven
+layout threads, the default now): 87,783
+synthesized cells, setup +0.239 ns at ss and hold +0.097 ns at ff in the
+route check (0 failing), scan shift 16 of 16 chains in 1,488 cycles, and
+the four-state run passes. Its whole sign-off (run 53, `--record`, on
+`f0e714a`):
+
+    VERDICTA
+
+SIGNOFFNOTES
+
+Revision B on it (run 52, `make eco` with eight layout threads): 270 cells
+added and 0 moved, 20 over the 250 that its goal allows (a pending row);
+setup +0.242 ns and hold +0.098 ns in its route check (0 failing, no slew or
+load violation), routed netlist EQUIVALENT to its RTL, scan shift 16 of 16
+chains in 1,493 cycles, four-state run passes. Its whole sign-off was not run in this state.
+Revision C's stage stops at the names of its patch on this revision B
+(`doc/eco.rst`, Open).
+
+Open:
+
+- The two unapplied mends. The table of kept predictions adds 704 flops
+  (about 25,000 um2) and the lane epochs change the sequencer; with either,
+  the band between macro rows A and B, 184.5 um high, overflowed in global
+  routing or ended with router violations (runs 42 to 49). Synthesis
+  sometimes keeps its medium-effort build, whose larger lanes move row B down
+  and leave band 1 177.6 um high (runs 43, 46 and 50); a floorplan that keeps
+  row B in place is the next step and was not tried.
+- The coverage and mutant checks stand open, since they need every bench run
+  to pass; with all six mends applied both passed (run record).
+- Revision B's whole sign-off, and revision C on the new base.
+- The release 1.2 items below stay open.
 
 ## Building and testing
 
