@@ -161,6 +161,32 @@ Layouts
      -
      - 270 cells added of the 250 allowed, 0 moved, +0.243 ns, hold +0.096 ns
 
+Run 51 was routed with seven layout threads; ``make route`` with seven
+threads in another build folder gave the same ``6_final.def`` byte for byte,
+and seven is now the default, so a clean checkout builds this layout again.
+
+Revision A's whole sign-off ran twice on run 51's layout with ``--record``:
+run 53 on ``f0e714a`` (33 minutes at ``-j 12``) and run 54 on ``c11b464``,
+after the pending list took the items that run 53 failed (the electrical
+item's repair buffers, the gate-level runs of the run with the two unmended
+cases, and the coverage and mutant checks, whose rows run 53 had read before
+they were added). Run 53::
+
+    SIGNOFF FAIL etrk (not signed off): 23 passed; failed: coverage, mutants, gatesim, electrical; open: bench, goals
+
+    fail slew/func/ss_100C_1v60: 5 pins over; worst load_slew17311/A 2.173 ns (at most 1.5)
+    fail capacitance/func/ss_100C_1v60: 2 pins over; worst load_slew17310/X 590.6 fF (at most 495.3)
+    fail clock_latency_ns: 5.5295 (at most 3)
+    fail clock_skew_ns: 1.4168 (at most 0.3)
+    fail clock_power_mw: 20.539 (at most 15)
+    fail power_mw: 155.9 (at most 150)
+    figures: setup_slack_ns=0.23923 hold_slack_ns=0.097851 synth_cells=87783
+
+DRC (3 of 3), LVS (12 of 12), routing, antenna, IR, equivalence, crossings
+and slack (45 of 45) passed. The register arrival spread, 1.42 ns against
+0.59 ns in release 1.2, is the clock tree of this placement and was not
+looked into.
+
 The predictor's table costs 704 flops. With scan flops the predictor grew
 from 53,897 to 89,895 um2 (78,883 um2 by entry behind gates), all of it in
 band 1, between the predictor's state memories and the sample buffers. The

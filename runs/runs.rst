@@ -557,3 +557,27 @@ cells without taps, fill and decap. Area is the die.
      - 0 wiring faults
      - 5.05
      - ``019-port-mends.rst``
+   * - 53
+     - f0e714a
+     - 20
+     - revision A's whole sign-off with --record on run 51: SIGNOFF FAIL on four items whose pending rows were written after it started
+     - 87,783 synthesized
+     - +0.239
+     - 0.00
+     - +0.098
+     - cleared
+     - 0 markers
+     - 5.05
+     - ``019-port-mends.rst``
+   * - 54
+     - c11b464
+     - 20
+     - revision A's whole sign-off with --record on run 51: SIGNOFF OPEN, 23 passed, open bench, coverage, mutants, gatesim, electrical, goals
+     - 87,783 synthesized
+     - +0.239
+     - 0.00
+     - +0.098
+     - cleared
+     - 0 markers
+     - 5.05
+     - ``019-port-mends.rst``

@@ -28,7 +28,7 @@ listed miss after three attempts. Its three recorded sign-offs (runs 37 to
 39 on commit `fca0b40`) are in [Release 1.2](#release-12); the release run
 from an empty build folder was not taken.
 
-**Port mends (commit `MAINSHA`, not released).** Six faults at the ports were
+**Port mends (not released; layout of run 51 from `0365208`, sign-off run 54 on `c11b464`).** Six faults at the ports were
 found on legal input. Four are mended in the RTL (an opening behind an
 unclaimed burst came one sample late, a dropped first-of-group burst cleared
 its context out of descriptor order, an access in the first `hclk` cycles
@@ -97,8 +97,9 @@ about 5,000 cells.
 
 ## Status
 
-The RTL is frozen (see the specification); its one change since the freeze,
-the ready port's next-state logic, is recorded in `runs/009-closure.rst`.
+The RTL is frozen (see the specification); its changes since the freeze are
+the ready port's next-state logic (`runs/009-closure.rst`) and four of the
+port mends ([Port mends](#port-mends), `runs/019-port-mends.rst`).
 Release 1.0 is signed off: `make signoff` on a clean checkout of `819e26c`
 beside the project (runs 18 and 19, record `runs/013-release.rst`) gave
 SIGNOFF PASS for `etrk` and `etrk-eco`, with the lock check passing, and the
@@ -389,12 +390,19 @@ Revision A with the four mends (run 51, `make route` on `0365208` with seven
 layout threads, the default now): 87,783
 synthesized cells, setup +0.239 ns at ss and hold +0.097 ns at ff in the
 route check (0 failing), scan shift 16 of 16 chains in 1,488 cycles, and
-the four-state run passes. Its whole sign-off (run 53, `--record`, on
-`f0e714a`):
+the four-state run passes. Its whole sign-off (run 54, `--record`, on
+`c11b464`, 31 minutes at `-j 12`):
 
-    VERDICTA
+    SIGNOFF OPEN etrk (not signed off): 23 passed; open: bench, coverage, mutants, gatesim, electrical, goals; not applicable: frozen, rebuilt, levels, faults, record
 
-SIGNOFFNOTES
+DRC, LVS, routing, antenna, IR drop, equivalence, crossings, the RTL match
+and slack at every mode and corner pass, with the lock compared. Open are
+the bench run with the two unmended cases, the coverage, mutant and
+gate-level checks that need that run to pass, five pins of the electrical
+item and the four 1.1 clock and power goals (5.53 ns mean insertion, 1.42
+ns spread, 20.5 mW, 155.9 mW). Run 53, on `f0e714a`, read the same layout
+before those pending rows were written and printed SIGNOFF FAIL on the same
+items. `make route` with seven threads gives run 51's DEF byte for byte.
 
 Revision B on it (run 52, `make eco` with eight layout threads): 270 cells
 added and 0 moved, 20 over the 250 that its goal allows (a pending row);
@@ -416,13 +424,29 @@ Open:
 - The coverage and mutant checks stand open, since they need every bench run
   to pass; with all six mends applied both passed (run record).
 - Revision B's whole sign-off, and revision C on the new base.
+- Revision A's electrical item: five pins of four repair buffers from the
+  fourth closure round break the slew and load limits at ss (2.173 ns,
+  590.6 fF); the closure has no round that routes such nets again alone, as
+  revision B's ECO stage does.
+- Weaknesses seen and left: bank and cut drops are now decided in the
+  sample period before their sample, so in a stalled stream a bank marked
+  ready after that decision and before the sample comes too late (the
+  interface calls a bank marked ready as its window opens order free); with
+  two bursts whose bank is not ready and two format-dropped entries ahead of
+  it, a burst accepted 190 samples ahead is dropped late, before and after
+  the mends, where the model measures it; a write that the register block
+  had taken when a host reset comes is still applied; in the lane-epoch
+  patch, a cut after a later claim restores the feed end from before that
+  claim. The contention bound in the specification's latency budget (158
+  cycles) is derived, and the pairs behind it were not simulated.
 - The release 1.2 items below stay open.
 
 ## Building and testing
 
 The test command is `make ci` (what `.ci/run` calls). It runs the model
 self-check, the atan2 table check, a check that the generated cases are
-current, the unit benches (`make unit`), the sign-off's lock, design, bench, coverage and mutant checks, the
+current, the unit benches (`make unit`), the trim and revision C patch
+tool checks, the sign-off's lock, design, bench, coverage and mutant checks, the
 sign-off's lock, design and bench checks of revision B on the patched copy, the
 flow at full size through detailed routing, the floorplan and scan check,
 the sign-off's early check on the placed layout, the route check, the
