@@ -37,7 +37,7 @@ except = [
   "_139005_", "_139006_", "_139007_", "_139027_", "_139047_", "_140191_", "_140193_", "_140194_",
   "_140195_", "_140196_", "_140197_", "_140198_", "_140199_", "_140200_", "_140201_", "_140204_",
   "_140206_", "_140207_", "_140208_", "_140209_", "_140210_", "_140332_", "_140471_", "_140472_",
-  "_140559_", "load_slew2023", "rebuffer11164", "rebuffer11165", "ANTENNA_272",
+  "_140559_", "load_slew2023", "rebuffer11164", "rebuffer11165",
 ]
 reason = "the new flops join the clock leaves of the extension correlator, of the descriptor table entries and of the sequencer; the cells named one by one are the dead gates and the one repair buffer of the changed cones that the ECO removes (eco_cells.txt of the ECO stage lists them); no other start cell may move"
 
