@@ -217,8 +217,12 @@ Not done
   (``eco/revc_edits.in``) whose names ``scripts/revc_names.py`` finds on
   revision B by structure; on run 52 the role ``compare`` (the pilot
   counter's compare gate) has no candidate, so ``make revc`` stops there.
-- Revision B's whole sign-off was not run, and its ECO added 270 cells, 20
-  more than the 250 that its frozen check allows.
+- Revision B's whole sign-off (run 55, on ``f8cfaa2``) failed on its frozen
+  list, which named an antenna diode that the ECO removes and that is no
+  start cell, and on the gate-level pending row, named for revision A's run;
+  both were mended after it and checked with ``--only frozen,gatesim``, and
+  the whole sign-off was not run again. Its ECO added 270 cells, 20 more
+  than its goal of 250 (a pending row).
 - The mends of faults 1 and 6 need room in band 1. A floorplan that keeps
   row B where the frozen outline put it, whatever the lanes' synthesis, is
   the first step, and was not tried.

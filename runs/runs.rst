@@ -581,3 +581,15 @@ cells without taps, fill and decap. Area is the die.
      - 0 markers
      - 5.05
      - ``019-port-mends.rst``
+   * - 55
+     - f8cfaa2
+     - 20
+     - revision B's whole sign-off with --record on run 52: SIGNOFF FAIL on its frozen list (an antenna diode the ECO removes) and the gate-level pending row's name, both mended after it; frozen 7 of 7 and gatesim open on its row in a rejudge
+     - 270 added
+     - +0.242
+     - 0.00
+     - +0.098
+     - cleared
+     - 0 markers
+     - 5.05
+     - ``019-port-mends.rst``

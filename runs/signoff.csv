@@ -18,20 +18,20 @@ etrk,wire_length_um,6.16905e+06
 etrk-eco,bench_latency_cycles,42
 etrk-eco,bench_lost_bursts,0
 etrk-eco,bench_msps,25.6
-etrk-eco,cell_area_um2,1.12876e+06
+etrk-eco,cell_area_um2,1.14325e+06
 etrk-eco,core_area_um2,5.01115e+06
 etrk-eco,die_area_um2,5.04702e+06
-etrk-eco,eco_cells,224
-etrk-eco,excepted_endpoints,15482
+etrk-eco,eco_cells,270
+etrk-eco,excepted_endpoints,15438
 etrk-eco,exceptions,16
-etrk-eco,hold_slack_ns,0.096088
+etrk-eco,hold_slack_ns,0.097473
 etrk-eco,max_delays_ns,9.5
 etrk-eco,period_ns,9.76562
-etrk-eco,power_mw,153.796
-etrk-eco,setup_slack_ns,0.128066
-etrk-eco,synth_cells,87553
-etrk-eco,timed_endpoints,91605
-etrk-eco,wire_length_um,5.94538e+06
+etrk-eco,power_mw,154.124
+etrk-eco,setup_slack_ns,0.243103
+etrk-eco,synth_cells,92665
+etrk-eco,timed_endpoints,91537
+etrk-eco,wire_length_um,6.20739e+06
 etrk-revc,bench_latency_cycles,42
 etrk-revc,bench_lost_bursts,0
 etrk-revc,bench_msps,25.6

@@ -408,7 +408,19 @@ Revision B on it (run 52, `make eco` with eight layout threads): 270 cells
 added and 0 moved, 20 over the 250 that its goal allows (a pending row);
 setup +0.242 ns and hold +0.098 ns in its route check (0 failing, no slew or
 load violation), routed netlist EQUIVALENT to its RTL, scan shift 16 of 16
-chains in 1,493 cycles, four-state run passes. Its whole sign-off was not run in this state.
+chains in 1,493 cycles, four-state run passes. Its whole sign-off (run 55, `--record`, on `f8cfaa2`,
+33 minutes at `-j 8`):
+
+    SIGNOFF FAIL etrk-eco (not signed off): 24 passed; failed: gatesim, frozen; open: bench, coverage, mutants, goals; not applicable: rebuilt, levels, faults, record
+
+DRC, LVS, electrical (19 of 19), slack, equivalence and routing pass; the
+goals open are the cell count (270 of 250) and the four clock and power
+goals (5.56 ns, 1.42 ns, 20.1 mW, 154.1 mW). Its two failures were in the
+configuration, not the layout: the frozen list named an antenna diode that
+the ECO removes, which is no start cell, and the gate-level pending row named
+revision A's run. Both were mended after it (`148bd0e`), and `signoff run
+signoff/etrk-eco.toml --only frozen,gatesim` then gave frozen 7 of 7 passed
+and gatesim open on that row alone; the whole sign-off was not run again.
 Revision C's stage stops at the names of its patch on this revision B
 (`doc/eco.rst`, Open).
 
@@ -423,7 +435,8 @@ Open:
   row B in place is the next step and was not tried.
 - The coverage and mutant checks stand open, since they need every bench run
   to pass; with all six mends applied both passed (run record).
-- Revision B's whole sign-off, and revision C on the new base.
+- Revision B's whole sign-off with the mended configuration, and revision C
+  on the new base.
 - Revision A's electrical item: five pins of four repair buffers from the
   fourth closure round break the slew and load limits at ss (2.173 ns,
   590.6 fF); the closure has no round that routes such nets again alone, as
