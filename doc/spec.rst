@@ -139,6 +139,13 @@ One NCO and one sample buffer serve one burst at a time.
   when sample W_B + 4N - 1 passes without an opening, and the bank claimed
   at W_B is freed.
 
+- The bound W_A + Lp_A - 1 is held with the claim that set it. Windows open
+  or are cut in the order of their claims, so when the last claim is cut no
+  other claim is pending and A is the burst that owns the sample stream (none
+  after a reset), whose window gives the bound again. The cut of an earlier
+  claim leaves the bound alone, because a later claim stands. A start is
+  decided at W_B, with every cut decided before W_B taken into account.
+
 - The host's ``CONTROL.ENABLE`` gates descriptor intake only. Bursts already
   accepted complete.
 
@@ -210,6 +217,14 @@ starts (clear) and ends its integration on its own. Each lag accumulates in a
 one-cycle loop, a 24-bit add with a clear mux. The sample, the lane phase and
 the replica pass through the same register stages along the bank. A lag whose
 first symbol meets a sample of another burst is cut and gives no result.
+
+Samples and replica symbols carry the two-bit epoch of their burst, which the
+sequencer assigns at the claim. A claim takes an epoch that neither the owner
+of the sample stream nor any window claimed and not yet opened or cut holds.
+At 20 lanes at most three are held, because claims are at least 32 samples
+apart and a window opens or is cut within 4N samples. The epochs of the last
+two openings therefore differ, and the lag-sum unit and the sequencer find the
+burst of a result among those two by its epoch.
 
 A result chain carries each finished lag to the bank's tail, one register a
 lane. A lane puts its result on the chain at the end of the sample period in
@@ -797,8 +812,8 @@ while ``test_mode`` is set.
      - an entry between allocation and start, a prediction or update
        request, an opening, cut or bank drop
    * -
-     - claim results (feed end, epochs, claimed banks)
-     - claim, cut of a claimed burst
+     - claim results (feed end, epochs, held epochs, claimed banks)
+     - claim, opening, cut of a claimed burst
    * -
      - preamble feed and its delay line to the lanes
      - claim, feed active, symbols in the delay line

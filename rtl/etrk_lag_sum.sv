@@ -34,19 +34,29 @@ module etrk_lag_sum #(
   // lands before a write of that burst to the same word.
   localparam int FILL_WAIT = 16;
 
-  // contexts of the two bursts in flight
+  // contexts of the two bursts in flight, loaded in turn; a result whose
+  // epoch is not the last load's belongs to the burst before
   logic [1:0][7:0] context_base;
   logic [1:0]      context_starts;
+  logic            context_last;
+  logic [1:0]      context_last_epoch;
+  logic            arrival_context;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       context_base <= '0;
       context_starts <= '0;
+      context_last <= 1'b1;
+      context_last_epoch <= '0;
     end else if (context_load) begin
-      context_base[context_epoch[0]] <= 8'(context_number) * 8'(N_LANES);
-      context_starts[context_epoch[0]] <= context_start;
+      context_base[~context_last] <= 8'(context_number) * 8'(N_LANES);
+      context_starts[~context_last] <= context_start;
+      context_last <= ~context_last;
+      context_last_epoch <= context_epoch;
     end
   end
+
+  assign arrival_context = (result_epoch == context_last_epoch) ? context_last : ~context_last;
 
   // bank and word of the arriving lag
   logic [1:0] arrival_bank;
@@ -69,7 +79,7 @@ module etrk_lag_sum #(
     end
   end
 
-  assign arrival_address = context_base[result_epoch[0]] + 8'(arrival_offset);
+  assign arrival_address = context_base[arrival_context] + 8'(arrival_offset);
 
   // input stage, held until its read is issued
   logic        input_fresh;
@@ -114,7 +124,7 @@ module etrk_lag_sum #(
       input_epoch <= result_epoch;
       input_bank <= arrival_bank;
       input_address <= arrival_address;
-      input_start <= context_starts[result_epoch[0]];
+      input_start <= context_starts[arrival_context];
     end
   end
 

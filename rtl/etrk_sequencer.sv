@@ -241,19 +241,23 @@ module etrk_sequencer #(
   logic        started;
   logic [23:0] feed_end;
   logic        feed_end_valid;
-  logic [23:0] feed_end_saved;
-  logic        feed_end_saved_valid;
+  logic [2:0]  feed_entry;
+  logic        feed_restore;
+  logic [23:0] feed_end_current;
+  logic        feed_end_current_valid;
   logic [1:0]  epoch_next;
+  logic [3:0]  epoch_claimed;
+  logic [3:0]  epoch_used;
   logic [6:0]  start_preamble_last;
 
   assign start_entry = start_pointer[2:0];
   assign start_pending = (start_pointer != predict_pointer) & ~claiming;
   assign start_window = window_time[start_entry[1:0]];
   assign start_lead = time_next - start_window;
-  assign start_overlap = start_window - feed_end;
+  assign start_overlap = start_window - feed_end_current;
   assign start_preamble_last = {entry_preamble[start_entry], 5'h1f};
   assign start_skip = start_pending & entry_dropped[start_entry];
-  assign start_cut = start_pending & ~entry_dropped[start_entry] & feed_end_valid
+  assign start_cut = start_pending & ~entry_dropped[start_entry] & ~start_lead[23] & feed_end_current_valid
                    & (start_overlap[23] | (start_overlap == 24'd0));
   assign start_missed = start_pending & ~entry_dropped[start_entry] & ~start_cut & ~start_armed & ~start_lead[23];
   assign start_claim = start_pending & ~entry_dropped[start_entry] & ~start_cut & start_armed
@@ -406,17 +410,26 @@ module etrk_sequencer #(
   assign context_start = opening_start;
   assign context_cut_lags = opening_cut;
 
-  // records of opened bursts, by epoch parity
+  // records of the last two opened bursts, written in turn
   logic [2:0]  record_index [2];
   logic [23:0] record_window [2];
   logic [6:0]  record_cut [2];
+  logic        record_last;
+  logic        record_next;
   logic [1:0]  record_active;
   logic [1:0]  record_collecting;
+  logic        peak_record;
+
+  assign record_next = ~record_last;
+
+  // a peak result whose epoch is not the owner's belongs to the burst opened
+  // before the owner, which held that epoch when the owner claimed
+  assign peak_record = (peak_epoch == owner_epoch) ? record_last : record_next;
 
   // peak results
   logic        peak_taken;
   logic [2:0]  peak_index;
-  logic        peak_parity;
+  logic        peak_slot;
   logic        peak_is_below;
   logic [23:0] peak_s0;
   logic [6:0]  peak_lag_taken;
@@ -434,7 +447,7 @@ module etrk_sequencer #(
   logic        held_read;
   logic        held_write;
   logic [2:0]  held_index [2];
-  logic        held_parity [2];
+  logic        held_slot [2];
   logic        held_below [2];
   logic [23:0] held_s0 [2];
   logic [6:0]  held_lag [2];
@@ -448,7 +461,7 @@ module etrk_sequencer #(
   // extension stage
   logic        extension_valid;
   logic [2:0]  extension_index;
-  logic        extension_parity;
+  logic        extension_slot;
   logic        extension_below;
   logic [23:0] extension_s0;
   logic [6:0]  extension_lag;
@@ -782,12 +795,38 @@ module etrk_sequencer #(
     end
   end
 
-  // claim results, clocked by a claim and by a cut after a claim
+  // epoch of the next claim
+  // the replica meets the owner's samples, and those of any window that opens
+  // before its own, so the claim takes an epoch that neither the owner nor a
+  // window claimed and not yet opened or cut holds. at 20 lanes at most three
+  // are held, since claims are at least 32 samples apart and a window opens or
+  // is cut within 4N samples.
+  assign epoch_used = epoch_claimed | (4'd1 << owner_epoch);
+
+  always_comb begin
+    epoch_next = 2'd0;
+    for (int i = 3; i >= 0; i--) begin
+      if (!epoch_used[i]) begin
+        epoch_next = 2'(i);
+      end
+    end
+  end
+
+  // feed end after a cut
+  // claims open or are cut in order, so when the last claim is cut no other
+  // claim is pending and the owner's preamble is the bound again; the cut of
+  // an earlier claim leaves it. a start decided in the cycle of the cut sees
+  // the bound after it
+  assign feed_restore = cutting_claimed & (dropping_entry == feed_entry);
+  assign feed_end_current = feed_restore ? owner_end - LAST_LAG : feed_end;
+  assign feed_end_current_valid = feed_restore ? owner_valid : feed_end_valid;
+
+  // claim results and held epochs, clocked by a claim, an opening and a cut after a claim
   logic clk_claim;
 
   etrk_clock_gate u_gate_claim (
     .clk         (clk),
-    .enable      (claiming | cutting_claimed),
+    .enable      (claiming | cutting_claimed | opening),
     .test_enable (test_mode),
     .clk_gated   (clk_claim)
   );
@@ -796,9 +835,8 @@ module etrk_sequencer #(
     if (!rst_n) begin
       feed_end <= '0;
       feed_end_valid <= 1'b0;
-      feed_end_saved <= '0;
-      feed_end_saved_valid <= 1'b0;
-      epoch_next <= '0;
+      feed_entry <= '0;
+      epoch_claimed <= '0;
       window_epoch[0] <= '0;
       window_epoch[1] <= '0;
       window_epoch[2] <= '0;
@@ -812,18 +850,26 @@ module etrk_sequencer #(
         window_epoch[start_entry[1:0]] <= epoch_next;
       end
 
-      // a burst cut after its claim no longer bounds the next start, its predecessor does
+      if (feed_restore) begin
+        assert (epoch_claimed == 4'(4'd1 << window_epoch[dropping_entry[1:0]]));
+        feed_end <= feed_end_current;
+        feed_end_valid <= feed_end_current_valid;
+      end
+
+      // a cut is written a cycle after its decision, when the pointer has passed it
+      if (opening) begin
+        epoch_claimed[window_epoch[open_entry[1:0]]] <= 1'b0;
+      end
       if (cutting_claimed) begin
-        feed_end <= feed_end_saved;
-        feed_end_valid <= feed_end_saved_valid;
+        epoch_claimed[window_epoch[dropping_entry[1:0]]] <= 1'b0;
       end
 
       if (started) begin
-        epoch_next <= epoch_next + 2'd1;
+        assert (!(&epoch_used));
+        epoch_claimed[epoch_next] <= 1'b1;
         feed_end <= start_window + 24'(start_preamble_last);
         feed_end_valid <= 1'b1;
-        feed_end_saved <= feed_end;
-        feed_end_saved_valid <= feed_end_valid;
+        feed_entry <= start_entry;
         lanes_until <= start_window + LANES_FLUSH + 24'(start_preamble_last);
         lanes_until_valid <= 1'b1;
       end
@@ -967,6 +1013,7 @@ module etrk_sequencer #(
       record_window[1] <= '0;
       record_cut[0] <= '0;
       record_cut[1] <= '0;
+      record_last <= 1'b1;
     end else begin
       if (owner_switching) begin
         owner_last <= owner_refined;
@@ -987,9 +1034,10 @@ module etrk_sequencer #(
         owner_refined_valid <= 1'b0;
         owner_switched <= 1'b0;
         owner_length <= entry_length[open_entry];
-        record_index[window_epoch[open_entry[1:0]][0]] <= open_entry;
-        record_window[window_epoch[open_entry[1:0]][0]] <= open_window;
-        record_cut[window_epoch[open_entry[1:0]][0]] <= open_offset[6:0];
+        record_index[record_next] <= open_entry;
+        record_window[record_next] <= open_window;
+        record_cut[record_next] <= open_offset[6:0];
+        record_last <= record_next;
       end
     end
   end
@@ -1015,7 +1063,7 @@ module etrk_sequencer #(
   always_ff @(posedge clk_peak_result or negedge rst_n) begin
     if (!rst_n) begin
       peak_index <= '0;
-      peak_parity <= 1'b0;
+      peak_slot <= 1'b0;
       peak_is_below <= 1'b0;
       peak_s0 <= '0;
       peak_lag_taken <= '0;
@@ -1025,16 +1073,16 @@ module etrk_sequencer #(
       peak_of_owner <= 1'b0;
       peak_first_lag <= 1'b0;
     end else begin
-      peak_index <= record_index[peak_epoch[0]];
-      peak_parity <= peak_epoch[0];
+      peak_index <= record_index[peak_record];
+      peak_slot <= peak_record;
       peak_is_below <= peak_below;
-      peak_s0 <= record_window[peak_epoch[0]] + 24'(peak_lag);
+      peak_s0 <= record_window[peak_record] + 24'(peak_lag);
       peak_lag_taken <= peak_lag;
       peak_delta_taken <= peak_delta;
       peak_phase_taken <= peak_phase;
       peak_quality <= peak_quality_next;
       peak_of_owner <= owner_valid & (peak_epoch == owner_epoch);
-      peak_first_lag <= peak_lag == record_cut[peak_epoch[0]];
+      peak_first_lag <= peak_lag == record_cut[peak_record];
     end
   end
 
@@ -1076,13 +1124,13 @@ module etrk_sequencer #(
       if (!rst_n) begin
         stored <= '0;
       end else begin
-        stored <= {peak_index, peak_parity, peak_is_below, peak_s0, peak_lag_taken, peak_delta_taken,
+        stored <= {peak_index, peak_slot, peak_is_below, peak_s0, peak_lag_taken, peak_delta_taken,
                    peak_phase_taken, peak_quality, peak_first_lag};
       end
     end
 
     assign held_index[index] = stored[77:75];
-    assign held_parity[index] = stored[74];
+    assign held_slot[index] = stored[74];
     assign held_below[index] = stored[73];
     assign held_s0[index] = stored[72:49];
     assign held_lag[index] = stored[48:42];
@@ -1106,7 +1154,7 @@ module etrk_sequencer #(
     if (!rst_n) begin
       extension_valid <= 1'b0;
       extension_index <= '0;
-      extension_parity <= 1'b0;
+      extension_slot <= 1'b0;
       extension_below <= 1'b0;
       extension_s0 <= '0;
       extension_lag <= '0;
@@ -1125,7 +1173,7 @@ module etrk_sequencer #(
       if (held_read) begin
         extension_valid <= 1'b1;
         extension_index <= held_index[held_head];
-        extension_parity <= held_parity[held_head];
+        extension_slot <= held_slot[held_head];
         extension_below <= held_below[held_head];
         extension_s0 <= held_s0[held_head];
         extension_lag <= held_lag[held_head];
@@ -1282,18 +1330,18 @@ module etrk_sequencer #(
       latency_valid <= 1'b0;
     end else begin
       for (int i = 0; i < 2; i++) begin
-        if (window_end_seen && owner_epoch[0] == 1'(i)) begin
+        if (window_end_seen && record_last == 1'(i)) begin
           latency_running[i] <= 1'b1;
         end
       end
 
       if (peak_taken & peak_is_below) begin
-        latency_running[peak_parity] <= 1'b0;
+        latency_running[peak_slot] <= 1'b0;
       end
 
       latency_valid <= extend_start;
       if (extend_start) begin
-        latency_running[extension_parity] <= 1'b0;
+        latency_running[extension_slot] <= 1'b0;
       end
     end
   end
@@ -1314,7 +1362,7 @@ module etrk_sequencer #(
       latency_count[1] <= '0;
     end else begin
       for (int i = 0; i < 2; i++) begin
-        if (window_end_seen && owner_epoch[0] == 1'(i)) begin
+        if (window_end_seen && record_last == 1'(i)) begin
           latency_count[i] <= 16'd2;
         end else if (latency_running[i] && latency_count[i] != 16'hffff) begin
           latency_count[i] <= latency_count[i] + 16'd1;
@@ -1336,7 +1384,7 @@ module etrk_sequencer #(
     if (!rst_n) begin
       latency_cycles <= '0;
     end else begin
-      latency_cycles <= latency_count[extension_parity];
+      latency_cycles <= latency_count[extension_slot];
     end
   end
 
@@ -1421,14 +1469,14 @@ module etrk_sequencer #(
       end
 
       for (int i = 0; i < 2; i++) begin
-        if (opening && window_epoch[open_entry[1:0]][0] == 1'(i)) begin
+        if (opening && record_next == 1'(i)) begin
           record_active[i] <= 1'b1;
           record_collecting[i] <= 1'b1;
         end else begin
-          if (extension_handoff && extension_parity == 1'(i)) begin
+          if (extension_handoff && extension_slot == 1'(i)) begin
             record_active[i] <= 1'b0;
           end
-          if (peak_done && peak_epoch[0] == 1'(i)) begin
+          if (peak_done && peak_record == 1'(i)) begin
             record_collecting[i] <= 1'b0;
           end
         end
