@@ -455,8 +455,10 @@ Requests that meet
        the host.
    * - Host write to a slot's state while a burst of that slot is in flight
      - Order free: the burst's prediction read and its update write are
-       separate accesses, and the last write wins. Write a slot only when no
-       descriptor for it is outstanding.
+       separate accesses, and the last write wins. The measurement and the
+       updated delay, Doppler and rate are computed from the state that the
+       prediction read. Write a slot only when no descriptor for it is
+       outstanding.
    * - Host write to a gain or threshold register during a burst
      - The new value applies to each step that starts after the write is
        applied.

@@ -570,6 +570,14 @@ into D_m and the rate update. Correcting it is not part of revision C.
 Measurement and state update
 ----------------------------
 
+The measurement and the update of a burst use the values of its own
+prediction: d, tau_p, D_p, R_p, dt and the slot's valid bit. The predictor
+keeps D_p, R_p, dt, the valid bit and the low eight bits of tau_p + 128 for
+each of the eight entries that the sequencer can hold. The update takes d
+back from the window, which is s0 - l*, and tau_p from d and those eight
+bits. A host write to the slot after the prediction therefore changes
+neither. The update reads the slot again for the update count alone.
+
 For a measured burst:
 
 - ``rho_ref = tdiv(rho 16384, c)`` (0 when c is 0), the residual at the
@@ -835,6 +843,9 @@ while ``test_mode`` is set.
    * -
      - time ahead of the start check
      - an entry between start and allocation
+   * - Predictor
+     - kept predictions (per entry)
+     - end of a prediction for the entry
    * - Ingest
      - time base, next time of the sample buffer
      - accepted sample, buffer write

@@ -426,6 +426,7 @@ module etrk #(
   logic [7:0]  predict_slot;
   logic [23:0] predict_start;
   logic [15:0] predict_carrier;
+  logic [2:0]  predict_entry;
   logic        predict_done;
   logic [23:0] predict_window;
   logic [47:0] predict_frequency;
@@ -434,9 +435,11 @@ module etrk #(
   logic [7:0]  update_slot;
   logic [23:0] update_start;
   logic [15:0] update_carrier;
+  logic [2:0]  update_entry;
   logic        update_below;
   logic        update_last;
   logic [6:0]  update_lag;
+  logic [15:0] update_prompt;
   logic [8:0]  update_delta;
   logic [8:0]  update_fraction;
   logic [21:0] update_residual;
@@ -460,6 +463,7 @@ module etrk #(
   ) u_predictor (
     .clk               (clk_predictor),
     .rst_n             (sample_reset_n),
+    .test_mode         (test_mode),
     .delay_gain        (delay_gain),
     .doppler_gain      (doppler_gain),
     .rate_gain         (rate_gain),
@@ -468,6 +472,7 @@ module etrk #(
     .predict_slot      (predict_slot),
     .predict_start     (predict_start),
     .predict_carrier   (predict_carrier),
+    .predict_entry     (predict_entry),
     .predict_done      (predict_done),
     .predict_window    (predict_window),
     .predict_frequency (predict_frequency),
@@ -476,9 +481,11 @@ module etrk #(
     .update_slot       (update_slot),
     .update_start      (update_start),
     .update_carrier    (update_carrier),
+    .update_entry      (update_entry),
     .update_below      (update_below),
     .update_last       (update_last),
     .update_lag        (update_lag),
+    .update_prompt     (update_prompt),
     .update_delta      (update_delta),
     .update_fraction   (update_fraction),
     .update_residual   (update_residual),
@@ -529,6 +536,7 @@ module etrk #(
     .predict_slot          (predict_slot),
     .predict_start         (predict_start),
     .predict_carrier       (predict_carrier),
+    .predict_entry         (predict_entry),
     .predict_done          (predict_done),
     .predict_window        (predict_window),
     .predict_frequency     (predict_frequency),
@@ -580,9 +588,11 @@ module etrk #(
     .update_slot           (update_slot),
     .update_start          (update_start),
     .update_carrier        (update_carrier),
+    .update_entry          (update_entry),
     .update_below          (update_below),
     .update_last           (update_last),
     .update_lag            (update_lag),
+    .update_prompt         (update_prompt),
     .update_delta          (update_delta),
     .update_fraction       (update_fraction),
     .update_residual       (update_residual),

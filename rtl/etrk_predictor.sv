@@ -3,6 +3,7 @@ module etrk_predictor #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
 
   input  logic [15:0] delay_gain,
   input  logic [15:0] doppler_gain,
@@ -13,6 +14,7 @@ module etrk_predictor #(
   input  logic [7:0]  predict_slot,
   input  logic [23:0] predict_start,
   input  logic [15:0] predict_carrier,
+  input  logic [2:0]  predict_entry,
   output logic        predict_done,
   output logic [23:0] predict_window,
   output logic [47:0] predict_frequency,
@@ -22,9 +24,11 @@ module etrk_predictor #(
   input  logic [7:0]  update_slot,
   input  logic [23:0] update_start,
   input  logic [15:0] update_carrier,
+  input  logic [2:0]  update_entry,
   input  logic        update_below,
   input  logic        update_last,
   input  logic [6:0]  update_lag,
+  input  logic [15:0] update_prompt,
   input  logic [8:0]  update_delta,
   input  logic [8:0]  update_fraction,
   input  logic [21:0] update_residual,
@@ -136,6 +140,12 @@ module etrk_predictor #(
   logic signed [41:0] signed_quotient;
   logic [24:0]        delay_error;
   logic [24:0]        doppler_error;
+  logic [24:0]        rounded_delay;
+
+  // predictions kept for their updates, one per burst table entry
+  logic [71:0] kept [8];
+  logic [71:0] recalled;
+  logic [15:0] recalled_whole;
 
   // slot state memories, low and high halves of each word
   logic        memory_write;
@@ -290,9 +300,30 @@ module etrk_predictor #(
     .quotient (quotient)
   );
 
+  // the sequencer reuses a table entry only after its measurement is pushed,
+  // which follows its update, so the entry's prediction is still held there.
+  // the delay is kept as its rounding fraction alone, because the window, and
+  // with it the whole part, comes back as the prompt start less the lag
+  for (genvar index = 0; index < 8; index++) begin : g_kept
+    logic clk_kept;
+
+    etrk_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (predict_done & (predict_entry == 3'(index))),
+      .test_enable (test_mode),
+      .clk_gated   (clk_kept)
+    );
+
+    always_ff @(posedge clk_kept) begin
+      kept[index] <= {slot_valid, elapsed, rate, predicted_doppler, rounded_delay[7:0]};
+    end
+  end
+
+  assign recalled = kept[update_entry];
+  assign recalled_whole = update_prompt - 16'(update_lag) - job_start[15:0] + HALF_LAGS[15:0];
+
   // sequence
   logic [23:0] elapsed_full;
-  logic [24:0] rounded_delay;
 
   assign elapsed_full = job_start - low_read_data[23:0];
   assign rounded_delay = {predicted_delay[23], predicted_delay} + 25'd128;
@@ -336,7 +367,7 @@ module etrk_predictor #(
             job_slot <= update_slot;
             job_start <= update_start;
             job_carrier <= update_carrier;
-            state <= STATE_READ_A;
+            state <= STATE_READ_B;
           end else if (predict_request) begin
             job_update <= 1'b0;
             job_slot <= predict_slot;
@@ -357,23 +388,37 @@ module etrk_predictor #(
           state <= STATE_LOAD_A;
         end
 
+        // an update reads only word b, for the count, and takes the rest from
+        // the burst's own prediction, since the host can write the slot in between
         STATE_LOAD_A: begin
-          delay <= low_read_data[23:0];
-          doppler <= {high_read_data[15:0], low_read_data[31:24]};
-          rate <= high_read_data[31:16];
+          if (job_update) begin
+            predicted_delay <= {recalled_whole, recalled[7:0]} - 24'd128;
+            predicted_doppler <= recalled[31:8];
+            rate <= recalled[47:32];
+            elapsed <= recalled[70:48];
+            slot_valid <= recalled[71];
+          end else begin
+            delay <= low_read_data[23:0];
+            doppler <= {high_read_data[15:0], low_read_data[31:24]};
+            rate <= high_read_data[31:16];
+          end
           state <= STATE_LOAD_B;
         end
 
         STATE_LOAD_B: begin
-          slot_valid <= low_read_data[24];
           update_count <= low_read_data[31:25];
-          elapsed <= (low_read_data[24] & !elapsed_full[23]) ? elapsed_full[22:0] : 23'd0;
-          if (!low_read_data[24]) begin
-            delay <= '0;
-            doppler <= '0;
-            rate <= '0;
+          if (job_update) begin
+            state <= STATE_OFFSET;
+          end else begin
+            slot_valid <= low_read_data[24];
+            elapsed <= (low_read_data[24] & !elapsed_full[23]) ? elapsed_full[22:0] : 23'd0;
+            if (!low_read_data[24]) begin
+              delay <= '0;
+              doppler <= '0;
+              rate <= '0;
+            end
+            state <= STATE_RATE_START;
           end
-          state <= STATE_RATE_START;
         end
 
         // doppler at the burst and over the gap

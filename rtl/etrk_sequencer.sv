@@ -15,6 +15,7 @@ module etrk_sequencer #(
   output logic [7:0]  predict_slot,
   output logic [23:0] predict_start,
   output logic [15:0] predict_carrier,
+  output logic [2:0]  predict_entry,
   input  logic        predict_done,
   input  logic [23:0] predict_window,
   input  logic [47:0] predict_frequency,
@@ -73,9 +74,11 @@ module etrk_sequencer #(
   output logic [7:0]  update_slot,
   output logic [23:0] update_start,
   output logic [15:0] update_carrier,
+  output logic [2:0]  update_entry,
   output logic        update_below,
   output logic        update_last,
   output logic [6:0]  update_lag,
+  output logic [15:0] update_prompt,
   output logic [8:0]  update_delta,
   output logic [8:0]  update_fraction,
   output logic [21:0] update_residual,
@@ -191,7 +194,6 @@ module etrk_sequencer #(
   end
 
   // prediction stage
-  logic [2:0]  predict_entry;
   logic        predict_pending;
   logic        predict_skip;
   logic [3:0]  predicted_ahead;
@@ -506,6 +508,7 @@ module etrk_sequencer #(
   assign update_slot = entry_slot[update_index];
   assign update_start = entry_start[update_index];
   assign update_carrier = entry_carrier[update_index];
+  assign update_entry = update_index;
   assign update_last = entry_last[update_index];
 
   // measurement push, strictly in burst order
@@ -1243,6 +1246,7 @@ module etrk_sequencer #(
       update_index <= '0;
       update_below <= 1'b0;
       update_lag <= '0;
+      update_prompt <= '0;
       update_delta <= '0;
       update_fraction <= '0;
       update_residual <= '0;
@@ -1251,6 +1255,7 @@ module etrk_sequencer #(
       update_index <= extension_index;
       update_below <= extension_below;
       update_lag <= extension_lag;
+      update_prompt <= extension_s0[15:0];
       update_delta <= extension_delta;
       update_fraction <= extension_fraction;
       update_residual <= extension_residual;
