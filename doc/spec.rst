@@ -146,6 +146,15 @@ One NCO and one sample buffer serve one burst at a time.
   claim leaves the bound alone, because a later claim stands. A start is
   decided at W_B, with every cut decided before W_B taken into account.
 
+- The sequencer holds the window W, F0 and A of every one of its eight
+  table entries from the prediction until the window opens or the burst is
+  dropped, so predictions are never held back by the openings. A drop is
+  decided in the sample period before its sample, and two entries can be
+  passed in one clock cycle, the second only as a drop without a claim or
+  an entry already dropped. At four cycles a sample, three remain after the
+  owner's refined end takes over at E_A + 16, enough for the six entries
+  that can lie between the owner and the burst that opens behind them.
+
 - The host's ``CONTROL.ENABLE`` gates descriptor intake only. Bursts already
   accepted complete.
 

@@ -140,11 +140,11 @@ module etrk_sequencer #(
   logic [7:0]  entry_active;
 
   // prediction results, held from prediction until the window opens or the burst is dropped
-  logic [23:0] window_time [4];
-  logic [41:0] window_freq [4];
-  logic [23:0] window_rate [4];
-  logic [1:0]  window_epoch [4];
-  logic [3:0]  window_claimed;
+  logic [23:0] window_time [8];
+  logic [41:0] window_freq [8];
+  logic [23:0] window_rate [8];
+  logic [1:0]  window_epoch [8];
+  logic [7:0]  window_claimed;
 
   // pointers into the burst table, in burst order
   logic [3:0] alloc_pointer;
@@ -196,7 +196,6 @@ module etrk_sequencer #(
   // prediction stage
   logic        predict_pending;
   logic        predict_skip;
-  logic [3:0]  predicted_ahead;
   logic        predict_hazard;
   logic        predict_begin;
   logic        predict_finish;
@@ -209,7 +208,6 @@ module etrk_sequencer #(
   assign predict_entry = predict_pointer[2:0];
   assign predict_pending = predict_pointer != alloc_pointer;
   assign predict_skip = predict_pending & entry_dropped[predict_entry];
-  assign predicted_ahead = predict_pointer - open_pointer;
 
   always_comb begin
     for (int i = 0; i < 8; i++) begin
@@ -218,7 +216,7 @@ module etrk_sequencer #(
   end
 
   assign predict_hazard = |hazard_match;
-  assign predict_begin = predict_pending & ~entry_dropped[predict_entry] & ~predicted_ahead[2] & ~predict_hazard
+  assign predict_begin = predict_pending & ~entry_dropped[predict_entry] & ~predict_hazard
                        & predictor_ready & ~predict_request & ~update_request & ~update_begin;
   assign predict_finish = predict_request & predict_done;
   assign predict_lead = time_next - predict_window;
@@ -254,7 +252,7 @@ module etrk_sequencer #(
 
   assign start_entry = start_pointer[2:0];
   assign start_pending = (start_pointer != predict_pointer) & ~claiming;
-  assign start_window = window_time[start_entry[1:0]];
+  assign start_window = window_time[start_entry];
   assign start_lead = time_next - start_window;
   assign start_overlap = start_window - feed_end_current;
   assign start_preamble_last = {entry_preamble[start_entry], 5'h1f};
@@ -309,6 +307,19 @@ module etrk_sequencer #(
   logic        drop_bank_now;
   logic        drop_cut_now;
   logic [2:0]  dropping_entry;
+  logic        open_passing;
+  logic [2:0]  second_entry;
+  logic        second_pending;
+  logic [23:0] second_offset;
+  logic        second_inside;
+  logic        second_decide;
+  logic        second_skip;
+  logic        second_bank;
+  logic        second_cut;
+  logic        second_passing;
+  logic        second_banking;
+  logic        second_cutting;
+  logic [2:0]  second_dropping_entry;
   logic [6:0]  open_preamble_last;
   logic [10:0] open_length;
   logic [3:0]  open_context;
@@ -317,7 +328,7 @@ module etrk_sequencer #(
 
   assign open_entry = open_pointer[2:0];
   assign open_pending = (open_pointer != start_pointer) & ~opening;
-  assign open_window = window_time[open_entry[1:0]];
+  assign open_window = window_time[open_entry];
   assign open_offset = sample_time - open_window;
   assign owner_margin = owner_last - sample_time;
   assign open_reached = ~open_offset[23];
@@ -325,7 +336,7 @@ module etrk_sequencer #(
   assign open_inside = open_offset < 24'(LAGS);
   assign open_skip = open_pending & entry_dropped[open_entry];
   assign open_now = open_pending & ~entry_dropped[open_entry] & sample_seen & open_reached & open_clear & open_inside;
-  assign open_no_bank = ~window_claimed[open_entry[1:0]];
+  assign open_no_bank = ~window_claimed[open_entry];
   assign open_cut = open_pending & ~entry_dropped[open_entry] & sample_seen & open_reached & ~open_now
                   & (open_offset >= LAST_LAG);
 
@@ -348,6 +359,26 @@ module etrk_sequencer #(
   // the next cycle; the drop itself is written a cycle later
   assign drop_bank_now = (open_now & open_no_bank) | ahead_bank;
   assign drop_cut_now = open_cut | ahead_cut;
+  assign open_passing = open_skip | drop_bank_now | drop_cut_now;
+
+  // second decision of the cycle
+  // behind a skip or a drop the next entry is also passed in the same cycle
+  // when it is a skip or a drop without a claim, so that all the drops of
+  // one sample are decided at that sample ahead of the opening behind them.
+  // four cycles a sample leave three after the owner's refined end takes
+  // over, enough for the six entries that can lie between the owner and the
+  // burst that opens. an opening, and the cut of a claim with its release
+  // and feed end, stay with the first decision
+  assign second_entry = open_entry + 3'd1;
+  assign second_pending = open_passing & ((open_pointer + 4'd1) != start_pointer);
+  assign second_offset = time_next - window_time[second_entry];
+  assign second_inside = second_offset < 24'(LAGS);
+  assign second_skip = second_pending & entry_dropped[second_entry];
+  assign second_decide = second_pending & ~entry_dropped[second_entry] & ~window_claimed[second_entry]
+                       & ~owner_switching & ~second_offset[23];
+  assign second_bank = second_decide & ahead_clear & second_inside;
+  assign second_cut = second_decide & ~(ahead_clear & second_inside) & (second_offset >= LAST_LAG);
+  assign second_passing = second_skip | second_bank | second_cut;
   assign open_preamble_last = {entry_preamble[open_entry], 5'h1f};
   assign open_length = {entry_length[open_entry] + 5'd1, 6'd0};
   assign open_context = entry_context[open_entry];
@@ -394,9 +425,9 @@ module etrk_sequencer #(
       opening_context <= '0;
       opening_start <= 1'b0;
     end else begin
-      opening_freq <= window_freq[open_entry[1:0]];
-      opening_rate <= window_rate[open_entry[1:0]];
-      opening_epoch <= window_epoch[open_entry[1:0]];
+      opening_freq <= window_freq[open_entry];
+      opening_rate <= window_rate[open_entry];
+      opening_epoch <= window_epoch[open_entry];
       opening_context <= open_context;
       opening_start <= entry_first[open_entry] | ~context_valid[open_context] | context_clear[open_context];
     end
@@ -584,7 +615,8 @@ module etrk_sequencer #(
   logic clk_table;
 
   assign table_enable = incoming_valid | predict_request | (start_pointer != predict_pointer)
-                      | open_skip | opening | cutting | banking | update_request;
+                      | open_skip | second_skip | opening | cutting | banking | second_cutting | second_banking
+                      | update_request;
 
   etrk_clock_gate u_gate_table (
     .clk         (clk),
@@ -634,6 +666,12 @@ module etrk_sequencer #(
         entry_active[dropping_entry] <= 1'b0;
       end
 
+      if (second_banking | second_cutting) begin
+        entry_dropped[second_dropping_entry] <= 1'b1;
+        entry_status[second_dropping_entry] <= second_banking ? STATUS_DROP_BANK : STATUS_DROP_CUT;
+        entry_active[second_dropping_entry] <= 1'b0;
+      end
+
       if (update_finish) begin
         entry_active[update_index] <= 1'b0;
       end
@@ -651,6 +689,12 @@ module etrk_sequencer #(
     end
     if (drop_open & entry_first[dropping_entry]) begin
       context_clear[entry_context[dropping_entry]] = 1'b1;
+    end
+    if (second_skip & entry_first[second_entry]) begin
+      context_clear[entry_context[second_entry]] = 1'b1;
+    end
+    if ((second_banking | second_cutting) & entry_first[second_dropping_entry]) begin
+      context_clear[entry_context[second_dropping_entry]] = 1'b1;
     end
   end
 
@@ -722,8 +766,8 @@ module etrk_sequencer #(
       if (start_skip | start_cut | start_missed | claiming) begin
         start_pointer <= start_pointer + 4'd1;
       end
-      if (open_skip | opening | drop_bank_now | drop_cut_now) begin
-        open_pointer <= open_pointer + 4'd1;
+      if (open_passing | opening) begin
+        open_pointer <= open_pointer + {2'd0, second_passing, ~second_passing};
       end
       if (measurement_push) begin
         push_pointer <= push_pointer + 4'd1;
@@ -745,24 +789,20 @@ module etrk_sequencer #(
     end
   end
 
-  // predicted window, each of the four clocked only when a prediction lands in it
-  for (genvar index = 0; index < 4; index++) begin : g_window
+  // predicted window of each entry, clocked only when its prediction lands
+  for (genvar index = 0; index < 8; index++) begin : g_window
     logic        clk_window;
     logic [89:0] stored;
 
     etrk_clock_gate u_gate (
       .clk         (clk),
-      .enable      (predict_finish & (predict_entry[1:0] == 2'(index))),
+      .enable      (predict_finish & (predict_entry == 3'(index))),
       .test_enable (test_mode),
       .clk_gated   (clk_window)
     );
 
-    always_ff @(posedge clk_window or negedge rst_n) begin
-      if (!rst_n) begin
-        stored <= '0;
-      end else begin
-        stored <= {predict_window, predict_frequency[47:6], predict_rate};
-      end
+    always_ff @(posedge clk_window) begin
+      stored <= {predict_window, predict_frequency[47:6], predict_rate};
     end
 
     assign window_time[index] = stored[89:66];
@@ -840,31 +880,30 @@ module etrk_sequencer #(
       feed_end_valid <= 1'b0;
       feed_entry <= '0;
       epoch_claimed <= '0;
-      window_epoch[0] <= '0;
-      window_epoch[1] <= '0;
-      window_epoch[2] <= '0;
-      window_epoch[3] <= '0;
+      for (int i = 0; i < 8; i++) begin
+        window_epoch[i] <= '0;
+      end
       window_claimed <= '0;
       lanes_until <= '0;
       lanes_until_valid <= 1'b0;
     end else begin
       if (claiming) begin
-        window_claimed[start_entry[1:0]] <= claim_granted;
-        window_epoch[start_entry[1:0]] <= epoch_next;
+        window_claimed[start_entry] <= claim_granted;
+        window_epoch[start_entry] <= epoch_next;
       end
 
       if (feed_restore) begin
-        assert (epoch_claimed == 4'(4'd1 << window_epoch[dropping_entry[1:0]]));
+        assert (epoch_claimed == 4'(4'd1 << window_epoch[dropping_entry]));
         feed_end <= feed_end_current;
         feed_end_valid <= feed_end_current_valid;
       end
 
       // a cut is written a cycle after its decision, when the pointer has passed it
       if (opening) begin
-        epoch_claimed[window_epoch[open_entry[1:0]]] <= 1'b0;
+        epoch_claimed[window_epoch[open_entry]] <= 1'b0;
       end
       if (cutting_claimed) begin
-        epoch_claimed[window_epoch[dropping_entry[1:0]]] <= 1'b0;
+        epoch_claimed[window_epoch[dropping_entry]] <= 1'b0;
       end
 
       if (started) begin
@@ -960,12 +999,18 @@ module etrk_sequencer #(
       cutting <= 1'b0;
       cutting_claimed <= 1'b0;
       dropping_entry <= '0;
+      second_banking <= 1'b0;
+      second_cutting <= 1'b0;
+      second_dropping_entry <= '0;
     end else begin
       opening <= open_now & ~open_no_bank;
       banking <= drop_bank_now;
       cutting <= drop_cut_now;
       cutting_claimed <= drop_cut_now & ~open_no_bank;
       dropping_entry <= open_entry;
+      second_banking <= second_bank;
+      second_cutting <= second_cut;
+      second_dropping_entry <= second_entry;
     end
   end
 
@@ -1030,7 +1075,7 @@ module etrk_sequencer #(
 
       if (opening) begin
         owner_valid <= 1'b1;
-        owner_epoch <= window_epoch[open_entry[1:0]];
+        owner_epoch <= window_epoch[open_entry];
         owner_last <= open_window + LAST_LAG + 24'(open_length);
         owner_end <= open_window + LAST_LAG + 24'(open_preamble_last);
         owner_switch <= open_window + END_TO_SWITCH + 24'(open_preamble_last);
