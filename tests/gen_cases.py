@@ -1171,6 +1171,86 @@ def build_cut_claim():
     return run
 
 
+def build_late_predictions():
+    run = Run("late_predictions", 2200, seed=1414)
+    run.configure(0, 20000)
+    planner = BankPlanner(run, start=60, banks=(0, 1))
+    notes = run.notes
+    lags = 4 * run.n_lanes
+    slots = iter(range(150, 200))
+
+    # every slot invalid, so every window starts 2N before its burst
+    def burst(window, length, bank, offer, ready=True, fmt=0):
+        slot = next(slots)
+        time = window + 2 * run.n_lanes
+        run.write_slot(2, slot)
+        symbols = run.symbols(length)
+        if ready:
+            run.truth[slot] = Slot(0.3, 1.2e-4, epoch=time)
+            if planner.load(bank, symbols, window - 24) is None:
+                raise RuntimeError(f"replica at {time} cannot be loaded in time")
+        record = run.burst(time, slot, length, 32, bank, symbols=symbols, offer=offer, fmt=fmt, echo=ready)
+        if ready:
+            _, _, free = run.window_estimate(record, 0.0)
+            planner.free_at[bank] = max(planner.free_at[bank], free)
+        return slot
+
+    # A measured, entries ahead of C that need no bank before A_last + 1, C offered 1,226 samples early
+    def arrangement(base, ahead, c_window, length=2200):
+        if base + length > run.length:
+            run.signal = np.vstack([run.signal, run.rng.normal(0.0, NOISE, size=(base + length - run.length, 2))])
+            run.length = base + length
+        a_window = base + 962
+        a_last = a_window + 2 * run.n_lanes + 1024
+        offer = base + 762
+        a_slot = burst(a_window, 1024, 0, offer)
+        unready = []
+        dropped = []
+        for k, (window, fmt) in enumerate(ahead):
+            slot = burst(base + window, 64, 2 + k % 2, offer + 1 + k, ready=False, fmt=fmt)
+            (dropped if fmt else unready).append((slot, base + window))
+        c_slot = burst(base + c_window, 64, 1, base + 803)
+        return a_slot, a_last, unready, dropped, c_slot
+
+    def describe(base, a_slot, a_last, unready, dropped, c_slot, c_window):
+        windows = ", ".join(str(window) for _, window in unready)
+        text = (f"{base}: slot {a_slot}, 1,024 symbols, span ending at {a_last}. Slots {unready[0][0]} to "
+                f"{unready[-1][0]} (banks 2 and 3 free, windows at {windows}) are dropped with DROP_BANK at "
+                f"{a_last + 1}")
+        if dropped:
+            text += (f", and slots {' and '.join(str(slot) for slot, _ in dropped)} (format 2) are dropped at "
+                     "acceptance among them")
+        text += (f". Slot {c_slot}, offered at {base + 803}, has its window at {c_window} and opens at "
+                 f"{max(c_window, a_last + 1)}")
+        if c_window <= a_last:
+            text += f" with lags 0 to {a_last - c_window} cut"
+        return text + "."
+
+    layouts = [
+        ([(1956, 0), (1966, 0), (1976, 0), (1986, 0)], 2029),
+        ([(1956, 0), (1962, 0), (1968, 0), (1974, 0), (1980, 0)], 2029),
+        ([(1950, 0), (1956, 0), (1962, 0), (1968, 0), (1974, 0), (1980, 0)], 2029),
+        ([(1950, 0), (1956, 2), (1962, 0), (1968, 2), (1974, 0), (1980, 0)], 2029),
+        ([(1950, 0), (1956, 0), (1962, 0), (1968, 0), (1974, 0), (1980, 0)], 2027),
+        ([(1950, 0), (1956, 2), (1962, 0), (1968, 0), (1974, 2), (1980, 0)], 2017),
+    ]
+    for unit, (ahead, c_window) in enumerate(layouts):
+        base = 2000 * unit
+        a_slot, a_last, unready, dropped, c_slot = arrangement(base, ahead, c_window)
+        notes.append(describe(base, a_slot, a_last, unready, dropped, c_slot, base + c_window))
+    end = run.length + 400
+    run.signal = np.vstack([run.signal, run.rng.normal(0.0, NOISE, size=(end - run.length, 2))])
+    run.length = end
+    end -= 100
+    run.read(end, model.REG_MEASURED_COUNT)
+    run.read(end, model.REG_DROP_BANK_COUNT)
+    run.read(end, model.REG_DROP_FORMAT_COUNT)
+    run.read(end, model.REG_DROP_LATE_COUNT)
+    for offset in (0, 4, 8, 12):
+        run.read(end + 20, 0x8000 + 16 * c_slot + offset)
+    return run
+
+
 def build_open_chain():
     # low noise keeps the rate updates of the 128-symbol bursts off their limit
     run = Run("open_chain", 4200, seed=1212, noise=NOISE / 4)
@@ -1477,6 +1557,7 @@ RUNS = {
     "backpressure": build_backpressure,
     "cut_claim": build_cut_claim,
     "open_chain": build_open_chain,
+    "late_predictions": build_late_predictions,
     "context_drop": build_context_drop,
     "reset_tracker": build_reset_tracker,
     "reset_host": build_reset_host,

@@ -204,6 +204,38 @@ def test_cut_claim():
           "after the span, or two samples after the search window, and every measurement as without them")
 
 
+def test_late_predictions():
+    run = gen_cases.build_late_predictions()
+    results = run.simulate()
+    statuses = [model.STATUS_NAMES[burst.status] for burst in results]
+    ahead = [["DROP_BANK"] * 4, ["DROP_BANK"] * 5, ["DROP_BANK"] * 6, ["DROP_BANK", "DROP_FORMAT"] * 2 + ["DROP_BANK"] * 2,
+             ["DROP_BANK"] * 6, ["DROP_BANK", "DROP_FORMAT", "DROP_BANK", "DROP_BANK", "DROP_FORMAT", "DROP_BANK"]]
+    assert statuses == sum((["MEASURED"] + part + ["MEASURED"] for part in ahead), []), statuses
+    units = []
+    for part in ahead:
+        units.append(results[:len(part) + 2])
+        results = results[len(part) + 2:]
+    for first, *between, last in units:
+        a_last = first.s0 + first.S
+        assert a_last == first.W + 2 * run.n_lanes + 1024, (a_last, first.W)
+        assert last.open == max(last.W, a_last + 1) and last.peak_lag == 40, (last.open, last.W, last.peak_lag)
+        assert last.W - (last.accept_index - last.epoch_base) >= 1214, (last.W, last.accept_index)
+        for burst in between:
+            if burst.status == model.DROP_BANK:
+                assert burst.decision_min == burst.W and burst.decision_max == a_last + 1 + model.MARGIN
+
+    # the same bursts without the entries ahead of each last one
+    alone = gen_cases.build_late_predictions()
+    kept = {burst.desc.slot for first, *between, last in units for burst in (first, last)}
+    alone.descriptors = [op for op in alone.descriptors if model.Descriptor.decode(op.word).slot in kept]
+    expected = {burst.desc.slot: burst.measurement for burst in alone.simulate()}
+    for burst in run.results:
+        if burst.status == model.MEASURED:
+            assert burst.measurement == expected[burst.desc.slot], burst.desc.slot
+    print("late predictions: every burst offered 1,214 or more samples ahead of its window is measured behind four to six "
+          "bank drops, with or without drops at acceptance among them, as without them")
+
+
 def test_context_clear_order():
     run = gen_cases.build_context_drop()
     results = run.simulate()
@@ -227,7 +259,7 @@ def test_context_clear_order():
 if __name__ == "__main__":
     tests = [test_accuracy, test_drop_reasons, test_slot_wait, test_not_clear_cut_rejected, test_wrong_expectation_fails,
              test_pilot_accuracy, test_pilots_missing_fail, test_revision_b_drops, test_pilot_edges,
-             test_cut_claim, test_context_clear_order]
+             test_cut_claim, test_context_clear_order, test_late_predictions]
     if "--wrong" in sys.argv:
         accuracy_run(delay_offset=0.5)
     for test in tests:
