@@ -1171,6 +1171,76 @@ def build_cut_claim():
     return run
 
 
+def build_cut_after_claim():
+    run = Run("cut_after_claim", 4000, seed=1515)
+    run.configure(0, 20000)
+    planner = BankPlanner(run, start=60)
+    notes = run.notes
+    lags = 4 * run.n_lanes
+    doppler = 1.2e-4
+
+    # every slot state invalid, so every window starts 2N before its burst
+    def burst(time, slot, length, preamble, bank, context, tau=None, symbols=None, load=True):
+        if tau is not None:
+            run.truth[slot] = Slot(tau, doppler, epoch=time)
+        run.write_slot(2, slot)
+        if symbols is None:
+            symbols = run.symbols(length)
+        window = time - 2 * run.n_lanes
+        if load and planner.load(bank, symbols, window - 24) is None:
+            raise RuntimeError(f"replica at {time} cannot be loaded in time")
+        record = run.burst(time, slot, length, preamble, bank, context=context, symbols=symbols, offer=window - 200)
+        if load:
+            _, _, free = run.window_estimate(record, 0.0)
+            planner.free_at[bank] = max(planner.free_at[bank], free)
+        return window
+
+    # Two claims inside a long span, the first cut before a later window starts
+    # and the second cut after it. That window is judged against the second
+    # claim's feed end, which the first cut must leave in place. Two windows
+    # inside the second claim's feed come between them, each dropped at its
+    # start. Bank 2 is loaded once and stays ready until the last of the later
+    # windows claims it.
+    time = 1400
+    late_symbols = run.symbols(128)
+    planner.load(2, late_symbols, 600)
+    for unit, (c_preamble, c_offset, e_offset) in enumerate(((96, 60, 100), (64, 40, 103), (64, 40, 104))):
+        slot = 106 + 6 * unit
+        a_window = burst(time, slot, 320, 32, 0, 0, tau=0.3)
+        a_last = a_window + 2 * run.n_lanes + 320
+        b_window = a_last - 150
+        burst(b_window + 2 * run.n_lanes, slot + 1, 128, 32, 1, 1)
+        c_window = burst(b_window + c_offset + 2 * run.n_lanes, slot + 2, 128, c_preamble, 3, 2)
+        inside = [c_window + 2 * k for k in range(1, 3)]
+        for k, window in enumerate(inside):
+            burst(window + 2 * run.n_lanes, slot + 3 + k, 64, 32, 0, 3, load=False)
+        e_window = b_window + e_offset
+        measured = e_window > c_window + c_preamble - 1
+        burst(e_window + 2 * run.n_lanes, slot + 5, 128, 32, 2, 3, tau=20.3 if measured else None,
+              symbols=late_symbols, load=False)
+        text = (f"{time}: slot {slot}, 320 symbols, span ending at {a_last}. Slots {slot + 1} and {slot + 2} claim "
+                f"banks 1 and 3 at {b_window} and {c_window} (preamble {c_preamble}) and are cut at "
+                f"{b_window + lags - 1} and {c_window + lags - 1}. Slots {slot + 3} and {slot + 4} (windows at "
+                f"{' and '.join(str(window) for window in inside)}) are dropped with DROP_CUT at their starts. Slot "
+                f"{slot + 5}'s window at {e_window} starts between the two cuts, ")
+        if measured:
+            text += (f"one sample after slot {slot + 2}'s feed end: it claims bank 2 and opens at {a_last + 1} with "
+                     "its echo at lag 60.3.")
+        elif e_window == c_window + c_preamble - 1:
+            text += f"on slot {slot + 2}'s feed end: DROP_CUT at {e_window}, bank 2 stays ready."
+        else:
+            text += f"inside slot {slot + 2}'s feed: DROP_CUT at {e_window}, bank 2 stays ready."
+        notes.append(text)
+        time += 800
+    end = run.length
+    run.read(end - 60, model.REG_MEASURED_COUNT)
+    run.read(end - 60, model.REG_DROP_CUT_COUNT)
+    run.read(end - 60, model.REG_REPLICA_CONTROL)
+    for offset in (0, 4, 8, 12):
+        run.read(end - 40, 0x8000 + 16 * 123 + offset)
+    return run
+
+
 def build_late_predictions():
     run = Run("late_predictions", 2200, seed=1414)
     run.configure(0, 20000)
@@ -1558,6 +1628,7 @@ RUNS = {
     "cut_claim": build_cut_claim,
     "open_chain": build_open_chain,
     "late_predictions": build_late_predictions,
+    "cut_after_claim": build_cut_after_claim,
     "context_drop": build_context_drop,
     "reset_tracker": build_reset_tracker,
     "reset_host": build_reset_host,

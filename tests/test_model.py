@@ -236,6 +236,30 @@ def test_late_predictions():
           "bank drops, with or without drops at acceptance among them, as without them")
 
 
+def test_cut_after_claim():
+    run = gen_cases.build_cut_after_claim()
+    results = run.simulate()
+    statuses = [model.STATUS_NAMES[burst.status] for burst in results]
+    assert statuses == ["MEASURED"] + ["DROP_CUT"] * 5 + ["MEASURED"] + ["DROP_CUT"] * 5 + ["MEASURED"] + ["DROP_CUT"] * 4 + [
+        "MEASURED"], statuses
+    lags = run.tracker.lags
+    for unit in range(3):
+        first, cut, second_cut, inside, inside_next, late = results[6 * unit:6 * unit + 6]
+        assert cut.W + lags - 1 < late.W < second_cut.W + lags - 1, (cut.W, late.W, second_cut.W)
+        assert late.W > cut.W + cut.Lp - 1
+        feed_end = second_cut.W + second_cut.Lp - 1
+        for burst in (inside, inside_next):
+            assert burst.W <= feed_end and burst.decision_min == burst.W, (burst.W, burst.decision_min)
+        if late.W <= feed_end:
+            assert late.status == model.DROP_CUT and late.decision_min == late.W and not late.claimed
+        else:
+            assert late.open == first.s0 + first.S + 1 and late.peak_lag == 60, (late.open, late.peak_lag)
+    claims = [event for event in run.tracker.bank_events if event[0] == 2 and event[3].startswith("claim")]
+    assert [event[3] for event in claims] == [f"claim by burst {results[-1].number}"], claims
+    print("cut after claim: a window between two cuts is judged against the feed end of the claim that is still "
+          "standing, inside it and on it dropped at its start, one sample after it claimed and opened")
+
+
 def test_context_clear_order():
     run = gen_cases.build_context_drop()
     results = run.simulate()
@@ -259,7 +283,7 @@ def test_context_clear_order():
 if __name__ == "__main__":
     tests = [test_accuracy, test_drop_reasons, test_slot_wait, test_not_clear_cut_rejected, test_wrong_expectation_fails,
              test_pilot_accuracy, test_pilots_missing_fail, test_revision_b_drops, test_pilot_edges,
-             test_cut_claim, test_context_clear_order, test_late_predictions]
+             test_cut_claim, test_context_clear_order, test_late_predictions, test_cut_after_claim]
     if "--wrong" in sys.argv:
         accuracy_run(delay_offset=0.5)
     for test in tests:
