@@ -9,9 +9,9 @@ diff -ruN base/design.json edit/design.json
 +      "+test=revb_workload",
        "+test=combining",
 -      "+test=drops",
--      "+test=host_race,cut_claim,slot_overwrite,late_predictions",
+-      "+test=host_race,cut_claim,slot_overwrite,late_predictions,cut_after_claim",
 +      "+test=revb_drops",
-+      "+test=revb_host_race,cut_claim,slot_overwrite,late_predictions",
++      "+test=revb_host_race,cut_claim,slot_overwrite,late_predictions,cut_after_claim",
        "+test=backpressure",
 -      "+test=reset_tracker",
 +      "+test=revb_reset_tracker",
