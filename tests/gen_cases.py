@@ -1172,7 +1172,7 @@ def build_cut_claim():
 
 
 def build_cut_after_claim():
-    run = Run("cut_after_claim", 4000, seed=1515)
+    run = Run("cut_after_claim", 4800, seed=1515)
     run.configure(0, 20000)
     planner = BankPlanner(run, start=60)
     notes = run.notes
@@ -1232,12 +1232,22 @@ def build_cut_after_claim():
             text += f"inside slot {slot + 2}'s feed: DROP_CUT at {e_window}, bank 2 stays ready."
         notes.append(text)
         time += 800
+
+    # a window inside the feed of a claim that is cut before it starts
+    a_window = burst(time, 124, 320, 32, 0, 0, tau=0.3)
+    a_last = a_window + 2 * run.n_lanes + 320
+    c_window = burst(a_last - 100 + 2 * run.n_lanes, 125, 128, 128, 1, 1)
+    e_window = burst(c_window + 110 + 2 * run.n_lanes, 126, 128, 32, 3, 3, tau=20.3)
+    notes.append(f"{time}: slot 124, 320 symbols, span ending at {a_last}. Slot 125 claims bank 1 at {c_window} "
+                 f"(preamble 128) and is cut at {c_window + lags - 1}. Slot 126's window at {e_window} lies inside "
+                 f"slot 125's feed but starts after that cut: it claims bank 3 and opens at once with its echo at "
+                 "lag 60.3.")
     end = run.length
     run.read(end - 60, model.REG_MEASURED_COUNT)
     run.read(end - 60, model.REG_DROP_CUT_COUNT)
     run.read(end - 60, model.REG_REPLICA_CONTROL)
     for offset in (0, 4, 8, 12):
-        run.read(end - 40, 0x8000 + 16 * 123 + offset)
+        run.read(end - 40, 0x8000 + 16 * 126 + offset)
     return run
 
 

@@ -241,7 +241,7 @@ def test_cut_after_claim():
     results = run.simulate()
     statuses = [model.STATUS_NAMES[burst.status] for burst in results]
     assert statuses == ["MEASURED"] + ["DROP_CUT"] * 5 + ["MEASURED"] + ["DROP_CUT"] * 5 + ["MEASURED"] + ["DROP_CUT"] * 4 + [
-        "MEASURED"], statuses
+        "MEASURED"] + ["MEASURED", "DROP_CUT", "MEASURED"], statuses
     lags = run.tracker.lags
     for unit in range(3):
         first, cut, second_cut, inside, inside_next, late = results[6 * unit:6 * unit + 6]
@@ -255,9 +255,13 @@ def test_cut_after_claim():
         else:
             assert late.open == first.s0 + first.S + 1 and late.peak_lag == 60, (late.open, late.peak_lag)
     claims = [event for event in run.tracker.bank_events if event[0] == 2 and event[3].startswith("claim")]
-    assert [event[3] for event in claims] == [f"claim by burst {results[-1].number}"], claims
+    assert [event[3] for event in claims] == [f"claim by burst {results[17].number}"], claims
+    first, cut, late = results[18:]
+    assert cut.W + lags - 1 < late.W <= cut.W + cut.Lp - 1, (cut.W, late.W)
+    assert late.open == late.W > first.s0 + first.S and late.peak_lag == 60, (late.open, late.W, late.peak_lag)
     print("cut after claim: a window between two cuts is judged against the feed end of the claim that is still "
-          "standing, inside it and on it dropped at its start, one sample after it claimed and opened")
+          "standing, inside it and on it dropped at its start, one sample after it claimed and opened; a window inside a "
+          "claimed window's feed that starts after that window is cut claims and opens")
 
 
 def test_context_clear_order():
