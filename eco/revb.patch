@@ -46,7 +46,7 @@ diff -ruN base/rtl/etrk.sv edit/rtl/etrk.sv
      .buffer_time_next (buffer_time_next),
      .buffer_read      (buffer_read),
      .buffer_address   (buffer_read_address),
-@@ -572,6 +574,7 @@
+@@ -580,6 +582,7 @@
      .extend_bank           (extend_bank),
      .extend_phase          (extend_phase),
      .extend_early_blank    (extend_early_blank),
@@ -140,7 +140,7 @@ diff -ruN base/rtl/etrk_extend.sv edit/rtl/etrk_extend.sv
 diff -ruN base/rtl/etrk_sequencer.sv edit/rtl/etrk_sequencer.sv
 --- base/rtl/etrk_sequencer.sv
 +++ edit/rtl/etrk_sequencer.sv
-@@ -64,6 +64,7 @@
+@@ -65,6 +65,7 @@
    output logic [1:0]  extend_bank,
    output logic [15:0] extend_phase,
    output logic        extend_early_blank,
@@ -148,7 +148,7 @@ diff -ruN base/rtl/etrk_sequencer.sv edit/rtl/etrk_sequencer.sv
    input  logic        extend_done,
    input  logic [8:0]  extend_fraction,
    input  logic [21:0] extend_residual,
-@@ -129,6 +130,7 @@
+@@ -132,6 +133,7 @@
    logic [3:0]  entry_length [8];
    logic [1:0]  entry_preamble [8];
    logic [1:0]  entry_bank [8];
@@ -156,7 +156,7 @@ diff -ruN base/rtl/etrk_sequencer.sv edit/rtl/etrk_sequencer.sv
    logic [3:0]  entry_context [8];
    logic        entry_first [8];
    logic        entry_last [8];
-@@ -162,7 +164,7 @@
+@@ -165,7 +167,7 @@
  
    assign accept = desc_valid & desc_ready;
    assign incoming_entry = alloc_pointer[2:0];
@@ -165,7 +165,7 @@ diff -ruN base/rtl/etrk_sequencer.sv edit/rtl/etrk_sequencer.sv
    assign incoming_context_bad = 32'(incoming[43:40]) >= CONTEXTS;
  
    always_ff @(posedge clk or negedge rst_n) begin
-@@ -278,6 +280,7 @@
+@@ -282,6 +284,7 @@
    logic        owner_refined_valid;
    logic        owner_switched;
    logic [3:0]  owner_length;
@@ -173,7 +173,7 @@ diff -ruN base/rtl/etrk_sequencer.sv edit/rtl/etrk_sequencer.sv
    logic [23:0] switch_lead;
    logic        open_reached;
    logic        open_clear;
-@@ -476,6 +479,7 @@
+@@ -522,6 +525,7 @@
  
    // the early sample of a peak on the first uncut lag precedes the opening
    assign extend_early_blank = extension_first_lag;
@@ -181,7 +181,7 @@ diff -ruN base/rtl/etrk_sequencer.sv edit/rtl/etrk_sequencer.sv
  
    // update stage
    logic [2:0]  update_index;
-@@ -534,7 +538,7 @@
+@@ -581,7 +585,7 @@
    // descriptor fields, each entry clocked only when a descriptor is written into it
    for (genvar index = 0; index < 8; index++) begin : g_entry
      logic        clk_entry;
@@ -190,7 +190,7 @@ diff -ruN base/rtl/etrk_sequencer.sv edit/rtl/etrk_sequencer.sv
  
      etrk_clock_gate u_gate (
        .clk         (clk),
-@@ -547,10 +551,11 @@
+@@ -594,10 +598,11 @@
        if (!rst_n) begin
          stored <= '0;
        end else begin
@@ -203,7 +203,7 @@ diff -ruN base/rtl/etrk_sequencer.sv edit/rtl/etrk_sequencer.sv
      assign entry_carrier[index] = stored[61:46];
      assign entry_last[index] = stored[45];
      assign entry_first[index] = stored[44];
-@@ -961,6 +966,7 @@
+@@ -1055,6 +1060,7 @@
        owner_refined_valid <= 1'b0;
        owner_switched <= 1'b0;
        owner_length <= '0;
@@ -211,7 +211,7 @@ diff -ruN base/rtl/etrk_sequencer.sv edit/rtl/etrk_sequencer.sv
        record_index[0] <= '0;
        record_index[1] <= '0;
        record_window[0] <= '0;
-@@ -974,7 +980,7 @@
+@@ -1069,7 +1075,7 @@
        end
  
        if (peak_taken & peak_of_owner) begin
@@ -220,14 +220,14 @@ diff -ruN base/rtl/etrk_sequencer.sv edit/rtl/etrk_sequencer.sv
          owner_refined_valid <= 1'b1;
        end
  
-@@ -987,6 +993,7 @@
+@@ -1082,6 +1088,7 @@
          owner_refined_valid <= 1'b0;
          owner_switched <= 1'b0;
          owner_length <= entry_length[open_entry];
 +        owner_pilots <= entry_pilots[open_entry];
-         record_index[window_epoch[open_entry[1:0]][0]] <= open_entry;
-         record_window[window_epoch[open_entry[1:0]][0]] <= open_window;
-         record_cut[window_epoch[open_entry[1:0]][0]] <= open_offset[6:0];
+         record_index[record_next] <= open_entry;
+         record_window[record_next] <= open_window;
+         record_cut[record_next] <= open_offset[6:0];
 diff -ruN base/tb/etrk_tb.sv edit/tb/etrk_tb.sv
 --- base/tb/etrk_tb.sv
 +++ edit/tb/etrk_tb.sv
