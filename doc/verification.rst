@@ -223,13 +223,8 @@ end-of-case checks, as when it runs alone, and is followed by a line
 passes. The design's memories keep their contents through a reset, so a case
 must not depend on what an earlier case left in them. The sign-off runs
 ``open_chain``, ``context_drop``, ``host_reset_edges`` and
-``host_reset_read`` as one such run, and ``host_race``, ``cut_claim`` and
-``slot_overwrite`` as another. ``cut_claim`` and ``slot_overwrite`` fail on
-the design as it stands: the mends of the two faults they show are the
-unapplied patches ``patches/lane_epochs.patch`` and
-``patches/kept_predictions.patch``, and the run is a listed miss in
-``signoff/pending``. The coverage and mutant checks need every run to pass,
-so they stand open with it.
+``host_reset_read`` as one such run, and ``host_race``, ``cut_claim``,
+``slot_overwrite``, ``late_predictions`` and ``cut_after_claim`` as another.
 
 The start of every run also covers R5 (writes during the tracker reset end
 with ERROR, an access in the first cycle after it completes OKAY).
@@ -414,13 +409,6 @@ stay listed:
 
    * - Mutant
      - Why no test can catch it
-   * - ``epoch_next`` in the sequencer without reset
-     - Epochs are only compared with each other, and their low bit indexes
-       records that are written before they are read. The first burst after
-       a reset opens at its nominal start, since no earlier burst owns the
-       stream, and its replica symbols and its samples both carry the epoch
-       that ``epoch_next`` held, so none of its lags meets a sample tagged
-       before the opening. Each later burst differs from the one before it.
    * - ``feed_preamble_last`` in the sequencer without reset
      - It is read only through ``feed_step``, which needs ``feed_active``.
        That has a reset and is set only in the cycle that loads
@@ -428,8 +416,8 @@ stay listed:
    * - ``feed_end`` in the sequencer without reset
      - It is read only together with ``feed_end_valid``, which has a reset
        and is set only when ``feed_end`` is loaded at a window start, or
-       restored with the saved valid bit, which is loaded only from
-       ``feed_end_valid``.
+       restored from the owner's window with ``owner_valid``, which is set
+       only by an opening that loads that window.
    * - The ingest's ``time_out`` loaded on every cycle but stage 5
      - The value it loads changes only in the stage-2 cycle of the next
        accepted sample, and the port discards any transfer within three
