@@ -141,8 +141,8 @@ module etrk_sequencer #(
 
   // prediction results, held from prediction until the window opens or the burst is dropped
   logic [23:0] window_time [8];
-  logic [41:0] window_freq [8];
-  logic [23:0] window_rate [8];
+  logic [39:0] window_freq [8];
+  logic [21:0] window_rate [8];
   logic [1:0]  window_epoch [8];
   logic [7:0]  window_claimed;
 
@@ -393,8 +393,8 @@ module etrk_sequencer #(
   // written taken as done. they are clocked the cycle after any write that
   // can move them, and once after reset, so they hold the same values as if
   // taken every clock
-  logic [41:0] opening_freq;
-  logic [23:0] opening_rate;
+  logic [39:0] opening_freq;
+  logic [21:0] opening_rate;
   logic [1:0]  opening_epoch;
   logic [3:0]  opening_context;
   logic        opening_start;
@@ -434,8 +434,8 @@ module etrk_sequencer #(
   end
 
   assign nco_open = opening;
-  assign nco_freq = {opening_freq, 6'd0};
-  assign nco_rate = opening_rate;
+  assign nco_freq = {{2{opening_freq[39]}}, opening_freq, 6'd0};
+  assign nco_rate = {{2{opening_rate[21]}}, opening_rate};
   assign nco_epoch = opening_epoch;
   assign context_load = opening;
   assign context_epoch = opening_epoch;
@@ -790,9 +790,11 @@ module etrk_sequencer #(
   end
 
   // predicted window of each entry, clocked only when its prediction lands
+  // D_p c fits 40 bits and asr(R_p c, 10) fits 22, so their upper bits are
+  // sign copies and are not held
   for (genvar index = 0; index < 8; index++) begin : g_window
     logic        clk_window;
-    logic [89:0] stored;
+    logic [85:0] stored;
 
     etrk_clock_gate u_gate (
       .clk         (clk),
@@ -802,12 +804,12 @@ module etrk_sequencer #(
     );
 
     always_ff @(posedge clk_window) begin
-      stored <= {predict_window, predict_frequency[47:6], predict_rate};
+      stored <= {predict_window, predict_frequency[45:6], predict_rate[21:0]};
     end
 
-    assign window_time[index] = stored[89:66];
-    assign window_freq[index] = stored[65:24];
-    assign window_rate[index] = stored[23:0];
+    assign window_time[index] = stored[85:62];
+    assign window_freq[index] = stored[61:22];
+    assign window_rate[index] = stored[21:0];
   end
 
   // window start, bank claim and the preamble feed
