@@ -1331,6 +1331,93 @@ def build_late_predictions():
     return run
 
 
+def build_open_first_lag():
+    run = Run("open_first_lag", 10800, seed=1616)
+    run.configure(0, 20000)
+    planner = BankPlanner(run, start=60, banks=(0, 1, 2))
+    notes = run.notes
+    lags = 4 * run.n_lanes
+    slots = iter(range(10, 250))
+    names = {"D": "bank drop", "S": "format drop", "K": "claim cut"}
+
+    # every slot invalid, so every window starts 2N before its burst and its echo at lag l lies l - 2N after it
+    def burst(window, length, bank, offer, lag=None, fmt=0, load=False):
+        slot = next(slots)
+        time = window + 2 * run.n_lanes
+        run.write_slot(2, slot)
+        symbols = run.symbols(length)
+        if lag is not None:
+            run.truth[slot] = Slot(lag - 2 * run.n_lanes, 1.2e-4, epoch=time)
+        if load and planner.load(bank, symbols, window - 24) is None:
+            raise RuntimeError(f"replica at {time} cannot be loaded in time")
+        record = run.burst(time, slot, length, 32, bank, symbols=symbols, offer=offer, fmt=fmt, echo=lag is not None)
+        if load:
+            _, _, free = run.window_estimate(record, 0.0)
+            planner.free_at[bank] = max(planner.free_at[bank], free)
+        return slot
+
+    # Owner A, six entries and C, all offered at once. A's refined end either
+    # holds from early on (320 symbols), so that C opens on A_last + 1 with
+    # four clocks for the decisions of that sample, or takes over at E_A + 16
+    # (64 symbols), which leaves three. C's echo lies 0.3 sample past its
+    # first uncut lag, so an opening a sample late moves its peak.
+    def arrangement(base, a_length, a_lag, order, first_lag):
+        a_window = base + 400
+        a_last = a_window + a_lag + a_length
+        opening = a_last + 1 if a_length > 64 else a_window + lags + 30 + 16
+        c_window = opening - first_lag
+        offer = base + 150
+        a_slot = burst(a_window, a_length, 0, offer, lag=a_lag + 0.3, load=True)
+        claimed = order[0] == "K"
+        if claimed:
+            # the latest cut of a claim that the windows behind it may follow on the opening sample
+            settled = min(a_last, opening - 1) - model.MARGIN
+            claim_window = settled - lags + 1
+            window = claim_window + 32
+        else:
+            window = opening - lags + 1
+        between = []
+        for k, kind in enumerate(order):
+            if kind == "K":
+                between.append((burst(claim_window, 64, 2, offer + 1 + k, load=True), claim_window))
+                continue
+            between.append((burst(window, 64, 3, offer + 1 + k, fmt=2 if kind == "S" else 0), window))
+            window += 1 if kind == "S" else 4
+        if window > c_window:
+            raise RuntimeError(f"{base}: the entries ahead of C reach {window}, past its window at {c_window}")
+        c_slot = burst(c_window, 64, 1, offer + 1 + len(order), lag=first_lag + 0.3, load=True)
+        text = (f"{base}: slot {a_slot}, {a_length} symbols, echo at lag {a_lag}.3, span ending at {a_last}; "
+                f"slot {c_slot} opens at {opening} with its echo at lag {first_lag}.3, its first uncut lag, "
+                f"behind ")
+        text += ", ".join(f"{names[kind]} {slot} ({window})" for kind, (slot, window) in zip(order, between))
+        if claimed:
+            text += f". The claim is cut at {claim_window + lags - 1}"
+        if a_length == 64:
+            text += f". A's refined end takes over at E_A + 16 = {opening}"
+        notes.append(text + ".")
+
+    layouts = [
+        (320, 40, "DDDDDD", 40),
+        (320, 40, "DDDDDD", 0),
+        (64, 40, "DDDDDD", 20),
+        (64, 40, "DDDDDD", 0),
+        (320, 40, "KDSDSS", 30),
+        (320, 40, "DSSSSS", 5),
+        (320, 40, "DSDSDS", 12),
+        (64, 58, "KDSDSD", 8),
+        (64, 40, "DSDSDS", 2),
+        (64, 40, "DSSSSS", 10),
+    ]
+    for unit, (a_length, a_lag, order, first_lag) in enumerate(layouts):
+        arrangement(600 + 1000 * unit, a_length, a_lag, order, first_lag)
+    end = run.length
+    run.read(end - 100, model.REG_MEASURED_COUNT)
+    run.read(end - 100, model.REG_DROP_BANK_COUNT)
+    run.read(end - 100, model.REG_DROP_CUT_COUNT)
+    run.read(end - 100, model.REG_DROP_FORMAT_COUNT)
+    return run
+
+
 def build_open_chain():
     # low noise keeps the rate updates of the 128-symbol bursts off their limit
     run = Run("open_chain", 4200, seed=1212, noise=NOISE / 4)
@@ -1638,6 +1725,7 @@ RUNS = {
     "cut_claim": build_cut_claim,
     "open_chain": build_open_chain,
     "late_predictions": build_late_predictions,
+    "open_first_lag": build_open_first_lag,
     "cut_after_claim": build_cut_after_claim,
     "context_drop": build_context_drop,
     "reset_tracker": build_reset_tracker,

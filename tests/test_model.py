@@ -236,6 +236,52 @@ def test_late_predictions():
           "bank drops, with or without drops at acceptance among them, as without them")
 
 
+def test_open_first_lag():
+    run = gen_cases.build_open_first_lag()
+    results = run.simulate()
+    lags = run.tracker.lags
+    statuses = {"D": model.DROP_BANK, "S": model.DROP_FORMAT, "K": model.DROP_CUT}
+    units = []
+    while results:
+        count = 1 + next(k for k, burst in enumerate(results[1:], 1) if burst.desc.bank == 1)
+        units.append(results[:count])
+        results = results[count:]
+    orders = ["".join(next(kind for kind, status in statuses.items() if status == burst.status) for burst in unit[1:-1])
+              for unit in units]
+    assert orders == ["DDDDDD"] * 4 + ["KDSDSS", "DSSSSS", "DSDSDS", "KDSDSD", "DSDSDS", "DSSSSS"], orders
+    for (first, *between, last), order in zip(units, orders):
+        assert first.status == model.MEASURED and last.status == model.MEASURED, (first.number, last.number)
+        if first.L == 64:
+            opening = first.E + 16
+            assert first.s0 + first.S < opening <= first.W + lags - 1 + first.L, (first.s0, first.W, opening)
+        else:
+            opening = first.s0 + first.S + 1
+            assert opening > first.E + 16
+        first_lag = opening - last.W
+        assert last.open == opening and last.peak_lag == first_lag, (last.open, opening, last.peak_lag, first_lag)
+        assert last.delta == 0 and last.combined[first_lag + 1] < last.peak, last.number
+        if order[0] == "K":
+            cut = between.pop(0)
+            settled = min(opening - 1, first.s0 + first.S) - model.MARGIN
+            assert not cut.claimed and cut.decision_min == cut.W + lags - 1 == settled, (cut.W, cut.decision_min)
+        for burst in between:
+            if burst.status == model.DROP_BANK:
+                assert burst.decision_max == opening + model.MARGIN and burst.W + lags - 1 >= opening, burst.number
+
+    # the same bursts without the entries ahead of each last one
+    alone = gen_cases.build_open_first_lag()
+    kept = {burst.desc.slot for unit in units for burst in (unit[0], unit[-1])}
+    alone.descriptors = [op for op in alone.descriptors if model.Descriptor.decode(op.word).slot in kept]
+    # bank 2 stays ready without its claim, so its second load is rejected
+    alone.expect_rejects = 16
+    expected = {burst.desc.slot: burst.measurement for burst in alone.simulate()}
+    for unit in units:
+        for burst in (unit[0], unit[-1]):
+            assert burst.measurement == expected[burst.desc.slot], burst.desc.slot
+    print("open on the first lag: behind six bank drops, format drops and claim cuts, the drops decided at one "
+          "sample, each last burst opens on that sample with its echo on its first uncut lag, as without them")
+
+
 def test_cut_after_claim():
     run = gen_cases.build_cut_after_claim()
     results = run.simulate()
@@ -287,7 +333,7 @@ def test_context_clear_order():
 if __name__ == "__main__":
     tests = [test_accuracy, test_drop_reasons, test_slot_wait, test_not_clear_cut_rejected, test_wrong_expectation_fails,
              test_pilot_accuracy, test_pilots_missing_fail, test_revision_b_drops, test_pilot_edges,
-             test_cut_claim, test_context_clear_order, test_late_predictions, test_cut_after_claim]
+             test_cut_claim, test_context_clear_order, test_late_predictions, test_cut_after_claim, test_open_first_lag]
     if "--wrong" in sys.argv:
         accuracy_run(delay_offset=0.5)
     for test in tests:
