@@ -78,7 +78,7 @@
       "+test=workload",
       "+test=combining",
       "+test=drops",
-      "+test=host_race,cut_claim,slot_overwrite,late_predictions,cut_after_claim",
+      "+test=host_race,cut_claim,slot_overwrite,late_predictions,cut_after_claim,open_first_lag",
       "+test=backpressure",
       "+test=reset_tracker",
       "+test=reset_host",

@@ -9,9 +9,9 @@ diff -ruN base/design.json edit/design.json
 +      "+test=revb_workload",
        "+test=combining",
 -      "+test=drops",
--      "+test=host_race,cut_claim,slot_overwrite,late_predictions,cut_after_claim",
+-      "+test=host_race,cut_claim,slot_overwrite,late_predictions,cut_after_claim,open_first_lag",
 +      "+test=revb_drops",
-+      "+test=revb_host_race,cut_claim,slot_overwrite,late_predictions,cut_after_claim",
++      "+test=revb_host_race,cut_claim,slot_overwrite,late_predictions,cut_after_claim,open_first_lag",
        "+test=backpressure",
 -      "+test=reset_tracker",
 +      "+test=revb_reset_tracker",
@@ -203,7 +203,7 @@ diff -ruN base/rtl/etrk_sequencer.sv edit/rtl/etrk_sequencer.sv
      assign entry_carrier[index] = stored[61:46];
      assign entry_last[index] = stored[45];
      assign entry_first[index] = stored[44];
-@@ -1055,6 +1060,7 @@
+@@ -1057,6 +1062,7 @@
        owner_refined_valid <= 1'b0;
        owner_switched <= 1'b0;
        owner_length <= '0;
@@ -211,7 +211,7 @@ diff -ruN base/rtl/etrk_sequencer.sv edit/rtl/etrk_sequencer.sv
        record_index[0] <= '0;
        record_index[1] <= '0;
        record_window[0] <= '0;
-@@ -1069,7 +1075,7 @@
+@@ -1071,7 +1077,7 @@
        end
  
        if (peak_taken & peak_of_owner) begin
@@ -220,7 +220,7 @@ diff -ruN base/rtl/etrk_sequencer.sv edit/rtl/etrk_sequencer.sv
          owner_refined_valid <= 1'b1;
        end
  
-@@ -1082,6 +1088,7 @@
+@@ -1084,6 +1090,7 @@
          owner_refined_valid <= 1'b0;
          owner_switched <= 1'b0;
          owner_length <= entry_length[open_entry];
@@ -240,7 +240,7 @@ diff -ruN base/tb/etrk_tb.sv edit/tb/etrk_tb.sv
  
    real  period_ns;
    logic clk_sample;
-@@ -1063,10 +1063,10 @@
+@@ -1062,10 +1062,10 @@
  
      check_counters();
      check_memory_lanes();
@@ -253,7 +253,7 @@ diff -ruN base/tb/etrk_tb.sv edit/tb/etrk_tb.sv
        check_short_tracker_reset();
        check_pulse_tracker_reset();
      end
-@@ -1233,7 +1233,7 @@
+@@ -1266,7 +1266,7 @@
               test, sample_index, descriptors_accepted, received, expected_count, master_transfers, master_abandoned, reset_wait_checks,
               tracker_first_accesses, host_first_accesses, idle_cycles, gate_count, total);
      // the figures come from the real-time stream, not from one with late samples
