@@ -60,7 +60,7 @@ module etrk_tb;
   logic        hreadyout;
   logic        hresp;
   logic        scan_en;
-  logic        test_mode;
+  logic        test_mode = 1'b0;
   logic [15:0] scan_in;
   logic [15:0] scan_out;
 
@@ -95,7 +95,6 @@ module etrk_tb;
   end
 
   assign scan_en = 1'b0;
-  assign test_mode = 1'b0;
   assign scan_in = '0;
 
   etrk dut (
@@ -1146,6 +1145,10 @@ module etrk_tb;
       loaded = 1'b0;
       started = 1'b0;
     end
+    check_test_mode_reset(total);
+    if (total != 0) begin
+      failed.push_back("test-mode reset");
+    end
     if (cases.size() > 1) begin
       $display("%0d of %0d cases pass%0s", cases.size() - failed.size(), cases.size(), failed.size() == 0 ? "" : ", failed:");
       foreach (failed[index]) begin
@@ -1159,6 +1162,36 @@ module etrk_tb;
     end
     $finish(0);
   end
+
+  // With test_mode set the tracker reset comes straight from its pin, so the
+  // ports must show it at once and the tracker must leave it on the first
+  // edge after the pin rises, not two edges later through the synchronizer.
+  // The host side is held in reset, so that no access runs with its clock
+  // gates open.
+  task automatic check_test_mode_reset(output int misses);
+    failures = 0;
+    hresetn = 1'b0;
+    @(negedge clk_sample);
+    rst_sample_n = 1'b0;
+    repeat (2) @(negedge clk_sample);
+    test_mode = 1'b1;
+    repeat (3) @(negedge clk_sample);
+    if (s_axis_tready !== 1'b0 || desc_ready !== 1'b0 || meas_valid !== 1'b0) begin
+      fail($sformatf("test mode with rst_sample_n low: s_axis_tready %b, desc_ready %b, meas_valid %b", s_axis_tready,
+                     desc_ready, meas_valid));
+    end
+    rst_sample_n = 1'b1;
+    @(negedge clk_sample);
+    if (s_axis_tready !== 1'b1) begin
+      fail($sformatf("test mode: s_axis_tready %b one edge after rst_sample_n rose", s_axis_tready));
+    end
+    rst_sample_n = 1'b0;
+    @(negedge clk_sample);
+    test_mode = 1'b0;
+    repeat (2) @(negedge clk_sample);
+    misses = failures;
+    $display("test-mode reset: %0s", misses == 0 ? "PASS" : "FAIL");
+  endtask
 
   // testbench state back to its power-on values
   task automatic clear_state();
