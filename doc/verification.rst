@@ -42,8 +42,9 @@ Structure
        the idle-gating bench compiles it (see below).
 
 ``clk_sample`` runs at ``+period_ns`` (9.765625 ns by default) and ``hclk`` at
-12.5 ns with an unrelated phase. ``scan_en``, ``test_mode`` and ``scan_in`` are
-held at 0. Every run ends with a single line, ``BENCH PASS`` or
+12.5 ns with an unrelated phase. ``scan_en`` and ``scan_in`` are held at 0,
+and ``test_mode`` is set only for the test-mode reset check at the end of
+every run. Every run ends with a single line, ``BENCH PASS`` or
 ``BENCH FAIL``, and has a watchdog sized from its script.
 
 Checks in every run
@@ -82,6 +83,12 @@ Checks in every run
   ``CONTROL.COUNT_CLEAR``), ``OVERRUN_COUNT`` is 0, ``STATUS`` shows idle with
   nothing queued or outstanding, ``TIME`` equals the samples accepted since
   the last tracker reset (or one less).
+- After the last case, with ``hresetn`` low: ``rst_sample_n`` falls,
+  ``test_mode`` is set two edges later, and three edges later
+  ``s_axis_tready``, ``desc_ready`` and ``meas_valid`` must be low. The pin
+  then rises just after an edge, and ``s_axis_tready`` must be high one edge
+  later, two edges before the synchronizer would release the tracker. The
+  pin falls again before ``test_mode`` is cleared.
 - With ``+gate_check=1``, in the idle-gating bench only: no clock gate
   passes an edge while the tracker is idle. The testbench
   marks an idle interval from the ports, as the specification's idle state
@@ -207,6 +214,22 @@ Runs
        ``PEAK_THRESHOLD`` in the third cycle after the pin rises and after
        it return their own data, not the abandoned word.
      - R4, S1
+   * - ``+test=open_first_lag``
+     - Ten arrangements of a measured burst A, six entries and a burst C,
+       all offered at once, in which C opens on the sample where the six are
+       decided, with its echo 0.3 sample past its first uncut lag (lag 0 to
+       40), so that an opening one sample late cuts the echo's main lag.
+       The six are bank drops, format drops and, in two arrangements, a
+       claim cut as late as the windows behind it allow (eight samples
+       before A's last sample or the takeover, whichever comes first),
+       ahead of bank drops and format drops in mixed orders. In five
+       arrangements A's refined end is already the bound, so the decisions
+       have the four cycles of one sample; in the other five A has 64
+       symbols and its refined end takes over at E_A + 16, which leaves
+       three. On the current RTL all ten C bursts are measured as without
+       the six entries. On a scratch copy whose opening stage takes one
+       decision a cycle, each of the ten fails.
+     -
    * - ``+test=slot_overwrite``
      - The host writes the upper half of word A of a slot while a 512-symbol
        burst of that slot is in its window. The measurement follows the
@@ -224,7 +247,8 @@ passes. The design's memories keep their contents through a reset, so a case
 must not depend on what an earlier case left in them. The sign-off runs
 ``open_chain``, ``context_drop``, ``host_reset_edges`` and
 ``host_reset_read`` as one such run, and ``host_race``, ``cut_claim``,
-``slot_overwrite``, ``late_predictions`` and ``cut_after_claim`` as another.
+``slot_overwrite``, ``late_predictions``, ``cut_after_claim`` and
+``open_first_lag`` as another.
 
 The start of every run also covers R5 (writes during the tracker reset end
 with ERROR, an access in the first cycle after it completes OKAY).
@@ -349,8 +373,9 @@ Mutants
 -------
 
 The sign-off's mutation check, ``signoff run signoff/etrk.toml --only
-lock,design,bench,coverage,mutants``, on the RTL of commit ``ad52e50``
-and, in the last row, of commit ``664ac06``:
+lock,design,bench,coverage,mutants``, on the RTL of commit ``ad52e50``, in
+the fourth row of commit ``664ac06``, and in the last two rows of commit
+``5cc6bc2`` with ``--only design,bench,mutants`` on three cores:
 
 .. list-table::
    :header-rows: 1
@@ -371,9 +396,18 @@ and, in the last row, of commit ``664ac06``:
        idle-gating bench (run 15's whole sign-off)
      - 29 of 30 (97%), two more equivalent
      - 16 of 20 (80%)
+   * - ``5cc6bc2``, twelve runs and the idle-gating bench
+     - 27 of 30 (90%), 25 (83%) by the twelve runs alone
+     - 17 of 20 (85%), 16 (80%) by the twelve runs alone
+   * - ``1bd1fb7``, the same with the test-mode reset check
+     - 28 of 30 (93%), 26 (87%) by the twelve runs alone
+     - 17 of 20 (85%), 16 (80%) by the twelve runs alone
 
 The check of commit ``8f9b408`` (lock, design, bench, coverage and mutants)
-took 8 minutes 29 seconds on four threads.
+took 8 minutes 29 seconds on four threads. That of commit ``1bd1fb7`` took
+3 s for the design, 65 s for the bench and 150 s for the mutants. The
+sign-off could not try its survivors for equivalence, because its prover
+cannot model the SRAMs.
 
 Caught since then, and by what:
 
@@ -400,6 +434,11 @@ Caught since then, and by what:
    * - The extension hand-off inverted as the load of ``update_fraction``
      - ``lag_sweep``: a refined state loaded behind the hand-off zeroes the
        delay fraction before the update reads it.
+   * - ``reset_in_n`` stuck at 1 in the tracker reset synchronizer's
+       test-mode path, so that with ``test_mode`` set the tracker is never
+       reset
+     - The test-mode reset check at the end of every run: ``s_axis_tready``
+       stays high with the pin low. No run set ``test_mode`` before.
 
 These survive, and no port behaviour can tell them from the design, so they
 stay listed:
@@ -440,6 +479,22 @@ stay listed:
        in every state
      - The multiplier's done pulse comes only while the state machine waits
        for it in one of the two wait states, which count it already.
+   * - ``read_lane_delay`` in the replica controller without reset
+     - It is loaded on every clock and read only together with
+       ``read_valid_delay`` [1], which has a reset and is set two clocks
+       after a byte read is issued. Those two clocks load
+       ``read_lane_delay`` [1] with that byte's lane, with or without the
+       reset, and within a reset the byte lane is 0 from the first edge.
+   * - ``stage`` of the read-return toggle's synchronizer into ``hclk``
+       without reset
+     - It only differs after a host reset that meets a set toggle, and then
+       for one cycle, between the first and second ``hclk`` edges after the
+       release. A host reset of three ``clk_sample`` periods or more clears
+       the toggle before the release, and a read cannot wait for data
+       before the second edge, which is the earliest its request is queued.
+       A scratch copy with the mutant passed ``host_reset_read`` with its
+       33 ns host reset shortened to 20 and 12 ns, below that minimum. At
+       6 ns the design itself fails that case.
 
 One mutant found outside the sign-off's draw is listed here rather than
 above, since only a unit testbench catches it. The peak search taking a
