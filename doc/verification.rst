@@ -406,8 +406,8 @@ the fourth row of commit ``664ac06``, and in the last two rows of commit
 The check of commit ``8f9b408`` (lock, design, bench, coverage and mutants)
 took 8 minutes 29 seconds on four threads. That of commit ``1bd1fb7`` took
 3 s for the design, 65 s for the bench and 150 s for the mutants. The
-sign-off could not try its survivors for equivalence, because its prover
-cannot model the SRAMs.
+sign-off did not try its survivors for equivalence, since it reports a loop
+or a cell in the design that its prover cannot model.
 
 Caught since then, and by what:
 
