@@ -78,64 +78,129 @@ proc hold_cells_on_late_paths {} {
   return [dict keys $cells]
 }
 
-# Each round times the routed wires as the sign-off does, repairs slew and
-# capacitance (an antenna diode on a weak driver's net broke the 1.5 ns slew
-# limit at the slow corner), then setup with the logic free to be rebuilt,
-# then hold with a small margin, so that hold
-# cells go only where the fast corner misses. The nets of every changed cell
-# are routed again, and the rings that an incremental route can leave in
-# li1 are opened before the wiring is checked.
-set rounds 4
+# nets over a slew, capacitance or fanout limit at any mode and corner
+proc electrical_nets {} {
+  with_output_to_variable text {
+    report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3
+  }
+  set nets [dict create]
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin]} {
+      set pin_object [get_pins -quiet $pin]
+      if {[llength $pin_object] != 1} {
+        error "closure: no pin $pin of the electrical report"
+      }
+      set net [sta::sta_to_db_net [get_nets -of_objects $pin_object]]
+      dict set nets [$net getName] $net
+    }
+  }
+  set count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
+  if {$count > 0 && [dict size $nets] == 0} {
+    error "closure: $count limit violations, and none read from the report"
+  }
+  return $nets
+}
+
+proc route_again {round} {
+  global_route -end_incremental
+  detailed_route -output_drc $::results/6_1_route_drc.rpt -bottom_routing_layer met1 -top_routing_layer met5
+  if {[check_antennas -report_file $::results/6_1_antenna.rpt] > 0} {
+    repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
+    detailed_route -output_drc $::results/6_1_route_drc.rpt -bottom_routing_layer met1 -top_routing_layer met5
+    check_antennas -report_file $::results/6_1_antenna.rpt
+  }
+  utl::report "closure: round $round, [mend_wiring] wiring faults after mending"
+}
+
+# Each round times the routed wires as the sign-off does. A round with a
+# setup or hold miss repairs slew and capacitance (an antenna diode on a weak
+# driver's net broke the 1.5 ns slew limit at the slow corner), then setup
+# with the logic free to be rebuilt, then hold with a small margin, so that
+# hold cells go only where the fast corner misses. The nets of every changed
+# cell are routed again, and the rings that an incremental route can leave
+# in li1 are opened before the wiring is checked.
+#
+# An incremental route of many nets can send a few of them far round the
+# macros, and the repair buffers such a net by the straight distance, so it
+# only adds buffers at the ends of the detour. A round whose only misses are
+# slew, capacitance or fanout limits therefore routes each of those nets
+# again alone, and buffers a net only once that has failed. The last round
+# only reads the result.
+set rounds 6
+set routed_alone [dict create]
 for {set round 1} {$round <= $rounds} {incr round} {
   write_def $results/6_1_routed.def
   read_extracted 6_1_routed
   report_scenes 6_1_round$round
   set setup_slack [tcl::mathfunc::min [worst_slack -max -scene func_ss_100C_1v60] [worst_slack -max -scene shift_ss_100C_1v60]]
   set hold_slack [tcl::mathfunc::min [worst_slack -min -scene func_ff_n40C_1v95] [worst_slack -min -scene shift_ff_n40C_1v95]]
-  # a slew or capacitance miss on the extracted wires takes another round too
-  set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-  if {$round > 1 && $setup_slack >= 0 && $hold_slack >= 0 && $electrical == 0} {
+  set electrical [electrical_nets]
+  utl::report "closure: round $round, [dict size $electrical] nets over a slew, capacitance or fanout limit[expr {[dict size $electrical] ? ": [join [lrange [dict keys $electrical] 0 9] {, }]" : ""}]"
+  set timing_met [expr {$setup_slack >= 0 && $hold_slack >= 0}]
+  if {$round > 1 && $timing_met && [dict size $electrical] == 0} {
     utl::report "closure: round $round not needed, setup $setup_slack hold $hold_slack"
     break
   }
-  utl::report "closure: round $round, $electrical slew and capacitance misses on the extracted wires"
+  if {$round == $rounds} {
+    utl::report "closure: misses left after [expr {$rounds - 1}] rounds, setup $setup_slack hold $hold_slack, [dict size $electrical] nets over a limit"
+    break
+  }
   remove_fillers
 
-  set hold_cells [hold_cells_on_late_paths]
-  set touched {}
-  foreach name $hold_cells {
-    foreach iterm [[$block findInst $name] getITerms] {
-      if {[$iterm getNet] ne "NULL"} {
-        lappend touched [[$iterm getNet] getName]
+  if {$round > 1 && $timing_met} {
+    set alone [dict filter $electrical script {name net} {expr {![dict exists $routed_alone $name]}}]
+    global_route -start_incremental
+    if {[dict size $alone] > 0} {
+      dict for {name net} $alone {
+        dict set routed_alone $name 1
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+      utl::report "closure: round $round, [dict size $alone] nets over a limit routed again alone"
+    } else {
+      set before [cell_states]
+      repair_design_with_test_nets -slew_margin 10 -cap_margin 10
+      detailed_placement
+      set changed [changed_nets $before {}]
+      foreach net $changed {
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+      utl::report "closure: round $round, limits repaired, [llength $changed] nets routed again"
+    }
+    route_again $round
+  } else {
+    set hold_cells [hold_cells_on_late_paths]
+    set touched {}
+    foreach name $hold_cells {
+      foreach iterm [[$block findInst $name] getITerms] {
+        if {[$iterm getNet] ne "NULL"} {
+          lappend touched [[$iterm getNet] getName]
+        }
       }
     }
-  }
-  set before [cell_states]
-  if {[llength $hold_cells] > 0} {
-    remove_buffers {*}$hold_cells
-  }
-  utl::report "closure: round $round, [llength $hold_cells] hold cells taken off paths that miss setup"
-
-  global_route -start_incremental
-  repair_design_with_test_nets -slew_margin 10 -cap_margin 10
-  repair_timing -setup -setup_margin 0.03
-  repair_timing -hold -hold_margin 0.02
-  detailed_placement
-  set changed [changed_nets $before $touched]
-  foreach net $changed {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+    set before [cell_states]
+    if {[llength $hold_cells] > 0} {
+      remove_buffers {*}$hold_cells
     }
+    utl::report "closure: round $round, [llength $hold_cells] hold cells taken off paths that miss setup"
+
+    global_route -start_incremental
+    repair_design_with_test_nets -slew_margin 10 -cap_margin 10
+    repair_timing -setup -setup_margin 0.03
+    repair_timing -hold -hold_margin 0.02
+    detailed_placement
+    set changed [changed_nets $before $touched]
+    foreach net $changed {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    utl::report "closure: round $round, [llength $changed] nets routed again"
+    route_again $round
   }
-  utl::report "closure: round $round, [llength $changed] nets routed again"
-  global_route -end_incremental
-  detailed_route -output_drc $results/6_1_route_drc.rpt -bottom_routing_layer met1 -top_routing_layer met5
-  if {[check_antennas -report_file $results/6_1_antenna.rpt] > 0} {
-    repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
-    detailed_route -output_drc $results/6_1_route_drc.rpt -bottom_routing_layer met1 -top_routing_layer met5
-    check_antennas -report_file $results/6_1_antenna.rpt
-  }
-  utl::report "closure: round $round, [mend_wiring] wiring faults after mending"
 
   # fill cells carry only the rails
   filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
@@ -149,6 +214,8 @@ write_verilog $results/6_final.v
 # timing as the sign-off reads it
 read_extracted 6_final
 report_scenes 6_final
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3 > $results/6_final_electrical.rpt
+utl::report "6_final  [dict size [electrical_nets]] nets over a slew, capacitance or fanout limit"
 report_checks -path_delay max -scenes func_ss_100C_1v60 -group_path_count 5 -fields {slew cap fanout} -digits 3 > $results/6_final_setup.rpt
 report_checks -path_delay min -scenes func_ff_n40C_1v95 -group_path_count 5 -fields {slew cap fanout} -digits 3 > $results/6_final_hold.rpt
 report_design_area > $results/6_final_area.rpt
