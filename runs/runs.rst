@@ -593,3 +593,15 @@ cells without taps, fill and decap. Area is the die.
      - 0 markers
      - 5.05
      - ``019-port-mends.rst``
+   * - 56
+     - 581b0bd
+     - 20
+     - closure stage alone on run 51's routed database, with the rounds that route nets over a limit again alone; electrical 19 of 19, slack 45 of 45 and routing 5 of 5 in the sign-off
+     - 87,783 synthesized
+     - +0.240
+     - 0.00
+     - +0.098
+     - cleared
+     - 0 markers
+     - 5.05
+     - ``020-closure-electrical.rst``

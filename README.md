@@ -437,10 +437,14 @@ Open:
   to pass; with all six mends applied both passed (run record).
 - Revision B's whole sign-off with the mended configuration, and revision C
   on the new base.
-- Revision A's electrical item: five pins of four repair buffers from the
-  fourth closure round break the slew and load limits at ss (2.173 ns,
-  590.6 fF); the closure has no round that routes such nets again alone, as
-  revision B's ECO stage does.
+- Revision A's layout with the closure's electrical rounds. On run 51's
+  layout five pins of four repair buffers from the fourth closure round
+  broke the slew and load limits at ss (2.173 ns, 590.6 fF). The closure now
+  routes each net over a limit again alone before it buffers it, and on run
+  51's routed database it ended with none (run 56,
+  `runs/020-closure-electrical.rst`, electrical 19 of 19,
+  slack and routing passed). That layout has had no whole sign-off, and
+  revision B was not made on it.
 - Weaknesses seen and left: bank and cut drops are now decided in the
   sample period before their sample, so in a stalled stream a bank marked
   ready after that decision and before the sample comes too late (the
