@@ -124,8 +124,10 @@ proc route_again {round} {
 # macros, and the repair buffers such a net by the straight distance, so it
 # only adds buffers at the ends of the detour. A round whose only misses are
 # slew, capacitance or fanout limits therefore routes each of those nets
-# again alone, and buffers a net only once that has failed. The last round
-# only reads the result.
+# again alone. A net that still breaks a limit is then repaired and routed
+# again with the nets of the changed cells, since the repair leaves alone a
+# net whose straight distance it can drive. The last round only reads the
+# result.
 set rounds 6
 set routed_alone [dict create]
 for {set round 1} {$round <= $rounds} {incr round} {
@@ -162,7 +164,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
       set before [cell_states]
       repair_design_with_test_nets -slew_margin 10 -cap_margin 10
       detailed_placement
-      set changed [changed_nets $before {}]
+      set changed [changed_nets $before [dict keys $electrical]]
       foreach net $changed {
         if {[$net getWire] ne "NULL"} {
           odb::dbWire_destroy [$net getWire]
