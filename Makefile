@@ -26,7 +26,7 @@ SRAM_GDS = $(foreach sram,$(SRAMS),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macr
 CELL_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
 TECH_LEF = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
 
-.PHONY: all synth floorplan place check-floorplan cts route gds views picture check-route clocks unit-slack clean ci signoff unit FORCE
+.PHONY: all synth floorplan place check-floorplan cts route gds views picture check-route clocks clocks-tree unit-slack clean ci signoff unit FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -186,9 +186,15 @@ check-route: $(BUILD)/6_final.odb $(ROUTE_CHECKS)/rc_max.spef $(ROUTE_CHECKS)/rc
 
 # insertion delay and skew per clock and corner
 clocks: $(BUILD)/6_final.odb $(ROUTE_CHECKS)/rc_max.spef $(ROUTE_CHECKS)/rc_min.spef
-	env $(LAYOUT_ENV) START_DB=$(BUILD)/6_final.odb SPEF_DIR=$(ROUTE_CHECKS) $(LAYOUT) flow/clock_report.tcl > $(BUILD)/clocks.log 2>&1 \
+	env $(LAYOUT_ENV) START_DB=$(BUILD)/6_final.odb CLOCK_REPORT=clocks.rpt SPEF_DIR=$(ROUTE_CHECKS) $(LAYOUT) flow/clock_report.tcl > $(BUILD)/clocks.log 2>&1 \
 	  || { tail -20 $(BUILD)/clocks.log; exit 1; }
 	cat $(BUILD)/clocks.rpt
+
+# the same figures on the tree stage's database, on wires estimated from the placement
+clocks-tree: $(BUILD)/4_cts.odb
+	env $(LAYOUT_ENV) START_DB=$(BUILD)/4_cts.odb CLOCK_REPORT=4_cts_clocks.rpt $(LAYOUT) flow/clock_report.tcl > $(BUILD)/4_cts_clocks.log 2>&1 \
+	  || { tail -20 $(BUILD)/4_cts_clocks.log; exit 1; }
+	cat $(BUILD)/4_cts_clocks.rpt
 
 # each register's setup slack at ss, and from it the reach of a spare cell per unit
 SPARE_KINDS = inv_1 nand2_1 nor2_1 nand3_1 a21oi_1 o21ai_1 a22oi_1 xor2_1 xnor2_1 sdfrtp_1

@@ -491,7 +491,9 @@ into hold repair and the reset pins, which reach every flop through the test
 bypass in that mode, into the 9.5 ns bound.
 
 ``make clocks`` reports the trees of the routed layout, with the slow corner
-on the largest RC and the fast corner on the least. The skew is the spread of
+on the largest RC and the fast corner on the least. ``make clocks-tree`` gives
+the same figures on the tree stage's database, on wires estimated from the
+placement; these read low on long clock wires that routing detours. The skew is the spread of
 the register arrivals, which bounds the skew between any two registers. The
 figures are from run 16 (commit ``75fd8af``, record
 ``runs/011-clock-clusters.rst``).

@@ -23,7 +23,7 @@ proc summary {times} {
 }
 
 set block [ord::get_db_block]
-set report [open $::env(RESULTS)/clocks.rpt w]
+set report [open $::env(RESULTS)/$::env(CLOCK_REPORT) w]
 proc say {line} {
   puts $::report $line
   puts $line
@@ -34,6 +34,8 @@ proc say {line} {
 # any two registers; the timer's own skew report also counts the enables of
 # the root gates, which sit early in the tree. The slow corner is read on the
 # largest RC, the fast one on the least, from the route check's extraction.
+# Without an extraction, as on the tree stage's database, both corners are
+# read on wires estimated from the placement.
 set registers [dict create]
 foreach clock {clk_sample hclk} {
   foreach pin [all_registers -clock [get_clocks $clock] -clock_pins -edge_triggered] {
@@ -54,7 +56,11 @@ foreach entry [sram_clock_pins] {
 set tree_lines {}
 set sram_lines {}
 foreach {scene extreme} {func_ss_100C_1v60 max func_ff_n40C_1v95 min} {
-  read_spef $::env(SPEF_DIR)/rc_$extreme.spef
+  if {[info exists ::env(SPEF_DIR)]} {
+    read_spef $::env(SPEF_DIR)/rc_$extreme.spef
+  } else {
+    estimate_parasitics -placement
+  }
   dict for {clock pins} $registers {
     set times {}
     foreach pin $pins {
