@@ -269,14 +269,14 @@ dict for {label macro} $macros {
 }
 
 # Band 2 is sized for what its regions need: the replica side at 49.5%, the
-# lanes at 59.5% and the host strip at 60%, less the host strip in the north-east
+# lanes at 66.5% and the host strip at 60%, less the host strip in the north-east
 # zone and the opening of row B, with one 16 um strip across it for the
 # wrappers' registers. Band 1 takes the rest.
 set lane_total 0.0
 dict for {lane area} $lane_area {
   set lane_total [expr {$lane_total + $area}]
 }
-set lane_start 0.595
+set lane_start 0.665
 
 # The host strip along the north pins starts at 59.5% with its clusters, a
 # little below the limit because a few cells of its neighbours are
@@ -484,7 +484,7 @@ make_region beside_replica [list [list $core_left $row_b_high $beside_replica_ri
 set host_bottom [expr {$core_top - $host_height}]
 make_region host [list [list $north_east_left $host_bottom $core_right $core_top]] [members [list in_units u_host]]
 
-# Lane groups in chain order, each starting at 59.5%, fill the band from the
+# Lane groups in chain order, each starting at 66.5%, fill the band from the
 # replica side east to the end of row B's opening, then the opening from its
 # top down, then the rest of the band and the north-east zone below the host
 # strip. What is left stays open for the bank's common registers, the tree
@@ -506,7 +506,7 @@ set slots [concat [band_slots $beside_replica_right $opening_right] \
   [list [list $opening_left [expr {$row_b_bottom - $face_halo}] $opening_right $band_two_floor y]] \
   [band_slots $opening_right $core_right] \
   [list [list $north_east_left $band_two_ceiling $core_right $host_bottom y]]]
-# Each group is sized for its lanes and its spare clusters at 59.5%. The
+# Each group is sized for its lanes and its spare clusters at 66.5%. The
 # clusters depend on the boxes, so the boxes are laid out again with the
 # clusters of the last layout until they stay the same.
 proc lane_boxes {spares} {

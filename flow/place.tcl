@@ -101,6 +101,31 @@ proc join_regions {before} {
 # conb_1, and2_0 and o21ai_0 beside some cells break the npc spacing rule
 set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0 sky130_fd_sc_hd__o21ai_0} -left 1 -right 1
 
+# The sequencer, the predictor, the registers and ingest share the part of
+# band 1 that the macros of rows A and B close above and below, and their
+# wiring fills its tracks. Their cells, and the cells that drive them, take
+# two sites of padding on each side in placement, so they spread over the
+# band's height.
+set padded {}
+set band_one_units {u_sequencer u_predictor u_regs u_ingest}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock] || [$inst isFixed]} continue
+  set names [list [$inst getName]]
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach load [[$iterm getNet] getITerms] {
+      lappend names [[$load getInst] getName]
+    }
+  }
+  foreach name $names {
+    if {[lindex [split $name .] 0] in $band_one_units} {
+      lappend padded $inst
+      break
+    }
+  }
+}
+set_placement_padding -instances $padded -left 2 -right 2
+utl::report "place: [llength $padded] cells of band 1's west units padded"
 global_placement -timing_driven -density $::env(PLACE_DENSITY) -skip_io
 insert_spare_clusters $::env(RESULTS)/spare_cells.txt
 

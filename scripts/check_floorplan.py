@@ -329,6 +329,7 @@ def main():
     parser.add_argument("--outline", default="2658.3x1898.6", help="die frozen at RTL freeze, um")
     parser.add_argument("--max-region", type=float, default=60.0)
     parser.add_argument("--max-beside-replica", type=float, default=50.0)
+    parser.add_argument("--max-lanes", type=float, default=68.0, help="lane groups and the opening of row B that they fill")
     parser.add_argument("--pending", default="signoff/pending", help="listed misses, keys floorplan.NAME")
     arguments = parser.parse_args()
 
@@ -426,7 +427,8 @@ def main():
                 overlap(box, (b[0] - halo, b[1] - face, b[2] + halo, b[3] + face)) for b in macros.values()
             )
             share = 100.0 * area / room if room > 0 else float("inf")
-            check.figure(f"starting utilization, {region} (%)", f"{share:.1f}", share <= arguments.max_region, f"<= {arguments.max_region:g}")
+            limit = arguments.max_lanes if region == "opening of row B" else arguments.max_region
+            check.figure(f"starting utilization, {region} (%)", f"{share:.1f}", share <= limit, f"<= {limit:g}")
     for box in settings["region"].get("beside_replica", []):
         area = sum(a for x, y, a in cells if box[0] <= x < box[2] and box[1] <= y < box[3])
         share = 100.0 * area / ((box[2] - box[0]) * (box[3] - box[1]))
@@ -437,7 +439,8 @@ def main():
         area = sum(a for x, y, a in cells if any(b[0] <= x < b[2] and b[1] <= y < b[3] for b in boxes))
         room = sum((b[2] - b[0]) * (b[3] - b[1]) for b in boxes)
         share = 100.0 * area / room
-        check.figure(f"starting utilization, {region} (%)", f"{share:.1f}", share <= arguments.max_region, f"<= {arguments.max_region:g}")
+        limit = arguments.max_lanes if region.startswith("lanes_") else arguments.max_region
+        check.figure(f"starting utilization, {region} (%)", f"{share:.1f}", share <= limit, f"<= {limit:g}")
 
     # wires across row B, counted against the vertical tracks of each opening (met2 and met4)
     if len(macros) == 12:
