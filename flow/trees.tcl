@@ -63,48 +63,19 @@ proc flops_feeding {inst depth} {
   return $found
 }
 
-# a cell beside the pin that drives one of its inputs (the test ports are held
-# constant and do not count), else at the median place of its input drivers
-proc place_beside_inputs {output} {
-  if {$output eq ""} {
+proc place_beside_root {output root} {
+  if {$output eq "" || $root eq "NULL"} {
     return
   }
   set inst [$output getInst]
   if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] in {FIRM LOCKED COVER}} {
     return
   }
-  set xs {}
-  set ys {}
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
-    foreach port [[$iterm getNet] getBTerms] {
-      if {[$port getName] in {test_mode scan_en}} continue
-      set box [[lindex [$port getBPins] 0] getBBox]
-      set x [expr {([$box xMin] + [$box xMax]) / 2}]
-      set y [expr {([$box yMin] + [$box yMax]) / 2}]
-      $inst setLocation $x $y
-      $inst setPlacementStatus PLACED
-      # the synchronizer's flops that feed the cell come along
-      set stages [flops_feeding $inst 3]
-      foreach flop $stages {
-        $flop setLocation $x $y
-        $flop setPlacementStatus PLACED
-      }
-      return
-    }
-    set driver [driver_of [$iterm getNet]]
-    if {$driver ne ""} {
-      lassign [[$driver getInst] getLocation] x y
-      lappend xs $x
-      lappend ys $y
-    }
+  lassign [$root getLocation] x y
+  foreach cell [concat [list $inst] [flops_feeding $inst 3]] {
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
   }
-  if {[llength $xs] == 0} {
-    return
-  }
-  set middle [expr {[llength $xs] / 2}]
-  $inst setLocation [lindex [lsort -integer $xs] $middle] [lindex [lsort -integer $ys] $middle]
-  $inst setPlacementStatus PLACED
 }
 
 proc build_fanout_tree {net prefix} {
@@ -124,10 +95,12 @@ proc build_fanout_tree {net prefix} {
   set loads [buffer_level $net $loads $branch 2 2 ${prefix}_trunk]
   set loads [buffer_level $net $loads $branch 1 1 ${prefix}_root]
 
-  # The net's driver goes beside what drives it, so that the wire from the
-  # pins to the root is one buffered run: placed by its fanout, the reset
-  # mux stood at the far corner and the path passed 15 repair buffers twice.
-  place_beside_inputs [driver_of $net]
+  # The net's driver and the synchronizer that feeds it go beside the root,
+  # so that the reset's release reaches the tree at once and only the pin's
+  # own wire, which the reset input's delay limit times, crosses the die.
+  # Placed by its fanout the reset mux stood at the far corner, and placed
+  # beside the pin it left the die's width between it and the root.
+  place_beside_root [driver_of $net] [[ord::get_db_block] findInst ${prefix}_root_0]
 
   # repair keeps the tree's upper nets; the leaf nets stay open to it
   foreach iterm $loads {
