@@ -63,19 +63,81 @@ proc flops_feeding {inst depth} {
   return $found
 }
 
-proc place_beside_root {output root} {
-  if {$output eq "" || $root eq "NULL"} {
+# a cell beside the pin that drives one of its inputs (the test ports are held
+# constant and do not count), else at the median place of its input drivers
+proc place_beside_inputs {output} {
+  if {$output eq ""} {
     return
   }
   set inst [$output getInst]
   if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] in {FIRM LOCKED COVER}} {
     return
   }
-  lassign [$root getLocation] x y
-  foreach cell [concat [list $inst] [flops_feeding $inst 3]] {
-    $cell setLocation $x $y
-    $cell setPlacementStatus PLACED
+  set xs {}
+  set ys {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach port [[$iterm getNet] getBTerms] {
+      if {[$port getName] in {test_mode scan_en}} continue
+      set box [[lindex [$port getBPins] 0] getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      # the synchronizer's flops that feed the cell come along
+      set stages [flops_feeding $inst 3]
+      foreach flop $stages {
+        $flop setLocation $x $y
+        $flop setPlacementStatus PLACED
+      }
+      return
+    }
+    set driver [driver_of [$iterm getNet]]
+    if {$driver ne ""} {
+      lassign [[$driver getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
   }
+  if {[llength $xs] == 0} {
+    return
+  }
+  set middle [expr {[llength $xs] / 2}]
+  $inst setLocation [lindex [lsort -integer $xs] $middle] [lindex [lsort -integer $ys] $middle]
+  $inst setPlacementStatus PLACED
+}
+
+# The driver stands beside its pins and the root at the middle of the loads,
+# often the die's width apart. Repair buffers such a wire in short steps of
+# small buffers (14 of them, 4.4 ns, on the reset's release); this run takes
+# buf_16 repeaters about 300 um apart on the straight line between them.
+proc buffer_run {output root prefix} {
+  if {$output eq "" || $root eq "NULL"} {
+    return
+  }
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_16]
+  lassign [[$output getInst] getLocation] x0 y0
+  lassign [$root getLocation] x1 y1
+  set steps [expr {int((abs($x1 - $x0) + abs($y1 - $y0)) / (300.0 * $dbu))}]
+  set input [$root findITerm A]
+  for {set step $steps} {$step >= 1} {incr step -1} {
+    set name "${prefix}_run_$step"
+    set repeater [odb::dbInst_create $block $master $name]
+    set wire [odb::dbNet_create $block "${name}_net"]
+    set net [$input getNet]
+    $input disconnect
+    $input connect $wire
+    [$repeater findITerm X] connect $wire
+    [$repeater findITerm A] connect $net
+    set fraction [expr {double($step) / ($steps + 1)}]
+    $repeater setLocation [expr {round($x0 + $fraction * ($x1 - $x0))}] [expr {round($y0 + $fraction * ($y1 - $y0))}]
+    $repeater setPlacementStatus PLACED
+    $wire setDoNotTouch 1
+    set input [$repeater findITerm A]
+  }
+  utl::report "trees: ${prefix} root reached over $steps repeaters"
 }
 
 proc build_fanout_tree {net prefix} {
@@ -95,12 +157,11 @@ proc build_fanout_tree {net prefix} {
   set loads [buffer_level $net $loads $branch 2 2 ${prefix}_trunk]
   set loads [buffer_level $net $loads $branch 1 1 ${prefix}_root]
 
-  # The net's driver and the synchronizer that feeds it go beside the root,
-  # so that the reset's release reaches the tree at once and only the pin's
-  # own wire, which the reset input's delay limit times, crosses the die.
-  # Placed by its fanout the reset mux stood at the far corner, and placed
-  # beside the pin it left the die's width between it and the root.
-  place_beside_root [driver_of $net] [[ord::get_db_block] findInst ${prefix}_root_0]
+  # The net's driver goes beside what drives it, so that the wire from the
+  # pins to the root is one buffered run: placed by its fanout, the reset
+  # mux stood at the far corner and the path passed 15 repair buffers twice.
+  place_beside_inputs [driver_of $net]
+  buffer_run [driver_of $net] [[ord::get_db_block] findInst ${prefix}_root_0] $prefix
 
   # repair keeps the tree's upper nets; the leaf nets stay open to it
   foreach iterm $loads {
