@@ -84,9 +84,23 @@ control and the lane chain; band 1 (between rows A and B) serves ingest, the
 sequencer, the predictor, registers, the lag-sum unit, peak search and the
 measurement queue. The opening of row B joins the two bands at their east
 half. Band 2 is sized for what its regions need (the replica side at 49.5%,
-the lanes at 59.5%, the host strip at 60% and one 16 um strip across the band
+the lanes at 66.5%, the host strip at 60% and one 16 um strip across the band
 for the wrappers' registers), less the opening and the host strip, and band 1
-takes the rest.
+takes the rest: 212.1 um between the halos, with band 2 at 320.1 um.
+
+The lanes start above the bands' 60% because band 1 is bound by its tracks,
+not by its area. West of the opening, band 1 lies between rows A and B, whose
+macros block met1 to met3, so everything that the sequencer, the predictor,
+the registers and ingest wire among themselves and to the rest of the block
+runs along the band. With the lanes at 59.5% the band was 184.5 um high, and
+with the tables of eight entries in the sequencer and the predictor its
+global route overflowed there whatever the arrangement of its units; band 2
+as a whole still starts below 60% with the lanes at 66.5%, and the lanes,
+whose wiring runs along their chain, showed no congestion at that density.
+For the same reason the cells of those four units, and the cells that drive
+them, are placed with two sites of padding on each side, so that they spread
+over the band's height instead of packing at the placement density along
+one part of it (record ``runs/022-band-one.rst``).
 
 Regions hold the cells that must keep their order. The registers of each
 SRAM wrapper take a strip in front of the macro's read data pins (port 1 of
@@ -96,7 +110,7 @@ the falling edge; the buffers that repair puts on the macro's outputs join
 that strip, from either end of their chain. The extension correlator and the
 replica control start at 49.5% at the west end of band 2, below the replica
 banks, within the 50% that the pilot change needs there. The four lane groups
-follow in chain order, each at 59.5%: along band 2 to the east end of the
+follow in chain order, each at 66.5%: along band 2 to the east end of the
 opening, down the opening from its top, then the rest of band 2 and, for what
 is left, the north-east zone below the host strip. The lane chain thus passes
 the opening, where the lag-sum unit takes its result. The host interface has
