@@ -7,8 +7,9 @@ setup and hold slack of each mode at each corner, with the slew and
 capacitance violations, which are told and not judged) and the routed DEF
 for the macros. A figure that is missing
 fails. A miss fails unless a row of the pending list names it under the
-level that the caller gives (etrk, etrk-eco or etrk-revc). Exits with 1 on
-any miss that is not pending.
+level that the caller gives (etrk, etrk-eco or etrk-revc); the wiring
+faults, which the sign-off has no item for, are listed under their own key
+for every level. Exits with 1 on any miss that is not pending.
 """
 
 import argparse
@@ -32,7 +33,7 @@ SLACK_MARGIN_NS = 0.005
 TARGETS = [
     ("router_violations", "routing:rules/*", lambda value: value == 0),
     ("unrouted_nets", "routing:opens", lambda value: value == 0),
-    ("wiring_faults", "routing:opens", lambda value: value == 0),
+    ("wiring_faults", "route.wiring_faults", lambda value: value == 0),
     ("antenna_violations", "antenna", lambda value: value == 0),
     ("unconnected_supply_pins", "grid", lambda value: value == 0),
     ("grid_faults_VDD", "grid", lambda value: value == 0),
@@ -72,6 +73,9 @@ def read_pending(path):
 
 
 def is_pending(level, key, pending):
+    # the project's own figures have keys without a colon, shared by every level
+    if ":" not in key:
+        return key in pending
     full = f"{level}:{key}"
     return any(fnmatch.fnmatchcase(full, row) or fnmatch.fnmatchcase(row, full) for row in pending)
 
