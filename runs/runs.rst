@@ -605,3 +605,147 @@ cells without taps, fill and decap. Area is the die.
      - 0 markers
      - 5.05
      - ``020-closure-electrical.rst``
+   * - 57
+     - trial on 5cc6bc2 (uncommitted settings)
+     - 20
+     - global route, detailed route stopped; band 1 191.4 and 198.3 um
+     - 90,324 synthesized (prototype)
+     - 
+     - 
+     - 
+     - 6,538 to 7,778 tracks over 115%
+     - 1,779 at pass 4 (stopped)
+     - 5.05
+     - ``022-band-one.rst``
+   * - 58
+     - trial on 5cc6bc2
+     - 20
+     - global route; predictor region over ST1
+     - 90,324 (prototype)
+     - 
+     - 
+     - 
+     - 6,529; 5,657 to 7,716
+     - 
+     - 5.05
+     - ``022-band-one.rst``
+   * - 59
+     - trial on 5cc6bc2
+     - 20
+     - global route, detailed route stopped; row A reordered
+     - 90,324 (prototype)
+     - 
+     - 
+     - 
+     - 6,186; 4,671 to 5,155
+     - 2,685 at pass 3 (stopped)
+     - 5.05
+     - ``022-band-one.rst``
+   * - 60
+     - trial on 5cc6bc2
+     - 20
+     - global route; 5 um halos toward the bands
+     - 90,324 (prototype)
+     - 
+     - 
+     - 
+     - 8,830; 8,841
+     - 
+     - 5.05
+     - ``022-band-one.rst``
+   * - 61
+     - trial on 5cc6bc2
+     - 20
+     - global route; run 51's floorplan with the mends
+     - 91,238
+     - +0.504 (placement)
+     - 
+     - 
+     - 18,329
+     - 
+     - 5.05
+     - ``022-band-one.rst``
+   * - 62
+     - trial on 5caf177
+     - 20
+     - global route; faults 1 and 6 alone
+     - 89,581
+     - 
+     - 
+     - 
+     - 7,192 to 9,217
+     - 
+     - 5.05
+     - ``022-band-one.rst``
+   * - 63
+     - trial on 5cc6bc2
+     - 20
+     - global route; band 1 212.1 um; row A reordered at 205.2 um
+     - 91,238
+     - 
+     - 
+     - 
+     - 12,833 to 13,251; 7,529
+     - 
+     - 5.05
+     - ``022-band-one.rst``
+   * - 64
+     - trial on 5cc6bc2
+     - 20
+     - detailed route stopped; one site of padding
+     - 91,238
+     - 
+     - 
+     - 
+     - 6,574 to 6,604
+     - 205 after pass 9 (stopped)
+     - 5.05
+     - ``022-band-one.rst``
+   * - 65
+     - trial on 5cc6bc2
+     - 20
+     - closure; two sites of padding on four units
+     - 91,238
+     - -0.425
+     - -2.146
+     - +0.092
+     - 5,256 to 5,130
+     - 0 router, 2 wiring faults
+     - 5.05
+     - ``022-band-one.rst``
+   * - 66
+     - 40e1f38
+     - 20
+     - detailed route stopped; reset mux beside the root
+     - 91,238
+     - -2.067 (global route)
+     - -62.2
+     - 
+     - 6,332 to 8,450
+     - 223 at pass 10 (stopped)
+     - 5.05
+     - ``022-band-one.rst``
+   * - 67
+     - 0bdbcf0
+     - 20
+     - closure; repeaters to the reset root
+     - 91,238
+     - -0.695
+     - -1.098
+     - +0.105
+     - 6,198 to 6,706
+     - 0 router
+     - 5.05
+     - ``022-band-one.rst``
+   * - 68
+     - e07163b
+     - 20
+     - closure on run 67's route; revision A's layout
+     - 91,238
+     - +0.006
+     - 0.00
+     - +0.105
+     - (run 67)
+     - 0 router, 1 wiring fault (loop)
+     - 5.05
+     - ``022-band-one.rst``
