@@ -2,19 +2,19 @@ name,figure,value
 etrk,bench_latency_cycles,42
 etrk,bench_lost_bursts,0
 etrk,bench_msps,25.6
-etrk,cell_area_um2,1.1415e+06
+etrk,cell_area_um2,1.19666e+06
 etrk,core_area_um2,5.01115e+06
 etrk,die_area_um2,5.04702e+06
-etrk,excepted_endpoints,15408
+etrk,excepted_endpoints,14780
 etrk,exceptions,16
-etrk,hold_slack_ns,0.097851
+etrk,hold_slack_ns,0.105148
 etrk,max_delays_ns,9.5
 etrk,period_ns,9.76562
-etrk,power_mw,155.901
-etrk,setup_slack_ns,0.239233
-etrk,synth_cells,87783
-etrk,timed_endpoints,91447
-etrk,wire_length_um,6.16905e+06
+etrk,power_mw,159.244
+etrk,setup_slack_ns,0.007237
+etrk,synth_cells,91238
+etrk,timed_endpoints,94566
+etrk,wire_length_um,6.73796e+06
 etrk-eco,bench_latency_cycles,42
 etrk-eco,bench_lost_bursts,0
 etrk-eco,bench_msps,25.6
