@@ -142,7 +142,8 @@ module etrk_predictor #(
   logic [24:0]        doppler_error;
   logic [24:0]        rounded_delay;
 
-  // predictions kept for their updates, one per burst table entry
+  // predictions kept for their updates, one per burst table entry, each held
+  // in registers of its own generate block
   logic [71:0] kept [8];
   logic [71:0] recalled;
   logic [15:0] recalled_whole;
@@ -305,7 +306,8 @@ module etrk_predictor #(
   // the delay is kept as its rounding fraction alone, because the window, and
   // with it the whole part, comes back as the prompt start less the lag
   for (genvar index = 0; index < 8; index++) begin : g_kept
-    logic clk_kept;
+    logic        clk_kept;
+    logic [71:0] stored;
 
     etrk_clock_gate u_gate (
       .clk         (clk),
@@ -315,8 +317,10 @@ module etrk_predictor #(
     );
 
     always_ff @(posedge clk_kept) begin
-      kept[index] <= {slot_valid, elapsed, rate, predicted_doppler, rounded_delay[7:0]};
+      stored <= {slot_valid, elapsed, rate, predicted_doppler, rounded_delay[7:0]};
     end
+
+    assign kept[index] = stored;
   end
 
   assign recalled = kept[update_entry];
