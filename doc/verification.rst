@@ -375,7 +375,7 @@ Mutants
 The sign-off's mutation check, ``signoff run signoff/etrk.toml --only
 lock,design,bench,coverage,mutants``, on the RTL of commit ``ad52e50``, in
 the fourth row of commit ``664ac06``, and in the last two rows of commit
-``5cc6bc2`` with ``--only design,bench,mutants`` on three cores:
+``abe35a2`` with ``--only design,bench,mutants`` on three cores:
 
 .. list-table::
    :header-rows: 1
@@ -396,18 +396,28 @@ the fourth row of commit ``664ac06``, and in the last two rows of commit
        idle-gating bench (run 15's whole sign-off)
      - 29 of 30 (97%), two more equivalent
      - 16 of 20 (80%)
-   * - ``5cc6bc2``, twelve runs and the idle-gating bench
+   * - ``abe35a2``, twelve runs and the idle-gating bench
      - 27 of 30 (90%), 25 (83%) by the twelve runs alone
      - 17 of 20 (85%), 16 (80%) by the twelve runs alone
-   * - ``1bd1fb7``, the same with the test-mode reset check
+   * - ``1f75d48``, the same with the test-mode reset check
      - 28 of 30 (93%), 26 (87%) by the twelve runs alone
+     - 17 of 20 (85%), 16 (80%) by the twelve runs alone
+   * - ``5acd914``, the same with the kept predictions as registers
+       (sign-off run 71)
+     - 30 of 30 (100%) and two proved equivalent, 28 (93%) by the twelve
+       runs alone
      - 17 of 20 (85%), 16 (80%) by the twelve runs alone
 
 The check of commit ``8f9b408`` (lock, design, bench, coverage and mutants)
-took 8 minutes 29 seconds on four threads. That of commit ``1bd1fb7`` took
-3 s for the design, 65 s for the bench and 150 s for the mutants. The
-sign-off did not try its survivors for equivalence, since it reports a loop
-or a cell in the design that its prover cannot model.
+took 8 minutes 29 seconds on four threads. That of commit ``1f75d48`` took
+3 s for the design, 65 s for the bench and 150 s for the mutants. Up to
+commit ``1f75d48`` the sign-off did not try its survivors for equivalence,
+since it reported a loop or a cell that its prover cannot model. On commit
+``5acd914`` (sign-off run 71) it proves two of the draw equivalent
+(``read_lane_delay`` and the read-return synchronizer's ``stage`` without
+reset, the last two rows of the table below), and the three control
+survivors are the ingest's ``time_out``, the atan2 start and the
+lag-sum unit's ``magnitude_address`` of that table.
 
 Caught since then, and by what:
 

@@ -606,7 +606,7 @@ cells without taps, fill and decap. Area is the die.
      - 5.05
      - ``020-closure-electrical.rst``
    * - 57
-     - trial on 5cc6bc2 (uncommitted settings)
+     - trial on abe35a2 (uncommitted settings)
      - 20
      - global route, detailed route stopped; band 1 191.4 and 198.3 um
      - 90,324 synthesized (prototype)
@@ -618,7 +618,7 @@ cells without taps, fill and decap. Area is the die.
      - 5.05
      - ``022-band-one.rst``
    * - 58
-     - trial on 5cc6bc2
+     - trial on abe35a2
      - 20
      - global route; predictor region over ST1
      - 90,324 (prototype)
@@ -630,7 +630,7 @@ cells without taps, fill and decap. Area is the die.
      - 5.05
      - ``022-band-one.rst``
    * - 59
-     - trial on 5cc6bc2
+     - trial on abe35a2
      - 20
      - global route, detailed route stopped; row A reordered
      - 90,324 (prototype)
@@ -642,7 +642,7 @@ cells without taps, fill and decap. Area is the die.
      - 5.05
      - ``022-band-one.rst``
    * - 60
-     - trial on 5cc6bc2
+     - trial on abe35a2
      - 20
      - global route; 5 um halos toward the bands
      - 90,324 (prototype)
@@ -654,7 +654,7 @@ cells without taps, fill and decap. Area is the die.
      - 5.05
      - ``022-band-one.rst``
    * - 61
-     - trial on 5cc6bc2
+     - trial on abe35a2
      - 20
      - global route; run 51's floorplan with the mends
      - 91,238
@@ -678,7 +678,7 @@ cells without taps, fill and decap. Area is the die.
      - 5.05
      - ``022-band-one.rst``
    * - 63
-     - trial on 5cc6bc2
+     - trial on abe35a2
      - 20
      - global route; band 1 212.1 um; row A reordered at 205.2 um
      - 91,238
@@ -690,7 +690,7 @@ cells without taps, fill and decap. Area is the die.
      - 5.05
      - ``022-band-one.rst``
    * - 64
-     - trial on 5cc6bc2
+     - trial on abe35a2
      - 20
      - detailed route stopped; one site of padding
      - 91,238
@@ -702,7 +702,7 @@ cells without taps, fill and decap. Area is the die.
      - 5.05
      - ``022-band-one.rst``
    * - 65
-     - trial on 5cc6bc2
+     - trial on abe35a2
      - 20
      - closure; two sites of padding on four units
      - 91,238
@@ -714,7 +714,7 @@ cells without taps, fill and decap. Area is the die.
      - 5.05
      - ``022-band-one.rst``
    * - 66
-     - 40e1f38
+     - 1c3942d
      - 20
      - detailed route stopped; reset mux beside the root
      - 91,238
@@ -726,7 +726,7 @@ cells without taps, fill and decap. Area is the die.
      - 5.05
      - ``022-band-one.rst``
    * - 67
-     - 0bdbcf0
+     - b306c3f
      - 20
      - closure; repeaters to the reset root
      - 91,238
@@ -738,7 +738,7 @@ cells without taps, fill and decap. Area is the die.
      - 5.05
      - ``022-band-one.rst``
    * - 68
-     - e07163b
+     - 5d45ac2
      - 20
      - closure on run 67's route; revision A's layout
      - 91,238

@@ -12,10 +12,10 @@ sky130hd at 102.4 MHz with twelve SRAM macros, on the frozen outline of
 blocks to a burst format, is a functional ECO on that layout, and revision C
 a metal-only ECO on revision B ([doc/eco.rst](doc/eco.rst)).
 
-**The layout handed over is run 68** (`make route` on commit `e07163b`,
+**The layout handed over is run 68** (`make route` on commit `5d45ac2`,
 record [runs/022-band-one.rst](runs/022-band-one.rst)), with the RTL that
 mends six faults found at the ports. It is not signed off. Its whole
-sign-off (run 69, `--record`, on commit `51d891b`, 38 minutes at `-j 8`)
+sign-off (run 69, `--record`, on commit `7990555`, 38 minutes at `-j 8`)
 printed
 
     SIGNOFF FAIL etrk (not signed off): 25 passed; failed: gatesim, rtl, clocks, goals; not applicable: frozen, rebuilt, levels, faults, record
@@ -42,7 +42,7 @@ covered in [doc/integration.rst](doc/integration.rst).
 
 Revision A, run 68: `make check-route` and the project's checks on the
 routed database, and the whole sign-off of run 69 (`signoff run
-signoff/etrk.toml --record` on commit `51d891b`).
+signoff/etrk.toml --record` on commit `7990555`).
 
 | Target | Limit | Measured (runs 68, 69) | Status |
 |---|---|---|---|
