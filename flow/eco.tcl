@@ -242,9 +242,12 @@ foreach net [$block getNets] {
 global_route -start_incremental
 repair_design_with_test_nets -slew_margin 10 -cap_margin 10
 report_checks -path_delay max -scenes func_ss_100C_1v60 -group_path_count 5 -fields {slew cap fanout} -digits 3 > $results/eco_global_setup.rpt
-# The margin covers the estimate of global routes, which read the patch's
-# worst path 0.08 ns worse than the extracted routes did.
-repair_patch_timing 0.15
+# Buffers added here count against the ECO's 250 cells, while the rounds on
+# extracted routes below resize cells in place and add none. The margin
+# covers the estimate of global routes, which read the patch's worst path
+# 0.04 ns better than the extracted routes did on run 70's base; the rest is
+# left to those rounds (0.15 ns here took seven more buffers there).
+repair_patch_timing 0.05
 foreach inst [$block getInsts] {
   $inst setDoNotTouch 0
 }
