@@ -107,7 +107,7 @@ $(BUILD)/5_route.odb: $(BUILD)/route.hash
 
 # the last misses repaired on the routed wires as the sign-off extracts them, then fill
 $(BUILD)/closure.hash: $(BUILD)/5_route.odb FORCE
-	$(call input_hash,$(BUILD)/5_route.odb $(CORNER_SCRIPTS) flow/closure.tcl flow/extract.tcl $(LAYOUT_OPTIONS) $(RULE_LEF) $(SDC_ALL),$(LAYOUT_VERSION))
+	$(call input_hash,$(BUILD)/5_route.odb $(CORNER_SCRIPTS) flow/closure.tcl flow/trees.tcl flow/extract.tcl $(LAYOUT_OPTIONS) $(RULE_LEF) $(SDC_ALL),$(LAYOUT_VERSION))
 
 $(BUILD)/6_final.odb: $(BUILD)/closure.hash
 	env $(LAYOUT_ENV) START_DB=$(BUILD)/5_route.odb EXTRACT="$(EXTRACT)" \

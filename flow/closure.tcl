@@ -1,6 +1,7 @@
 source flow/setup.tcl
 source flow/corners.tcl
 source flow/clock_nets.tcl
+source flow/trees.tcl
 read_netlist
 read_modes
 source $::env(LAYOUT_OPTIONS)
@@ -128,6 +129,56 @@ proc route_again {round} {
 # again with the nets of the changed cells, since the repair leaves alone a
 # net whose straight distance it can drive. The last round only reads the
 # result.
+# The root of each fanout tree (flow/trees.tcl) stands at the middle of its
+# four trunks, each at the centre of a quarter of the die, and drives them
+# over one net of about 3 mm. The sign-off's timer read 1.13 to 1.51 ns of
+# slew at the trunks at the slow corner (run 71, against 1.5 ns), where the
+# layout tool's timer reads under 0.5 ns, so no round below would see them.
+# Each trunk is reached over buf_16 repeaters about 300 um apart, placed and
+# routed here on the routed database; the placement before stays as it was.
+proc repeat_trunks {} {
+  foreach root [[ord::get_db_block] getInsts] {
+    if {![string match fanout_tree_*_root_0 [$root getName]]} continue
+    set trunks {}
+    foreach load [[[$root findITerm X] getNet] getITerms] {
+      if {[$load isInputSignal]} {
+        lappend trunks [$load getInst]
+      }
+    }
+    # the tree's cells and upper nets are held against repair, so the hold
+    # is lifted while the trunks' inputs are rewired, and the repeaters and
+    # their nets are held too
+    set root_net [[$root findITerm X] getNet]
+    $root_net setDoNotTouch 0
+    foreach trunk $trunks {
+      $trunk setDoNotTouch 0
+      buffer_run [$root findITerm X] $trunk [$trunk getName]
+      $trunk setDoNotTouch 1
+    }
+    $root_net setDoNotTouch 1
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match fanout_tree_*_trunk_*_run_* [$inst getName]]} {
+      $inst setDoNotTouch 1
+    }
+  }
+}
+remove_fillers
+set before [cell_states]
+global_route -start_incremental
+repeat_trunks
+detailed_placement
+set changed [changed_nets $before {}]
+foreach net $changed {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+utl::report "closure: trunk repeaters placed, [llength $changed] nets routed again"
+route_again 0
+filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+global_connect
+
 set rounds 6
 set routed_alone [dict create]
 for {set round 1} {$round <= $rounds} {incr round} {

@@ -137,7 +137,7 @@ proc buffer_run {output root prefix} {
     $wire setDoNotTouch 1
     set input [$repeater findITerm A]
   }
-  utl::report "trees: [$root getName] reached over $steps repeaters"
+  utl::report "trees: ${prefix} root reached over $steps repeaters"
 }
 
 proc build_fanout_tree {net prefix} {
@@ -161,23 +161,7 @@ proc build_fanout_tree {net prefix} {
   # pins to the root is one buffered run: placed by its fanout, the reset
   # mux stood at the far corner and the path passed 15 repair buffers twice.
   place_beside_inputs [driver_of $net]
-  set root [[ord::get_db_block] findInst ${prefix}_root_0]
-  buffer_run [driver_of $net] $root $prefix
-
-  # The root stands at the middle of the four trunks, each at the centre of
-  # a quarter of the die, so its net spans about 3 mm. Unbuffered, its far
-  # end read 1.51 ns of slew at the slow corner in the sign-off's timer
-  # against a limit of 1.5 ns (run 71), where the layout tool's timer read
-  # 0.46 ns and so left it alone; each trunk is reached over repeaters too.
-  set trunks {}
-  foreach load [[[$root findITerm X] getNet] getITerms] {
-    if {[$load isInputSignal]} {
-      lappend trunks [$load getInst]
-    }
-  }
-  foreach trunk $trunks {
-    buffer_run [$root findITerm X] $trunk [$trunk getName]
-  }
+  buffer_run [driver_of $net] [[ord::get_db_block] findInst ${prefix}_root_0] $prefix
 
   # repair keeps the tree's upper nets; the leaf nets stay open to it
   foreach iterm $loads {
