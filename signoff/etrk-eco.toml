@@ -29,17 +29,17 @@ except = [
   "u_extend.pilot_format*",
   "u_sequencer.owner_pilots*",
   "u_sequencer.g_entry*.stored*62*",
-  "_076221_", "_076222_", "_076223_", "_076224_", "_076225_", "_076226_", "_076227_", "_077061_",
-  "_084356_", "_086202_", "_088001_", "_090778_", "_090779_", "_090780_", "_092974_", "_092981_",
-  "_093170_", "_110267_", "_123294_", "_123299_", "_123300_", "_123315_", "_138946_", "_138947_",
-  "_138948_", "_138990_", "_138991_", "_138992_", "_138993_", "_138994_", "_138995_", "_138996_",
-  "_138997_", "_138998_", "_138999_", "_139000_", "_139001_", "_139002_", "_139003_", "_139004_",
-  "_139005_", "_139006_", "_139007_", "_139027_", "_139047_", "_140191_", "_140193_", "_140194_",
-  "_140195_", "_140196_", "_140197_", "_140198_", "_140199_", "_140200_", "_140201_", "_140204_",
-  "_140206_", "_140207_", "_140208_", "_140209_", "_140210_", "_140332_", "_140471_", "_140472_",
-  "_140559_", "load_slew2023", "rebuffer11164", "rebuffer11165",
+  "_083103_", "_084595_", "_085186_", "_085187_", "_085188_", "_085189_", "_085190_", "_087199_",
+  "_087837_", "_091461_", "_104584_", "_104585_", "_104591_", "_104932_", "_104974_", "_105237_",
+  "_105238_", "_105350_", "_111212_", "_111213_", "_111214_", "_111215_", "_111216_", "_111217_",
+  "_111218_", "_111219_", "_111220_", "_111221_", "_111222_", "_111223_", "_111224_", "_111225_",
+  "_111226_", "_111227_", "_111228_", "_111229_", "_111230_", "_111231_", "_111232_", "_111233_",
+  "_111234_", "_111235_", "_111236_", "_111237_", "_111238_", "_111239_", "_111240_", "_111241_",
+  "_111242_", "_115219_", "_118080_", "_118104_", "_118378_", "_118706_", "_123605_", "_123606_",
+  "_123607_", "_129407_", "_129408_", "_140403_", "_140408_", "_140443_", "_142911_", "rebuffer12362",
+  "rebuffer12875",
 ]
-reason = "the new flops join the clock leaves of the extension correlator, of the descriptor table entries and of the sequencer; the cells named one by one are the dead gates and the one repair buffer of the changed cones that the ECO removes (eco_cells.txt of the ECO stage lists them); no other start cell may move"
+reason = "the new flops join the clock leaves of the extension correlator, of the descriptor table entries and of the sequencer; the cells named one by one are the dead gates and the two repair buffers of the changed cones that the ECO removes (eco_cells.txt of the ECO stage lists them); no other start cell may move"
 
 # cells added and moved by the ECO
 [[goal]]
