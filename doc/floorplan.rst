@@ -121,8 +121,8 @@ group of the cell that drives it; otherwise it would be legalized outside the
 region, often hundreds of micrometres from its net.
 
 Results on the frozen outline, as placed from the netlist of the current RTL
-with the spare clusters, from ``make check-floorplan`` of run 68 (run record
-``runs/022-band-one.rst``). Region figures count the spare cells, and the
+with the spare clusters, from ``make check-floorplan`` of run 75, whose placement is that of run 70
+(run record ``runs/023-mends-laid-out.rst``). Region figures count the spare cells, and the
 whole core's starting utilization counts the design's own cells alone.
 
 .. list-table::
@@ -138,28 +138,28 @@ whole core's starting utilization counts the design's own cells alone.
      - 57.3%
      - 60%
    * - North-east zone
-     - 53.1%
+     - 56.7%
      - 60%
    * - South-east zone
-     - 55.5%
+     - 53.5%
      - 60%
    * - Opening of row B
-     - 66.4%
+     - 66.5%
      - 68%
    * - Beside the replica banks
      - 49.5%
      - 50%
    * - Host strip
-     - 59.5%
+     - 59.9%
      - 60%
    * - Each lane group
-     - 66.5%
+     - 66.6% to 67.0%
      - 68%
    * - Whole core, without spares
-     - 56.6%
+     - 56.7%
      - 55% at RTL freeze (54.5% then; the port mends since added 3,455 cells)
 
-Run 68 places 218 spare clusters (4,360 cells, 40,369 um2). The counts that follow are those of run 29's 210 clusters (4,200 cells, 38,887 um2): 80 beside the replica
+Run 75 places 215 spare clusters (4,300 cells, 39,813 um2). The counts that follow are those of run 29's 210 clusters (4,200 cells, 38,887 um2): 80 beside the replica
 banks, 6 in the host strip, 31 in the lane groups, 49 for the sequencer, 25
 for peak search, 4 each for the measurement queue and the registers, 6 for
 ingest, 3 for the lag-sum unit and one each for the predictor and the bank's
