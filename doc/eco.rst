@@ -193,10 +193,12 @@ the longest chain of the base.
 ``flow/eco.tcl`` applies the edits to the database with every start cell
 locked, legalizes the new cells, destroys the wires of every net whose pins
 changed and routes them again, globally and in detail. Setup of the new
-cells alone is repaired on global routes with 0.15 ns of margin before the
-detailed route, because a pilot counter gate loads a net of the extension
-correlator's worst path, and with no margin the extracted setup fell from
-the base's 0.125 ns to 0.025 ns. The router cures antennas with metal
+cells alone is repaired on global routes with 0.05 ns of margin before the
+detailed route. Buffers added there count against the 250 cells, while the
+rounds on extracted routes described below resize cells in place and add
+none; on run 70's base a margin of 0.15 ns took 254 cells and 0.05 ns took
+247, the rounds then taking setup from +0.049 to +0.145 ns by three resized
+cells (run record ``023-mends-laid-out.rst``). The router cures antennas with metal
 bridges only, so that the base's antenna cells stay as they are. The stage
 then checks that no start cell moved and that every shape of the supply
 grid is unchanged, places fill, counts the cells added and moved against
@@ -216,62 +218,63 @@ cells that the repair adds are counted with the ECO's.
 Results
 -------
 
-On the final base of revision A (run 16, commit ``b8c2829``) the ECO adds 218
-cells and moves none, against the 250 allowed: 181 from the patch and 37
-buffers from repair. It removes 69 dead gates. Run record
-``010-revb-eco.rst`` has the runs that led here. The repair rounds on the
-extracted routes, added for release 1.1, resize two start cells in place
-(``load_slew1313`` from ``buf_16`` to ``buf_12`` in the first round, whose
-extracted setup then read -0.036 ns, and ``_124046_`` from ``fa_1`` to
-``fa_2`` in the second) and add no cell; a third resize, of
-``load_slew1894`` to ``clkbuf_16``, did not fit in place and was taken back.
+On revision A's layout of run 75 (commit ``ea76488``) the ECO (run 76,
+commit ``612bf05``) adds 242 cells and moves none, against the 250 allowed:
+184 from the patch, 29 buffers from the repair of limits and 29 from the
+setup repair on global routes. It removes 65 dead gates and two repair
+buffers of the changed cones. The first round on the extracted routes read
++0.111 ns against the base's +0.127 ns and resized one start cell in place
+(``_082553_`` from ``inv_16`` to ``inv_12``); the second read +0.168 ns.
+Run record ``023-mends-laid-out.rst`` has the runs that led here, and
+``010-revb-eco.rst`` those of release 1.0's ECO.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Base
-     - Revision B
+     - Base (run 75)
+     - Revision B (run 76)
    * - Standard cells as synthesized
-     - 87,458
-     - 87,553
+     - 91,238
+     - 91,208
    * - Flops
-     - 18,591
-     - 18,606
+     - 19,506
+     - 19,521
    * - Cells added and moved by the ECO
      - none
-     - 218 and 0
+     - 242 and 0
    * - Router violations, unrouted nets, wiring faults, antennas
      - 0
      - 0
    * - Setup, ``func`` at ss on the largest RC
-     - +0.088 ns
-     - +0.099 ns (+0.070 ns before the repair rounds)
+     - +0.127 ns
+     - +0.168 ns (+0.111 ns before the repair rounds)
    * - Setup, ``shift`` at ss
-     - +1.110 ns
-     - +1.093 ns
+     - +1.074 ns
+     - +1.067 ns
    * - Hold, ``func`` and ``shift`` at ff on the least RC
-     - +0.100 ns
-     - +0.099 ns
+     - +0.092 ns
+     - +0.093 ns
    * - Scan chain lengths
-     - 517, 1204, 14 of 1205
-     - 517, 1208, 1207, 1214, 12 of 1205
+     - 527, 1293, 14 of 1294
+     - 527, 1297, 1296, 1294, 1302, 11 of 1294 or 1295
    * - Equivalence with its RTL
-     - not run here
-     - proved (``make eco-equiv``, 42 s)
+     - proved (``make equiv-final``, 36 s)
+     - proved (``make eco-equiv``, 36 s)
 
 Figures are those of ``make check-route`` on each database (``make
 eco-check-route`` for revision B). The synthesized counts are those of the
-flow's synthesis of each RTL; the flops of revision B are those of the
-routed database as well.
+flow's synthesis of each RTL (revision B's synthesis of the whole patched
+RTL draws the unchanged units anew, hence fewer cells); the flops of
+revision B are those of the routed database as well.
 
 .. figure:: eco_layout.png
    :width: 60%
 
    Cells added by the ECO around the extension correlator, with the sample
-   buffer SRAMs below. The legend gives each colour. Drawn by
-   ``scripts/eco_picture.py`` from the DEF of both databases (run 17's ECO
-   database on run 16's base), 900 pixels wide.
+   buffer SRAM below. The legend gives each colour. Drawn by
+   ``scripts/eco_picture.py`` from the DEF of both databases (run 76 on
+   run 75), 900 pixels wide.
 
 Sign-off
 --------
@@ -470,26 +473,19 @@ Open
   points file was filled from the failures of the equivalence check, which
   is the proof; a new base or a new patch can need more entries.
 - The frozen table names the removed cells of the base it was written for
-  (``eco_cells.txt`` lists them); it was renewed for release 1.2's base
-  (run 32: 70 cells, a repair buffer among them) and passed there. Another
-  base removes cells of other names, and the table has to follow.
-- Scan chain 3 holds every descriptor table entry and takes the nine new
-  sequencer flops, so it is 1,241 flops against 1,232 to 1,235 in the
-  others (eight more shift cycles a pattern). It is left, since moving its
-  links to other chains would rewire scan across the die for 0.6% of the
-  shift time.
-- Revision C's route is a listed miss after three attempts (run 36, record
-  ``runs/018-revision-c-trim.rst``): held and near left 593 and 588 markers
-  among the edited nets, and free, the layout kept, 5 router shorts and 47
-  antenna violations after the router's 64 iterations, with setup +0.058
-  ns at ss against the +0.087 ns goal. Its equivalence, scan shift,
-  four-state run, idle power (9.1%) and frozen check pass on that layout;
-  its hand-off views are not written, since the layout tool's extraction
-  stops on the shorts. The base is what limits it: met3 carries 92% of its
-  tracks where the edits land.
-- The free way moves some 1,400 nets of revision B, and one rerouted net of
-  the base is enough to change its outcome (0 markers on run 32's revision
-  B, 5 on run 35's); the stage repeats exactly on the same inputs.
+  (``eco_cells.txt`` lists them); it holds those of run 75's base (65 cells,
+  two repair buffers among them). Another base removes cells of other names,
+  and the table has to follow.
+- Scan chain 4 takes eight of the 15 new flops and is 1,302 flops long
+  against 1,293 to 1,297 in the others (eight more shift cycles a pattern
+  than the base's longest chain). It is left, since
+  moving its links to other chains would rewire scan across the die.
+- Revision C's route depends on revision B's wiring: the free way changed
+  89 nets of revision B on run 76 (27 edited) and left no marker, where on
+  release 1.2's revision B it left 5 router shorts and 47 antenna
+  violations after three attempts (``runs/018-revision-c-trim.rst``). One
+  rerouted net of the base can change its outcome; the stage repeats
+  exactly on the same inputs.
 - ``eco/revc_edits.txt`` holds the names of one revision B. A new base or a
   new ECO of revision B renames its cells, and ``make revc-names`` must be
   run again (the stage stops when the names differ). A revision B whose ECO
@@ -499,11 +495,3 @@ Open
 - The three hold NANDs are taken by their distance from the adder alone.
   Their slack, and that of the paths that the spares lengthen, is first
   seen in step 3, which stops the stage below +0.087 ns.
-- On the base with the port mends (run 51, record
-  ``runs/019-port-mends.rst``) revision B's ECO adds 270 cells and moves
-  none, 20 over its limit of 250; setup is +0.243 ns at ss and hold +0.096 ns
-  at ff. Its whole sign-off was not run. On that revision B the template's
-  role ``compare`` (the gate of the pilot counter's compare) has no
-  candidate, so ``make revc`` stops at the names, and ``eco/revc_edits.txt``
-  holds the names of a trial revision B made from the RTL with all six
-  mends.
