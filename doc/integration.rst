@@ -7,22 +7,29 @@ connect, time and test it. Ports and registers are defined in the interface
 document; the floorplan, grid and clock trees are derived in the floorplan
 document.
 
-Figures below are from the routed layout of commit ``b8c2829`` on the frozen
-outline, run 16 of the run table, unless a row says otherwise. Its whole
-sign-off is recorded in ``runs/012-signoff-b8c2829.rst``. Each figure stands in
-one place here and names its run.
+Figures below are from the layout handed over, revision A's routed layout of
+commit ``ea76488`` (``make route``, run 75 of the run table), and from its
+whole sign-off, run 77 (``signoff run signoff/etrk.toml --record``), unless a
+row says otherwise. The verdict of run 77 is SIGNOFF OPEN, so the layout is
+not signed off. It passes 28 checks and leaves the goals check open on the
+four clock and power goals given under Open items. Each figure stands in one
+place here and names its run. Release 1.0 (commit ``819e26c``) is the last
+release with SIGNOFF PASS. Release 1.1 (commit ``cbafb61``) was SIGNOFF OPEN
+on the same four goals.
 
 Views
 -----
 
-``make signoff`` builds the hand-off of both revisions with no option:
+``make signoff`` builds the hand-off of all three revisions with no option.
 ``make views`` writes the hand-off views of revision A's routed database in
-``$(BUILD)`` (``build/etrk`` by default) into ``$(BUILD)/handoff/``, and
-``make eco-views`` those of revision B's ECO database into
-``build/revb/handoff/``; ``make checks`` and ``make eco-idle-power`` measure
-the idle power of each. The views are built from the committed sources and
-are not committed. For a database that the flow did not make in that folder,
-such as a copy, name the folder and keep make from rebuilding the database::
+``$(BUILD)`` (``build/etrk`` by default) into ``$(BUILD)/handoff/``, ``make
+eco-views`` those of revision B's ECO database into ``build/revb/handoff/``,
+and ``make revc-views`` those of revision C's metal ECO database into
+``build/revc/handoff/``. ``make checks``, ``make eco-idle-power`` and ``make
+revc-idle-power`` measure the idle power of each. The views are built from
+the committed sources and are not committed. For a database that the flow did
+not make in that folder, such as a copy, name the folder and keep make from
+rebuilding the database::
 
     make views BUILD=build/copy -o build/copy/6_final.odb
 
@@ -88,11 +95,12 @@ the target fails otherwise.
 Placement and pins
 ------------------
 
-The block is 2,658.34 x 1,898.56 um. Pin positions below are from the DEF
-of the run 16 layout, in um from the block's south-west corner
-(y along the west and east edges, x along the north edge). West and east pins
-are met3 shapes 0.80 um deep and 0.30 um wide; north pins are met2 shapes
-0.485 um deep and 0.14 um wide. The south edge has no pin.
+The block is 2,658.34 x 1,898.56 um. Pin positions below are the pin centres
+in the DEF of run 75, in um from the block's south-west corner (y along the
+west and east edges, x along the north edge). Revisions B and C have the same
+pins. West and east pins are met3 shapes 0.80 um deep and 0.30 um wide, and
+north pins are met2 shapes 0.485 um deep and 0.14 um wide. The south edge has
+no pin.
 
 .. list-table::
    :header-rows: 1
@@ -104,43 +112,43 @@ are met3 shapes 0.80 um deep and 0.30 um wide; north pins are met2 shapes
      - Budget outside the block (ns)
    * - ``s_axis_tdata[31:0]``, ``s_axis_tvalid``, ``s_axis_tready``
      - west
-     - 541.6 to 651.8
+     - 503.5 to 673.5
      - ``clk_sample``
      - 3.9 in, 3.9 out
    * - ``desc_data[63:0]``, ``desc_valid``, ``desc_ready``
      - west
-     - 483.1 to 642.3
+     - 465.5 to 661.3
      - ``clk_sample``
      - 5.1 in, 5.1 out
    * - ``clk_sample``, ``rst_sample_n``
      - west
-     - 557.9, 653.1
+     - 564.7, 491.3
      -
      -
    * - ``meas_data[95:0]``, ``meas_valid``, ``meas_ready``
      - east
-     - 419.2 to 612.3
+     - 333.5 to 615.1
      - ``clk_sample``
      - 4.4 out, 4.4 in
    * - ``hclk``
      - north
-     - 2,602.9
+     - 2,605.7
      -
      -
    * - ``hresetn``, ``haddr``, ``htrans``, ``hwrite``, ``hsize``, ``hburst``,
        ``hprot``, ``hmastlock``, ``hsel``, ``hready``, ``hwdata``
      - north
-     - 2,503.6 to 2,627.8
+     - 2,507.2 to 2,627.8
      - ``hclk``
      - 5.6 in
    * - ``hrdata[31:0]``, ``hreadyout``, ``hresp``
      - north
-     - 2,504.5 to 2,625.0
+     - 2,508.2 to 2,621.3
      - ``hclk``
      - 6.2 out
    * - ``scan_en``, ``test_mode``, ``scan_in[15:0]``, ``scan_out[15:0]``
      - north
-     - 2,501.7 to 2,624.1
+     - 2,501.7 to 2,625.0
      - ``scan_in[0]``, ``scan_out[0]`` on ``hclk``, the rest on ``clk_sample``
      - see below
 
@@ -167,12 +175,13 @@ width and meet every strap end on both edges. This joint has not yet been
 built at a top.
 
 The block's static drop is measured from those strap ends, each an ideal
-source, with each SRAM taken at 6 mW. The whole sign-off of run 16
-(``signoff run signoff/etrk.toml``) measured 0.45% (8.0 mV) on the worse rail
-at the typical corner, against the specification's 3% per rail. The drops of
-the levels add, so if the chip holds the sum to the same 3%, the chip's grid
-may drop at most 2.5% of the supply (45 mV) to the block's pins. A strap end that the chip leaves
-unconnected raises the block's own share.
+source, with the power of the workload at the typical corner, in which each
+SRAM takes 6.3 to 11.7 mW by its typical view. The whole sign-off of run 77
+measured 0.45% (8.08 mV) on ``VSS``, the worse rail, and 0.44% (7.95 mV) on
+``VDD``, against the specification's 3% per rail. The drops of the levels
+add, so if the chip holds the sum to the same 3%, the chip's grid may drop at
+most 2.5% of the supply (45 mV) to the block's pins. A strap end that the
+chip leaves unconnected raises the block's own share.
 
 Clocks
 ------
@@ -182,7 +191,7 @@ other and enter at their pins with no source latency assumed. Each has its
 own tree inside the block, and the chip's tree must allow for the insertion
 delay below.
 
-.. list-table:: Insertion delay to the registers (ns), run 16
+.. list-table:: Insertion delay to the registers (ns), runs 75 and 77
    :header-rows: 1
 
    * - Clock
@@ -193,48 +202,47 @@ delay below.
      - Sign-off mean
    * - ``clk_sample``
      - ss_100C_1v60
-     - 4.675
-     - 5.029
-     - 5.392
-     - 5.029
+     - 4.908
+     - 5.115
+     - 5.410
+     - 5.115
    * - ``clk_sample``
      - tt_025C_1v80
      - not reported
      - not reported
      - not reported
-     - 2.792
+     - 2.834
    * - ``clk_sample``
      - ff_n40C_1v95
-     - 1.722
-     - 1.843
-     - 1.959
-     - 1.843
+     - 1.807
+     - 1.869
+     - 1.962
+     - 1.870
    * - ``hclk``
      - ss_100C_1v60
-     - 1.670
-     - 1.694
-     - 1.710
-     - 1.693
+     - 1.811
+     - 1.850
+     - 1.888
+     - 1.849
    * - ``hclk``
      - tt_025C_1v80
      - not reported
      - not reported
      - not reported
-     - 0.919
+     - 1.001
    * - ``hclk``
      - ff_n40C_1v95
-     - 0.595
-     - 0.611
-     - 0.631
-     - 0.611
+     - 0.643
+     - 0.664
+     - 0.681
+     - 0.663
 
 Least, mean and most are the arrivals at the registers from ``make clocks``
-(``flow/clock_report.tcl``), which reads the same extraction as the sign-off
-and reports the slow and fast corners only. They were read on the layout
-before the closure's last slew repair, which changed no clock net. The last
-column is the mean register arrival of the whole sign-off of run 16. The
-spread of ``clk_sample``, 0.72 ns at the slow corner, comes from the gated
-subtrees, and the sign-off's setup and hold checks include it.
+(``flow/clock_report.tcl``) on the routed database of run 75. It reads the
+same extraction as the sign-off and reports the slow and fast corners only.
+The last column is the mean register arrival of the whole sign-off of run 77.
+The spread of ``clk_sample``, 0.502 ns at the slow corner, comes from the
+gated subtrees, and the sign-off's setup and hold checks include it.
 
 Clock-domain crossings
 ----------------------
@@ -279,8 +287,9 @@ clock gate and takes each reset straight from its pin, so the tester controls
 the resets and holds them steady around the shift clocks. Each of the 16
 chains runs from ``scan_in[k]`` to ``scan_out[k]``, and none mixes clocks.
 The lengths are from the chain list that the placement step writes
-(``build/etrk/scan_chains.txt``) for the run 16 layout, and ``make scan-sim``
-shifted through every chain of its netlist in CI.
+(``build/etrk/scan_chains.txt``) for the layout of run 75. On that layout's
+netlist ``make checks`` shifted through all 16 chains in 1,550 cycles with no
+chain failing.
 
 .. list-table::
    :header-rows: 1
@@ -290,13 +299,13 @@ shifted through every chain of its netlist in CI.
      - Flops each
    * - 0
      - ``hclk``
-     - 517
-   * - 1 and 8
+     - 527
+   * - 1
      - ``clk_sample``
-     - 1,204
-   * - 2 to 7, 9 to 15
+     - 1,293
+   * - 2 to 15
      - ``clk_sample``
-     - 1,205
+     - 1,294
 
 ``make scan-sim`` traces every chain of the layout's netlist and shifts a
 sequence through it (the checks document, section Scan shift).
@@ -307,7 +316,7 @@ SRAM views
 The kit's SRAMs have a typical Liberty view only (tt, 25 C, 1.80 V). The
 block uses that view at every corner, with the 10% derate above, so its timing
 at the slow and fast corners, the SRAM paths inside the timing views, the
-power figures and the drop (6 mW per SRAM) are estimates that rest on it.
+power figures and the drop are estimates that rest on it.
 
 Idle power
 ----------
@@ -321,30 +330,49 @@ activity files, and reports power at the typical corner for each window,
 macros left out. It takes the latest database in ``build/etrk`` (``BUILD``
 or ``CHECK_DB`` name another), writes into ``build/checks`` (``CHECKS`` moves
 it), and prints the verdict, which is also kept in
-``build/checks/power/verdict.txt``. The run takes about 10 minutes. On the
-routed layout of run 16 it gave 4.34 mW idle against 59.38 mW sustained,
-7.3%, within the limit, and on revision B's ECO database 4.32 against
-57.29 mW, 7.5%. On the trial outline before the storage
-clock gates (commit ``ad52e50``) it gave 21.9% (``runs/004-idle-power.rst``).
+``build/checks/power/verdict.txt``. The run takes about 10 minutes.
+
+.. list-table:: Idle power at the typical corner, macros left out
+   :header-rows: 1
+
+   * - Layout
+     - Idle (mW)
+     - Sustained (mW)
+     - Idle over sustained
+   * - Revision A, run 75
+     - 6.804
+     - 62.409
+     - 10.9%
+   * - Revision B, run 76
+     - 6.792
+     - 60.359
+     - 11.3%
+   * - Revision C, run 79
+     - 6.786
+     - 55.852
+     - 12.1%
+
+All three are within the limit.
 
 Open items
 ----------
 
-- The ``clk_sample`` tree is deeper than its aim: 5.03 ns of mean insertion
-  at the slow corner, against under 3 ns, with 0.72 ns of spread. The chip's
-  tree must allow for the insertion above.
-- Revision B keeps revision A's outline, pins, grid and clock tree, so the
-  figures above hold for it, apart from its own timing views, setup and
-  clock slew. In release 1.0 its setup was +0.069 ns in ``func`` at the slow
-  corner in its whole sign-off, 18 ps under revision A's
-  (``runs/010-revb-eco.rst``), and its clock slew 130.4 ps; the ECO stage's
-  repair rounds on the extracted routes now give +0.099 ns by the route
-  check. Its views are built by ``make eco-views``, as shown under Views.
-  Both revisions of release 1.0 passed their whole sign-off from a clean
-  checkout (``runs/013-release.rst``). Release 1.1 (commit ``cbafb61``,
-  ``runs/015-release-1.1.rst``) hands over the same revision A layout and
-  revision B with the repair rounds (+0.099 ns in its whole sign-off); both
-  are SIGNOFF OPEN, not signed off, on the four clock and power goals alone.
+- The ``clk_sample`` tree misses both of its goals in run 77. Its mean
+  insertion at the slow corner (Clocks) is above the goal of 3.0 ns, and its
+  register arrival spread is above the goal of 0.3 ns. The chip's tree must
+  allow for the insertion above.
+- With the workload at the typical corner, the clock network takes 22.31 mW
+  in run 77 against a goal of 15.0 mW, and the whole block 158.35 mW against
+  150.0 mW.
+- Revision B (the ECO of run 76 on run 75) and revision C (the metal-only ECO
+  of run 79 on revision B) keep revision A's outline, pins, grid and clock
+  tree, so the figures above hold for them, apart from their own timing
+  views, slack, clock slew and idle power. Revision B's ECO lengthens four
+  scan chains, chain 4 the longest at 1,302 flops, and revision C keeps
+  revision B's chains. Revision B's figures are in the ECO document, section
+  Results, and revision C's in run 79 of the run table. Their views are built
+  by ``make eco-views`` and ``make revc-views``, as shown under Views, and
+  their whole sign-offs are runs 78 and 80.
 - The joint of the chip's met5 straps with the block's strap ends, and a top
   timed on these views, have not been tried.
 - There is no timing view of shift mode.
