@@ -465,7 +465,8 @@ class Patch:
             elif kind == "gate":
                 self.excluded.add(pins.get("GCLK"))
         # an input port reaches logic through its port buffer, which the
-        # sign-off wants at every port, so new logic reads the buffer's output
+        # sign-off wants at every port, so new logic reads the buffer's output;
+        # a hold delay cell on the port's net serves as that buffer too
         input_nets = {base.port_net[port] for port in base.inputs}
         loads = defaultdict(list)
         for name, (master, pins) in base.insts.items():
@@ -475,7 +476,7 @@ class Patch:
                     loads[net].append((name, master, pins))
         self.port_buffers = {}
         for net, items in loads.items():
-            if len(items) == 1 and re.match(r"^sky130_fd_sc_hd__(buf|bufbuf|clkbuf)_\d+$", items[0][1]):
+            if len(items) == 1 and re.match(r"^sky130_fd_sc_hd__(buf|bufbuf|clkbuf|dlygate4sd[123]|dlymetal6s[246]s)_\d+$", items[0][1]):
                 output = items[0][2].get("X")
                 if output is not None:
                     self.port_buffers[net] = output
