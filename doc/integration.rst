@@ -343,11 +343,11 @@ it), and prints the verdict, which is also kept in
      - 6.804
      - 62.409
      - 10.9%
-   * - Revision B, run 76
+   * - Revision B, run 81
      - 6.792
      - 60.359
      - 11.3%
-   * - Revision C, run 79
+   * - Revision C, run 83
      - 6.786
      - 55.852
      - 12.1%
@@ -364,15 +364,15 @@ Open items
 - With the workload at the typical corner, the clock network takes 22.31 mW
   in run 77 against a goal of 15.0 mW, and the whole block 158.35 mW against
   150.0 mW.
-- Revision B (the ECO of run 76 on run 75) and revision C (the metal-only ECO
-  of run 79 on revision B) keep revision A's outline, pins, grid and clock
+- Revision B (the ECO of run 81 on run 75) and revision C (the metal-only ECO
+  of run 83 on revision B) keep revision A's outline, pins, grid and clock
   tree, so the figures above hold for them, apart from their own timing
   views, slack, clock slew and idle power. Revision B's ECO lengthens four
   scan chains, chain 4 the longest at 1,302 flops, and revision C keeps
   revision B's chains. Revision B's figures are in the ECO document, section
-  Results, and revision C's in run 79 of the run table. Their views are built
+  Results, and revision C's in run 83 of the run table. Their views are built
   by ``make eco-views`` and ``make revc-views``, as shown under Views, and
-  their whole sign-offs are runs 78 and 80.
+  their whole sign-offs are runs 82 and 84.
 - The joint of the chip's met5 straps with the block's strap ends, and a top
   timed on these views, have not been tried.
 - There is no timing view of shift mode.

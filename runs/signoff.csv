@@ -2,36 +2,36 @@ name,figure,value
 etrk,bench_latency_cycles,42
 etrk,bench_lost_bursts,0
 etrk,bench_msps,25.6
-etrk,cell_area_um2,1.19666e+06
+etrk,cell_area_um2,1.18511e+06
 etrk,core_area_um2,5.01115e+06
 etrk,die_area_um2,5.04702e+06
-etrk,excepted_endpoints,14780
+etrk,excepted_endpoints,14768
 etrk,exceptions,16
-etrk,hold_slack_ns,0.105148
+etrk,hold_slack_ns,0.092283
 etrk,max_delays_ns,9.5
 etrk,period_ns,9.76562
-etrk,power_mw,159.244
-etrk,setup_slack_ns,0.007237
+etrk,power_mw,158.355
+etrk,setup_slack_ns,0.126498
 etrk,synth_cells,91238
-etrk,timed_endpoints,94566
-etrk,wire_length_um,6.73796e+06
+etrk,timed_endpoints,94542
+etrk,wire_length_um,6.38588e+06
 etrk-eco,bench_latency_cycles,42
 etrk-eco,bench_lost_bursts,0
 etrk-eco,bench_msps,25.6
-etrk-eco,cell_area_um2,1.14325e+06
+etrk-eco,cell_area_um2,1.18677e+06
 etrk-eco,core_area_um2,5.01115e+06
 etrk-eco,die_area_um2,5.04702e+06
-etrk-eco,eco_cells,270
-etrk-eco,excepted_endpoints,15438
+etrk-eco,eco_cells,242
+etrk-eco,excepted_endpoints,14798
 etrk-eco,exceptions,16
-etrk-eco,hold_slack_ns,0.097473
+etrk-eco,hold_slack_ns,0.093272
 etrk-eco,max_delays_ns,9.5
 etrk-eco,period_ns,9.76562
-etrk-eco,power_mw,154.124
-etrk-eco,setup_slack_ns,0.243103
-etrk-eco,synth_cells,92665
-etrk-eco,timed_endpoints,91537
-etrk-eco,wire_length_um,6.20739e+06
+etrk-eco,power_mw,156.593
+etrk-eco,setup_slack_ns,0.13601
+etrk-eco,synth_cells,91208
+etrk-eco,timed_endpoints,94632
+etrk-eco,wire_length_um,6.42455e+06
 etrk-revc,bench_latency_cycles,42
 etrk-revc,bench_lost_bursts,0
 etrk-revc,bench_msps,25.6
