@@ -218,13 +218,13 @@ cells that the repair adds are counted with the ECO's.
 Results
 -------
 
-On revision A's layout of run 75 (commit ``ea76488``) the ECO (run 76,
-commit ``612bf05``) adds 242 cells and moves none, against the 250 allowed:
+On revision A's layout of run 75 (commit ``ea76488``) the ECO (run 81,
+commit ``cf2f7cd``) adds 242 cells and moves none, against the 250 allowed:
 184 from the patch, 29 buffers from the repair of limits and 29 from the
 setup repair on global routes. It removes 65 dead gates and two repair
 buffers of the changed cones. The first round on the extracted routes read
-+0.111 ns against the base's +0.127 ns and resized one start cell in place
-(``_082553_`` from ``inv_16`` to ``inv_12``); the second read +0.168 ns.
++0.110 ns against the base's +0.127 ns and resized one start cell in place
+(``_118832_`` from ``fa_2`` to ``fa_1``); the second read +0.136 ns.
 Run record ``023-mends-laid-out.rst`` has the runs that led here, and
 ``010-revb-eco.rst`` those of release 1.0's ECO.
 
@@ -233,7 +233,7 @@ Run record ``023-mends-laid-out.rst`` has the runs that led here, and
 
    * - Figure
      - Base (run 75)
-     - Revision B (run 76)
+     - Revision B (run 81)
    * - Standard cells as synthesized
      - 91,238
      - 91,208
@@ -248,10 +248,10 @@ Run record ``023-mends-laid-out.rst`` has the runs that led here, and
      - 0
    * - Setup, ``func`` at ss on the largest RC
      - +0.127 ns
-     - +0.168 ns (+0.111 ns before the repair rounds)
+     - +0.136 ns (+0.110 ns before the repair rounds)
    * - Setup, ``shift`` at ss
      - +1.074 ns
-     - +1.067 ns
+     - +1.066 ns
    * - Hold, ``func`` and ``shift`` at ff on the least RC
      - +0.092 ns
      - +0.093 ns
@@ -273,7 +273,7 @@ revision B are those of the routed database as well.
 
    Cells added by the ECO around the extension correlator, with the sample
    buffer SRAM below. The legend gives each colour. Drawn by
-   ``scripts/eco_picture.py`` from the DEF of both databases (run 76 on
+   ``scripts/eco_picture.py`` from the DEF of both databases (run 81 on
    run 75), 900 pixels wide.
 
 Sign-off
@@ -293,34 +293,14 @@ which stops if any of its shapes changed. The ECO's own goal bounds the
 cells added and moved to 250. The configuration also runs revision A's idle
 gate check on revision B's bench.
 
-The whole sign-off of revision B ran once, on the ECO database of commit
-``7cb60a0``, which differs from the final one only in where the copy of the
-identification bits reads the host ports. It failed one item of the
-electrical check, ``port_buffers``: that copy read ``haddr``, ``hsel``,
-``hready`` and ``htrans`` straight from 19 ports. The cone script now reads
-an input port behind its own buffer (commit ``8dd7322``). Every other check
-that had reported when this was written passed, among them equivalence, RTL,
-slack, corners, clocks, frozen, gate-level simulation, IR, routing and LVS;
-DRC, goals and the record had not reported. On the final database, made again
-from commit ``4c45887`` with the same figures, the whole sign-off passed 29
-checks and failed the record check alone, because ``runs/signoff.csv`` had no
-row of revision B yet. A run with ``--record`` on that database then gave
-SIGNOFF PASS with 30 checks passed, the lock and the frozen ports among them,
-and wrote the row (``runs/010-revb-eco.rst``). ``make signoff`` on a clean
-checkout of commit ``819e26c`` rebuilt the same database and gave SIGNOFF
-PASS with 31 checks passed, the record among them (``runs/013-release.rst``).
-
-With the repair rounds on the extracted routes and the release 1.1 goals,
-the whole sign-off with ``--record`` from the working checkout (run 22)
-passed 29 checks, frozen placement and clock tree among them with the two
-resized start cells, and left the goals open: the four clock and power goals
-that revision A misses too (``signoff/pending``); its setup, +0.0994 ns,
-meets the setup goal and is above revision A's +0.0874 ns. Verdict:
-``SIGNOFF OPEN etrk-eco (not signed off): 29 passed; open: goals``.
-The release 1.1 run, ``make signoff`` on a clean checkout of ``cbafb61``
-(run 24, ``runs/015-release-1.1.rst``), rebuilt the same ECO DEF byte for
-byte and gave ``SIGNOFF OPEN etrk-eco (not signed off): 30 passed; open:
-goals; not applicable: rebuilt, levels, faults``, the record check passing.
+The whole sign-off of revision B with ``--record`` on run 81 (run 82)
+gives ``SIGNOFF OPEN etrk-eco (not signed off): 29 passed; open: goals``,
+with frozen placement and clock tree (7 of 7), equivalence, the ECO's
+cell goal (242 of 250) and setup (+0.136 ns) among the checks passed; the
+four clock and power goals that revision A misses too stay open
+(``signoff/pending``). Release 1.0's revision B passed its whole sign-off
+(``runs/013-release.rst``), and release 1.1's was open on the same goals
+(``runs/015-release-1.1.rst``).
 
 Revision C plan
 ---------------
@@ -481,7 +461,7 @@ Open
   than the base's longest chain). It is left, since
   moving its links to other chains would rewire scan across the die.
 - Revision C's route depends on revision B's wiring: the free way changed
-  89 nets of revision B on run 76 (27 edited) and left no marker, where on
+  106 nets of revision B on run 81 (27 edited) and left no marker, where on
   release 1.2's revision B it left 5 router shorts and 47 antenna
   violations after three attempts (``runs/018-revision-c-trim.rst``). One
   rerouted net of the base can change its outcome; the stage repeats

@@ -749,3 +749,195 @@ cells without taps, fill and decap. Area is the die.
      - 0 router, 1 wiring fault (loop)
      - 5.05
      - ``022-band-one.rst``
+   * - 69
+     - 7990555
+     - 20
+     - revision A's whole sign-off with --record on run 68: SIGNOFF FAIL, 25 passed; failed gatesim (stale rows), rtl (the reader stopped on the kept predictions), clocks (spare flops' slew at typical), goals
+     - 91,238 synthesized
+     - +0.007
+     - 0.00
+     - +0.105
+     - cleared
+     - 0 markers
+     - 5.05
+     - ``022-band-one.rst``
+   * - 70
+     - 5acd914
+     - 20
+     - kept predictions as registers; run 68's flow
+     - 91,238
+     - +0.131
+     - 0.00
+     - +0.092
+     - cleared
+     - 0 router, 0 wiring faults
+     - 5.05
+     - ``023-mends-laid-out.rst``
+   * - 71
+     - e7bf43e
+     - 20
+     - revision A's whole sign-off with --record on run 70: SIGNOFF FAIL, 27 passed; failed electrical (one trunk input of the scan enable's tree, 1.508 ns), open goals
+     - 91,238 synthesized
+     - +0.131
+     - 0.00
+     - +0.092
+     - cleared
+     - 0 markers
+     - 5.05
+     - ``023-mends-laid-out.rst``
+   * - 72
+     - f7a5c7e
+     - 20
+     - revision B on run 70: setup margin 0.15 ns on global routes, then 0.05 ns, and a trial with the base's nets weighted in the first places
+     - 254, 247 added
+     - +0.145
+     - 0.00
+     - +0.092
+     - cleared
+     - 0 markers
+     - 5.05
+     - ``023-mends-laid-out.rst``
+   * - 73
+     - 96d94ef
+     - 20
+     - repeaters from the fanout trees' roots to their trunks, at placement; the whole placement moved
+     - 91,238
+     - +0.114
+     - 0.00
+     - +0.090
+     - cleared
+     - 0 router, 0 wiring faults; gap 1 at 180 of 354 tracks
+     - 5.05
+     - ``023-mends-laid-out.rst``
+   * - 74
+     - 96d94ef
+     - 20
+     - run 73 with sink clusters of at most 100 um; clock power 23.41 mW against 22.63 mW
+     - 91,238
+     - +0.106
+     - 0.00
+     - +0.092
+     - cleared
+     - 1 wiring fault
+     - 5.05
+     - ``023-mends-laid-out.rst``
+   * - 75
+     - ea76488
+     - 20
+     - run 70's route; the closure places and routes the repeaters to the trunks first; revision A's layout
+     - 91,238
+     - +0.127
+     - 0.00
+     - +0.092
+     - cleared
+     - 0 router, 0 wiring faults
+     - 5.05
+     - ``023-mends-laid-out.rst``
+   * - 76
+     - ea76488
+     - 20
+     - revision B on run 75
+     - 242 added
+     - +0.168
+     - 0.00
+     - +0.093
+     - cleared
+     - 0 markers
+     - 5.05
+     - ``023-mends-laid-out.rst``
+   * - 77
+     - ea76488
+     - 20
+     - revision A's whole sign-off with --record on run 75: SIGNOFF OPEN, 28 passed, open goals
+     - 91,238 synthesized
+     - +0.1265
+     - 0.00
+     - +0.092
+     - cleared
+     - 0 markers
+     - 5.05
+     - ``023-mends-laid-out.rst``
+   * - 78
+     - 95e182c
+     - 20
+     - revision B's whole sign-off with --record on run 76: SIGNOFF FAIL, 28 passed; failed electrical (port buffer of haddr[15]), open goals
+     - 242 added
+     - +0.168
+     - 0.00
+     - +0.093
+     - cleared
+     - 0 markers
+     - 5.05
+     - ``023-mends-laid-out.rst``
+   * - 79
+     - 24fd564
+     - 20
+     - revision C's metal ECO on run 76: held and near ways skipped (no free access point), free way routed with no marker; superseded by run 83
+     - 27 nets changed
+     - +0.159
+     - 0.00
+     - +0.093
+     - cleared
+     - 0 markers
+     - 5.05
+     - ``023-mends-laid-out.rst``
+   * - 80
+     - 95e182c
+     - 20
+     - run 75's placement, tree builder without clkbuf_16 below the root: 3,529 clock buffers, 22.49 mW clock power; not taken
+     - 91,238
+     - -0.435
+     - -5.32
+     - +0.090
+     - cleared
+     - not checked
+     - 5.05
+     - ``023-mends-laid-out.rst``
+   * - 81
+     - cf2f7cd
+     - 20
+     - revision B on run 75, input ports read through their hold delay cells
+     - 242 added
+     - +0.136
+     - 0.00
+     - +0.093
+     - cleared
+     - 0 markers
+     - 5.05
+     - ``023-mends-laid-out.rst``
+   * - 82
+     - cf2f7cd
+     - 20
+     - revision B's whole sign-off with --record on run 81: SIGNOFF OPEN, 29 passed, open goals
+     - 242 added
+     - +0.136
+     - 0.00
+     - +0.093
+     - cleared
+     - 0 markers
+     - 5.05
+     - ``023-mends-laid-out.rst``
+   * - 83
+     - cf2f7cd
+     - 20
+     - revision C's metal ECO on run 81: held way 4 markers, near way setup +0.003 ns, free way taken
+     - 27 nets changed
+     - +0.125
+     - 0.00
+     - +0.093
+     - cleared
+     - 0 markers
+     - 5.05
+     - ``023-mends-laid-out.rst``
+   * - 84
+     - 8dce463
+     - 20
+     - revision C's whole sign-off with --record on run 83: SIGNOFF OPEN, 29 passed, open goals
+     - 27 nets changed
+     - +0.1258
+     - 0.00
+     - +0.093
+     - cleared
+     - 0 markers
+     - 5.05
+     - ``023-mends-laid-out.rst``

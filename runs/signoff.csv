@@ -35,17 +35,17 @@ etrk-eco,wire_length_um,6.42455e+06
 etrk-revc,bench_latency_cycles,42
 etrk-revc,bench_lost_bursts,0
 etrk-revc,bench_msps,25.6
-etrk-revc,cell_area_um2,1.12876e+06
+etrk-revc,cell_area_um2,1.18677e+06
 etrk-revc,core_area_um2,5.01115e+06
 etrk-revc,die_area_um2,5.04702e+06
 etrk-revc,eco_cells,0
-etrk-revc,excepted_endpoints,15482
+etrk-revc,excepted_endpoints,14798
 etrk-revc,exceptions,16
-etrk-revc,hold_slack_ns,0.095592
+etrk-revc,hold_slack_ns,0.093288
 etrk-revc,max_delays_ns,9.5
 etrk-revc,period_ns,9.76562
-etrk-revc,power_mw,149.468
-etrk-revc,setup_slack_ns,0.058061
-etrk-revc,synth_cells,91739
-etrk-revc,timed_endpoints,91605
-etrk-revc,wire_length_um,5.94547e+06
+etrk-revc,power_mw,152.129
+etrk-revc,setup_slack_ns,0.125764
+etrk-revc,synth_cells,91558
+etrk-revc,timed_endpoints,94632
+etrk-revc,wire_length_um,6.42554e+06
